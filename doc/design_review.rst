@@ -1,0 +1,94 @@
+Design review
+=============
+
+Each row is a case on which the plan gave a wrong or illegal result, with its fix and the test or run that covers it. DR-13 to DR-16 come from a second reading of the plan after the first fixes. Unit tests are ``tests/unit/NAME.test.sh``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 8 28 14
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - The setup floor was min(start slack, guard). With a start WNS of +50 ps on a 1 ns clock and a 15 ps guard, six SLVT to LVT swaps of a BUFx2 (about 6 ps each at the slow corner) fit on the worst path, and sign-off's WNS falls from +50 to +15 ps.
+     - serious
+     - The setup floor is min(endpoint start slack, max(scene start WNS, 0) + setup guard).
+     - ``floor_setup_positive_wns``
+   * - DR-2
+     - Incremental global routing was started in a later process than the edits. No callback had fired, so no net was dirty, and a net merged by a buffer removal reached detailed routing with guides that stop at the deleted buffer.
+     - serious
+     - One process per round, with incremental global routing started before the edits and a check that the nets given new guides are exactly the changed ones.
+     - ``eco_incremental_guides``
+   * - DR-3
+     - Three INVx4 loads (2.82 fF each) of a BUFx2 are downsized to INVx2 (1.44 fF). The driver loses 4.1 fF and speeds up by about 5 ps at the fast corner, and a fourth branch loses 5 ps of hold. Its path holds no edit, so the failure was blamed on the reroute and nothing was backed out.
+     - serious
+     - An edit is on every path through a net whose cell, load or driver it changes, for slack sharing and for back-out.
+     - ``side_load_backout``
+   * - DR-4
+     - The noise band came from a no-edit reroute of the result's nets, which exists only after the recovery, yet the loop used it. A start with no hold violation gets a band of 0, so an unedited endpoint that the reroute moves from +2 to −1 ps either fails the judge or reverts the round.
+     - serious
+     - At least two no-edit reroutes of the start are judged before tuning, one on a dry proposal's nets and one on a random sample of as many nets. They set the guards, the noise allowance and the bars' bands. A no-edit reroute of the result's own nets is judged afterwards as a check.
+     - ``runs/core/noise``
+   * - DR-5
+     - A removal merges a net whose slow-corner slew passes its 320 ps limit, or the router leaves a marker on an untouched net. Back-out looked only at endpoint paths, so nothing was given up, and the round reverted with its clean swaps lost for good.
+     - serious
+     - Back-out by cause (the edits on the violating net, the edits whose nets cross the marker's box). A reverted round's swaps go to the closing swap round, and its other candidates return to the pool.
+     - ``backout_electrical``
+   * - DR-6
+     - An ECO detailed route stops after ten minutes with DRT-1231 on untouched nets. The run stopped on any error and wrote its outputs only at the end, so round 1's verified result was lost, and a rerun hits the same error.
+     - serious
+     - DRT-1231 is an expected path. The named nets are rerouted too and recorded for replay and the noise runs. Any other stage failure ends the run from the last committed checkpoint, with the outputs written and the failure reported.
+     - ``stage_failure_keeps_round``
+   * - DR-7
+     - A SPEF from another route of the same netlist annotates every driver and passes every check. An endpoint at −3 ps fast hold on it but +4 ps on the real wire gets a floor of −3 ps, a hold-cell removal down to −3 ps is accepted, and the judge counts a new violation.
+     - serious
+     - Snapshot extracts the start itself and compares the supplied SPEF net by net within ``spef_match_pct``. A mismatch stops the run, and the floors come from the tool's own extraction.
+     - ``spef_other_route``
+   * - DR-8
+     - The runtime budget priced only 2 × (35 + 30) = 130 minutes of rounds. The loads of each process, check and snapshot, the proposes, the closing round and a DRT-1231 retry bring it to 200 to 220 minutes against the 180-minute aim.
+     - serious
+     - Apply, route and extract in one process, with detailed routing at 20 minutes. The driver's clock starts a round or a back-out pass only if it fits. One round with one pass and a retry takes about 131 minutes, and the latest end is 179.
+     - ``runs/core/recovery``
+   * - DR-9
+     - Each planted fault in the flow settings needs the flow and the judge again (13 minutes), and each in the tool needs the tool and the judge (6). Three faults and the base chain take about 41 minutes against CI's 20.
+     - serious
+     - Tool faults are caught by unit tests on ``tests/cases``, and constraint and settings faults by static checks (sign-off's early constraint check, the frozen settings' checksums), run beside the stock flow. The landing takes about 18 minutes.
+     - CI fault table in ``tests/faults/``, each fault caught and the CI time recorded
+   * - DR-10
+     - The fakeram7 128x64, 64x256, 64x25 and 64x28 models are empty stubs. The others store ``wd_in | mem`` on a write and drive X while ``ce_in`` is low, so a tag word 0x0A5 refilled with 0x15A holds 0x1FF and the new line never hits.
+     - serious (test block)
+     - Only sizes with LEF and Liberty are used (256x32 for data, 64x21 for tags), with a RAM model of the block's own.
+     - core smoke bench, tag refill
+   * - DR-11
+     - Replay checked every line's condition against the start. A back-out's restore line, or a second edit of one cell, cannot match the start, so replay of any list with a back-out failed.
+     - minor
+     - Replay parses the list and checks the start's checksum first, then checks each line against the state that the earlier lines left.
+     - ``replay_bad_condition``, ``replay_equal``
+   * - DR-12
+     - The leakage premise moved too little. With flops, clock buffers and hold buffers in LVT, about 16% of the cells are SLVT but may hold 60% of the leakage, so over a third of the SLVT leakage must move, and LVT to RVT swaps return about sixteen times less per picosecond.
+     - minor
+     - The specification derives the share of SLVT leakage that must move from the start's measured split by Vt.
+     - ``runs/core/start``
+   * - DR-13
+     - Selection could spend an endpoint down to its floor, and acceptance allowed nothing under it. A reroute moves unedited nets, so an endpoint predicted at its +10 ps floor reads +9.6 ps. Among the hundreds of nets that a removal round reroutes some endpoint always lands under, and every round that removes cells reverted.
+     - serious
+     - Selection keeps ``reroute_reserve_ps`` (5 ps) above the floor. After a reroute a state is accepted down to the floor less the frozen noise spread (4 ps setup, 3 ps hold), with WNS, TNS and violation counts held to the bars' frozen bands.
+     - ``acceptance_noise_allowance``
+   * - DR-14
+     - A scene starts with one endpoint at −20 ps. With a 10 ps guard the setup floor of every passing endpoint was −10 ps, so a thousand endpoints at +30 ps could fall to −10 ps, taking TNS from −20 ps to about −10 ns.
+     - serious
+     - The setup floor uses max(scene start WNS, 0), so a negative WNS never lowers a passing endpoint's floor below the guard.
+     - ``floor_setup_negative_wns``
+   * - DR-15
+     - A reset of the bus domain alone in mid-traffic restarted the bus side of the request FIFO while the core side kept its pointer, so the bus replayed old entries and the core's refill request was lost. The core then waited for that refill forever.
+     - serious (test block)
+     - Either reset of the core clears both sides of every FIFO through a synchronized handshake, and no port accepts a transfer until the handshake ends.
+     - core smoke bench, ``test=core_reset`` and ``test=bus_reset``
+   * - DR-16
+     - A buffer on a clock crossing is named in a ``set_max_delay -through``. Removing it leaves a name that matches nothing, the timer drops the bound with a warning, and the crossing passes in the tool untimed.
+     - serious
+     - An instance that any mode's SDC names, or whose pins or nets it names, is never removed (``sdc_reference``). After each load the tool checks that every SDC object of the start still matches.
+     - ``sdc_reference_protected``

@@ -1,0 +1,576 @@
+anahuac-pwr specification
+=========================
+
+anahuac-pwr recovers standard-cell leakage on an ASAP7 block that the stock flow has routed and extracted. It swaps cells to a higher Vt, downsizes cells, and removes buffers and hold cells that the routed wire has made needless. It reroutes what it touched, extracts the whole block again, times every mode at the slow and fast corners, and backs out the edits that cost more slack than the start allows. It runs inside OpenROAD and uses OpenSTA, OpenDB, the detailed placer, the global and detailed routers and OpenRCX. It never calls ``repair_timing``.
+
+The driver ``bin/anahuac-pwr`` is a tclsh script. Every stage runs in a fresh ``openroad`` process that reads one checkpoint from the run folder and writes the next, so the driver can always go back to a checkpoint exactly.
+
+Commands
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - what it does
+   * - ``anahuac-pwr recover -config F -out DIR``
+     - the whole recovery
+   * - ``anahuac-pwr check -config F -out DIR``
+     - validates the inputs and the annotation, writes only its report
+   * - ``anahuac-pwr replay -config F -changes FILE -out DIR``
+     - applies a change list to a fresh copy of the start
+   * - ``anahuac-pwr recover -config F -no_edits -nets FILE -out DIR``
+     - the noise run: reroutes and re-extracts the listed nets with no edit
+
+Exit status is 0 when the command did its job (a recovery that ends with every candidate backed out still exits 0), 1 on bad input, and 2 when a stage failed. On bad input nothing is written but ``DIR/error.txt`` and ``DIR/run.log``. ``-out`` must be a new or empty folder, because the driver never mixes two runs.
+
+Configuration
+-------------
+
+The configuration is one Tcl file. It is evaluated in a safe interpreter in which only ``set`` and ``$env(NAME)`` work, and every path in it is relative to the working directory. An unknown key or a missing required key is an input error.
+
+.. list-table::
+   :header-rows: 1
+
+   * - key
+     - example
+     - meaning
+   * - ``database``
+     - ``build/start/core/start.odb``
+     - routed start database, never written
+   * - ``netlist``
+     - ``build/start/core/start.v``
+     - Verilog that must match the database cell for cell and pin for pin
+   * - ``modes``
+     - ``{func blocks/core/sdc/func.sdc debug blocks/core/sdc/debug.sdc}``
+     - pairs of mode name and SDC, of which the first is the main mode
+   * - ``liberty``
+     - ``{slow {...} typical {...} fast {...}}``
+     - Liberty files for each corner, every Vt flavour and every macro
+   * - ``spef``
+     - ``{slow s.spef typical t.spef fast f.spef}``
+     - supplied parasitics for each corner
+   * - ``rcx_rules``
+     - ``$env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules``
+     - OpenRCX rules, the ones sign-off uses
+   * - ``vt_pattern``, ``vt_order``
+     - ``{^(.+)_ASAP7_75t_(SL|L|R)$}``, ``{SL L R}``
+     - how a master name splits into base and flavour, and the flavours from fastest to slowest
+   * - ``dont_use``
+     - ``{*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}``
+     - masters never used as targets
+   * - ``dont_touch``
+     - ``{}``
+     - instance and net patterns never edited, beside those in the database and SDC
+   * - ``fill_cells``, ``tap_cells``
+     - ``{FILLERxp5_ASAP7_75t_L ...}``
+     - physical masters (fill goes back after routing)
+   * - ``min_routing_layer``, ``max_routing_layer``, ``min_clock_routing_layer``
+     - ``M2``, ``M7``, ``M4``
+     - routing layers of the ECO
+   * - ``global_route_adjustment``
+     - ``0.25``
+     - layer adjustment of the ECO's global route
+   * - ``setup_guard_ps``, ``hold_guard_ps``
+     - ``10``, ``5``
+     - guards of the floors (see `Floors and guards`_)
+   * - ``reroute_reserve_ps``
+     - ``5``
+     - margin above the floor that selection keeps for reroute noise
+   * - ``setup_noise_ps``, ``hold_noise_ps``
+     - ``4``, ``3``
+     - frozen no-edit spread, which acceptance after a reroute allows under the floor (see `Judging and bars`_)
+   * - ``memory_guard_ps``
+     - ``10``
+     - added margin on paths to or from a single-view cell
+   * - ``spef_match_pct``
+     - ``5``
+     - largest difference of a net's total capacitance and resistance between the supplied SPEF and the tool's own extraction
+   * - ``max_reroute_rounds``, ``max_backout_passes``
+     - ``2``, ``2``
+     - loop bounds (see `Driver and time box`_)
+   * - ``runtime_limit_min``, ``round_budget_min``
+     - ``180``, ``65``
+     - the driver's clock (see `Driver and time box`_)
+   * - ``stage_timeout_min``
+     - ``60``
+     - a stage that runs longer is killed and counts as failed
+   * - ``threads``
+     - ``8``
+     - threads for the router, extraction and timing
+
+Scenes and annotation
+---------------------
+
+A scene is one mode at one corner. The tool defines ``MODE_slow`` and ``MODE_fast`` for every mode, and ``MODE_typical`` for the main mode, which is used for leakage only. Setup and hold are guarded in every slow and fast scene. Each corner reads its own SPEF. Derates, uncertainty, loads and exceptions come from the mode's SDC alone.
+
+The annotation rule is applied after every read of parasitics. ``report_parasitic_annotation`` must show no unannotated and no partially annotated driver, the SPEF's nets and pins must equal the database's, and the SPEF must carry the wiring id of the checkpoint that it was extracted from (a ``// anahuac_wiring_id ID`` line at its top, and the database property ``anahuac_wiring_id``). Any miss stops the run. A Vt swap keeps the wiring id, so a swap-only state is timed on the SPEF of its last reroute. The tool never reads a partial SPEF over an older one, because a top-scope read replaces a net's parasitic network while a ``-path`` read merges into it (OpenROAD change "dbSta: read cross-die parasitics on 3D-IC designs", commit message).
+
+Cells whose Liberty gives the same timing at every corner are single-view cells (the fakeram macros). They are found from the Liberty, not by name.
+
+Floors and guards
+-----------------
+
+Every endpoint has a floor for each check in each slow and fast scene, fixed at snapshot from the tool's own extraction of the start:
+
+- setup: ``min(start slack, max(scene start WNS, 0) + setup_guard_ps)``
+- hold: ``min(start slack, hold_guard_ps)``
+
+The zero in the setup floor keeps a negative start WNS from lowering the floor of passing endpoints, which would let them all fall to the worst one and ruin TNS.
+
+Selection keeps every endpoint's predicted slack at or above its floor plus ``reroute_reserve_ps``, and plus ``memory_guard_ps`` where the path starts or ends at a single-view cell. After a reroute a state is accepted when every endpoint is at or above its floor less the frozen noise spread (``setup_noise_ps`` or ``hold_noise_ps``), each scene's WNS, TNS and violation count are within the bars' frozen bands of the start, no slew, capacitance or fanout violation is new at any corner, and the router reports no more markers than the start. The reserve keeps edited paths clear of ordinary noise, and the allowance keeps an unedited endpoint that the reroute moved by a fraction of a picosecond from reverting a round.
+
+The guards and the noise spread come from no-edit reroutes of the start that are judged before the tool is tuned (see `Judging and bars`_). The guards are set at or above the worst endpoint spread plus the measured difference between the tool's timing and sign-off's.
+
+Moves
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - move
+     - change list verb
+     - reroute
+   * - Vt swap to the next slower flavour of the same footprint
+     - ``swap``
+     - no
+   * - downsize to a smaller drive of the same function and flavour
+     - ``resize``
+     - yes
+   * - buffer or inverter-pair removal off the clock network
+     - ``remove``
+     - yes
+   * - hold-cell removal, a removal whose limit is fast-corner hold
+     - ``remove``
+     - yes
+
+A swap target must have the same size, site and pin shapes as the current master. Predictions are bounded in the direction of each check. Hold gets no credit for the delay that a heavier load adds to a driver, and setup pays for it.
+
+Protected objects
+-----------------
+
+Each is a reason in the report, and none is ever edited:
+
+.. list-table::
+   :header-rows: 1
+
+   * - reason
+     - objects
+   * - ``clock_network``
+     - cells that the timer traces from any clock source in any mode (tree buffers, the clock mux, clock gates)
+   * - ``macro``
+     - macros
+   * - ``macro_pin``
+     - buffers that drive or are loaded by a macro pin (removal only, since swaps and downsizes are allowed within the memory guard)
+   * - ``port_buffer``
+     - the buffer at each port
+   * - ``dont_touch``
+     - dont_touch instances and nets from the database, the SDC or the configuration
+   * - ``sdc_reference``
+     - instances that any mode's SDC names, or whose pins or nets it names (removal only)
+   * - ``physical``
+     - taps, fill, tie cells, decaps and other cells without timing arcs
+   * - ``dont_use``
+     - candidates whose only target is a dont_use master
+
+After each load the tool checks that every object that the SDC matched at the start still matches, so an edit can never drop a constraint in silence.
+
+Selection
+---------
+
+The gain of a candidate is the drop of its instance's leakage in the typical scene (all of it for a removal). Its cost in each slow and fast scene is the slack that the edit is predicted to take from the worst path through it, for setup and for hold, bounded as in `Moves`_. A predicted gain in slack counts as zero cost, so that one edit never buys room for another. The report's ``cost_ps`` is the largest cost over the scenes.
+
+Candidates are ranked by gain over cost, in nW per ps. Candidates with no cost in any scene come first, in order of gain. An instance gets at most one move in a proposal, the one that ranks highest.
+
+An edit is on a path if it changes the cell, the load or the driver of any net that the path crosses. A downsize is therefore on every path through its input net, because that net's driver sees a smaller load, and a removal is on every path through both nets that it merges. Three INVx4 loads of one BUFx2 downsized to INVx2 shed 4.1 fF, which speeds the driver up by about 5 ps at the fast corner and takes 5 ps of hold from a fourth branch that holds no edit (DR-3 in the design review table).
+
+Slack is shared endpoint by endpoint. The room of an endpoint in a scene is its slack less its floor and less ``reroute_reserve_ps``, and less ``memory_guard_ps`` as well where its worst path starts or ends at a single-view cell. We walk the ranking and take a candidate only if its cost fits the room that is left at every endpoint that it is on. The room of each of those endpoints then falls by that cost. A candidate that does not fit is left alone with ``no_slack``, or with ``memory_guard`` where only the memory guard is short. Summing the costs at an endpoint overstates its loss when two edits sit on different paths to it, and that error is on the safe side.
+
+A candidate that Liberty predicts would make a new slew, capacitance or fanout violation at any corner is left alone with ``electrical`` before ranking.
+
+Vt swaps need no reroute, so they are confirmed in the session. Propose applies the chosen swaps with the change-list code, updates timing on the SPEF of the last reroute, and checks every endpoint against its floor plus the reserve, plus the memory guard where it applies, plus the predicted costs of the proposal's removals and resizes that are on it. While an endpoint falls short, its worst path gives up its most costly swap, which returns to the pool. Propose never writes the database, so the session's trials leave the checkpoint as it was.
+
+Removals and resizes are proposed on their predicted costs and are confirmed only after the reroute, by verify and the back-out passes of `The ECO round`_. A removal's cost models the merged net as the extracted RC of both nets.
+
+The first round proposes all three kinds of move. A later round proposes from the candidates still open, on the timing of the last committed state, so it can only use slack that earlier rounds left or freed. The closing round proposes swaps alone. A candidate still open when the run ends is left alone with ``no_slack`` if it was ever proposed or tried, and with ``not_reached`` otherwise.
+
+The ECO round
+-------------
+
+A round applies the proposal, reroutes what it touched, and extracts the result. Steps 1 to 6 run in one ``openroad`` process:
+
+1. Read the last committed checkpoint, remove fill and start incremental global routing (``eco_begin``).
+2. Apply the edits in order. A swap or resize replaces the master. A removal moves the loads of its output net to its input net and deletes the cell and the output net.
+3. Lock every unchanged cell, legalize the changed ones, and unlock.
+4. Destroy the wires of every net whose pins changed or moved, end incremental global routing and run detailed routing (``route``).
+5. Insert fill, and check that the nets given new guides are exactly the changed ones.
+6. Write the checkpoint with a new wiring id, extract every corner with OpenRCX into a SPEF that carries that id, and write the router's markers.
+
+Incremental global routing must start before the edits. The router marks a net dirty only through callbacks that ``-start_incremental`` registers (instance moves, master swaps, pin connections), and a destroyed wire triggers none of them. Started after the edits in a second process, it would find no dirty net, and a net merged by a removal would reach detailed routing with guides that stop at the deleted buffer (DR-2). The guide check in step 5 catches exactly that.
+
+A fresh verify process then loads the checkpoint under the annotation rule of `Scenes and annotation`_, checks the SDC objects of `Protected objects`_, times every scene and writes ``slack.tsv``, ``failures.tsv`` and the state's figures. The state is clean when it meets the acceptance rule of `Floors and guards`_.
+
+A state that is not clean goes through back-out passes. Each failure gives up edits by its cause:
+
+.. list-table::
+   :header-rows: 1
+
+   * - failure
+     - edits given up
+   * - endpoint under its floor less the noise spread
+     - the edits on its worst path, and on every net of that path whose cell, load or driver changed, most costly first, until their predicted costs cover the shortfall plus the reroute reserve
+   * - WNS, TNS or violation count of a scene outside its band
+     - as for a failing endpoint, for the endpoints of that scene that lost the most slack since the start, until the figure is predicted back inside its band
+   * - new slew, capacitance or fanout violation
+     - the edits that change the cell, load or driver of the violating net
+   * - router marker over the start's count
+     - the edits whose nets cross the marker's box
+
+A swap or resize is given up by the reverse ``swap`` or ``resize`` line, and a removal by a ``restore`` line at the cell's old place. A pass is an ECO of its own on the round's latest state, with its own ``round`` line in the change list and its own verify, and it writes ``roundN/backoutM/``. If any failure has no edit in reach, the round reverts at once.
+
+A round that is still not clean after ``max_backout_passes`` passes, or when the clock allows no further pass, reverts to the last committed checkpoint and leaves nothing in the change list. Its swaps were clean in the session before the reroute, so they go to the closing swap round. Its other candidates return to the pool, and end as ``reverted`` unless a later round takes them. A backed-out candidate also returns to the pool, and one that is backed out in two rounds is left alone with ``backed_out_twice``. A clean state is committed, and it becomes the last committed checkpoint.
+
+Detailed routing on a routed ASAP7 block can stop with DRT-1231 (a pin without an access point) on nets that were not touched. This is an expected path and no failure. The process destroys the wires of the named nets too, routes once more and writes a ``route_retry`` line, so that replay and the noise runs reroute the same nets. The guide check then expects the changed nets plus the named ones. A second DRT-1231 stop in the same process is a stage failure.
+
+Driver and time box
+-------------------
+
+The driver runs the stages in turn, each in a fresh ``openroad`` process that reads one checkpoint and writes the next into the run folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - reads
+     - writes
+   * - check
+     - the configuration and every input
+     - ``check/``
+   * - snapshot
+     - the start database and the supplied SPEF
+     - ``snapshot/``, the tool's own extraction, floors, start figures and SDC objects
+   * - propose
+     - the last committed checkpoint, the floors and the open candidates
+     - ``roundN/proposal.txt`` and the round's candidate table
+   * - round
+     - the last committed checkpoint and the proposal
+     - ``roundN/state.odb``, its SPEF files and markers
+   * - verify
+     - the state of the round or of its last pass
+     - ``slack.tsv``, ``failures.tsv`` and the figures of that state
+   * - back-out pass
+     - the latest state of the round and the edits to give up
+     - ``roundN/backoutM/``, then its own verify
+   * - closing
+     - the last committed checkpoint
+     - ``closing/``
+   * - finish
+     - the closing state
+     - ``result/``, ``changes.txt``, ``report.tsv``, ``summary.txt``
+
+A checkpoint is a database, its SPEF for each corner and the change-list lines that lead to it. The committed checkpoints are the start, with the tool's own extraction from snapshot, and the state of every round that came out clean. A swap-only state keeps the wiring id of its last reroute and is timed on that SPEF.
+
+A stage fails when its process crashes, exits with an error, prints an error that the stage does not expect, or runs past ``stage_timeout_min``. Any stage failure other than DRT-1231 ends the run from the last committed checkpoint. Finish then writes ``result/``, the change list and the report from that checkpoint, the candidates of the failed round end as ``reverted``, and ``summary.txt`` and ``error.txt`` name the stage and its error. The closing round is skipped, and the exit status is 2. A failure in check or snapshot writes no result, because nothing has been committed and the start is never written.
+
+The driver keeps a clock from the start of the command, and it starts work only if the work's budget still fits under ``runtime_limit_min``. A reroute round starts only if the elapsed time plus ``round_budget_min`` fits. That budget covers the round's propose (8 minutes), its ECO (35), a DRT-1231 retry (25), its verify (6) and the closing round with finish (15), 89 minutes in all, so we use 90 on the core. A back-out pass starts only if the elapsed time plus 70 minutes fits, which covers the pass with its verify (30), a retry (25) and the closing round with finish (15). When neither fits, the driver goes to the closing round. The stage budgets are those of `Budgets`_.
+
+On the core the round bounds follow from this clock. Check and snapshot are budgeted at 12 minutes, so round 1 starts then, and its verify ends at 61 at the earliest. A pass can start until minute 110, so a second pass fits (61 to 91, then 91 to 121) and a third never does, which gives ``max_backout_passes`` of 2. A round can start until minute 90, and round 2 cannot end before minute 110, so a third round never fits, which gives ``max_reroute_rounds`` of 2. Round 2 itself runs only if round 1 has ended by minute 90, which rules out a round 1 that needed a back-out pass. Its verify then ends by minute 164, after which no pass fits, so round 2 is either clean or reverted. The latest end is 90 + 74 + 15 = 179 minutes.
+
+The clock only decides when work starts. A stage that overruns its budget is stopped by ``stage_timeout_min``, which is set at 60 minutes to cover the longest stage, an ECO of 35 minutes with its retry of 25.
+
+Change list
+-----------
+
+The change list is text with one operation a line, each line a Tcl list. It holds every operation that the surviving database went through, in order. A reverted round leaves nothing in it. Each edit states the condition that it expects.
+
+.. list-table::
+   :header-rows: 1
+
+   * - line
+     - condition checked before it is applied
+   * - ``start SHA256``
+     - the first line, with the checksum of the start database file
+   * - ``round N``
+     - marks the start of an ECO round or a back-out pass
+   * - ``eco_begin``
+     - removes fill and starts incremental global routing
+   * - ``swap INST FROM TO``
+     - INST has master FROM
+   * - ``resize INST FROM TO``
+     - INST has master FROM
+   * - ``remove INST MASTER IN_NET OUT_NET``
+     - INST has master MASTER, its input on IN_NET and its output on OUT_NET. OUT_NET's loads move to IN_NET, and INST and OUT_NET are deleted
+   * - ``restore INST MASTER IN_NET OUT_NET X Y ORIENT LOADS``
+     - INST and OUT_NET do not exist and every pin in LOADS is on IN_NET. The line recreates them at X Y (DBU) and moves LOADS back
+   * - ``legalize INSTS``
+     - every named instance exists (all other cells are locked while it runs)
+   * - ``route NETS``
+     - destroys the wires of NETS, ends incremental global routing and runs detailed routing
+   * - ``route_retry NETS``
+     - after a DRT-1231 stop, destroys the wires of NETS too and routes again
+   * - ``fill``
+     - inserts fill
+
+Replay parses the whole list first and checks the start's checksum, then applies the lines in order, checking each condition against the state that the earlier lines left. At the first failing condition it stops and writes no database. Replay gives the same netlist, placement and wires as the recovery.
+
+Run folder
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - contents
+   * - ``run.log``
+     - the driver's log, one line a stage with its time
+   * - ``changes.txt``
+     - the change list
+   * - ``report.tsv``, ``summary.txt``
+     - the report
+   * - ``check/``
+     - input validation and annotation reports
+   * - ``snapshot/``
+     - the tool's own extraction of the start (``CORNER.spef``), ``floors.tsv``, ``start_figures.tsv``, ``sdc_objects.txt``
+   * - ``roundN/``
+     - ``proposal.txt``, ``apply.log``, ``state.odb``, ``CORNER.spef``, ``slack.tsv``, ``failures.tsv``, ``backoutM/``
+   * - ``closing/``
+     - the closing swap round
+   * - ``result/``
+     - ``result.odb``, ``result.def``, ``result.v``, ``CORNER.spef``
+
+Internal tables are tab-separated with a header line. ``floors.tsv`` has ``scene check endpoint start_slack_ps floor_ps``. ``slack.tsv`` has ``scene check endpoint slack_ps floor_ps``. ``failures.tsv`` has ``kind scene object value_ps limit_ps edits``, where kind is ``endpoint``, ``slew``, ``capacitance``, ``fanout`` or ``marker`` and edits lists the change-list instances in reach.
+
+Report
+------
+
+``report.tsv`` has one row for each candidate. Each instance is a candidate once for each move that applies to it, and ends in exactly one outcome.
+
+.. list-table::
+   :header-rows: 1
+
+   * - column
+     - contents
+   * - ``instance``
+     - instance name
+   * - ``move``
+     - ``swap``, ``resize``, ``remove`` or ``remove_hold``
+   * - ``from``, ``to``
+     - masters (``-`` for a removal's target)
+   * - ``gain_nw``
+     - typical-corner leakage saving
+   * - ``cost_ps``
+     - worst predicted slack loss over the scenes
+   * - ``outcome``
+     - ``committed``, ``backed_out``, ``reverted`` or ``left_alone``
+   * - ``round``
+     - round of the outcome
+   * - ``detail``
+     - the reason for ``left_alone``, or the endpoint and scene for ``backed_out``
+
+The reasons for ``left_alone`` are the protected-object reasons above and these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - reason
+     - meaning
+   * - ``no_target``
+     - no slower flavour or smaller drive exists with the same footprint or function
+   * - ``no_slack``
+     - the predicted cost exceeds the slack share on some path in some scene
+   * - ``memory_guard``
+     - the path to or from a single-view cell has no room above the memory guard
+   * - ``electrical``
+     - the edit would make a new slew, capacitance or fanout violation
+   * - ``backed_out_twice``
+     - the candidate was backed out in two rounds
+   * - ``not_reached``
+     - the driver's clock ran out before the candidate was tried
+   * - ``superseded``
+     - another move of the same instance was committed
+
+``summary.txt`` gives the leakage by Vt flavour before and after, WNS, TNS and violation counts of every scene before and after, the counts of each outcome and reason, and the runtime of each stage.
+
+Budgets
+-------
+
+Runtime
+~~~~~~~
+
+The aim is one recovery with its reroutes in under 180 minutes on the core. We price it stage by stage, for a block of about 45,000 cells and 12 macros with the configuration's 8 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - minutes
+     - made of
+   * - check and snapshot
+     - 12
+     - load, extract the start, time five scenes side by side
+   * - propose
+     - 8
+     - load, rank, confirm the swaps in the session
+   * - ECO of a round
+     - 35
+     - load 3, apply and legalize 3, incremental global routing 3, detailed routing 20, write and extract 6
+   * - DRT-1231 retry
+     - 25
+     - only when it happens
+   * - verify
+     - 6
+     - load under the annotation rule, time every scene
+   * - back-out pass
+     - 30
+     - the pass's ECO on few nets, and its verify
+   * - closing round and finish
+     - 15
+     - confirm swaps in the session, time, write the outputs
+
+A round without back-out takes 8 + 35 + 6 = 49 minutes. The recovery that we expect on the core, one round with one back-out pass and one retry, takes 12 + 49 + 30 + 25 + 15 = 131 minutes. Two rounds that come out clean take 12 + 2 × 49 + 15 = 125 minutes. Two rounds that each need a pass and a retry would take 12 + 2 × 104 + 15 = 235 minutes, which is why the driver's clock of `Driver and time box`_ decides whether a second round runs. With that clock the latest end is 179 minutes.
+
+Pricing only the reroutes, as 2 × (35 + 30) = 130 minutes, leaves out the loads of the fresh processes, check and snapshot, the proposes, the closing round and the retry, which bring two such rounds to 200 to 220 minutes (DR-8). Doing the apply, the routing and the extraction in one process, and letting the clock gate the second round, closes the budget. ``summary.txt`` gives every stage's time, so the full-size recovery checks each line of this table.
+
+Leakage
+~~~~~~~
+
+At the typical corner ASAP7 leakage falls about tenfold for each Vt step. BUFx2 leaks 13.6 nW in SLVT, 1.34 nW in LVT and 0.14 nW in RVT, so a step saves about 0.9 of the moved leakage. Let ``s`` be the SLVT share of the start's standard-cell leakage and ``l`` its LVT share. Moving a fraction ``f_s`` of the SLVT leakage and ``f_l`` of the LVT leakage one step up saves ``0.9 (f_s s + f_l l)`` of the total, and the bar needs 0.20. With swaps from SLVT alone:
+
+``f_s = 0.20 / (0.9 s) = 0.222 / s``
+
+.. list-table::
+   :header-rows: 1
+
+   * - SLVT share of start leakage ``s``
+     - 1.0
+     - 0.8
+     - 0.6
+     - 0.5
+     - 0.4
+     - 0.3
+   * - SLVT leakage that must move one step ``f_s``
+     - 0.22
+     - 0.28
+     - 0.37
+     - 0.44
+     - 0.56
+     - 0.74
+
+Below ``s`` = 0.22 swaps out of SLVT cannot reach the bar alone. LVT to RVT swaps help little per picosecond. At the slow corner, with 20 ps input slew and 5.76 fF load, BUFx2 rises in 29.3 ps in SLVT, 35.2 ps in LVT and 44.8 ps in RVT. An SLVT to LVT swap then returns 12.3 nW for 5.9 ps (2.1 nW/ps), and an LVT to RVT swap 1.2 nW for 9.6 ps (0.13 nW/ps), about sixteen times less. Removals save a cell's whole leakage and add to the swaps' share. With flops, clock buffers and hold buffers in LVT, the stock flow leaves about 16% of the cells in SLVT, and these may hold 60% of the leakage, so over a third of the SLVT leakage must move (DR-12). The start record of the core in ``runs/core/start`` gives its measured split by Vt and the slack histogram of each scene, and ``f_s`` follows from them by the formula above.
+
+CI
+~~
+
+Each landing's CI aims at 20 minutes. The reduced core (about 5,000 cells, 2 macros) goes through the stock flow once (about 10 minutes), the tool runs on it once (about 4) and the judge once (about 3), 17 minutes in a chain. Rerunning that chain for each planted fault would cost 13 minutes for a fault in the flow settings and 6 for a fault in the tool, about 41 minutes for three faults and the base run (DR-9). Instead a fault in the tool is caught by the unit tests on ``tests/cases``, which take under 2 minutes together and well under one for the tests that catch one fault. A fault in the constraints or the flow settings is caught by static checks, sign-off's early constraint check (about a minute) and the checksums of the frozen settings (seconds). The unit tests and the fault checks need nothing from the stock flow, so they run beside it, and the landing stays at about 18 minutes. CI records its time at every landing.
+
+Judging and bars
+----------------
+
+The start, every noise run and every result are judged alike, by tools in a fresh process, never by the tool's own figures. The SDC of each mode carries the 5% derates on cells and nets, early and late, that sign-off requires.
+
+- ``signoff run signoff/BLOCK.toml --only timing,placement,routing,frozen,equiv`` judges one database. Sign-off empties its output folder ``build/signoff/NAME/`` at every run, so each judged database gets a name of its own through a ``-D`` variable in the configuration's name, and every output folder is kept. It gives slack for each mode and corner, the electrical limits, legal placement, router markers, the frozen logic check against the start, and equivalence with the start's netlist.
+- The judge script, in a fresh ``sta`` process, reads sign-off's final netlist, its SPEF for each corner, the modes' SDC and the Liberty, and gives the figures that sign-off does not. It shares no code with the tool.
+
+The judge script writes one table with the columns ``figure mode corner value unit`` (mode and corner ``-`` where they do not apply), and one with each endpoint's worst slack (``mode corner check endpoint slack_ps``). The snapshot's ``start_figures.tsv`` uses the same figure names, so the two can be compared line by line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - for each
+   * - ``setup_wns_ps``, ``setup_tns_ps``, ``setup_violations``
+     - mode and corner
+   * - ``hold_wns_ps``, ``hold_tns_ps``, ``hold_violations``
+     - mode and corner
+   * - ``slew_violations``, ``capacitance_violations``, ``fanout_violations``
+     - corner
+   * - ``leakage_nw``, and ``leakage_SLVT_nw``, ``leakage_LVT_nw``, ``leakage_RVT_nw``, ``leakage_other_nw``
+     - typical corner, standard cells only
+   * - ``cell_area_um2``, ``cell_count``
+     - standard cells only
+
+Noise is measured before the tool is tuned. We reroute and re-extract the start with no edit at least twice, once on the nets that a dry proposal would reroute and once on a random sample of as many signal nets off the clock network, drawn with a recorded seed. Each run is judged. The spread of an endpoint is the largest difference of its slack from the start over those runs, in the tool's timing and in the judge's. From these runs, recorded in ``runs/core/noise``, we fix the following:
+
+- ``setup_noise_ps`` and ``hold_noise_ps`` are the worst endpoint spread of each check in the tool's timing, rounded up to a picosecond.
+- ``setup_guard_ps`` and ``hold_guard_ps`` are at least the worst endpoint spread plus the largest difference between the tool's slack and the judge's for one endpoint of the start.
+- The band of each judged figure is its largest difference from the start over the runs, in the direction that worsens it.
+
+Neither the guards nor the bands are changed after tuning starts. After a recovery, a no-edit reroute of the result's own nets (every net of its ``route`` and ``route_retry`` lines) is judged as a check on the bands. A figure that it moves beyond its band means the band was too narrow, and that is recorded as a failure.
+
+The bars, measured on the whole block after extraction, against the judged start:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bar
+     - scene
+     - pass
+   * - standard-cell leakage
+     - typical
+     - at most 0.80 of the start
+   * - hold violations and hold TNS
+     - fast, each mode
+     - no more violations than the start plus its band, TNS no worse than the start by more than its band
+   * - setup WNS and TNS
+     - slow, each mode
+     - no worse than the start by more than the band
+   * - slew, capacitance, fanout
+     - every corner
+     - no new violation
+   * - standard-cell area
+     -
+     - no larger than the start
+   * - placement
+     -
+     - legal
+   * - routing
+     -
+     - every net routed with no open or short, and no new router marker
+   * - logic
+     -
+     - the frozen logic check passes and the netlist is proved equal to the start's
+   * - runtime
+     - core
+     - one recovery with its reroutes in under 180 minutes
+
+Input errors
+------------
+
+Bad or unsupported input gives one clear error, names the input, and leaves the design untouched. The start database is only ever read, and on bad input the run folder holds nothing but ``error.txt`` and ``run.log``. The exit status is 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - input
+     - error
+   * - configuration
+     - unknown key, missing required key, a command other than ``set`` or a variable other than ``$env(NAME)``
+   * - ``-out``
+     - the folder exists and is not empty
+   * - any named file
+     - missing or unreadable
+   * - netlist
+     - an instance, master or pin connection that differs from the database's
+   * - database
+     - a signal net with two or more pins and no wires
+   * - ``liberty`` or ``spef``
+     - a corner role (slow, typical, fast) missing, or a master of the database outside ``fill_cells`` and ``tap_cells`` without a model at some corner
+   * - ``modes``
+     - no mode, two modes with one name, an SDC that the timer does not read, or an object in an SDC that matches nothing
+   * - ``vt_pattern``, ``vt_order``
+     - a pattern that no master matches, or a flavour in the names that the order does not list
+   * - supplied SPEF
+     - an unannotated or partially annotated driver, nets or pins that differ from the database's
+   * - supplied SPEF against the tool's own extraction
+     - a net whose total capacitance or resistance differs by more than ``spef_match_pct`` (a SPEF of another route)
+   * - ``-nets`` of a noise run
+     - a net that does not exist, or a file with no net
+   * - ``-changes`` of replay
+     - a line that does not parse, or a start checksum that differs from the database's
+
+Replay checks a line's condition only when the lines before it have been applied. A condition that fails there stops replay with no database written, and it is reported as a stage failure (exit status 2).
+
+Test blocks
+-----------
+
+The tool knows no block by name. The core, its reduced configuration for CI and, later, the L2 slice each have RTL, a smoke bench, one SDC for each mode, a flow configuration and a frozen start, described in ``doc/core.rst``. Either reset of the core clears both sides of every FIFO between its clock domains through a synchronized handshake, and that document gives the rule and its bench runs.

@@ -1,0 +1,12 @@
+create_clock -name clk -period 300 [get_ports clk]
+set_clock_uncertainty -setup 10 [get_clocks clk]
+set_clock_uncertainty -hold 5 [get_clocks clk]
+
+set_input_delay -max 60 -clock clk [get_ports in_a]
+set_input_delay -min 10 -clock clk [get_ports in_a]
+set_output_delay -max 60 -clock clk [get_ports out_y]
+set_output_delay -min 0 -clock clk [get_ports out_y]
+set_load 2 [get_ports out_y]
+set_max_transition 60 [current_design]
+set_max_capacitance 20 [current_design]
+set_max_fanout 2 [current_design]
