@@ -1,0 +1,32 @@
+#!/usr/bin/env bash
+# Reduced core end to end: stock flow, recovery, judge of start and result.
+# time limit: 5400
+set -euo pipefail
+cd "$(dirname "$0")/../.."
+
+out=build/e2e/core_small
+rm -rf "$out"
+mkdir -p "$out"
+
+# START
+make --no-print-directory start-core-small
+
+# RECOVERY
+bin/anahuac-pwr recover -config blocks/core/anahuac_small.cfg -out "$out/recover"
+test -f "$out/recover/result/result.odb"
+test -s "$out/recover/changes.txt"
+test -s "$out/recover/report.tsv"
+
+# REPLAY
+bin/anahuac-pwr replay -config blocks/core/anahuac_small.cfg \
+    -changes "$out/recover/changes.txt" -out "$out/replay"
+tests/e2e/same_layout.sh "$out/recover/result/result.odb" "$out/replay/result/result.odb" "$out/compare"
+
+# JUDGE
+modes="func blocks/core/sdc/func.sdc debug blocks/core/sdc/debug.sdc"
+make --no-print-directory judge CONFIG=signoff/core_small.toml DB=build/start/core_small/start.odb \
+    OUT="$out/judge-start" MODES="$modes"
+make --no-print-directory judge CONFIG=signoff/core_small.toml DB="$out/recover/result/result.odb" \
+    OUT="$out/judge-result" MODES="$modes"
+make --no-print-directory compare START="$out/judge-start/figures.tsv" \
+    RESULT="$out/judge-result/figures.tsv" OUT="$out/bars"

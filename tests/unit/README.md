@@ -1,0 +1,31 @@
+# Unit tests
+
+Each `*.test.sh` is a script that exits 0 when it passes and prints `FAIL: reason` as its last such line when it fails. `tests/run.sh` builds the cases of `tests/cases/` first, runs the tests side by side with a time-out (`-j`, `-t`, a pattern selects by name), and writes each log to `build/tests/NAME.log` and its files to `build/tests/NAME/`. The tests share `common.sh` and `common.tcl`, which time a state with plain OpenSTA, trace a net's wires through its shapes, and read the tool's tables, so that a test never judges the tool with the tool's own code.
+
+The cases are small routed ASAP7 blocks built by `tests/cases/build_case.tcl`. pipe (101 cells and a fakeram7_64x21, two modes) holds a clock tree with a clock gate, port buffers, a swap chain, repeaters, hold buffers, an inverter pair, dont_touch cells from the database and the configuration, a buffer that the SDC names and buffers at macro pins. pipe_reroute is the same netlist on another die, macro place and pin layers. floor (30 cells) has two clock domains, each a register pair with a chain of SLVT buffers. branch (42 cells) has a BUFx2 with four INVx4 branches, one of them to a port, a repeater that carries twelve register inputs and a plain repeater.
+
+Tests that only read a recovery of pipe share one, kept under `build/tests/shared/` with a key of the tool's files. A test is shown to catch its fault by running it on a copy of the tool with the fault planted: copy `bin/` and `lib/` to a folder, edit the copy, and run `TOOL_ROOT=folder tests/run.sh NAME`.
+
+| test | guards | seen to fail on |
+|---|---|---|
+| floor_setup_positive_wns | setup floor is min(start slack, max(scene WNS, 0) + guard), so a positive start WNS is kept; floors.tsv follows the rule; every endpoint of the result stays at its floor less the noise; the tool's start slack equals ours | setup floor written and used as min(slack, guard): "floor of r_a0/D in func_slow setup is 10.000, the rule gives 60.00" |
+| floor_setup_negative_wns | with one endpoint at -20 ps, a passing endpoint is not spent below the guard, and TNS stays | floor written and used as min(slack, WNS + guard): floor of r_a0/D -10 ps where the rule gives 10 |
+| eco_incremental_guides | removing a buffer gives the merged net new guides over every pin and a wire with no open; every net of the round is in one piece | incremental global routing started after the edits: the round stopped on its own guide check; with that check also removed, "merged net sq0 kept its start guides" |
+| side_load_backout | a downsize on a side branch is charged to the sibling endpoint and not proposed, and a failure there names the downsizes in reach and backs out only among them | fits without the driver's pins and no in-session confirmation: "the proposal downsizes a sibling branch"; edits reaching only their output nets: "the out_sib failure does not count side_inv0 in reach" |
+| backout_electrical | one removal that breaks the 110 ps slew limit is the only edit given up | slew failures with no edit in reach: "does not count slew_rep"; with every edit in reach: "counts rep_ok" |
+| stage_failure_keeps_round | a stage failing after round 1 is committed ends the run with status 2 and the outputs of round 1 | outputs taken from the snapshot on a failure: "the result's COMPONENTS are not round 1's" |
+| spef_other_route | a SPEF of a differently routed copy of the netlist is refused by check and recover, with no output | SPEF match tolerance raised to 1e9: "check with another route's SPEF exits 0" |
+| replay_bad_condition | a wrong condition on the first or the last edit, or a wrong start checksum, stops replay with no database; a removal and its restore replay, because conditions hold against the state that earlier lines left | swap and resize conditions not checked: "wrong first condition exits 0"; each replay segment started from the start database: "a removal and its restore exits 1" |
+| replay_equal | replay of a recovery's change list gives the same DEF COMPONENTS and NETS and the same netlist | fill lines skipped in replay: "DEF COMPONENTS differ" |
+| acceptance_noise_allowance | an unedited endpoint under its floor by less than the noise allowance keeps the state clean, by more it fails | allowance removed: "r_w0/D under its floors by less than the noise allowance fails the state"; allowance doubled: "under its fast hold floor by 1 ps more than the allowance is accepted" |
+| sdc_reference_protected | a buffer whose pin the SDC names is never removed and is left alone for sdc_reference | on a copy whose report keeps protection reasons, removal protection turned off: the recovery stops at the SDC check, exit 2 |
+| check_errors | a netlist that differs by a master or a pin, a missing fast corner in Liberty or SPEF, an SDC naming a missing pin or another design, and a SPEF without a net each give status 1, a short error that names the culprit, and only error.txt and run.log | netlist comparison skipped: "master: check exits 0, not 1" |
+| protections | clock tree cells, clock gate, port buffers, dont_touch cells, tie cells, macro and macro pin buffers keep their master and place and are left alone with their reason; no physical cell moves | on a copy whose report keeps protection reasons, clock network protection removed: "ck_left remove is left_alone (macro_pin)"; dont_touch flag of the database ignored: recovery exit 2 |
+| report_outcomes | report.tsv has its columns, one row and one outcome for each instance and move, a listed reason for every left_alone (no_target only on a swap or resize that names no target), a scene for every backed_out, a swap row for every cell with a slower flavour, and commits exactly the net edits of changes.txt | superseded written as "replaced": not a listed reason; first committed key not marked: "the change list makes remove rb2, but report.tsv commits no such edit" |
+| change_list_format | parse rejects a list with no start line, start not first, an unknown verb, a wrong field count, a line that is not a Tcl list, and an empty list; replay of such a list gives status 1 | start line not required: "list no_start gives ok"; lines with unknown verbs dropped: "list unknown_verb gives ok" |
+| config_errors | an unknown key, a missing key, a command, a missing file and a non-number give status 1; a command never runs; a used -out folder is refused and kept | unknown keys accepted: "unknown_key: check exits 0" |
+| annotation_wiring_id | a round's SPEF carries the wiring id of its database; the start's SPEF and a SPEF with another id are refused over the round's wires | wiring id comparison removed: "the other SPEF is read over the round's wires" |
+| moves_targets | swaps go one flavour slower with the same footprint, resizes to a smaller drive of the same function and flavour, no target is dont_use, removals take buffers or inverters | swap target two flavours up: "swap ram_rb0 BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_R" |
+| no_edits_noise_run | a noise run edits nothing, reroutes the listed nets, keeps every cell in place and the wires of every other net | route line left out of the noise round: "holds no route line" |
+| leakage_and_area | the leakage by flavour in the tool's start and result figures equals our own at typical within 0.5%, leakage does not rise and cell area does not grow | census timed at the slow scene: "start leakage_nw: the tool gives 5468.4581 nW, we find 861.085 nW" |
+| run_folder | the run folder holds what the specification lists, floors.tsv, slack.tsv and failures.tsv have their headers, the snapshot's SPEF carries a wiring id, run.log times each stage, and the summary gives leakage by flavour, every scene, every outcome and reason | on a copy of the test that does not ask for apply.log, one reason dropped from the summary: "summary.txt does not count reason clock_network" |
