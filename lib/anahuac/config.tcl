@@ -1,0 +1,204 @@
+namespace eval anahuac {}
+namespace eval anahuac::config {
+  variable required {database netlist modes liberty spef rcx_rules fill_cells}
+
+  variable defaults {
+    vt_pattern {^(.+)_ASAP7_75t_(SL|L|R)$}
+    vt_order {SL L R}
+    dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
+    dont_touch {}
+    tap_cells {}
+    min_routing_layer M2
+    max_routing_layer M7
+    min_clock_routing_layer M4
+    global_route_adjustment 0.25
+    setup_guard_ps 10
+    hold_guard_ps 5
+    reroute_reserve_ps 5
+    setup_noise_ps 4
+    hold_noise_ps 3
+    memory_guard_ps 10
+    spef_match_pct 5
+    max_reroute_rounds 2
+    max_backout_passes 2
+    runtime_limit_min 180
+    round_budget_min 65
+    stage_timeout_min 60
+    threads 8
+  }
+
+  variable numbers {
+    global_route_adjustment setup_guard_ps hold_guard_ps reroute_reserve_ps
+    setup_noise_ps hold_noise_ps memory_guard_ps spef_match_pct
+    runtime_limit_min round_budget_min stage_timeout_min
+  }
+  variable counts {max_reroute_rounds max_backout_passes threads}
+}
+
+# Raise a failure that stage.tcl and the driver turn into an exit status.
+# Kind input is bad input (exit 1), stage is a failure of the tool (exit 2).
+proc anahuac::fail {message {kind input}} {
+  set code [expr {$kind eq "stage" ? "STAGE" : "INPUT"}]
+  return -code error -errorcode [list ANAHUAC $code] $message
+}
+
+proc anahuac::config::read {file} {
+  variable required
+  variable defaults
+
+  if {![file readable $file]} {
+    anahuac::fail "configuration $file cannot be read"
+  }
+  set channel [open $file]
+  set text [::read $channel]
+  close $channel
+
+  # SAFE INTERPRETER
+  # Only set and $env(NAME) work, so a configuration cannot run anything.
+  set interp [interp create -safe]
+  set builtin [$interp eval {info vars}]
+  foreach command [$interp eval {info commands}] {
+    if {$command ne "set"} {
+      $interp hide $command
+    }
+  }
+  foreach {name value} [array get ::env] {
+    $interp eval [list set env($name) $value]
+  }
+  set failed [catch {$interp eval $text} message]
+  if {$failed} {
+    interp delete $interp
+    anahuac::fail "configuration $file: $message"
+  }
+  set values {}
+  foreach name [$interp invokehidden info vars] {
+    if {$name eq "env" || $name in $builtin} {
+      continue
+    }
+    if {[$interp invokehidden array exists $name]} {
+      interp delete $interp
+      anahuac::fail "configuration $file: $name is an array"
+    }
+    dict set values $name [$interp eval [list set $name]]
+  }
+  interp delete $interp
+
+  # KEYS
+  foreach name [lsort [dict keys $values]] {
+    if {$name ni $required && ![dict exists $defaults $name]} {
+      anahuac::fail "configuration $file: unknown key $name"
+    }
+  }
+  foreach name $required {
+    if {![dict exists $values $name]} {
+      anahuac::fail "configuration $file: missing key $name"
+    }
+  }
+  set config [dict merge $defaults $values]
+  validate $file $config
+  return $config
+}
+
+proc anahuac::config::validate {file config} {
+  variable numbers
+  variable counts
+
+  foreach name $numbers {
+    set value [dict get $config $name]
+    if {![string is double -strict $value] || $value < 0} {
+      anahuac::fail "configuration $file: $name must be a number of at least 0, not '$value'"
+    }
+  }
+  foreach name $counts {
+    set value [dict get $config $name]
+    if {![string is integer -strict $value] || $value < 0} {
+      anahuac::fail "configuration $file: $name must be a whole number, not '$value'"
+    }
+  }
+  if {[dict get $config threads] < 1} {
+    anahuac::fail "configuration $file: threads must be at least 1"
+  }
+  if {[dict get $config stage_timeout_min] <= 0} {
+    anahuac::fail "configuration $file: stage_timeout_min must be above 0"
+  }
+
+  foreach name {modes liberty spef} {
+    set value [dict get $config $name]
+    if {[catch {llength $value} length] || $length == 0 || $length % 2} {
+      anahuac::fail "configuration $file: $name must be a list of name and value pairs"
+    }
+  }
+  set seen {}
+  foreach {mode sdc} [dict get $config modes] {
+    if {![regexp {^[A-Za-z][A-Za-z0-9_]*$} $mode]} {
+      anahuac::fail "configuration $file: mode name '$mode' must be a word of letters, digits and underscores"
+    }
+    if {$mode in $seen} {
+      anahuac::fail "configuration $file: mode $mode is given twice"
+    }
+    lappend seen $mode
+  }
+  foreach name {liberty spef} {
+    foreach corner {slow typical fast} {
+      if {![dict exists [dict get $config $name] $corner]} {
+        anahuac::fail "configuration $file: $name has no $corner corner (every corner role slow, typical and fast is needed)"
+      }
+    }
+    foreach corner [dict keys [dict get $config $name]] {
+      if {$corner ni {slow typical fast}} {
+        anahuac::fail "configuration $file: $name names corner '$corner'; the corner roles are slow, typical and fast"
+      }
+    }
+  }
+
+  if {[catch {regexp -- [dict get $config vt_pattern] {}} message]} {
+    anahuac::fail "configuration $file: vt_pattern is not a regular expression: $message"
+  }
+  if {[llength [dict get $config vt_order]] < 2} {
+    anahuac::fail "configuration $file: vt_order needs at least two flavours"
+  }
+  if {[llength [dict get $config fill_cells]] == 0} {
+    anahuac::fail "configuration $file: fill_cells is empty"
+  }
+
+  # The filler placer fills each gap with cells of its neighbours' implant,
+  # and a swap can bring any flavour, so flavoured fill comes in every one.
+  set fill_flavours {}
+  foreach cell [dict get $config fill_cells] {
+    if {[regexp -- [dict get $config vt_pattern] $cell -> base flavour]} {
+      dict set fill_flavours $flavour 1
+    }
+  }
+  if {[dict size $fill_flavours] > 0} {
+    foreach flavour [dict get $config vt_order] {
+      if {![dict exists $fill_flavours $flavour]} {
+        anahuac::fail "configuration $file: fill_cells has no cell of Vt flavour $flavour; the filler placer needs fill of every flavour"
+      }
+    }
+  }
+}
+
+# Every input file, checked before any process starts.
+proc anahuac::config::check_files {config} {
+  set files [list database [dict get $config database] netlist [dict get $config netlist] \
+    rcx_rules [dict get $config rcx_rules]]
+  foreach {mode sdc} [dict get $config modes] {
+    lappend files "SDC of mode $mode" $sdc
+  }
+  dict for {corner paths} [dict get $config liberty] {
+    if {[llength $paths] == 0} {
+      anahuac::fail "liberty of corner $corner lists no file"
+    }
+    foreach path $paths {
+      lappend files "liberty of corner $corner" $path
+    }
+  }
+  dict for {corner path} [dict get $config spef] {
+    lappend files "SPEF of corner $corner" $path
+  }
+  foreach {what path} $files {
+    if {![file isfile $path] || ![file readable $path]} {
+      anahuac::fail "$what: $path does not exist or cannot be read"
+    }
+  }
+}
