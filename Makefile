@@ -15,3 +15,32 @@ test:
 
 test-unit:
 	tests/run.sh unit
+
+# FULL-SIZE CORE
+# Outside CI. Each target reruns only what its inputs' content asks for.
+CORE_MODES = func blocks/core/sdc/func.sdc debug blocks/core/sdc/debug.sdc
+CORE_RUN = build/run/core
+
+judge-start-core: start-core
+	$(MAKE) judge CONFIG=signoff/core.toml DB=build/start/core/start.odb OUT=$(CORE_RUN)/judge-start MODES="$(CORE_MODES)"
+
+recover-core: start-core
+	rm -rf $(CORE_RUN)/recover
+	bin/anahuac-pwr recover -config blocks/core/anahuac.cfg -out $(CORE_RUN)/recover
+	$(MAKE) judge CONFIG=signoff/core.toml DB=$(CORE_RUN)/recover/result/result.odb OUT=$(CORE_RUN)/judge-result MODES="$(CORE_MODES)"
+	$(MAKE) compare START=$(CORE_RUN)/judge-start/figures.tsv RESULT=$(CORE_RUN)/judge-result/figures.tsv \
+		$(if $(wildcard $(CORE_RUN)/judge-noise/figures.tsv),NOISE=$(CORE_RUN)/judge-noise/figures.tsv) OUT=$(CORE_RUN)/bars
+
+replay-core:
+	rm -rf $(CORE_RUN)/replay
+	bin/anahuac-pwr replay -config blocks/core/anahuac.cfg -changes $(CORE_RUN)/recover/changes.txt -out $(CORE_RUN)/replay
+	tests/e2e/same_layout.sh $(CORE_RUN)/recover/result/result.odb $(CORE_RUN)/replay/result/result.odb $(CORE_RUN)/replay-compare
+
+# A no-edit reroute of the nets in NETS (one net a line), judged.
+noise-core: start-core
+	test -n "$(NETS)" || { echo "give NETS=FILE"; exit 2; }
+	rm -rf $(CORE_RUN)/noise
+	bin/anahuac-pwr recover -config blocks/core/anahuac.cfg -no_edits -nets $(NETS) -out $(CORE_RUN)/noise
+	$(MAKE) judge CONFIG=signoff/core.toml DB=$(CORE_RUN)/noise/result/result.odb OUT=$(CORE_RUN)/judge-noise MODES="$(CORE_MODES)"
+
+release-core: judge-start-core recover-core replay-core

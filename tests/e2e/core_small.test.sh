@@ -17,11 +17,6 @@ test -f "$out/recover/result/result.odb"
 test -s "$out/recover/changes.txt"
 test -s "$out/recover/report.tsv"
 
-# REPLAY
-bin/anahuac-pwr replay -config blocks/core/anahuac_small.cfg \
-    -changes "$out/recover/changes.txt" -out "$out/replay"
-tests/e2e/same_layout.sh "$out/recover/result/result.odb" "$out/replay/result/result.odb" "$out/compare"
-
 # JUDGE
 modes="func blocks/core/sdc/func.sdc debug blocks/core/sdc/debug.sdc"
 make --no-print-directory judge CONFIG=signoff/core_small.toml DB=build/start/core_small/start.odb \

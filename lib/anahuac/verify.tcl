@@ -1,0 +1,318 @@
+namespace eval anahuac {}
+namespace eval anahuac::verify {}
+
+# Judges the loaded state against the start. Writes OUTDIR/slack.tsv, figures.tsv and
+# failures.tsv and returns 1 when the state is accepted. The start's router marker count
+# is read from the markers file beside the start figures unless it is given.
+proc anahuac::verify::run {config floors_file start_figures edits_file markers_file outdir {start_markers ""}} {
+  file mkdir $outdir
+  set floors [anahuac::timing::read_floors $floors_file]
+  set start [anahuac::timing::read_figures $start_figures]
+  set start_electrical_file [file rootname $start_figures].electrical.tsv
+  if {![file isfile $start_electrical_file]} {
+    anahuac::fail "the start's electrical violations $start_electrical_file are missing" stage
+  }
+  set start_electrical [anahuac::timing::read_electrical $start_electrical_file]
+  if {$start_markers eq ""} {
+    set start_markers_file [file dirname $start_figures]/markers.txt
+    if {![file isfile $start_markers_file]} {
+      anahuac::fail "the start's router marker count $start_markers_file is missing" stage
+    }
+    set start_markers [anahuac::extract::marker_count $start_markers_file]
+  }
+  set edits [active_edits $edits_file]
+  set costs [anahuac::select::edit_costs $edits_file]
+
+  # TIMING
+  set slacks [anahuac::timing::all_endpoint_slacks]
+  anahuac::timing::write_slack $config $floors_file $outdir/slack.tsv $slacks
+  anahuac::timing::write_figures $outdir/figures.tsv $slacks
+  set now_electrical [anahuac::timing::read_electrical $outdir/figures.electrical.tsv]
+
+  set failures {}
+  dict for {key endpoints} $floors {
+    lassign $key scene check
+    set noise [dict get $config [expr {$check eq "setup" ? "setup_noise_ps" : "hold_noise_ps"}]]
+    set current [expr {[dict exists $slacks $key] ? [dict get $slacks $key] : {}}]
+    set mode [mode_of $scene]
+    set corner [corner_of $scene]
+
+    # ENDPOINTS
+    set start_count 0
+    set start_total 0.0
+    set now_count 0
+    set now_total 0.0
+    set new_violators {}
+    set worsened {}
+    dict for {endpoint entry} $endpoints {
+      lassign $entry start_slack floor
+      if {$start_slack < 0} {
+        incr start_count
+        set start_total [expr {$start_total + $start_slack}]
+      }
+      if {![dict exists $current $endpoint]} {
+        dict set failures [list endpoint $scene $endpoint] [list untimed $floor $check]
+        continue
+      }
+      set slack [dict get $current $endpoint]
+      if {$slack < 0} {
+        incr now_count
+        set now_total [expr {$now_total + $slack}]
+        if {$start_slack >= 0} {
+          lappend new_violators [list $endpoint $slack]
+        }
+        if {$slack < $start_slack} {
+          lappend worsened [list $endpoint $slack $start_slack]
+        }
+      }
+      if {$slack < $floor - $noise} {
+        dict set failures [list endpoint $scene $endpoint] \
+          [list [format %.3f $slack] [format %.3f [expr {$floor - $noise}]] $check]
+      }
+    }
+
+    # SCENE FIGURES
+    # The count may not grow, and TNS may lose at most the noise on each start violator.
+    if {$now_count > $start_count} {
+      foreach entry $new_violators {
+        lassign $entry endpoint slack
+        if {![dict exists $failures [list endpoint $scene $endpoint]]} {
+          dict set failures [list endpoint $scene $endpoint] [list [format %.3f $slack] 0.000 $check]
+        }
+      }
+    }
+    set band [expr {$noise * max($start_count, 1)}]
+    if {$now_total < $start_total - $band - 1e-6} {
+      foreach entry $worsened {
+        lassign $entry endpoint slack start_slack
+        if {![dict exists $failures [list endpoint $scene $endpoint]]} {
+          dict set failures [list endpoint $scene $endpoint] [list [format %.3f $slack] [format %.3f $start_slack] $check]
+        }
+      }
+    }
+    set start_wns [dict get $start [list ${check}_wns $mode $corner]]
+    set now_wns [anahuac::timing::worst $current]
+    if {$now_wns ne "" && $now_wns < $start_wns - $noise} {
+      dict for {endpoint slack} $current {
+        if {$slack < $start_wns - $noise && ![dict exists $failures [list endpoint $scene $endpoint]]} {
+          dict set failures [list endpoint $scene $endpoint] \
+            [list [format %.3f $slack] [format %.3f [expr {$start_wns - $noise}]] $check]
+        }
+      }
+    }
+  }
+
+  # ELECTRICAL
+  dict for {scene kinds} $now_electrical {
+    dict for {kind pins} $kinds {
+      dict for {pin entry} $pins {
+        if {![dict exists $start_electrical $scene $kind $pin]} {
+          lassign $entry value limit
+          dict set failures [list $kind $scene $pin] [list $value $limit ""]
+        }
+      }
+    }
+  }
+
+  # ROUTER MARKERS
+  set markers [read_markers $markers_file]
+  if {[llength $markers] > $start_markers} {
+    foreach marker $markers {
+      lassign $marker layer x1 y1 x2 y2 nets
+      dict set failures [list marker - "$layer $x1 $y1 $x2 $y2"] [list [llength $markers] $start_markers $nets]
+    }
+  }
+
+  # REACH
+  set rows {}
+  dict for {key entry} $failures {
+    lassign $key kind scene object
+    lassign $entry value limit extra
+    switch -- $kind {
+      endpoint {
+        set reach [endpoint_reach $edits $scene $extra $object]
+      }
+      marker {
+        set reach [marker_reach $edits $object $extra]
+      }
+      default {
+        set reach [net_reach $edits [anahuac::select::pin_nets $object]]
+      }
+    }
+    set ordered [lsort -real -decreasing -index 1 [lmap name $reach {
+      list $name [expr {[dict exists $costs $name $scene] ? [dict get $costs $name $scene] : 0.0}]
+    }]]
+    lappend rows [list $kind $scene $object $value $limit [lmap entry $ordered {lindex $entry 0}]]
+  }
+  anahuac::timing::write_tsv $outdir/failures.tsv {kind scene object value_ps limit_ps edits} $rows
+  return [expr {[llength $rows] == 0}]
+}
+
+proc anahuac::verify::mode_of {scene} {
+  foreach entry [anahuac::session::scenes] {
+    if {[lindex $entry 0] eq $scene} {
+      return [lindex $entry 1]
+    }
+  }
+  anahuac::fail "unknown scene $scene in the floors" stage
+}
+
+proc anahuac::verify::corner_of {scene} {
+  foreach entry [anahuac::session::scenes] {
+    if {[lindex $entry 0] eq $scene} {
+      return [lindex $entry 2]
+    }
+  }
+  anahuac::fail "unknown scene $scene in the floors" stage
+}
+
+# EDITS
+
+# Edits of the round that are still in place: dict instance -> nets whose cell, load or
+# driver they change. A removal reaches its input net, which now carries its loads.
+proc anahuac::verify::active_edits {edits_file} {
+  if {![file isfile $edits_file]} {
+    anahuac::fail "edit list $edits_file does not exist" stage
+  }
+  set channel [open $edits_file]
+  set text [read $channel]
+  close $channel
+  set first {}
+  set state {}
+  foreach line [split $text \n] {
+    if {[string trim $line] eq "" || [string index [string trim $line] 0] eq "#"} {
+      continue
+    }
+    set verb [lindex $line 0]
+    switch -- $verb {
+      swap - resize {
+        lassign $line verb name from to
+        if {![dict exists $first $name]} {
+          dict set first $name $from
+        }
+        dict set state $name [list $verb $to]
+      }
+      remove {
+        lassign $line verb name master in_net out_net
+        dict set state $name [list remove $in_net]
+      }
+      restore {
+        lassign $line verb name master in_net out_net
+        dict unset state $name
+      }
+    }
+  }
+  set block [ord::get_db_block]
+  set result {}
+  dict for {name entry} $state {
+    lassign $entry verb detail
+    if {$verb eq "remove"} {
+      dict set result $name [list [anahuac::session::plain $detail]]
+      continue
+    }
+    if {[dict exists $first $name] && [dict get $first $name] eq $detail} {
+      continue
+    }
+    set instance [$block findInst $name]
+    if {$instance eq "NULL"} {
+      continue
+    }
+    set nets {}
+    foreach iterm [$instance getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+        lappend nets [anahuac::session::plain [$net getName]]
+      }
+    }
+    dict set result $name $nets
+  }
+  return $result
+}
+
+proc anahuac::verify::net_reach {edits nets} {
+  set result {}
+  dict for {name edit_nets} $edits {
+    foreach net $edit_nets {
+      if {[dict exists $nets $net]} {
+        lappend result $name
+        break
+      }
+    }
+  }
+  return $result
+}
+
+# Edits on the worst path of an endpoint: its data path and both clock paths.
+proc anahuac::verify::endpoint_reach {edits scene check endpoint} {
+  if {![dict size $edits]} {
+    return {}
+  }
+  set pin [sta::find_pin $endpoint]
+  if {$pin eq "NULL"} {
+    set pin [lindex [get_ports -quiet $endpoint] 0]
+  }
+  if {$pin eq "" || $pin eq "NULL"} {
+    return {}
+  }
+  set delay [expr {$check eq "setup" ? "max" : "min"}]
+  set ends [find_timing_paths -to $pin -scenes $scene -path_delay $delay -group_path_count 1 -endpoint_path_count 1]
+  set nets {}
+  foreach end $ends {
+    set nets [dict merge $nets [anahuac::select::path_nets $end]]
+  }
+  return [net_reach $edits $nets]
+}
+
+# Edits whose nets the marker names, or whose cells lie under its box.
+proc anahuac::verify::marker_reach {edits box nets} {
+  lassign $box layer x1 y1 x2 y2
+  set named {}
+  foreach net $nets {
+    dict set named [anahuac::session::plain $net] 1
+  }
+  set result [net_reach $edits $named]
+  set block [ord::get_db_block]
+  set scale [$block getDbUnitsPerMicron]
+  set left [expr {round($x1 * $scale)}]
+  set bottom [expr {round($y1 * $scale)}]
+  set right [expr {round($x2 * $scale)}]
+  set top [expr {round($y2 * $scale)}]
+  dict for {name edit_nets} $edits {
+    if {$name in $result} {
+      continue
+    }
+    set instance [$block findInst $name]
+    if {$instance eq "NULL"} {
+      continue
+    }
+    set bbox [$instance getBBox]
+    if {[$bbox xMin] <= $right && [$bbox xMax] >= $left && [$bbox yMin] <= $top && [$bbox yMax] >= $bottom} {
+      lappend result $name
+    }
+  }
+  return $result
+}
+
+proc anahuac::verify::read_markers {file} {
+  if {![file isfile $file]} {
+    anahuac::fail "router marker file $file does not exist" stage
+  }
+  set count [anahuac::extract::marker_count $file]
+  set channel [open $file]
+  set markers {}
+  foreach line [split [read $channel] \n] {
+    if {[string trim $line] eq "" || [string index $line 0] eq "#" || [regexp {^count \d+$} $line]} {
+      continue
+    }
+    if {[catch {llength $line} length] || $length != 6} {
+      close $channel
+      anahuac::fail "router marker file $file: cannot read line '$line'" stage
+    }
+    lappend markers $line
+  }
+  close $channel
+  if {[llength $markers] != $count} {
+    anahuac::fail "router marker file $file counts $count markers and lists [llength $markers]" stage
+  }
+  return $markers
+}

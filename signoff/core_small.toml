@@ -1,0 +1,28 @@
+include = "signoff/core.limits.toml"
+design = "designs/core_small.json"
+cells = 5000
+
+[vars]
+work = "build/flow/core_small/results/asap7/core_small/base"
+odb = "build/flow/core_small/results/asap7/core_small/base/6_final.odb"
+
+[files]
+synth = "$work/1_2_yosys.v"
+odb = "$odb"
+gds = "$work/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["blocks/core/sdc/func.sdc"]
+
+[[mode]]
+name = "debug"
+sdc = ["blocks/core/sdc/debug.sdc"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["blocks/core/rtl/ram/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeram7_64x21"
+model = ["blocks/core/rtl/ram/fakeram7_64x21.sv"]
