@@ -1,0 +1,27 @@
+include = "signoff/core.limits.toml"
+design = "designs/core.json"
+cells = 45000
+
+[vars]
+work = "build/flow/core/results/asap7/core/base"
+
+[files]
+synth = "$work/1_2_yosys.v"
+odb = "$work/6_final.odb"
+gds = "$work/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["blocks/core/sdc/func.sdc"]
+
+[[mode]]
+name = "debug"
+sdc = ["blocks/core/sdc/debug.sdc"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["blocks/core/rtl/ram/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeram7_64x21"
+model = ["blocks/core/rtl/ram/fakeram7_64x21.sv"]
