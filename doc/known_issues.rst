@@ -1,7 +1,42 @@
 Known issues
 ============
 
-What is not built or not met yet, with the reason for each.
+Every missed target, failing test, unbuilt part and known weakness is listed here with its reason. Figures name the run that made them, and the runs are recorded under runs/.
+
+Not met or not run yet
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - item
+     - state and reason
+   * - Leakage, timing and area bars on the full-size core
+     - Not judged. The full-size start was still being built when this was written, and a recovery with its reroutes takes two to three hours on it. The bars have been judged only on the reduced core (runs/core_small/recover).
+   * - Noise runs on the full-size core
+     - Not run. They need the recorded start. Until they are judged, ``setup_guard_ps``, ``hold_guard_ps``, ``setup_noise_ps``, ``hold_noise_ps`` and ``reroute_reserve_ps`` in blocks/core/anahuac.cfg are the defaults of the specification, not measurements.
+   * - Dry proposal for the first noise run
+     - No command writes the nets that a dry proposal would reroute. The noise run of the result's own nets works (the reduced core's end-to-end test runs it).
+   * - Frozen bands inside the tool
+     - Acceptance checks each endpoint against its floor less the noise spread, but the bars' WNS, TNS and violation-count bands are not yet carried to the tool by any configuration key.
+   * - Runtime of 180 minutes on the core
+     - Not measured. On the reduced core (about 15,000 instances) a reroute round took 8 to 14 minutes and a whole two-round recovery 42 minutes. Detailed routing makes full passes over the block even for a few nets, so a round on the full core is estimated at 25 to 35 minutes.
+   * - Replay of a full-size recovery
+     - Not run. Replay reproduced the layout exactly on gcd and on the reduced core in development runs, and the unit tests replay_equal and replay_bad_condition pass on small cases.
+   * - Time-box derivation
+     - The specification derives the round bounds with a back-out pass budget of 70 minutes, while the driver budgets a pass at the measured time of the round's own ECO. The derivation has to be redone with the measured times of the full-size run.
+   * - Reduced core size
+     - core_small maps to about 11,800 cells (about 15,000 instances with the flow's buffers) against the planned 5,000, so CI's end-to-end test takes about an hour, not 20 minutes. It is the same RTL with one I-cache way, no D-cache ways, 16 registers and the iterative multiplier; its pipeline and CSRs alone come to about 9,400 generic cells.
+   * - CI time
+     - The end-to-end test on the reduced core (flow, recovery with one reroute round, noise run, three judgements) dominates CI at about an hour, over the 20-minute aim.
+   * - Start's slow-corner WNS
+     - The full-size flow at 1150 ps closed at +18.9 ps (1.6% of the period), under the 5 to 10% that the requirements assume, so the period went to 1200 ps, where earlier runs closed at +98.6 and +101.7 ps (runs/core/period.md).
+   * - L2 slice and the core after a netlist drop
+     - Second release. Not started.
+
+Weaknesses
+----------
 
 .. list-table::
    :header-rows: 1
@@ -9,25 +44,19 @@ What is not built or not met yet, with the reason for each.
 
    * - item
      - reason
-   * - Tool, test blocks, sign-off configuration and judge script
-     - Being written. Nothing has run end to end yet, so no bar has been judged.
-   * - Start of the full-size core not frozen
-     - The core has not been through the stock flow at full size. Its leakage split by Vt and its slack histograms are not recorded, so the share of SLVT leakage that must move (specification, Budgets) is not known for it.
-   * - Noise runs on the core
-     - They need the frozen start. Until they are judged, the guards, ``setup_noise_ps``, ``hold_noise_ps`` and the bars' bands in the configuration examples are starting values, not measurements.
-   * - Frozen bands inside the tool
-     - Acceptance after a reroute checks each scene's WNS, TNS and violation counts against the bars' frozen bands, but no configuration key carries the bands to the tool yet.
-   * - Dry proposal for the first noise run
-     - The first noise run needs the nets that a dry proposal would reroute, and no command writes that list yet.
-   * - Time box settings
-     - The derivation in the specification (Driver and time box) gives ``round_budget_min`` of 90 and a back-out pass budget of 70 minutes. The Configuration example still shows 65, and the pass budget is not a configuration key.
-   * - Runtime of 180 minutes on the core
-     - Not measured. The stage budgets are estimates until the full-size recovery reports each stage's time.
-   * - Replay of a full-size recovery
-     - Not run. The replay unit tests cover conditions and equality on small cases only.
-   * - CI fault table
-     - Not drawn yet, so no planted fault has been shown to be caught, and the CI time is not measured.
-   * - L2 slice
-     - Second release. Not started.
-   * - Core after a netlist drop
-     - Second release. Not started.
+   * - Leakage reads about half of Liberty's figure
+     - OpenSTA treats the ASAP7 leakage conditions, which name the output pin, as independent of the input, so BUFx2_ASAP7_75t_SL reads 6.81 nW where its Liberty entry is 13.6 nW. The tool and the judge both use OpenSTA, so the ratio that the bar judges is unaffected, but absolute figures do not match the specification's Budgets.
+   * - Electrical violations are judged by count
+     - The judge compares counts for each corner, so a violation fixed on one pin and a new one on another would pass. The tool itself compares pin by pin.
+   * - Unconfirmed router markers
+     - New markers are confirmed one by one with a box check (about 7 s each). Above 40 new markers all are kept unconfirmed, which can cause needless back-outs.
+   * - Fill after a swap-only round
+     - Fill beside a swapped cell keeps its old Vt flavour. check_placement passes and the kit has no implant rule in its deck, so this is not checked.
+   * - DRT-1231 retry
+     - Never seen in a real run. The path was exercised only by injecting the error through a test hook.
+   * - Chained removals
+     - A chain of removals proposed against a stale input net fails its change-list condition and stops the run (exit 2), from the last committed checkpoint.
+   * - Weak planted faults
+     - Two of the three tool faults in tests/faults/faults.tsv may be equivalent in practice (a boundary between floating-point values), and both settings faults are caught only by the freeze checksums, since sign-off does not read those files.
+   * - sta crash on fanout counts
+     - sta::max_fanout_violation_count crashes in this build, so the judge counts fanout violations from the report text.

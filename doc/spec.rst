@@ -90,7 +90,7 @@ The configuration is one Tcl file. It is evaluated in a safe interpreter in whic
      - ``2``, ``2``
      - loop bounds (see `Driver and time box`_)
    * - ``runtime_limit_min``, ``round_budget_min``
-     - ``180``, ``65``
+     - ``180``, ``90``
      - the driver's clock (see `Driver and time box`_)
    * - ``stage_timeout_min``
      - ``60``
@@ -272,7 +272,7 @@ A checkpoint is a database, its SPEF for each corner and the change-list lines t
 
 A stage fails when its process crashes, exits with an error, prints an error that the stage does not expect, or runs past ``stage_timeout_min``. Any stage failure other than DRT-1231 ends the run from the last committed checkpoint. Finish then writes ``result/``, the change list and the report from that checkpoint, the candidates of the failed round end as ``reverted``, and ``summary.txt`` and ``error.txt`` name the stage and its error. The closing round is skipped, and the exit status is 2. A failure in check or snapshot writes no result, because nothing has been committed and the start is never written.
 
-The driver keeps a clock from the start of the command, and it starts work only if the work's budget still fits under ``runtime_limit_min``. A reroute round starts only if the elapsed time plus ``round_budget_min`` fits. That budget covers the round's propose (8 minutes), its ECO (35), a DRT-1231 retry (25), its verify (6) and the closing round with finish (15), 89 minutes in all, so we use 90 on the core. A back-out pass starts only if the elapsed time plus 70 minutes fits, which covers the pass with its verify (30), a retry (25) and the closing round with finish (15). When neither fits, the driver goes to the closing round. The stage budgets are those of `Budgets`_.
+The driver keeps a clock from the start of the command, and it starts work only if the work's budget still fits under ``runtime_limit_min``. A reroute round starts only if the elapsed time plus ``round_budget_min`` fits. That budget covers the round's propose (8 minutes), its ECO (35), a DRT-1231 retry (25), its verify (6) and the closing round with finish (15), 89 minutes in all, so we use 90 on the core. A back-out pass starts only if the elapsed time plus the measured time of the round's own ECO fits, since a pass reroutes the same block and costs about as much. When neither fits, the driver goes to the closing round. The stage budgets are those of `Budgets`_.
 
 On the core the round bounds follow from this clock. Check and snapshot are budgeted at 12 minutes, so round 1 starts then, and its verify ends at 61 at the earliest. A pass can start until minute 110, so a second pass fits (61 to 91, then 91 to 121) and a third never does, which gives ``max_backout_passes`` of 2. A round can start until minute 90, and round 2 cannot end before minute 110, so a third round never fits, which gives ``max_reroute_rounds`` of 2. Round 2 itself runs only if round 1 has ended by minute 90, which rules out a round 1 that needed a back-out pass. Its verify then ends by minute 164, after which no pass fits, so round 2 is either clean or reverted. The latest end is 90 + 74 + 15 = 179 minutes.
 

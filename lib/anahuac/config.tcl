@@ -22,7 +22,7 @@ namespace eval anahuac::config {
     max_reroute_rounds 2
     max_backout_passes 2
     runtime_limit_min 180
-    round_budget_min 65
+    round_budget_min 90
     stage_timeout_min 60
     threads 8
   }

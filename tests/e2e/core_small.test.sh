@@ -23,5 +23,23 @@ make --no-print-directory judge CONFIG=signoff/core_small.toml DB=build/start/co
     OUT="$out/judge-start" MODES="$modes"
 make --no-print-directory judge CONFIG=signoff/core_small.toml DB="$out/recover/result/result.odb" \
     OUT="$out/judge-result" MODES="$modes"
+
+# NOISE
+# A no-edit reroute of the result's own nets gives each bar its noise band.
+tclsh <<TCL > "$out/nets.txt"
+set channel [open $out/recover/changes.txt]
+foreach line [split [read \$channel] \n] {
+    if {[lindex \$line 0] in {route route_retry}} {
+        foreach net [lindex \$line 1] { puts [list \$net] }
+    }
+}
+TCL
+sort -u -o "$out/nets.txt" "$out/nets.txt"
+test -s "$out/nets.txt"
+bin/anahuac-pwr recover -config blocks/core/anahuac_small.cfg -no_edits -nets "$out/nets.txt" -out "$out/noise"
+make --no-print-directory judge CONFIG=signoff/core_small.toml DB="$out/noise/result/result.odb" \
+    OUT="$out/judge-noise" MODES="$modes"
+
+# BARS
 make --no-print-directory compare START="$out/judge-start/figures.tsv" \
-    RESULT="$out/judge-result/figures.tsv" OUT="$out/bars"
+    RESULT="$out/judge-result/figures.tsv" NOISE="$out/judge-noise/figures.tsv" OUT="$out/bars"

@@ -1,0 +1,56 @@
+# Reduced core recovery
+
+The reduced core (core_small, about 14,900 standard cells and 2 macros after the stock flow at 1200 ps) was recovered with the configuration of blocks/core/anahuac_small.cfg before its round limit was cut to one for CI, so this run had two reroute rounds, two back-out passes and the closing swap round. The start was the stock flow's final database of that configuration. The tool's library was the working tree between commits 385311a and 3f325b1 (the engine's select.tcl changed again after the run began). The start, the result and a no-edit reroute of the result's own 118 nets were each judged by `make judge` in fresh sign-off and sta processes, and bars.tsv beside this note is compare.tcl's output.
+
+We ran it to see the whole loop on a block with two modes, macros and a real clock tree before the full-size core is ready. It decided two things. The noise run is needed in CI, because without its bands the debug mode's slow WNS failed by 0.03 ps (484.659 to 484.627 ps) on a path that no edit touches. And a noise net list must hold one Tcl list element a line, since escaped bus names such as `read_binary_next\[0\]` otherwise lose their backslashes (the first noise run stopped on that, exit 1, and wrote nothing).
+
+## Result
+
+| figure | start | result | noise band | verdict |
+|---|---|---|---|---|
+| standard-cell leakage at typical (nW) | 17,786.6 | 8,002.2 (-55.0%) | | pass (limit 14,229.3) |
+| func setup WNS, slow (ps) | 75.486 | 76.657 | 1.155 | pass |
+| debug setup WNS, slow (ps) | 484.659 | 484.627 | 0.135 | pass |
+| setup TNS, slow, both modes (ps) | 0 | 0 | 0 | pass |
+| hold violations and TNS, fast, both modes | 0 | 0 | 0 | pass |
+| slew, capacitance, fanout violations, every corner | 0 | 0 | | pass |
+| standard-cell area (um2) | 2,076.32 | 2,065.67 | | pass |
+
+Sign-off's timing, placement and routing groups passed on all three databases (10 checks each, SIGNOFF PARTIAL because the other groups were left out).
+
+## Tool figures
+
+Leakage by flavour in the tool's own timing (nW):
+
+| flavour | start | result |
+|---|---|---|
+| SLVT | 9,270.6 | 3,428.1 |
+| LVT | 7,052.8 | 2,618.0 |
+| RVT | 1,461.9 | 1,954.8 |
+
+| round | outcome |
+|---|---|
+| 1 | committed, 1,342 edits, no back-out |
+| 2 | committed, 34 edits kept, 1 removal backed out in one pass |
+| closing | committed, 723 swaps |
+
+Of 30,641 candidates, 2,099 were committed, 1 was backed out and 28,541 were left alone (19,192 no_target, 4,364 dont_use, 2,275 superseded, 958 clock_network, 844 no_slack, 336 port_buffer, 260 memory_guard, 242 electrical, 43 not_reached, 27 macro_pin). 52 buffer removals and 6 hold-cell removals were committed.
+
+| stage | seconds |
+|---|---|
+| check | 70 |
+| extract and snapshot | 165 |
+| propose, round 1 | 267 |
+| ECO, round 1 | 507 |
+| verify, round 1 | 66 |
+| propose, round 2 | 209 |
+| ECO and verify, round 2 | 489 |
+| back-out pass | 468 |
+| closing round and its verify | 267 |
+| whole recovery | 2,514 (41.9 min) |
+
+The no-edit reroute of the same nets took 11.6 minutes.
+
+## Not checked
+
+Replay of this change list, the frozen and equivalence checks of sign-off, and DRC were not run on this result.
