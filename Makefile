@@ -11,7 +11,7 @@ SHELL := /bin/bash
 
 # CI ENTRY
 test:
-	tests/run.sh
+	scripts/test_all.sh
 
 test-unit:
 	tests/run.sh unit

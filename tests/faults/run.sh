@@ -103,6 +103,9 @@ make_copy() {
 # Runs a command in a copy, with the tool taken from that copy.
 in_copy() {
     local copy=$1 command=$2
+    # The suite's end-to-end test runs the block's flow, which a fault in the
+    # tool does not need, so a copy runs the unit tests alone.
+    [ "$command" = "tests/run.sh" ] && command="tests/run.sh unit/"
     (cd "$copy" && exec env -u TOOL_ROOT -u ANAHUAC_LIB timeout --kill-after=30 "$limit" bash -c "$command")
 }
 

@@ -12,8 +12,21 @@ The specification is doc/spec.rst, the user guide doc/user_guide.rst, the review
 
 ## Tests
 
-`make test` is the test command. It runs the unit tests on small routed cases in tests/cases and the tool end to end on the reduced core (stock flow, recovery, judge), and ends with a line `N passed, N failed`. `.ci/run` installs what it needs and calls it.
+`make test` is the test command. It runs the unit tests on small routed cases in tests/cases, the tool end to end on the reduced core (stock flow, recovery with one reroute round, a no-edit noise reroute, three judgements) and the planted faults of tests/faults, and ends with a line `N passed, N failed`. The end-to-end test takes about an hour. `.ci/run` installs what it needs and calls it.
 
 ## Status
 
-Status is kept below with the commit that each figure comes from.
+Figures come from the runs recorded under runs/, each named with its commit.
+
+| requirement | state | figure and run |
+|---|---|---|
+| 20% less typical-corner standard-cell leakage on the full-size core | open | the full-size start was not finished when this was written |
+| the bars on the reduced core (leakage, setup, hold, electrical, area) | met in one run | leakage 17,786.6 to 8,002.2 nW (-55.0%), all 28 bars inside the noise bands of a no-edit reroute (runs/core_small, tool between 385311a and 3f325b1) |
+| recovery under 180 minutes on the core | open | 41.9 minutes on the reduced core; not run at full size |
+| replay gives the same layout | met on small cases | unit test replay_equal; not run at full size |
+| each serious design-review finding has its test | met | tests/unit, listed in doc/design_review.rst |
+| CI plants faults and catches each | built | tests/faults (three tool faults, two settings faults, seed 17) |
+| full-size core start, frozen and judged | open | flow runs at 1150 and 1200 ps in runs/core/period.md; the start is not recorded yet |
+| L2 slice, core after a netlist drop | not started | second release |
+
+Everything not met, and every weakness found so far, is in doc/known_issues.rst.
