@@ -36,6 +36,7 @@ if [ "$mode" = "--check" ]; then
     exit 0
 fi
 
+mkdir -p "$(dirname "$record")"
 {
     echo "# written by scripts/freeze.sh when the start was recorded"
     echo "$current"

@@ -1274,8 +1274,16 @@ proc anahuac::select::confirm {targets start_electrical batch {limit 40}} {
         dict set chosen [dict get $edit instance] [list $edit electrical]
       }
     }
-    if {[dict size $chosen] == 0 || $pass == $limit - 2} {
-      # nothing in reach, or no end in sight: the whole batch goes, once
+    if {$pass == $limit - 2} {
+      # no end in sight: the batch's edits in the fanin of every failing endpoint go
+      foreach failure $failures {
+        foreach edit [edits_in_fanin [lindex $failure 1] $batch_names] {
+          dict set chosen [dict get $edit instance] [list $edit no_slack]
+        }
+      }
+    }
+    if {[dict size $chosen] == 0} {
+      # nothing in reach: the whole batch goes, once
       if {$fallback} {
         anahuac::fail "endpoints fall under their targets with no edit in reach, such as\
           [lindex [lindex $failures 0] 1] in [lindex [lindex $failures 0] 0]" stage
@@ -1328,6 +1336,119 @@ proc anahuac::select::edits_in_fanin {endpoint {names {}}} {
     }
   }
   return $result
+}
+
+# SLACK SHARING
+
+# The worst path of every endpoint near its target keeps, in rank order, the predicted costs
+# of the edits on it within its room over that target; an edit that would overdraw any such
+# path is left out. Returns {kept crowded}.
+proc anahuac::select::share_paths {ranked targets} {
+  set by_net {}
+  set worst_cost {}
+  foreach candidate $ranked {
+    set name [dict get $candidate instance]/[dict get $candidate move]
+    foreach {pin net} [dict get $candidate inputs] {
+      if {$net ne ""} {
+        dict lappend by_net [anahuac::session::plain $net] [list $name side]
+      }
+    }
+    foreach {pin net} [dict get $candidate outputs] {
+      if {$net ne ""} {
+        dict lappend by_net [anahuac::session::plain $net] [list $name through]
+      }
+    }
+    dict for {key cost} [dict get $candidate through] {
+      set cost [edit_cost $candidate $key]
+      if {![dict exists $worst_cost $key] || $cost > [dict get $worst_cost $key]} {
+        dict set worst_cost $key $cost
+      }
+    }
+  }
+
+  set rooms {}
+  set paths_of {}
+  dict for {key endpoints} $targets {
+    if {![dict exists $worst_cost $key] || [dict get $worst_cost $key] < 0.01} {
+      continue
+    }
+    lassign $key scene check
+    set highest ""
+    dict for {endpoint target} $endpoints {
+      if {$highest eq "" || $target > $highest} {
+        set highest $target
+      }
+    }
+    set reach [expr {min(100.0, 10.0 * [dict get $worst_cost $key])}]
+    set delay [expr {$check eq "setup" ? "max" : "min"}]
+    set ends [find_timing_paths -scenes $scene -path_delay $delay -group_path_count 100000000 \
+      -endpoint_path_count 1 -unique_paths_to_endpoint \
+      -slack_max [sta::time_sta_ui [expr {($highest + $reach) * 1e-12}]]]
+    foreach end $ends {
+      set endpoint [get_full_name [$end pin]]
+      if {![dict exists $endpoints $endpoint]} {
+        continue
+      }
+      set room [expr {max(0.0, [anahuac::timing::ps [$end slack]] - [dict get $endpoints $endpoint])}]
+      # an edit whose output net the path crosses is on it; one whose input net only, beside it
+      set members {}
+      foreach net [dict keys [path_nets $end]] {
+        if {[dict exists $by_net $net]} {
+          foreach {member kind} [concat {*}[dict get $by_net $net]] {
+            if {![dict exists $members $member] || $kind eq "through"} {
+              dict set members $member $kind
+            }
+          }
+        }
+      }
+      if {![dict size $members]} {
+        continue
+      }
+      set index [llength $rooms]
+      lappend rooms [list $key $room]
+      dict for {member kind} $members {
+        dict lappend paths_of $member [list $index $kind]
+      }
+    }
+  }
+
+  set used {}
+  set planned {}
+  set kept {}
+  set crowded {}
+  foreach candidate $ranked {
+    set instance [dict get $candidate instance]
+    set name $instance/[dict get $candidate move]
+    # another move of the same cell already holds its share
+    if {[dict exists $planned $instance] || ![dict exists $paths_of $name]} {
+      lappend kept $candidate
+      continue
+    }
+    set fits 1
+    set charges {}
+    foreach entry [dict get $paths_of $name] {
+      lassign $entry index kind
+      lassign [lindex $rooms $index] key room
+      set cost [dict get $candidate $kind $key]
+      set taken [expr {[dict exists $used $index] ? [dict get $used $index] : 0.0}]
+      if {$taken + $cost > $room + 1e-6} {
+        set fits 0
+        break
+      }
+      lappend charges $index $cost
+    }
+    if {!$fits} {
+      lappend crowded $candidate
+      continue
+    }
+    foreach {index cost} $charges {
+      set taken [expr {[dict exists $used $index] ? [dict get $used $index] : 0.0}]
+      dict set used $index [expr {$taken + $cost}]
+    }
+    dict set planned $instance 1
+    lappend kept $candidate
+  }
+  return [list $kept $crowded]
 }
 
 # PROPOSE
@@ -1450,12 +1571,23 @@ proc anahuac::select::propose {config floors_file pool_file moves outdir} {
   set ranked [ordered_pairs $ranked]
   puts $log "ranked [llength $ranked] after room checks, [expr {([clock milliseconds] - $began) / 1000.0}] s"
 
+  # SLACK SHARING
+  lassign [share_paths $ranked $targets] ranked crowded
+  foreach candidate $crowded {
+    dict set candidate outcome left_alone
+    dict set candidate detail no_slack
+    lappend closed $candidate
+  }
+  puts $log "[llength $ranked] fit their paths' shares, [llength $crowded] do not,\
+    [expr {([clock milliseconds] - $began) / 1000.0}] s"
+
   # BATCHES
   # Removals go first and alone, since their stand-in delays are fixed when annotated.
   set proposed {}
   set given {}
   set deferrals {}
-  # Removals go in batches of at most 150, since each one given up re-annotates the rest.
+  # Removals go in one batch of at most 100 a propose, since each one given up re-annotates
+  # the rest and the reroute confirms them anyway; the others wait for the next round.
   # Swaps and downsizes with ample room go in large batches, the tight ones in batches of 300.
   foreach phase {removal loose tight} {
     set queue {}
@@ -1466,9 +1598,17 @@ proc anahuac::select::propose {config floors_file pool_file moves outdir} {
         lappend queue $candidate
       }
     }
+    if {$phase eq "removal" && [llength $queue] > 100} {
+      foreach candidate [lrange $queue 100 end] {
+        dict set candidate outcome open
+        dict set candidate detail ""
+        lappend closed $candidate
+      }
+      set queue [lrange $queue 0 99]
+    }
     switch -- $phase {
-      removal { set batch_size 150 }
-      loose { set batch_size [expr {max(300, [llength $queue] / 2)}] }
+      removal { set batch_size 100 }
+      loose { set batch_size [expr {max(300, [llength $queue] / 4)}] }
       tight { set batch_size 300 }
     }
     while {[llength $queue]} {
@@ -1584,6 +1724,17 @@ proc anahuac::select::propose {config floors_file pool_file moves outdir} {
         [expr {([clock milliseconds] - $began) / 1000.0}] s"
       flush $log
       set queue $deferred
+    }
+  }
+
+  # An inverter pair goes whole or not at all.
+  dict for {name candidate} $proposed {
+    set partner [dict get $candidate partner]
+    if {$partner ne "" && ![dict exists $proposed $partner]} {
+      dict unset proposed $name
+      dict set candidate outcome open
+      dict set candidate detail ""
+      lappend closed $candidate
     }
   }
 
