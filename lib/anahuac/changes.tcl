@@ -503,15 +503,31 @@ proc anahuac::changes::pin_boxes {net} {
 # its box touches a guide.
 proc anahuac::changes::guides_cover_pins {net} {
   set guides {}
+  set pitch ""
   foreach guide [$net getGuides] {
     set box [$guide getBox]
     lappend guides [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    set side [expr {min([$box xMax] - [$box xMin], [$box yMax] - [$box yMin])}]
+    if {$pitch eq "" || $side < $pitch} {
+      set pitch $side
+    }
   }
+  if {[llength $guides] == 0} {
+    return 0
+  }
+
+  # The global router places a pin in the gcell of its access point, which can
+  # be the neighbour of the gcell that holds the pin's shape, so a guide one
+  # gcell away still serves the pin.
   foreach pin [pin_boxes $net] {
     lassign $pin x1 y1 x2 y2
     set covered 0
     foreach guide $guides {
       lassign $guide gx1 gy1 gx2 gy2
+      set gx1 [expr {$gx1 - $pitch}]
+      set gy1 [expr {$gy1 - $pitch}]
+      set gx2 [expr {$gx2 + $pitch}]
+      set gy2 [expr {$gy2 + $pitch}]
       if {$x1 <= $gx2 && $x2 >= $gx1 && $y1 <= $gy2 && $y2 >= $gy1} {
         set covered 1
         break
