@@ -22,7 +22,7 @@ reason = "asserted asynchronously at the pins, released through a synchronizer i
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["*write_gray*", "*read_gray*", "*write_binary*", "*read_binary*"]
+from = ["*fifo.*_gray*", "*fifo.*_binary*"]
 gated_by = ["*core_link.link_up", "*bus_link.link_up"]
 reason = "Gray-coded FIFO pointers, cleared while the link is down; synthesis keeps one register for the top bit, which the Gray and binary counts share"
 

@@ -4,10 +4,11 @@ cells = 45000
 
 [vars]
 work = "build/flow/core/results/asap7/core/base"
+odb = "build/flow/core/results/asap7/core/base/6_final.odb"
 
 [files]
 synth = "$work/1_2_yosys.v"
-odb = "$work/6_final.odb"
+odb = "$odb"
 gds = "$work/6_final.gds"
 
 [[mode]]

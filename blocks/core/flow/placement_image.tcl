@@ -1,4 +1,3 @@
-# Run headless, with QT_QPA_PLATFORM=offscreen.
 proc draw_placement {} {
     gui::fit
     gui::set_display_controls "*" visible false
@@ -18,4 +17,6 @@ proc draw_placement {} {
 }
 
 read_db $::env(CORE_IMAGE_ODB)
+
+# With no display, run with QT_QPA_PLATFORM=offscreen.
 gui::show draw_placement false

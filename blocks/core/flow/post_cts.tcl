@@ -1,6 +1,8 @@
 # MACRO CLOCKS
-# Each macro clock pin joins the leaf net of the register tree whose driver is
-# nearest to it.
+# Each macro clock pin gets a buffer of its own, fed from the net that feeds
+# the nearest leaf buffer of the register tree, so that it is clocked with the
+# flops. A RAM's clock pin (25 fF) hung on a leaf net itself slowed the edges
+# of the flops beside it past 60 ps.
 proc core_tree_leaves {root} {
     set block [ord::get_db_block]
     set leaves {}
@@ -23,33 +25,51 @@ proc core_tree_leaves {root} {
         }
         set driver [$net getFirstOutput]
         if {$registers && $driver ne "NULL"} {
-            lappend leaves [list $net [$driver getInst]]
+            lappend leaves [$driver getInst]
         }
     }
     return $leaves
 }
 
 set block [ord::get_db_block]
+set buffer_master [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]]
+set leaves [dict create]
+foreach entry $::core_macro_clocks {
+    lassign $entry name root
+    if {![dict exists $leaves $root]} { dict set leaves $root [core_tree_leaves $root] }
+}
+
+set count 0
 foreach entry $::core_macro_clocks {
     lassign $entry name root
     set inst [$block findInst $name]
-    set box [[$inst findITerm clk] getBBox]
+    set pin [$inst findITerm clk]
+    set box [$pin getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
     set best ""
     set best_distance 0
-    foreach leaf [core_tree_leaves $root] {
-        lassign $leaf net driver
-        lassign [$driver getLocation] driver_x driver_y
-        set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+    foreach leaf [dict get $leaves $root] {
+        lassign [$leaf getLocation] leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
         if {$best eq "" || $distance < $best_distance} {
-            set best $net
+            set best $leaf
             set best_distance $distance
         }
     }
-    [$inst findITerm clk] connect $best
-    puts "Macro $name clock on [$best getName], [expr {$best_distance / 1000.0}] um from its driver"
+    set buffer [odb::dbInst_create $block $buffer_master clkbuf_macro_$count]
+    set net [odb::dbNet_create $block clknet_macro_$count]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [[$best findITerm A] getNet]
+    [$buffer findITerm Y] connect $net
+    $pin connect $net
+    lassign [$best getLocation] leaf_x leaf_y
+    $buffer setLocation [expr {($leaf_x + $x) / 2}] [expr {($leaf_y + $y) / 2}]
+    $buffer setPlacementStatus PLACED
+    puts "Macro $name clocked by clkbuf_macro_$count beside [$best getName], [expr {$best_distance / 1000.0}] um away"
+    incr count
 }
+global_connect
 
 # TIMING REPAIR
 set ::clock_tree_built 1

@@ -28,7 +28,7 @@ fingerprint() {
 }
 
 final=$(find "$work/results" -name 6_final.odb 2>/dev/null | head -1 || true)
-if [ -n "$final" ] && fingerprint . | cmp -s - "$work/inputs.sha256"; then
+if [ -n "$final" ] && [ "$(fingerprint .)" = "$(cat "$work/inputs.sha256" 2>/dev/null)" ]; then
     echo "$name: inputs unchanged, keeping $final"
     exit 0
 fi

@@ -2,7 +2,7 @@
 
 The core clock period was found by runs of the stock flow on core_top. We wanted the start's slow-corner setup WNS in the func mode positive and between 5 and 10% of the period, with the flow's own repair doing what it can. The bus clock is twice the core period and the debug clock four times it, so the three move together (blocks/core/sdc/periods.sdc).
 
-Slack in the table is the worst setup slack at the slow corner over the merged SDC, as the flow's hooks print it after each stage (`SLACK` lines in the logs). Clocks are ideal up to detailed placement and propagated from the tree on. Parasitics are estimated up to global routing; the final column reads the OpenRCX SPEF for each corner. Sign-off's figure for the same database is given where it was run.
+Slack in the table is the worst setup slack at the slow corner over the merged SDC, as the flow's hooks print it after each stage (`SLACK` lines in the logs). Clocks are ideal up to detailed placement and propagated from the tree on. Parasitics are estimated up to global routing; the final column reads the OpenRCX SPEF for each corner. Sign-off is `signoff run --only timing,placement,routing` on the same database.
 
 ## Runs
 
@@ -10,11 +10,13 @@ Slack in the table is the worst setup slack at the slow corner over the merged S
 |---|---|---|---|---|---|---|---|---|---|---|
 | 1 | 1000 | 30 | 58 | -108 | -162 | -67 | | | | stopped: the tree's repair ran 38 minutes and ended 67 ps short |
 | 2 | 1150 | 30 | 58 | +31 | -60 | +31 | +14 | | | explored to global routing only |
-| 3 | 1150 | 60 | 58 | +39 | -22 | +60 | +25 | +19 | +18.9 | closes, but at 1.6% of the period |
-| 4 | 1200 | 100 | 58 | | -49 | +78 | +99 | | | |
-| 5 | 1200 | 100 | 63 | +89 | -29 | | | | | |
+| 3 | 1150 | 60 | 58 | +39 | -22 | +60 | +25 | +19 | +18.9, all passed | 1.6% of the period; repair after power recovery added |
+| 4 | 1200 | 100 | 58 | +89 | -49 | +78 | +99 | +102 | +101.7, 20 pins over the slew limit | design repair given a 10% margin |
+| 5 | 1200 | 100 | 63 | +89 | -29 | +73 | +98 | +99 | +98.6, 51 pins over the slew limit, 2 flops over the clock slew limit | RAM clock pins given buffers of their own |
+| 6 | 1200 | 100 | 63 | +89 | -27 | | | | | stopped after the tree: two RAMs again shared a leaf |
+| 7 | 1200 | 100 | 63 | +89 | -27 | +75 | +99 | +86 | +85.7, all passed | the start |
 
-"Placed" is after detailed placement, when only the floorplan's sizing pass has worked on timing. The setup margin is SETUP_SLACK_MARGIN, which every repair step aims for. Runs 4 and 5 also repair once more after power recovery (below).
+The setup margin is SETUP_SLACK_MARGIN, which every repair step aims for. "Placed" is after detailed placement, when only the floorplan's sizing pass has worked on timing. Utilization is CORE_UTILIZATION; sign-off counts about three points more at the end.
 
 ## What each run showed
 
@@ -28,14 +30,28 @@ instruction_cache.g_macros.g_way[0].data_ram/addr_in[4]      arrival 1240.0, req
 
 So the stock flow's limit on this RTL lies near 1070 ps, and the run was stopped before global routing.
 
-Run 2 at 1150 ps reached its 30 ps margin after the tree. At global routing the repair again reached it, and power recovery (RECOVER_POWER = 100) then took the worst slack down to 14 ps. The small core showed the same: 31.5 ps before recovery and 16.4 ps after it. Recovery downsizes paths with positive slack and does not keep the worst slack where the repair left it.
+Run 2 at 1150 ps reached its 30 ps margin after the tree. At global routing the repair reached it again, and power recovery (RECOVER_POWER = 100) then took the worst slack down to 14 ps. The small core had shown the same at 1000 ps: 31.5 ps before recovery and 16.4 ps after it. Recovery downsizes along paths with positive slack and does not keep the worst slack where the repair left it.
 
-Run 3 doubled the margin. It reached +60 ps after the tree and +50 ps at global routing, recovery took that to +25 ps, and detailed routing and extraction ended at +18.9 ps. Sign-off agreed to the picosecond and passed every timing, placement and routing check, but 1.6% of the period is not near enough to 5%. Its utilization was 60.7%, below the 65% we aim for.
+Run 3 doubled the margin. It reached +60 ps after the tree and +50 ps at global routing, recovery took that to +25 ps, and routing and extraction ended at +18.9 ps. Sign-off agreed to the picosecond and passed every timing, placement and routing check, but 1.6% of the period is far below 5%, and utilization was 60.7% against the 65% we aim for.
 
-We also found in the small core that recovery downsized a BUFx10 on the reset tree to a BUFx2 and left 88 pins at 600 ps of slew, against the 320 ps limit. Nothing in the stock flow repairs after recovery, so the flow now runs repair_design and repair_timing once more after it, in the stock order and with the same margins (blocks/core/flow/post_global_route.tcl). That mends the slew and gives back the setup margin on the few paths that recovery took below it, while most of its resizing stays (run 4: 982 cells resized by recovery, 72 touched by the repair after it).
+The small core had also shown that recovery downsized a BUFx10 on the reset tree to a BUFx2 and left 88 pins at 600 ps of slew, against the 320 ps limit. Nothing in the stock flow repairs after recovery, so from run 4 on the flow runs repair_design and repair_timing once more after it, in the stock order and with the same margins (blocks/core/flow/post_global_route.tcl). That mends the slew and restores the setup margin on the paths that recovery took below it, while most of its resizing stays: in run 7 recovery resized 966 cells and the repair after it touched 140.
 
-Run 4 moved to 1200 ps with a 100 ps margin. The tree's repair stopped at +78 ps and the first global-route repair at +81 ps. Recovery took the slack to +41 ps and the added repair brought it back to +99 ps.
+Run 4 moved to 1200 ps with a 100 ps margin. The tree's repair stopped at +78 ps and the first global-route repair at +81 ps; recovery took the slack to +41 ps and the added repair brought it back to +99 ps. It ended at +101.7 ps (8.5%), but sign-off found 20 pins at 330 ps of slew: global routing had estimated them just under the limit. SLEW_MARGIN and CAP_MARGIN of 10% keep design repair clear of that.
 
-Run 5 is run 4 with the floorplan at 63% instead of 58%, to end near 65%.
+Run 5 moved the floorplan from 58% to 63% to end near 65%. Sign-off showed the same slew misses (the margin came after it started) and two flops at 69 ps of clock slew at the typical corner, against ASAP7's 60 ps. Both sat on a leaf net that also carried the clock pins of two RAMs (25 fF each), because each RAM had been hung on the nearest leaf. Each RAM now gets a BUFx12 of its own, fed from the net that feeds its nearest leaf buffer, so that it keeps the flops' latency without loading them. Run 6 had started with the slew margin only and was stopped once its tree showed two RAMs on one leaf again.
+
+Run 7 has all of the above.
 
 ## Result
+
+The core clock is 1200 ps. Run 7 is the start: its tree repair stopped at +75 ps, global routing ended at +99 ps after the repair that follows recovery, and routing and extraction left +85.7 ps, which sign-off confirms:
+
+```
+slack setup/func/SS   0.085687 ns  data_cache.g_macros.g_way[2].tag_ram/rd_out[4] to pipeline.ex_pc[2]$_DFFE_PN0P_/D
+slack hold/func/FF    0.010457 ns
+setup_slack_debug_SS_ns 0.334944
+```
+
+That is 7.1% of the period, inside the 5 to 10% we wanted, and about 130 ps above the limit that run 1 found. The worst path is again a tag RAM read into the pipeline. Runs 4, 5 and 7 share the period and the margin and ended between +86 and +102 ps, so a rerun of these settings should be expected to land between about 6 and 9%.
+
+Not tried: a period between 1150 and 1200 ps with the repair after recovery, and settings that would move the limit itself (ABC_AREA, a different multiplier mapping), since those change the RTL's netlist rather than the flow around it.

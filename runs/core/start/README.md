@@ -1,6 +1,6 @@
 # Core start
 
-The start is the final database of the stock ORFS flow on core_top, at a 1200 ps core clock. `make flow-core` builds it in build/flow/core and `make start-core` writes the start package to build/start/core. Nothing here is committed but this note, the placement picture and the figures that the judge adds below.
+The start is the final database of the stock ORFS flow on core_top, at a 1200 ps core clock. `make flow-core` builds it in build/flow/core and `make start-core` writes the start package to build/start/core. The flow is skipped when the sha256 of every input (RTL, SDC, configuration, hooks, the ORFS scripts and platform, the tool binaries) equals the one kept beside its results, so a fresh checkout of the same sources does not run it again.
 
 | file | contents |
 |---|---|
@@ -8,36 +8,91 @@ The start is the final database of the stock ORFS flow on core_top, at a 1200 ps
 | start.v | write_verilog of start.odb, physical cells included |
 | slow.spef, typical.spef, fast.spef | OpenRCX over start.odb with the platform's rcx_patterns.rules |
 
-ASAP7 ships a single rule set (one density model), so the three SPEF files are one extraction written under each corner's name. The slow and fast views differ only by their Liberty.
+ASAP7 ships a single rule set (one density model), so the three SPEF files are one extraction written under each corner's name; the corners differ only by their Liberty. The 160 clkload cells that the tree builder adds as dummy loads have no output net, so they show as unannotated drivers in report_parasitic_annotation.
+
+placement.png shows the macros in dark red and the standard cells as placement density. It is drawn from start.odb by blocks/core/flow/placement_image.tcl:
+
+```
+CORE_IMAGE=runs/core/start/placement.png CORE_IMAGE_ODB=build/start/core/start.odb \
+    QT_QPA_PLATFORM=offscreen openroad -no_init -exit blocks/core/flow/placement_image.tcl
+```
 
 ## Flow settings
 
 | stage | setting | why |
 |---|---|---|
-| libraries | ASAP7_USE_VT = LVT RVT SLVT | all three flavours allowed; LVT first, so flops, tie cells, tree and hold buffers are LVT |
-| libraries | CORNERS = slow fast, macro views in both; CORNER = WC for synthesis | every repair sees setup at SS and hold at FF |
+| libraries | ASAP7_USE_VT = LVT RVT SLVT | all three flavours allowed; LVT is first, so flops, tie cells, tree and hold buffers are LVT |
+| libraries | CORNERS = slow fast with the macros' views in both; CORNER = WC for synthesis | every repair sees setup at SS and hold at FF |
 | synthesis | ADDER_MAP_FILE empty, SYNTH_ARGS = -noabc, slang front end | the stock adder map leaves carry chains slow |
-| floorplan | CORE_UTILIZATION = 63, square core | about 65% at the end |
-| floorplan | 12 RAMs placed by blocks/core/flow/macro_place.tcl | columns on the left and right edges, pins (left edge, M4) turned to the logic, 4 um between RAMs and 12 um channels between columns |
+| floorplan | CORE_UTILIZATION = 63, square core, MACRO_PLACE_HALO = 4 4 | 66% at the end |
+| floorplan | 12 RAMs placed by blocks/core/flow/macro_place.tcl | columns along the left and right edges, each way's data and tag RAM together, pins (left edge, M4) turned to the middle, 4 um between RAMs and 12 um channels between columns; at 63% the core is 99.5 um tall, so each side has three columns of one way each |
 | all | clock wire RC of M5 (set_rc.tcl) | the platform's clock estimate is 51 ohm/um, M5 has 19 |
-| clock tree | BUFx12 tree; RAM clock pins taken off before the tree and hung on the nearest leaf net of the register tree after it | the tree builder would give the RAMs a macro tree of their own |
-| clock tree | SKIP_CTS_REPAIR_TIMING = 1, repair in POST_CTS_TCL after reading the SDC again | port budgets follow the tree |
+| clock tree | BUFx12 tree; RAM clock pins taken off before the tree, then each given a BUFx12 fed from the net of its nearest leaf buffer | the tree builder would give the RAMs a macro tree of their own |
+| clock tree | SKIP_CTS_REPAIR_TIMING = 1, repair in POST_CTS_TCL after reading the SDC again with the tree built | port budgets follow the tree |
 | repair | SETUP_SLACK_MARGIN = 100, HOLD_SLACK_MARGIN = 10, SLEW_MARGIN = CAP_MARGIN = 10 | see below |
-| repair | RECOVER_POWER = 100, then repair_design and repair_timing once more | recovery leaves slew violations and takes half the setup margin |
-| reports | SKIP_REPORT_METRICS = 1; own slack line after each stage; final report reads the SPEF with -corner for each corner | report_checks -from does not end behind the clock mux |
+| repair | RECOVER_POWER = 100, then repair_design and repair_timing once more, in the stock order | recovery leaves slew violations and takes half the setup margin |
+| reports | SKIP_REPORT_METRICS = 1; a slack line after each stage; the final report reads the SPEF with -corner for each corner | report_checks -from does not end behind the clock mux |
 
-The hold margin covers the fakeram inputs' 50 ps hold at every corner (the macros' single timing view carries a 10% derate in the SDC). The setup margin is large because power recovery after the global-route repair and then routing take back about half of what the repair leaves.
+The hold margin covers the fakeram inputs' 50 ps hold at every corner, with the 10% derate that the SDC puts on their single timing view; the channels leave room for the hold buffers. The setup margin is large because power recovery and routing take back about half of what the repair leaves. DRT-1231 did not occur in the stock detailed route.
 
 ## Clock period
 
-The core clock is 1200 ps, with the bus clock at 2400 ps and the debug clock at 4800 ps. The stock flow's limit on this RTL is near 1070 ps: at 1000 ps the repair after the tree stopped 67 ps short, on a path from a data-cache tag RAM to an instruction-cache RAM address. At 1150 ps the flow closed at +18.9 ps, 1.6% of the period. The runs and what each changed are in the note Core clock period.
+The core clock is 1200 ps, the bus clock 2400 ps and the debug clock 4800 ps. The stock flow's limit on this RTL is near 1070 ps: at 1000 ps the repair after the tree stopped 67 ps short, on a path from a data-cache tag RAM to an instruction-cache RAM address. At 1150 ps the flow closed at +18.9 ps, 1.6% of the period. The note Core clock period has every run and what it changed.
 
 ## Figures
 
+| figure | value |
+|---|---|
+| standard cells | 32,048 (2,999 flops, 2,775 buffers, 1,490 tie cells), of which 6,392 LVT, 21,776 RVT and 3,880 SLVT |
+| macros | 12: six fakeram7_256x32 and six fakeram7_64x21 |
+| core | 99.5 x 99.4 um, 9,883 um2 |
+| utilization | 66.1% (3,983 um2 of cells, 2,477 um2 of macros) |
+| router markers | 0 after detailed routing, 0 in sign-off's check |
+| wire | 158,208 um |
+| clock | latency 306 ps, skew 18 ps, worst clock-pin slew 35 ps at TT |
+
+Standard cells count every instance that is not a macro, fill, decap or tap. Synthesis gave 30,011 cells, below the 45,000 planned for the full core.
+
+Runtime on 8 cores (elapsed seconds from the flow's logs):
+
+| stage | s |
+|---|---|
+| synthesis (yosys, then the database) | 133 |
+| floorplan, macros, taps, grid | 86 |
+| placement | 236 |
+| clock tree and its repair | 1201 |
+| global routing, repair, power recovery, repair again | 1619 |
+| detailed routing | 1358 |
+| fill and final report | 151 |
+| total | 4784 |
+
 ## Sign-off
+
+`signoff run signoff/core.toml --only timing,placement,routing --out build/signoff-core-start` passed all ten checks that it ran (placement, parasitics, slack, electrical, corners, routing, constrained, exceptions, clocks, sdc).
+
+| slack (ns) | SS | TT | FF |
+|---|---|---|---|
+| func setup | 0.0857 | 0.2911 | 0.4047 |
+| func hold | 0.0348 | 0.0199 | 0.0105 |
+| debug setup | 0.3349 | 0.6158 | 0.7675 |
+| debug hold | 0.0348 | 0.0199 | 0.0105 |
+
+No endpoint fails, so TNS is zero in every mode and corner.
+
+```
+slack setup/func/SS pass 0.085687 ns (at least 0), data_cache.g_macros.g_way[2].tag_ram/rd_out[4] to pipeline.ex_pc[2]$_DFFE_PN0P_/D
+electrical slew/func/SS pass 0 pins over; worst _41478_/B 0.292 ns (at most 0.32)
+placement taps pass 12.42 um (at most 30), from _29172_ at (39.312, 19.98) to a tap; 0 cells are too far
+routing rules pass 0 violations
+clocks port_skew/func/SS/clk_core pass 0.0053382 ns (at most 0.06); 0 of 281 port registers over
+```
 
 ## Judged figures
 
 This section is filled in by the judge.
 
 ## Open items
+
+- The reduced core (core_small) passes the same ten checks at 1200 ps (setup +108.9 ps, hold +10.2 ps), but it synthesizes to 15,249 cells against the 5,000 planned, so signoff's size check fails on it, and its flow takes 38 minutes on 4 cores (detailed routing 22 of them) rather than about 10.
+- The clock mux is written as an assign and synthesizes to an AND2, an inverter and an AO21 with generated names; a mux cell instantiated by name would give the clock network a fixed, named cell.
+- `--only crossings,structure,macros,grid` also passed on the start (build/signoff-core-start-logic). Not run on it: function, equivalence, power, IR drop and the decks.
