@@ -13,7 +13,11 @@ Not met or not run yet
    * - item
      - state and reason
    * - Leakage, timing and area bars on the full-size core
-     - Not judged. The full-size start was still being built when this was written, and a recovery with its reroutes takes two to three hours on it. The bars have been judged only on the reduced core (runs/core_small/recover).
+     - Not judged. The start is recorded and judged (runs/core/start), but no full-size recovery has run, because one takes two to three hours with its reroutes and the noise runs come first. The bars have been judged only on the reduced core (runs/core_small).
+   * - Slack histograms of the start
+     - Not recorded. Neither the judge nor the tool writes them yet.
+   * - Full core below its planned size
+     - core_top synthesizes to 30,011 cells and ends at 32,048 standard cells after the flow, against the 45,000 planned. The RTL was neither padded nor cut.
    * - Noise runs on the full-size core
      - Not run. They need the recorded start. Until they are judged, ``setup_guard_ps``, ``hold_guard_ps``, ``setup_noise_ps``, ``hold_noise_ps`` and ``reroute_reserve_ps`` in blocks/core/anahuac.cfg are the defaults of the specification, not measurements.
    * - Dry proposal for the first noise run
@@ -27,11 +31,9 @@ Not met or not run yet
    * - Time-box derivation
      - The specification derives the round bounds with a back-out pass budget of 70 minutes, while the driver budgets a pass at the measured time of the round's own ECO. The derivation has to be redone with the measured times of the full-size run.
    * - Reduced core size
-     - core_small maps to about 11,800 cells (about 15,000 instances with the flow's buffers) against the planned 5,000, so CI's end-to-end test takes about an hour, not 20 minutes. It is the same RTL with one I-cache way, no D-cache ways, 16 registers and the iterative multiplier; its pipeline and CSRs alone come to about 9,400 generic cells.
+     - core_small synthesizes to 15,249 cells against the planned 5,000, so sign-off's size check fails on it and CI's end-to-end test takes over an hour, not 20 minutes. It is the same RTL with one I-cache way, no D-cache ways, 16 registers and the iterative multiplier; its pipeline and CSRs alone come to about 9,400 generic cells.
    * - CI time
-     - The end-to-end test on the reduced core (flow, recovery with one reroute round, noise run, three judgements) dominates CI at about an hour, over the 20-minute aim.
-   * - Start's slow-corner WNS
-     - The full-size flow at 1150 ps closed at +18.9 ps (1.6% of the period), under the 5 to 10% that the requirements assume, so the period went to 1200 ps, where earlier runs closed at +98.6 and +101.7 ps (runs/core/period.md).
+     - The end-to-end test on the reduced core (flow of 38 minutes on 4 cores, recovery with one reroute round, noise run, three judgements) dominates CI at about an hour and a half, over the 20-minute aim.
    * - L2 slice and the core after a netlist drop
      - Second release. Not started.
 

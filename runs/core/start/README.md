@@ -89,7 +89,20 @@ clocks port_skew/func/SS/clk_core pass 0.0053382 ns (at most 0.06); 0 of 281 por
 
 ## Judged figures
 
-This section is filled in by the judge.
+`make judge CONFIG=signoff/core.toml DB=build/start/core/start.odb OUT=build/run/core/judge-start` (sign-off's timing, placement and routing groups, then scripts/judge/judge.tcl in fresh sta sessions, one per mode and corner) gave figures.tsv beside this note. The start was built from the inputs committed in a9d2aca, which runs/core/frozen.sha256 records.
+
+| standard-cell leakage at typical (nW) | value | share |
+|---|---|---|
+| SLVT | 62,302.8 | 79.9% |
+| LVT | 12,927.0 | 16.6% |
+| RVT | 2,702.0 | 3.5% |
+| total | 77,931.8 | |
+
+Setup and hold TNS and violation counts are zero in both modes at both corners, and there is no slew, capacitance or fanout violation at any corner. Standard-cell area is 3,982.7 um2 over 32,048 cells.
+
+With 79.9% of the leakage in SLVT cells and each Vt step cutting a cell's leakage about tenfold, the 20% bar needs about 0.222 / 0.799 = 28% of the SLVT leakage moved one step (specification, Budgets). The leakage figures are OpenSTA's, which read ASAP7's conditional leakage at about half of Liberty's value; the ratio that the bar judges is unaffected.
+
+Not recorded yet: the slack histogram of each scene, which the judge does not write.
 
 ## Open items
 
