@@ -21,11 +21,11 @@ Figures come from the runs recorded under runs/, each named with its commit.
 | requirement | state | figure and run |
 |---|---|---|
 | 20% less typical-corner standard-cell leakage on the full-size core | open | no full-size recovery yet; a propose on an earlier full-size build cut leakage 31.7% in session with swaps alone |
-| the bars on the reduced core (leakage, setup, hold, electrical, area) | met in one run | leakage 17,786.6 to 8,002.2 nW (-55.0%), all 28 bars inside the noise bands of a no-edit reroute (runs/core_small, tool between 385311a and 3f325b1) |
+| the bars on the reduced core (leakage, setup, hold, electrical, area) | met in one of two runs | two rounds: leakage 17,786.6 to 8,002.2 nW (-55.0%), all 28 bars inside the noise bands of a no-edit reroute (tool between 385311a and 3f325b1); one round on a fresh build: -60.9%, func slow WNS 0.11 ps past its band (8749ba4); both in runs/core_small |
 | recovery under 180 minutes on the core | open | 41.9 minutes on the reduced core; not run at full size |
 | replay gives the same layout | met on small cases | unit test replay_equal; not run at full size |
 | each serious design-review finding has its test | met | tests/unit, listed in doc/design_review.rst |
-| CI plants faults and catches each | built | tests/faults (three tool faults, two settings faults, seed 17) |
+| CI plants faults and catches each | not met | tests/faults (seed 17): both settings faults caught by the freeze check, the three tool faults missed and listed in tests/pending |
 | full-size core start, frozen and judged | met | 1200 ps, func setup WNS +85.7 ps at slow (7.1%), 32,048 cells and 12 macros at 66.1%, leakage 77,931.8 nW of which 79.9% SLVT (runs/core/start, inputs of a9d2aca); slack histograms not recorded |
 | L2 slice, core after a netlist drop | not started | second release |
 
