@@ -21,7 +21,7 @@ Figures come from the runs recorded under runs/, each named with its commit.
 | requirement | state | figure and run |
 |---|---|---|
 | 20% less typical-corner standard-cell leakage on the full-size core | open | no full-size recovery yet; a propose on an earlier full-size build cut leakage 31.7% in session with swaps alone |
-| the bars on the reduced core (leakage, setup, hold, electrical, area) | met in one of two runs | two rounds: leakage 17,786.6 to 8,002.2 nW (-55.0%), all 28 bars inside the noise bands of a no-edit reroute (tool between 385311a and 3f325b1); one round on a fresh build: -60.9%, func slow WNS 0.11 ps past its band (8749ba4); both in runs/core_small |
+| the bars on the reduced core (leakage, setup, hold, electrical, area) | met in two of three runs | on the final flow, one round: leakage 17,472.7 to 6,311.2 nW (-63.9%), all 28 bars inside their noise bands (8c66cc1); two rounds on an earlier build: -55.0%, all 28 bars; one round on a fresh build of an earlier flow: -60.9%, func slow WNS 0.11 ps past its band (8749ba4); all in runs/core_small |
 | recovery under 180 minutes on the core | open | 41.9 minutes on the reduced core; not run at full size |
 | replay gives the same layout | met on small cases | unit test replay_equal; not run at full size |
 | each serious design-review finding has its test | met | tests/unit, listed in doc/design_review.rst |

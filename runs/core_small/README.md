@@ -68,3 +68,7 @@ The second attempt ran to the end in 40 minutes of tool time: 1,783 edits in rou
 | leakage at typical (nW) | 17,668.9 | 6,902.9 | | pass |
 | func setup WNS, slow (ps) | 117.018 | 114.751 | 2.157 | fail |
 | debug setup WNS, slow (ps) | 449.574 | 449.905 | 0.376 | pass |
+
+## End-to-end test on the final flow
+
+The same test then ran in the working checkout at commit 8c66cc1, on the reduced core built by the flow inputs that runs/core/frozen.sha256 records (each RAM clock pin on its own buffer). Round 1 kept 1,978 edits with no back-out and the closing round 401 swaps, in 19.4 minutes of tool time. All 28 bars passed (bars_final_flow.tsv): leakage 17,472.7 to 6,311.2 nW (-63.9%), func slow WNS 108.873 to 109.635 ps and debug slow WNS 448.232 to 448.630 ps. This is the build that CI makes, but the test stays listed as unstable, because the fresh-build run above shows that its WNS bar can fall either way of the band.
