@@ -21,6 +21,8 @@ Commands
      - applies a change list to a fresh copy of the start
    * - ``anahuac-pwr recover -config F -no_edits -nets FILE -out DIR``
      - the noise run: reroutes and re-extracts the listed nets with no edit
+   * - ``anahuac-pwr recover -config F -dry_run -out DIR``
+     - checks the inputs, takes the snapshot and makes the first round's proposal, applies nothing, and writes ``DIR/nets.txt``: the nets that the proposal's resizes and removals would reroute, in the form that ``-nets`` reads. The nets of cells that legalization would move are not known before it runs and are not in the list
 
 Exit status is 0 when the command did its job (a recovery that ends with every candidate backed out still exits 0), 1 on bad input, and 2 when a stage failed. On bad input nothing is written but ``DIR/error.txt`` and ``DIR/run.log``. ``-out`` must be a new or empty folder, because the driver never mixes two runs.
 

@@ -16,14 +16,14 @@ namespace eval anahuac::driver {
 }
 
 proc anahuac::driver::usage {} {
-  return "usage: anahuac-pwr recover -config FILE -out DIR ?-no_edits -nets FILE?
+  return "usage: anahuac-pwr recover -config FILE -out DIR ?-no_edits -nets FILE? ?-dry_run?
        anahuac-pwr check -config FILE -out DIR
        anahuac-pwr replay -config FILE -changes FILE -out DIR"
 }
 
 proc anahuac::driver::parse_options {command words} {
   set allowed [dict get {
-    recover {-config 1 -out 1 -no_edits 0 -nets 1}
+    recover {-config 1 -out 1 -no_edits 0 -nets 1 -dry_run 0}
     check {-config 1 -out 1}
     replay {-config 1 -changes 1 -out 1}
   } $command]
@@ -50,6 +50,9 @@ proc anahuac::driver::parse_options {command words} {
   }
   if {[dict exists $options -no_edits] != [dict exists $options -nets]} {
     error "-no_edits and -nets go together"
+  }
+  if {[dict exists $options -dry_run] && [dict exists $options -no_edits]} {
+    error "-dry_run and -no_edits exclude each other"
   }
   return $options
 }
@@ -331,7 +334,13 @@ proc anahuac::driver::recover {options} {
 
   # ROUNDS
   set round 0
-  if {$failure eq "" && $noise} {
+  if {$failure eq "" && [dict exists $options -dry_run]} {
+    if {[catch {dry_round} message options_]} {
+      stage_failed $message $options_
+    }
+    write_report $noise
+    return [expr {$failure eq "" ? 0 : 2}]
+  } elseif {$failure eq "" && $noise} {
     incr round
     if {[catch {noise_round $round $nets} message options_]} {
       stage_failed $message $options_
@@ -552,6 +561,25 @@ proc anahuac::driver::commit_keys {keys round} {
       set_outcome $key left_alone $round superseded
     }
   }
+}
+
+# The first round's proposal, with the nets that its resizes and removals
+# would reroute, and nothing applied. Cells that legalization would move are
+# not known before it runs, so their nets are not in the list.
+proc anahuac::driver::dry_round {} {
+  variable dir
+  variable checkpoint
+  variable rounds
+
+  set folder $dir/round1
+  set base [dict get $checkpoint folder]
+  file mkdir $folder
+  run_stage propose $folder [dict merge [state_arguments $base] [list floors $dir/snapshot/floors.tsv \
+    pool "" moves {swap resize remove}]]
+  merge_candidates $folder/candidates.tsv 1
+  file copy -force $folder/route_nets.txt $dir/nets.txt
+  set count [llength [split [string trim [read_text $dir/nets.txt]] \n]]
+  lappend rounds [list 1 dry "[llength [anahuac::changes::read_lines $folder/proposal.txt]] edits proposed, $count nets to reroute, nothing applied"]
 }
 
 # One reroute round with its back-out passes. Returns "empty" when there

@@ -144,7 +144,34 @@ proc anahuac::stage::propose {cfg dir arguments} {
   load_state $cfg $arguments
   anahuac::select::propose $cfg [dict get $arguments floors] [dict get $arguments pool] \
     [dict get $arguments moves] $dir
+  write_route_nets $dir/proposal.txt $dir/route_nets.txt
   return [list proposed [llength [lines_of $dir/proposal.txt]]]
+}
+
+# The nets that a proposal's resizes and removals put under the router,
+# before legalization adds the nets of the cells it moves. One Tcl list
+# element a line, as the net list of a noise run takes it.
+proc anahuac::stage::write_route_nets {proposal file} {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach line [lines_of $proposal] {
+    switch [lindex $line 0] {
+      resize {
+        lappend nets {*}[anahuac::changes::signal_nets [anahuac::changes::find_inst [lindex $line 1]]]
+      }
+      remove {
+        lappend nets [lindex $line 3]
+      }
+    }
+  }
+  set channel [open $file w]
+  foreach name [lsort -unique $nets] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      puts $channel [list $name]
+    }
+  }
+  close $channel
 }
 
 proc anahuac::stage::apply {cfg dir arguments} {
