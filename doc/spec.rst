@@ -82,6 +82,9 @@ The configuration is one Tcl file. It is evaluated in a safe interpreter in whic
    * - ``setup_noise_ps``, ``hold_noise_ps``
      - ``4``, ``3``
      - frozen no-edit spread, which acceptance after a reroute allows under the floor (see `Judging and bars`_)
+   * - ``setup_wns_band_ps``, ``setup_tns_band_ps``, ``hold_tns_band_ps``
+     - empty
+     - the bars' frozen bands of setup WNS and TNS at the slow corner and hold TNS at the fast corner, in each mode, which acceptance holds the tool's own figures to; empty leaves the noise allowance alone in their place (see `Floors and guards`_)
    * - ``memory_guard_ps``
      - ``10``
      - added margin on paths to or from a single-view cell
@@ -120,7 +123,13 @@ Every endpoint has a floor for each check in each slow and fast scene, fixed at 
 
 The zero in the setup floor keeps a negative start WNS from lowering the floor of passing endpoints, which would let them all fall to the worst one and ruin TNS.
 
-Selection keeps every endpoint's predicted slack at or above its floor plus ``reroute_reserve_ps``, and plus ``memory_guard_ps`` where the path starts or ends at a single-view cell. After a reroute a state is accepted when every endpoint is at or above its floor less the frozen noise spread (``setup_noise_ps`` or ``hold_noise_ps``), each scene's WNS, TNS and violation count are within the bars' frozen bands of the start, no slew, capacitance or fanout violation is new at any corner, and the router reports no more markers than the start. The reserve keeps edited paths clear of ordinary noise, and the allowance keeps an unedited endpoint that the reroute moved by a fraction of a picosecond from reverting a round.
+Selection keeps every endpoint's predicted slack at or above its floor plus ``reroute_reserve_ps``, and plus ``memory_guard_ps`` where the path starts or ends at a single-view cell. After a reroute a state is accepted when every endpoint is at or above its floor less the frozen noise spread (``setup_noise_ps`` or ``hold_noise_ps``), each scene's WNS, TNS and violation count are within the bars' frozen bands of the start, no slew, capacitance or fanout violation is new at any corner, and the router reports no more markers than the start. The reserve keeps edited paths clear of ordinary noise, and the allowance keeps an unedited endpoint that the reroute moved by a fraction of a picosecond from reverting a round. In the tool's timing of each scene:
+
+- the violation count may not grow;
+- the WNS may fall below the start's by at most the noise allowance, and for setup at the slow corner by at most ``setup_wns_band_ps`` where that is narrower;
+- the TNS may fall below the start's by at most the noise allowance times the start's violation count (at least once), and for setup at the slow corner and hold at the fast corner by at most ``setup_tns_band_ps`` or ``hold_tns_band_ps`` where that is narrower.
+
+A scene that breaks one of these fails on each endpoint that makes it break, and the edits in reach of those endpoints are backed out as for any failing endpoint. The bands are the judge's, so holding the tool's own figures to them leaves the difference between the two timers uncovered; the guards carry that difference (see `Judging and bars`_).
 
 The guards and the noise spread come from no-edit reroutes of the start that are judged before the tool is tuned (see `Judging and bars`_). The guards are set at or above the worst endpoint spread plus the measured difference between the tool's timing and sign-off's.
 

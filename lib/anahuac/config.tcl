@@ -17,6 +17,9 @@ namespace eval anahuac::config {
     reroute_reserve_ps 5
     setup_noise_ps 4
     hold_noise_ps 3
+    setup_wns_band_ps {}
+    setup_tns_band_ps {}
+    hold_tns_band_ps {}
     memory_guard_ps 10
     spef_match_pct 5
     max_reroute_rounds 2
@@ -33,6 +36,7 @@ namespace eval anahuac::config {
     runtime_limit_min round_budget_min stage_timeout_min
   }
   variable counts {max_reroute_rounds max_backout_passes threads}
+  variable bands {setup_wns_band_ps setup_tns_band_ps hold_tns_band_ps}
 }
 
 # Raise a failure that stage.tcl and the driver turn into an exit status.
@@ -102,11 +106,18 @@ proc anahuac::config::read {file} {
 proc anahuac::config::validate {file config} {
   variable numbers
   variable counts
+  variable bands
 
   foreach name $numbers {
     set value [dict get $config $name]
     if {![string is double -strict $value] || $value < 0} {
       anahuac::fail "configuration $file: $name must be a number of at least 0, not '$value'"
+    }
+  }
+  foreach name $bands {
+    set value [dict get $config $name]
+    if {$value ne "" && (![string is double -strict $value] || $value < 0)} {
+      anahuac::fail "configuration $file: $name must be empty or a number of at least 0, not '$value'"
     }
   }
   foreach name $counts {

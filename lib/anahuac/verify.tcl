@@ -81,7 +81,18 @@ proc anahuac::verify::run {config floors_file start_figures edits_file markers_f
         }
       }
     }
+    # BANDS
+    # The bars judge setup at the slow corner and hold at the fast one, each
+    # within its band of the start; a band narrower than the noise allowance binds.
+    set wns_allowance $noise
     set band [expr {$noise * max($start_count, 1)}]
+    set barred [expr {($check eq "setup" && $corner eq "slow") || ($check eq "hold" && $corner eq "fast")}]
+    if {$barred && $check eq "setup" && [dict get $config setup_wns_band_ps] ne ""} {
+      set wns_allowance [expr {min($noise, [dict get $config setup_wns_band_ps])}]
+    }
+    if {$barred && [dict get $config ${check}_tns_band_ps] ne ""} {
+      set band [expr {min($band, [dict get $config ${check}_tns_band_ps])}]
+    }
     if {$now_total < $start_total - $band - 1e-6} {
       foreach entry $worsened {
         lassign $entry endpoint slack start_slack
@@ -92,11 +103,11 @@ proc anahuac::verify::run {config floors_file start_figures edits_file markers_f
     }
     set start_wns [dict get $start [list ${check}_wns $mode $corner]]
     set now_wns [anahuac::timing::worst $current]
-    if {$now_wns ne "" && $now_wns < $start_wns - $noise} {
+    if {$now_wns ne "" && $now_wns < $start_wns - $wns_allowance} {
       dict for {endpoint slack} $current {
-        if {$slack < $start_wns - $noise && ![dict exists $failures [list endpoint $scene $endpoint]]} {
+        if {$slack < $start_wns - $wns_allowance && ![dict exists $failures [list endpoint $scene $endpoint]]} {
           dict set failures [list endpoint $scene $endpoint] \
-            [list [format %.3f $slack] [format %.3f [expr {$start_wns - $noise}]] $check]
+            [list [format %.3f $slack] [format %.3f [expr {$start_wns - $wns_allowance}]] $check]
         }
       }
     }
