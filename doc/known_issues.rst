@@ -48,6 +48,8 @@ Weaknesses
      - reason
    * - Leakage reads about half of Liberty's figure
      - OpenSTA treats the ASAP7 leakage conditions, which name the output pin, as independent of the input, so BUFx2_ASAP7_75t_SL reads 6.81 nW where its Liberty entry is 13.6 nW. The tool and the judge both use OpenSTA, so the ratio that the bar judges is unaffected, but absolute figures do not match the specification's Budgets.
+   * - Leakage of logic that no port reaches
+     - OpenSTA propagates activity from the input ports, so a register loop, or the logic behind a macro's outputs, keeps a duty of zero and reads as if every pin were low. An inverter there reads no leakage at all. When the tool measures a gain it reads such a cell with every pin at a duty of one half, as a cell driven from a port reads, but its own figures and the judge's keep OpenSTA's reading. On the full-size start 527 of the 30,558 standard cells sit in such logic (the inverters on the caches' read data among them), with 859 nW of the 77,930 nW total, and 68 of them (INVx1_ASAP7_75t_R) read zero. An edit there saves leakage that the judged figure does not show, or shows at another value.
    * - Electrical violations are judged by count
      - The judge compares counts for each corner, so a violation fixed on one pin and a new one on another would pass. The tool itself compares pin by pin.
    * - Unconfirmed router markers
@@ -59,7 +61,7 @@ Weaknesses
    * - Chained removals
      - A chain of removals proposed against a stale input net fails its change-list condition and stops the run (exit 2), from the last committed checkpoint.
    * - Listed test misses
-     - tests/pending lists report_outcomes (removals with no leakage gain reported as no_target), the three tool faults F1 to F3 that no unit test catches, and the end-to-end test as unstable. make test passes only while every failure is listed there.
+     - tests/pending lists the three tool faults F1 to F3 that no unit test catches, and the end-to-end test as unstable. make test passes only while every failure is listed there.
    * - Weak planted faults
      - Two of the three tool faults in tests/faults/faults.tsv may be equivalent in practice (a boundary between floating-point values), and both settings faults are caught only by the freeze checksums, since sign-off does not read those files.
    * - sta crash on fanout counts

@@ -1,6 +1,8 @@
 namespace eval anahuac {}
 namespace eval anahuac::timing {
   variable checks {setup max hold min}
+  variable unreached {}
+  variable half_duty {}
 }
 
 proc anahuac::timing::ps {seconds} {
@@ -281,9 +283,81 @@ proc anahuac::timing::is_physical_master {config master} {
 }
 
 # Leakage of one instance at the typical scene, in nW.
+# OpenSTA weighs the Liberty leakage states by activity propagated from the ports, so logic
+# that no port reaches (a register loop, a macro's outputs) reads as if every pin were low,
+# and an inverter there reads zero. Such a cell is read with every pin at a duty of one half.
 proc anahuac::timing::instance_leakage {instance} {
   set scene [sta::find_scene [anahuac::session::typical_scene]]
+  if {[is_unreached $instance $scene]} {
+    return [half_duty_leakage $instance $scene]
+  }
   return [expr {[lindex [sta::instance_power $instance $scene] 2] * 1e9}]
+}
+
+# An instance with a signal pin that activity propagation never reached, an unconnected
+# one included. Edits keep every cell's function, so the answer holds for the session.
+proc anahuac::timing::is_unreached {instance scene} {
+  variable unreached
+  set name [get_full_name $instance]
+  if {![dict exists $unreached $name]} {
+    # pin activity follows the command scene
+    set current [sta::cmd_scene]
+    sta::set_cmd_scene $scene
+    set found 0
+    set iterator [$instance pin_iterator]
+    while {[$iterator has_next]} {
+      set pin [$iterator next]
+      if {[get_property $pin direction] in {input output bidirect} &&
+          [lindex [get_property $pin activity] 2] eq "unknown"} {
+        set found 1
+        break
+      }
+    }
+    $iterator finish
+    sta::set_cmd_scene $current
+    dict set unreached $name $found
+  }
+  return [dict get $unreached $name]
+}
+
+# Leakage of the instance's master with every pin at a duty of one half. Each change of the
+# global activity costs a full power update, so one pass reads every master in the netlist,
+# each from an instance with every pin connected and no output on the clock network.
+proc anahuac::timing::half_duty_leakage {instance scene} {
+  variable half_duty
+  set master [get_name [$instance liberty_cell]]
+  if {![dict exists $half_duty $master]} {
+    set_power_activity -global -density 0.1 -duty 0.5
+    foreach leaf [sta::network_leaf_instances] {
+      set cell [$leaf liberty_cell]
+      if {$cell eq "NULL" || [dict exists $half_duty [get_name $cell]] || ![is_plain $leaf]} {
+        continue
+      }
+      dict set half_duty [get_name $cell] [expr {[lindex [sta::instance_power $leaf $scene] 2] * 1e9}]
+    }
+    if {![dict exists $half_duty $master]} {
+      dict set half_duty $master [expr {[lindex [sta::instance_power $instance $scene] 2] * 1e9}]
+    }
+    unset_power_activity -global
+  }
+  return [dict get $half_duty $master]
+}
+
+proc anahuac::timing::is_plain {instance} {
+  set clock_nets [anahuac::session::clock_nets]
+  set plain 1
+  set iterator [$instance pin_iterator]
+  while {[$iterator has_next]} {
+    set pin [$iterator next]
+    set net [$pin net]
+    if {$net eq "NULL" ||
+        ([get_property $pin direction] eq "output" && [dict exists $clock_nets [get_full_name $net]])} {
+      set plain 0
+      break
+    }
+  }
+  $iterator finish
+  return $plain
 }
 
 # Standard-cell and macro totals at the typical scene.
