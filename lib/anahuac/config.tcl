@@ -114,10 +114,27 @@ proc anahuac::config::validate {file config} {
       anahuac::fail "configuration $file: $name must be a number of at least 0, not '$value'"
     }
   }
+  set modes [dict keys [dict get $config modes]]
   foreach name $bands {
     set value [dict get $config $name]
-    if {$value ne "" && (![string is double -strict $value] || $value < 0)} {
-      anahuac::fail "configuration $file: $name must be empty or a number of at least 0, not '$value'"
+    if {$value eq "" || ([string is double -strict $value] && $value >= 0)} {
+      continue
+    }
+    if {[catch {dict size $value}] || [llength $value] % 2} {
+      anahuac::fail "configuration $file: $name must be empty, a number of at least 0, or mode and number pairs, not '$value'"
+    }
+    foreach mode $modes {
+      if {![dict exists $value $mode]} {
+        anahuac::fail "configuration $file: $name gives no band for mode $mode"
+      }
+    }
+    dict for {mode band} $value {
+      if {$mode ni $modes} {
+        anahuac::fail "configuration $file: $name names mode '$mode', which is not a mode"
+      }
+      if {![string is double -strict $band] || $band < 0} {
+        anahuac::fail "configuration $file: $name of mode $mode must be a number of at least 0, not '$band'"
+      }
     }
   }
   foreach name $counts {

@@ -87,11 +87,13 @@ proc anahuac::verify::run {config floors_file start_figures edits_file markers_f
     set wns_allowance $noise
     set band [expr {$noise * max($start_count, 1)}]
     set barred [expr {($check eq "setup" && $corner eq "slow") || ($check eq "hold" && $corner eq "fast")}]
-    if {$barred && $check eq "setup" && [dict get $config setup_wns_band_ps] ne ""} {
-      set wns_allowance [expr {min($noise, [dict get $config setup_wns_band_ps])}]
+    set wns_band [band_of $config setup_wns_band_ps $mode]
+    set tns_band [band_of $config ${check}_tns_band_ps $mode]
+    if {$barred && $check eq "setup" && $wns_band ne ""} {
+      set wns_allowance [expr {min($noise, $wns_band)}]
     }
-    if {$barred && [dict get $config ${check}_tns_band_ps] ne ""} {
-      set band [expr {min($band, [dict get $config ${check}_tns_band_ps])}]
+    if {$barred && $tns_band ne ""} {
+      set band [expr {min($band, $tns_band)}]
     }
     if {$now_total < $start_total - $band - 1e-6} {
       foreach entry $worsened {
@@ -157,6 +159,15 @@ proc anahuac::verify::run {config floors_file start_figures edits_file markers_f
   }
   anahuac::timing::write_tsv $outdir/failures.tsv {kind scene object value_ps limit_ps edits} $rows
   return [expr {[llength $rows] == 0}]
+}
+
+# A band key holds one number for every mode, or mode and number pairs.
+proc anahuac::verify::band_of {config key mode} {
+  set value [dict get $config $key]
+  if {$value eq "" || [string is double -strict $value]} {
+    return $value
+  }
+  return [dict get $value $mode]
 }
 
 proc anahuac::verify::mode_of {scene} {
