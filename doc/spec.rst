@@ -22,7 +22,7 @@ Commands
    * - ``anahuac-pwr recover -config F -no_edits -nets FILE -out DIR``
      - the noise run: reroutes and re-extracts the listed nets with no edit
    * - ``anahuac-pwr recover -config F -dry_run -out DIR``
-     - checks the inputs, takes the snapshot and makes the first round's proposal, applies nothing, and writes ``DIR/nets.txt``: the nets that the proposal's resizes and removals would reroute, in the form that ``-nets`` reads. The nets of cells that legalization would move are not known before it runs and are not in the list
+     - checks the inputs, takes the snapshot and makes the first round's proposal, applies nothing, and writes ``DIR/nets.txt``: the nets that the proposal's resizes and removals would reroute, in the form that ``-nets`` reads. The nets of cells that legalization would move are not known before it runs and are not in the list. It cannot be given with ``-no_edits``. Its report ends every proposed candidate as ``left_alone`` with reason ``not_reached``, and a move that the proposal passed over for another move of the same instance as ``superseded``
 
 Exit status is 0 when the command did its job (a recovery that ends with every candidate backed out still exits 0), 1 on bad input, and 2 when a stage failed. On bad input nothing is written but ``DIR/error.txt`` and ``DIR/run.log``. ``-out`` must be a new or empty folder, because the driver never mixes two runs.
 
@@ -84,7 +84,7 @@ The configuration is one Tcl file. It is evaluated in a safe interpreter in whic
      - frozen no-edit spread, which acceptance after a reroute allows under the floor (see `Judging and bars`_)
    * - ``setup_wns_band_ps``, ``setup_tns_band_ps``, ``hold_tns_band_ps``
      - empty
-     - the bars' frozen bands of setup WNS and TNS at the slow corner and hold TNS at the fast corner, in each mode, which acceptance holds the tool's own figures to; empty leaves the noise allowance alone in their place (see `Floors and guards`_)
+     - the bars' frozen bands of setup WNS and TNS at the slow corner and hold TNS at the fast corner, which acceptance holds the tool's own figures to: one number for every mode, or mode and number pairs such as ``{func 0.4 debug 0}`` that name every mode; empty leaves the noise allowance alone in their place (see `Floors and guards`_)
    * - ``memory_guard_ps``
      - ``10``
      - added margin on paths to or from a single-view cell
@@ -482,29 +482,37 @@ The start, every noise run and every result are judged alike, by tools in a fres
 - ``signoff run signoff/BLOCK.toml --only timing,placement,routing,frozen,equiv`` judges one database. Sign-off empties its output folder ``build/signoff/NAME/`` at every run, so each judged database gets a name of its own through a ``-D`` variable in the configuration's name, and every output folder is kept. It gives slack for each mode and corner, the electrical limits, legal placement, router markers, the frozen logic check against the start, and equivalence with the start's netlist.
 - The judge script, in a fresh ``sta`` process, reads sign-off's final netlist, its SPEF for each corner, the modes' SDC and the Liberty, and gives the figures that sign-off does not. It shares no code with the tool.
 
-The judge script writes one table with the columns ``figure mode corner value unit`` (mode and corner ``-`` where they do not apply), and one with each endpoint's worst slack (``mode corner check endpoint slack_ps``). The snapshot's ``start_figures.tsv`` uses the same figure names, so the two can be compared line by line.
+The judge script writes ``figures.tsv`` with the columns ``figure mode corner value unit`` (mode and corner ``-`` where they do not apply). The snapshot's ``start_figures.tsv`` uses the same figure names, so the two can be compared line by line.
+
+Each scene also writes ``scenes/MODE.CORNER.endpoints.tsv`` with the columns ``check endpoint slack_ps``. It holds the worst slack of every endpoint that has a constrained path, for setup and for hold. An endpoint is named as the timer prints its pin (``inst/D``, or the name of a port) with the Verilog escapes dropped, which is also how the tool names it in ``floors.tsv`` and ``slack.tsv``. A scene fails unless its endpoints give its own WNS, TNS and violation count. From these tables the judge writes ``histogram.tsv`` (``mode corner check low_ps high_ps endpoints``). Its bins are 25 ps wide on multiples of 25 ps, from the bin that holds the worst slack up to 1000 ps, and one open bin above that has ``high_ps`` set to ``inf``. An endpoint table that is missing or empty fails the judgement.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - for each
-   * - ``setup_wns_ps``, ``setup_tns_ps``, ``setup_violations``
+   * - ``setup_wns``, ``setup_tns`` (ps), ``setup_violations``
      - mode and corner
-   * - ``hold_wns_ps``, ``hold_tns_ps``, ``hold_violations``
+   * - ``hold_wns``, ``hold_tns`` (ps), ``hold_violations``
      - mode and corner
    * - ``slew_violations``, ``capacitance_violations``, ``fanout_violations``
-     - corner
-   * - ``leakage_nw``, and ``leakage_SLVT_nw``, ``leakage_LVT_nw``, ``leakage_RVT_nw``, ``leakage_other_nw``
-     - typical corner, standard cells only
-   * - ``cell_area_um2``, ``cell_count``
+     - mode and corner
+   * - ``leakage_nw``, and ``leakage_slvt_nw``, ``leakage_lvt_nw``, ``leakage_rvt_nw``, ``leakage_other_nw``
+     - main mode at the typical corner, standard cells only
+   * - ``macro_leakage_nw``
+     - main mode at the typical corner, macros only
+   * - ``cell_area_um2``, ``cell_count``, and ``cells_slvt``, ``cells_lvt``, ``cells_rvt``, ``cells_other``
      - standard cells only
+   * - ``macro_area_um2``, ``macro_count``
+     - macros only
 
 Noise is measured before the tool is tuned. We reroute and re-extract the start with no edit at least twice, once on the nets that a dry proposal would reroute and once on a random sample of as many signal nets off the clock network, drawn with a recorded seed. Each run is judged. The spread of an endpoint is the largest difference of its slack from the start over those runs, in the tool's timing and in the judge's. From these runs, recorded in ``runs/core/noise``, we fix the following:
 
 - ``setup_noise_ps`` and ``hold_noise_ps`` are the worst endpoint spread of each check in the tool's timing, rounded up to a picosecond.
 - ``setup_guard_ps`` and ``hold_guard_ps`` are at least the worst endpoint spread plus the largest difference between the tool's slack and the judge's for one endpoint of the start.
-- The band of each judged figure is its largest difference from the start over the runs, in the direction that worsens it.
+- The band of each judged figure is its largest difference from the start over the runs, in the direction that worsens it. A run that improves a figure gives it no band. The comparison of a result takes every run's figures table, each with its own ``-noise``.
+
+``scripts/noise/spread.tcl`` derives these settings from the judge folders of the start and the runs, the tool's ``floors.tsv`` of the start and the tool's ``slack.tsv`` of each run. The judge's spread is taken over every judged scene, and a guard covers the larger of the two spreads. The guards are rounded up to a picosecond. The table names the endpoint, scene and run behind each figure. Endpoints are matched by name, and the tool's scene ``func_slow`` is the judge's mode ``func`` at the ``slow`` corner. An endpoint that one side lacks, or that the tool could not time, is counted. If more than 1% of the endpoints of one scene and check fail to match, the script stops, because a naming mismatch would otherwise read as no spread.
 
 Neither the guards nor the bands are changed after tuning starts. After a recovery, a no-edit reroute of the result's own nets (every net of its ``route`` and ``route_retry`` lines) is judged as a check on the bands. A figure that it moves beyond its band means the band was too narrow, and that is recorded as a failure.
 

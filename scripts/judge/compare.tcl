@@ -43,15 +43,24 @@ proc alike {name table other_name other} {
 }
 
 # ARGUMENTS
-set options [dict create -noise ""]
+# -noise may be given again, and each value may list several tables.
+set options [dict create]
+set noise_files {}
 if {[llength $argv] % 2} {
-    fail "usage: compare.tcl -start FIGURES -result FIGURES ?-noise FIGURES? -out BARS"
+    fail "usage: compare.tcl -start FIGURES -result FIGURES ?-noise FIGURES ...? -out BARS"
 }
 foreach {option value} $argv {
     if {$option ni {-start -result -noise -out}} {
         fail "unknown option $option"
     }
-    dict set options $option $value
+    if {$option eq "-noise"} {
+        if {[catch {llength $value}] || [llength $value] == 0} {
+            fail "-noise needs one or more tables"
+        }
+        lappend noise_files {*}$value
+    } else {
+        dict set options $option $value
+    }
 }
 foreach option {-start -result -out} {
     if {![dict exists $options $option]} {
@@ -66,11 +75,16 @@ set result [figures [dict get $options -result]]
 alike start $start result $result
 alike result $result start $start
 set noise {}
-if {[dict get $options -noise] ne ""} {
-    set noise [figures [dict get $options -noise]]
-    alike start $start noise $noise
-    alike noise $noise start $start
-} else {
+foreach file $noise_files {
+    if {[dict exists $noise $file]} {
+        fail "noise table $file is given twice"
+    }
+    set table [figures $file]
+    alike start $start "noise $file" $table
+    alike "noise $file" $table start $start
+    dict set noise $file $table
+}
+if {![dict size $noise]} {
     puts "compare: no noise table, so every noise band is zero (band column 'none')"
 }
 
@@ -88,6 +102,7 @@ if {![llength $modes] || $main_mode eq ""} {
 # BARS
 set rows {}
 set failed 0
+set widest {}
 
 proc value {table figure mode corner} {
     set key [list $figure $mode $corner]
@@ -101,7 +116,8 @@ proc value {table figure mode corner} {
 set rounding 1e-6
 
 # direction: "lower" passes a result at or below the limit, "higher" one at or above it.
-# banded: the limit moves by the noise band, towards a worse result.
+# banded: the limit moves by the noise band, towards a worse result. The band is the largest
+# move of the figure away from the start over the noise runs, counting only moves that worsen it.
 proc bar {figure mode corner direction banded {scale 1.0}} {
     global start result noise rows failed
     set before [value $start $figure $mode $corner]
@@ -109,8 +125,17 @@ proc bar {figure mode corner direction banded {scale 1.0}} {
     set band -
     set allowance 0.0
     if {$banded && [dict size $noise]} {
-        set allowance [expr {abs([value $noise $figure $mode $corner] - $before)}]
+        set widest ""
+        dict for {file table} $noise {
+            set moved [expr {[value $table $figure $mode $corner] - $before}]
+            if {$direction eq "higher"} { set moved [expr {-$moved}] }
+            if {$moved > $allowance} {
+                set allowance $moved
+                set widest $file
+            }
+        }
         set band $allowance
+        if {$widest ne ""} { lappend ::widest "$figure $mode $corner [format %.4f $allowance] from $widest" }
     } elseif {$banded} {
         set band none
     }
@@ -150,6 +175,10 @@ puts $stream [join {bar mode corner start result band limit verdict} \t]
 puts $stream [join $rows \n]
 close $stream
 file rename -force $out.part $out
+if {[dict size $noise]} {
+    puts "compare: bands from [dict size $noise] noise runs"
+    foreach line $widest { puts "compare: band $line" }
+}
 puts "compare: [expr {[llength $rows] - $failed}] of [llength $rows] bars pass; see $out"
 foreach row $rows {
     if {[lindex [split $row \t] end] eq "fail"} { puts "compare: fails [join [split $row \t] { }]" }

@@ -90,7 +90,7 @@ if {[setting JUDGE_SCENE none] eq "none"} {
         fail "JUDGE_JOBS must be a positive whole number"
     }
     file mkdir $out/scenes
-    file delete -force $out/figures.tsv
+    file delete -force $out/figures.tsv $out/histogram.tsv
     foreach stale [glob -nocomplain $out/scenes/*] { file delete -force $stale }
 
     set waiting {}
@@ -146,9 +146,29 @@ if {[setting JUDGE_SCENE none] eq "none"} {
         fail "scenes failed:\n  [join [lsort $failed] "\n  "]"
     }
 
+    # Bins of 25 ps on multiples of 25 from the one that holds the worst slack up to 1000 ps,
+    # then one open bin, so that two tables of one design line up bin for bin.
+    proc bins {mode corner check values} {
+        set low [expr {25 * int(floor([lindex $values 0] / 25.0))}]
+        set rows {}
+        set index 0
+        while {$low < 1000} {
+            set count 0
+            while {$index < [llength $values] && [lindex $values $index] < $low + 25} {
+                incr index
+                incr count
+            }
+            lappend rows [join [list $mode $corner $check $low [expr {$low + 25}] $count] \t]
+            incr low 25
+        }
+        lappend rows [join [list $mode $corner $check $low inf [expr {[llength $values] - $index}]] \t]
+        return $rows
+    }
+
     # GATHER
     set rows {}
     set design_rows {}
+    set histogram {}
     dict for {mode files} $modes {
         foreach corner $corners {
             set file $out/scenes/$mode.$corner.tsv
@@ -190,8 +210,46 @@ if {[setting JUDGE_SCENE none] eq "none"} {
                 set row [join [list $figure $row_mode $row_corner [dict get $found $key] $unit] \t]
                 if {[dict exists $timing_figures $figure]} { lappend rows $row } else { lappend design_rows $row }
             }
+
+            set file $out/scenes/$mode.$corner.endpoints.tsv
+            readable $file "endpoint slacks of scene $mode/$corner"
+            set stream [open $file]
+            set lines [split [string trimright [read $stream] \n] \n]
+            close $stream
+            if {[lindex $lines 0] ne [join {check endpoint slack_ps} \t]} {
+                fail "$file does not begin with the header 'check endpoint slack_ps'"
+            }
+            set slacks {setup {} hold {}}
+            foreach line [lrange $lines 1 end] {
+                set fields [split $line \t]
+                lassign $fields check endpoint slack
+                if {[llength $fields] != 3 || $check ni {setup hold} || ![string is double -strict $slack]} {
+                    fail "$file: cannot read line '$line'"
+                }
+                if {[dict exists $slacks $check $endpoint]} {
+                    fail "$file: $check endpoint $endpoint appears twice"
+                }
+                dict set slacks $check $endpoint $slack
+            }
+            foreach check {setup hold} {
+                set values [lsort -real [dict values [dict get $slacks $check]]]
+                if {![llength $values]} {
+                    fail "$file holds no $check endpoint"
+                }
+                set wns [dict get $found [list ${check}_wns $mode $corner ps]]
+                if {abs([lindex $values 0] - $wns) > 0.001} {
+                    fail "$file: the worst $check endpoint has [lindex $values 0] ps and the scene's WNS is $wns ps"
+                }
+                lappend histogram {*}[bins $mode $corner $check $values]
+            }
         }
     }
+    set stream [open $out/histogram.tsv.part w]
+    puts $stream [join {mode corner check low_ps high_ps endpoints} \t]
+    puts $stream [join $histogram \n]
+    close $stream
+    file rename -force $out/histogram.tsv.part $out/histogram.tsv
+
     set stream [open $out/figures.tsv.part w]
     puts $stream [join {figure mode corner value unit} \t]
     puts $stream [join [concat $rows $design_rows] \n]
@@ -388,6 +446,64 @@ foreach {check side} {setup max hold min} {
     emit ${check}_tns [expr {$total * 1e12}]
     emit ${check}_violations $count
 }
+
+# ENDPOINTS
+# The worst path to each endpoint, from the graph's own endpoint set. An endpoint with no
+# constrained path has no worst slack path and is left out.
+set endpoint_rows {}
+foreach {check side} {setup max hold min} {
+    set slacks {}
+    set pins {}
+    foreach pin [sta::endpoints] {
+        set name [string map {\\ {}} [get_full_name $pin]]
+        if {[dict exists $pins $name]} {
+            fail "two endpoints are both named $name once the escapes are dropped"
+        }
+        dict set pins $name $pin
+        foreach vertex [$pin vertices] {
+            if {$vertex eq "NULL"} continue
+            set path [sta::vertex_worst_slack_path $vertex $side]
+            if {$path eq "NULL"} continue
+            set slack [$path slack]
+            if {abs($slack) > 1e20} continue
+            if {![dict exists $slacks $name] || $slack < [dict get $slacks $name]} {
+                dict set slacks $name $slack
+            }
+        }
+    }
+    if {[dict size $slacks] == 0} {
+        fail "no $check endpoint is timed in $mode at $corner"
+    }
+
+    # The list must give the scene's own figures, or an endpoint was lost on the way.
+    set worst ""
+    set total 0.0
+    set count 0
+    dict for {name slack} $slacks {
+        if {$worst eq "" || $slack < $worst} { set worst $slack }
+        if {$slack < 0} {
+            set total [expr {$total + $slack}]
+            incr count
+        }
+    }
+    set figure_worst [sta::worst_slack_cmd $side]
+    set figure_total [sta::total_negative_slack_cmd $side]
+    set figure_count [sta::endpoint_violation_count $side]
+    if {abs($worst - $figure_worst) > 1e-16 || abs($total - $figure_total) > 1e-16 * ($count + 1)
+        || $count != $figure_count} {
+        fail "the $check endpoints give WNS [expr {$worst * 1e12}] ps, TNS [expr {$total * 1e12}] ps and\
+              $count violations, the timer [expr {$figure_worst * 1e12}] ps, [expr {$figure_total * 1e12}] ps\
+              and $figure_count"
+    }
+    foreach name [lsort [dict keys $slacks]] {
+        lappend endpoint_rows [join [list $check $name [format %.4f [expr {[dict get $slacks $name] * 1e12}]]] \t]
+    }
+}
+set stream [open $out/scenes/$mode.$corner.endpoints.tsv.part w]
+puts $stream [join {check endpoint slack_ps} \t]
+puts $stream [join $endpoint_rows \n]
+close $stream
+file rename -force $out/scenes/$mode.$corner.endpoints.tsv.part $out/scenes/$mode.$corner.endpoints.tsv
 
 # ELECTRICAL LIMITS
 sta::redirect_string_begin

@@ -74,6 +74,41 @@ compare 1 -start $start -result $out/electrical.tsv -noise $out/noise.tsv -out $
 expect_bar fanout_violations func fast fail
 expect_bar cell_area_um2 - - fail
 
+# TWO NOISE RUNS
+# The second run worsens func slow WNS by 3 ps and improves debug fast hold TNS, so the bands are the
+# widest worsening over both runs: 3 ps for that WNS and still 0.5 ps for that TNS.
+edit noise2.tsv "setup_wns func slow 9.5000" "hold_tns debug fast -2.0000"
+edit close.tsv "leakage_nw func typical 780.0000" "setup_wns func slow 9.6000" "hold_tns debug fast -2.9000"
+compare 1 -start $start -result $out/close.tsv -noise $out/noise.tsv -out $out/bars.tsv
+expect_bar setup_wns func slow fail
+compare 0 -start $start -result $out/close.tsv -noise $out/noise.tsv -noise $out/noise2.tsv -out $out/bars.tsv
+expect_bar setup_wns func slow pass
+expect_bar hold_tns debug fast pass
+band() {
+    awk -F '\t' -v b="$1" -v m="$2" -v c="$3" '$1 == b && $2 == m && $3 == c { print $6 }' $out/bars.tsv
+}
+if [ "$(band setup_wns func slow)" != 3.0000 ] || [ "$(band hold_tns debug fast)" != 0.5000 ]; then
+    echo "FAIL: bands are $(band setup_wns func slow) and $(band hold_tns debug fast), expected 3.0000 and 0.5000"
+    exit 1
+fi
+grep -q "band setup_wns func slow 3.0000 from $out/noise2.tsv" $out/compare.log
+compare 0 -start $start -result $out/close.tsv -noise "$out/noise2.tsv $out/noise.tsv" -out $out/bars.tsv
+test "$(band setup_wns func slow)" = 3.0000
+
+# A run that only improves a figure gives it no band.
+edit better.tsv "setup_wns func slow 14.5000"
+edit slower.tsv "leakage_nw func typical 780.0000" "setup_wns func slow 12.4000"
+compare 1 -start $start -result $out/slower.tsv -noise $out/better.tsv -out $out/bars.tsv
+expect_bar setup_wns func slow fail
+test "$(band setup_wns func slow)" = 0.0000
+
+# A noise table that lacks a row or is given twice
+grep -v "^setup_tns	debug	slow" $out/noise2.tsv > $out/noise_short.tsv
+compare 2 -start $start -result $out/good.tsv -noise $out/noise.tsv -noise $out/noise_short.tsv -out $out/bars.tsv
+grep -q "noise $out/noise_short.tsv lacks setup_tns debug slow" $out/compare.log
+compare 2 -start $start -result $out/good.tsv -noise $out/noise.tsv -noise $out/noise.tsv -out $out/bars.tsv
+grep -q "given twice" $out/compare.log
+
 # A ROW MISSING, A BAD VALUE, A MISSING TABLE
 grep -v "^hold_tns	debug	fast" $out/good.tsv > $out/short.tsv
 compare 2 -start $start -result $out/short.tsv -noise $out/noise.tsv -out $out/bars.tsv
