@@ -61,8 +61,8 @@ Weaknesses
    * - Chained removals
      - A chain of removals proposed against a stale input net fails its change-list condition and stops the run (exit 2), from the last committed checkpoint.
    * - Listed test misses
-     - tests/pending lists the three tool faults F1 to F3 that no unit test catches, and the end-to-end test as unstable. make test passes only while every failure is listed there.
+     - tests/pending lists only the end-to-end test, as unstable. Every planted fault that is not marked equivalent is caught. make test passes only while every failure is listed there.
    * - Weak planted faults
-     - Two of the three tool faults in tests/faults/faults.tsv may be equivalent in practice (a boundary between floating-point values), and both settings faults are caught only by the freeze checksums, since sign-off does not read those files.
+     - F1 in tests/faults/faults.tsv is equivalent. It makes the 2% drive resistance step of a resize target non-strict, and no two masters of one class in the kit's Liberty sit exactly 2% apart, so F6 was drawn in its place. F3 is caught only through the swap costs that it inflates. Its other half, an output net above 16 loads, is reached by no case, because no candidate on the cases drives that many. Both settings faults are caught only by the freeze checksums, since sign-off does not read those files.
    * - sta crash on fanout counts
      - sta::max_fanout_violation_count crashes in this build, so the judge counts fanout violations from the report text.

@@ -5,6 +5,7 @@ cells = 45000
 [vars]
 work = "build/flow/core/results/asap7/core/base"
 odb = "build/flow/core/results/asap7/core/base/6_final.odb"
+start = "build/start/core/start.odb"
 
 [files]
 synth = "$work/1_2_yosys.v"
@@ -26,3 +27,9 @@ model = ["blocks/core/rtl/ram/fakeram7_256x32.sv"]
 [[macro]]
 name = "fakeram7_64x21"
 model = ["blocks/core/rtl/ram/fakeram7_64x21.sv"]
+
+# A recovery keeps the logic, ports and outline of its start; judged with
+# --only frozen,equiv against the start that it was run on.
+[frozen]
+start = "$start"
+keep = ["ports", "logic", "pins", "outline"]

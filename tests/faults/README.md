@@ -27,10 +27,11 @@ The early sign-off check needs `build/flow/core_small/results/asap7/core_small/b
 
 | id | file | operator | status |
 |---|---|---|---|
-| F1 | lib/anahuac/candidates.tcl (`resize_target`) | `relational_boundary` | open |
-| F2 | lib/anahuac/select.tcl (`electrical_limits`) | `relational_negation` | open |
-| F3 | lib/anahuac/select.tcl (`trial_classes`) | `logical_swap` | open |
-| F4 | blocks/core/flow/macro_place.tcl | `number_halved` | open |
-| F5 | blocks/core/flow/placement_image.tcl (`draw_placement`) | `number_doubled` | open |
+| F1 | lib/anahuac/candidates.tcl (`resize_target`) | `relational_boundary` | equivalent: no two masters of one class in the kit's Liberty have drive resistances exactly 2% apart |
+| F2 | lib/anahuac/select.tcl (`electrical_limits`) | `relational_negation` | caught by `selection_electrical` |
+| F3 | lib/anahuac/select.tcl (`trial_classes`) | `logical_swap` | caught by `selection_costs` |
+| F4 | blocks/core/flow/macro_place.tcl | `number_halved` | caught by the freeze check |
+| F5 | blocks/core/flow/placement_image.tcl (`draw_placement`) | `number_doubled` | caught by the freeze check |
+| F6 | lib/anahuac/verify.tcl (`run`) | `min_max_swap` | caught by `scene_bands` |
 
-No row has been run yet.
+F6 replaces F1 and was drawn with `tclsh tests/faults/draw.tcl -seed 17 -count 1 -kind tool`. The statuses are those of one run of `tests/faults/run.sh -j 1 -t 1` over the whole table.

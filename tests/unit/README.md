@@ -31,3 +31,5 @@ Tests that only read a recovery of pipe share one, kept under `build/tests/share
 | run_folder | the run folder holds what the specification lists, floors.tsv, slack.tsv and failures.tsv have their headers, the snapshot's SPEF carries a wiring id, run.log times each stage, and the summary gives leakage by flavour, every scene, every outcome and reason | on a copy of the test that does not ask for apply.log, one reason dropped from the summary: "summary.txt does not count reason clock_network" |
 | dry_run | a dry run exits 0, applies nothing, leaves the start unchanged, and lists in nets.txt exactly the resized cells' signal nets and the removals' input nets, one Tcl element a line; with -no_edits it is refused; a noise run reroutes exactly that list | removal's output net listed: "nets.txt lacks sq0 (remove rep_ok)" |
 | scene_bands | with no band, a slow setup WNS or TNS loss inside the noise allowance is accepted; a narrower setup WNS, setup TNS or hold TNS band fails the endpoint, naming the edit in reach, at its own corner only; a negative or non-numeric band is an input error | WNS band ignored: "setup_wns_band_ps below the loss: the state is accepted" |
+| selection_electrical | in a dry run, a removal that would break the 110 ps slew limit (slew_rep) is left alone for electrical and not proposed; with a design capacitance limit set between r_side0/QN's present load and its load without rep_ok, by our own timing, rep_ok is left alone for electrical, where without the limit it is proposed | electrical-limit report read with its section test inverted: "slew_rep remove is 'left_alone no_slack', not left alone for electrical"; with the slew check skipped, "the proposal removes rep_ok, though r_side0/QN would then break the capacitance limit" |
+| selection_costs | each swap's cost_ps in a dry run's report matches within 1 ps and 15% the largest setup or hold slack that the swap alone takes at the slow and fast corners from the paths through its outputs or its input nets' drivers, by our own timing; a resize's cost covers that loss | trial classes that leave out input nets, so that chained swaps are measured together: "6 costs do not match the loss of the edit alone, the worst: u_r0 swap costs 12.396 ps, though alone it takes 2.28 ps" |
