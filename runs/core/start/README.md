@@ -102,7 +102,22 @@ Setup and hold TNS and violation counts are zero in both modes at both corners, 
 
 With 79.9% of the leakage in SLVT cells and each Vt step cutting a cell's leakage about tenfold, the 20% bar needs about 0.222 / 0.799 = 28% of the SLVT leakage moved one step (specification, Budgets). The leakage figures are OpenSTA's, which read ASAP7's conditional leakage at about half of Liberty's value; the ratio that the bar judges is unaffected.
 
-Not recorded yet: the slack histogram of each scene, which the judge does not write.
+## Slack histograms
+
+histogram.tsv beside this note gives the number of endpoints in 25 ps bins of slack for each mode, corner and check, from the same start judged again at 43c9991, when the judge began to write each scene's endpoint slacks (its figures came out the same). Excerpt, with empty bins left out:
+
+| func setup, slow (ps) | endpoints | func hold, fast (ps) | endpoints |
+|---|---|---|---|
+| 75 to 100 | 21 | 0 to 25 | 280 |
+| 100 to 125 | 200 | 25 to 50 | 2,788 |
+| 125 to 150 | 417 | 50 to 75 | 254 |
+| 150 to 175 | 455 | 75 to 100 | 146 |
+| 175 to 200 | 255 | 100 to 125 | 196 |
+| 200 to 250 | 336 | 125 to 200 | 984 |
+| 250 to 1000 | 3,234 | 200 and more | 328 |
+| over 1000 | 66 | | |
+
+Each scene has 4,984 setup and 4,976 hold endpoints. In func only 21 setup endpoints have less than 100 ps of slack at the slow corner, and 280 hold endpoints less than 25 ps at the fast corner.
 
 ## Open items
 

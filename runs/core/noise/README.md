@@ -1,0 +1,40 @@
+# Noise runs on the core start
+
+Two no-edit reroutes of the full-size start (runs/core/start), run before any setting of the tool was changed from its defaults, as the specification's "Judging and bars" asks. Each rerouted and re-extracted a list of 390 nets and edited nothing (`anahuac-pwr recover -no_edits -nets`), and each result was judged by `make judge` in fresh sign-off and sta processes. spread.tsv is the output of scripts/noise/spread.tcl (`make spread`) over the judged start, both judged runs, the tool's start slacks and the tool's slacks of each run; figures_dry.tsv and figures_random.tsv are the judge's figures tables.
+
+| run | nets | tool commit | tool time |
+|---|---|---|---|
+| dry | the 390 nets that a dry proposal's resizes and removals would reroute (`recover -dry_run`, 3,231 edits proposed in 728 s) | 40256bc | 23.3 min, ECO 893 s |
+| random | 390 signal nets off the clock network out of 31,796, drawn by scripts/noise/sample_nets.tcl with seed 29 | 85cfdd2 | 18.8 min, ECO 665 s |
+
+The random run was started three times. The first two stopped with SIGKILL when the kernel ran out of memory (extraction at 19 GB, then the ECO's marker count at 26 GB) while other full-size runs shared the machine; the third ran alone in its heavy stages. Two such stages are never run side by side since.
+
+## Spread
+
+| | setup | hold |
+|---|---|---|
+| worst endpoint spread, tool's timing | 11.710 ps (instruction_cache.plru[22] reset pin, debug slow, dry) | 9.484 ps (pipeline.ex_target[23] reset pin, debug fast, dry) |
+| worst endpoint spread, judge's timing | 11.710 ps (pipeline.ex_pc[27] reset pin, func slow, dry) | 9.623 ps (pipeline.ex_pc[24] reset pin, debug typical, dry) |
+| worst difference of the tool's start slack from the judge's | 8.429 ps (pipeline.muldiv.count[3]/D, fast) | 2.700 ps (bridge.write_count[0]/D, fast) |
+| noise allowance (worst tool spread, rounded up) | 12 ps | 10 ps |
+| lowest guard (worst spread plus the difference, rounded up) | 21 ps | 13 ps |
+
+The dry run's worst moves are on reset pins (recovery and removal checks), since its list holds part of the reset fan-out. Without reset pins its worst is 6.6 ps for setup and 4.0 ps for hold, both on D pins; the random run's worst is 5.0 ps and 1.5 ps. At the slow corner the tool and the judge agree within 0.57 ps on every endpoint, and every endpoint name matched (0 unmatched in each scene).
+
+## Bands
+
+A figure's band is its worst move from the start over the two runs, in the direction that worsens it.
+
+| figure | start | dry | random | band |
+|---|---|---|---|---|
+| func setup WNS, slow (ps) | 85.687 | 85.301 | 85.706 | 0.386 |
+| debug setup WNS, slow (ps) | 334.944 | 335.049 | 334.937 | 0.007 |
+| setup TNS, slow, both modes | 0 | 0 | 0 | 0 |
+| hold violations and TNS, fast, both modes | 0 | 0 | 0 | 0 |
+
+These went into blocks/core/anahuac.cfg at e7483e1 (setup_noise_ps 12, hold_noise_ps 10, setup_guard_ps 21, hold_guard_ps 13, setup_wns_band_ps {func 0.386 debug 0}, both TNS bands 0). The debug WNS band was written as 0 from the dry run before the random run's judgement came in; the tool's check is therefore 0.007 ps stricter than the bar.
+
+## What it decided
+
+- The defaults of 4 and 3 ps for the noise allowance, and guards of 10 and 5 ps, were below what a reroute does on this block.
+- The bands of WNS are a fraction of a picosecond while single endpoints move by up to 12 ps. Two samples of one figure make a thin band: the dry run alone moved func WNS by 0.386 ps, about as much as the first recovery's whole round 1 (0.418 ps), since that round rerouted the same nets.
