@@ -119,9 +119,15 @@ proc anahuac::candidates::function_key {cell} {
     lappend key [list [get_name $port] [get_property $port direction] [$port function]]
   }
   $iterator finish
+  # A register's or latch's function names no clock, so the edges of each arc
+  # tell a rising from a falling clock and a high from a low enable.
   set arcs {}
   foreach arc_set [$cell timing_arc_sets] {
-    lappend arcs [list [get_name [$arc_set from]] [get_name [$arc_set to]] [$arc_set role]]
+    set edges {}
+    foreach arc [$arc_set timing_arcs] {
+      lappend edges [$arc from_edge_name][$arc to_edge_name]
+    }
+    lappend arcs [list [get_name [$arc_set from]] [get_name [$arc_set to]] [$arc_set role] [lsort -unique $edges]]
   }
   return [list [lsort $key] [lsort -unique $arcs]]
 }

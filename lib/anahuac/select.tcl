@@ -1305,7 +1305,28 @@ proc anahuac::select::confirm {targets start_electrical batch {limit 40}} {
     }
     undo_edits $edits
   }
-  anahuac::fail "edits still fail after $limit passes of giving up" stage
+
+  # GIVE UP THE BATCH
+  # A large batch can still fail after every pass; the state before it met every target.
+  set edits {}
+  foreach edit $batch {
+    if {[dict exists $applied [anahuac::session::plain [dict get $edit instance]]]} {
+      foreach member [with_partner $edit] {
+        if {![dict exists $given_up [dict get $member instance]]} {
+          lappend edits $member
+          dict set given_up [dict get $member instance] no_slack
+        }
+      }
+    }
+  }
+  undo_edits $edits
+  set failures [violations $targets]
+  if {[llength $failures]} {
+    anahuac::fail "endpoints still fall under their targets once the whole batch is given up, such as\
+      [lindex [lindex $failures 0] 1] in [lindex [lindex $failures 0] 0]" stage
+  }
+  variable passes $limit
+  return $given_up
 }
 
 proc anahuac::select::with_partner {candidate} {
@@ -1462,7 +1483,7 @@ proc anahuac::select::propose {config floors_file pool_file moves outdir} {
   set emulated {}
   set limit_cache {}
   file mkdir $outdir
-  set log [open $outdir/propose.log w]
+  set log [open $outdir/selection.log w]
 
   set floors [anahuac::timing::read_floors $floors_file]
   set keys [scene_keys]
