@@ -1308,6 +1308,10 @@ proc anahuac::select::confirm {targets start_electrical batch {limit 40}} {
 
   # GIVE UP THE BATCH
   # A large batch can still fail after every pass; the state before it met every target.
+  if {![llength [violations $targets]] && ![llength [new_electrical $start_electrical]]} {
+    variable passes $limit
+    return $given_up
+  }
   set edits {}
   foreach edit $batch {
     if {[dict exists $applied [anahuac::session::plain [dict get $edit instance]]]} {
