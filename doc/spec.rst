@@ -94,8 +94,8 @@ The configuration is one Tcl file. It is evaluated in a safe interpreter in whic
    * - ``max_reroute_rounds``, ``max_backout_passes``
      - ``2``, ``2``
      - loop bounds (see `Driver and time box`_)
-   * - ``runtime_limit_min``, ``round_budget_min``
-     - ``180``, ``90``
+   * - ``runtime_limit_min``, ``round_budget_min``, ``closing_budget_min``
+     - ``180``, ``90``, ``15``
      - the driver's clock (see `Driver and time box`_)
    * - ``stage_timeout_min``
      - ``60``
@@ -283,11 +283,11 @@ A checkpoint is a database, its SPEF for each corner and the change-list lines t
 
 A stage fails when its process crashes, exits with an error, prints an error that the stage does not expect, or runs past ``stage_timeout_min``. Any stage failure other than DRT-1231 ends the run from the last committed checkpoint. Finish then writes ``result/``, the change list and the report from that checkpoint, the candidates of the failed round end as ``reverted``, and ``summary.txt`` and ``error.txt`` name the stage and its error. The closing round is skipped, and the exit status is 2. A failure in check or snapshot writes no result, because nothing has been committed and the start is never written.
 
-The driver keeps a clock from the start of the command, and it starts work only if the work's budget still fits under ``runtime_limit_min``. A reroute round starts only if the elapsed time plus ``round_budget_min`` fits. That budget covers the round's propose (8 minutes), its ECO (35), a DRT-1231 retry (25), its verify (6) and the closing round with finish (15), 89 minutes in all, so we use 90 on the core. A back-out pass starts only if the elapsed time plus the measured time of the round's own ECO fits, since a pass reroutes the same block and costs about as much. When neither fits, the driver goes to the closing round. The stage budgets are those of `Budgets`_.
+The driver keeps a clock from the start of the command, and it starts work only if the work's budget still fits under ``runtime_limit_min``. A reroute round starts only if the elapsed time plus ``round_budget_min`` fits. A back-out pass starts only if the elapsed time plus the measured time of the round's own ECO and verify, plus ``closing_budget_min``, fits, since a pass reroutes the same block and costs about as much, and the closing round must still follow. When neither fits, the driver goes to the closing round. The stage budgets are those of `Budgets`_.
 
-On the core the round bounds follow from this clock. Check and snapshot are budgeted at 12 minutes, so round 1 starts then, and its verify ends at 61 at the earliest. A pass can start until minute 110, so a second pass fits (61 to 91, then 91 to 121) and a third never does, which gives ``max_backout_passes`` of 2. A round can start until minute 90, and round 2 cannot end before minute 110, so a third round never fits, which gives ``max_reroute_rounds`` of 2. Round 2 itself runs only if round 1 has ended by minute 90, which rules out a round 1 that needed a back-out pass. Its verify then ends by minute 164, after which no pass fits, so round 2 is either clean or reverted. The latest end is 90 + 74 + 15 = 179 minutes.
+On the core the round bounds follow from this clock and the times that the first full-size recovery measured (runs/core/recovery1): check and snapshot 5 minutes, a propose 13, an ECO 17 and a verify 2, so a round takes 32 minutes and a back-out pass 19; the closing round with its verify and the finish take 11. ``round_budget_min`` of 90 covers a round with two passes and a DRT-1231 retry (32 + 38 + 17 = 87). Round 1 with two passes ends by minute 75, so round 2 can start. Two clean rounds end by minute 69, so the clock alone would let a third start; ``max_reroute_rounds`` of 2 stops there. With two passes in each round and no retry the recovery ends by 5 + 2 × 70 + 11 = 156 minutes. Retries and slower passes are absorbed by the clock: a pass that would end after minute 165 is not started, so the closing round starts by minute 165 and the latest end is about 176 minutes.
 
-The clock only decides when work starts. A stage that overruns its budget is stopped by ``stage_timeout_min``, which is set at 60 minutes to cover the longest stage, an ECO of 35 minutes with its retry of 25.
+The clock only decides when work starts. A stage that overruns its budget is stopped by ``stage_timeout_min``, which is set at 60 minutes to cover the longest stage, an ECO of 17 minutes with its retry, with room for a slower machine.
 
 Change list
 -----------
@@ -408,39 +408,47 @@ Budgets
 Runtime
 ~~~~~~~
 
-The aim is one recovery with its reroutes in under 180 minutes on the core. We price it stage by stage, for a block of about 45,000 cells and 12 macros with the configuration's 8 threads:
+The aim is one recovery with its reroutes in under 180 minutes on the core. The first budget priced a block of about 45,000 cells and 12 macros with 8 threads; the first full-size recovery (runs/core/recovery1, 32,048 cells and 12 macros, 12 threads, on a machine shared with other runs) measured each stage:
 
 .. list-table::
    :header-rows: 1
 
    * - stage
-     - minutes
+     - first budget (min)
+     - measured (min)
      - made of
    * - check and snapshot
      - 12
-     - load, extract the start, time five scenes side by side
+     - 5.1
+     - load, extract the start, time the scenes
    * - propose
      - 8
-     - load, rank, confirm the swaps in the session
+     - 13.4 and 13.1
+     - load, rank, confirm the edits in the session in batches
    * - ECO of a round
      - 35
-     - load 3, apply and legalize 3, incremental global routing 3, detailed routing 20, write and extract 6
+     - 16.9 and 16.4
+     - apply and legalize under 1, detailed routing 13, marker count 3, extraction under 1
    * - DRT-1231 retry
      - 25
+     - not seen
      - only when it happens
    * - verify
      - 6
+     - 2.0
      - load under the annotation rule, time every scene
    * - back-out pass
      - 30
-     - the pass's ECO on few nets, and its verify
+     - not seen
+     - the pass's ECO, which routes over the whole block like a round's, and its verify
    * - closing round and finish
      - 15
+     - 10.7
      - confirm swaps in the session, time, write the outputs
 
-A round without back-out takes 8 + 35 + 6 = 49 minutes. The recovery that we expect on the core, one round with one back-out pass and one retry, takes 12 + 49 + 30 + 25 + 15 = 131 minutes. Two rounds that come out clean take 12 + 2 × 49 + 15 = 125 minutes. Two rounds that each need a pass and a retry would take 12 + 2 × 104 + 15 = 235 minutes, which is why the driver's clock of `Driver and time box`_ decides whether a second round runs. With that clock the latest end is 179 minutes.
+Propose takes longer than priced, because confirming a batch of a thousand edits in the session can take up to 40 passes, and the ECO takes half the price, because the detailed router's passes over the block on this size take 13 minutes. Two clean rounds took 79.5 minutes. With the measured times, two rounds that each need two back-out passes take 5 + 2 × (32 + 38) + 11 = 156 minutes, and a DRT-1231 retry in each would bring that to 190, which the clock of `Driver and time box`_ cuts short by skipping passes.
 
-Pricing only the reroutes, as 2 × (35 + 30) = 130 minutes, leaves out the loads of the fresh processes, check and snapshot, the proposes, the closing round and the retry, which bring two such rounds to 200 to 220 minutes (DR-8). Doing the apply, the routing and the extraction in one process, and letting the clock gate the second round, closes the budget. ``summary.txt`` gives every stage's time, so the full-size recovery checks each line of this table.
+Pricing only the reroutes leaves out the loads of the fresh processes, check and snapshot, the proposes, the closing round and the retry (DR-8). Doing the apply, the routing and the extraction in one process, and letting the clock gate the second round and each pass, closes the budget. ``summary.txt`` gives every stage's time.
 
 Leakage
 ~~~~~~~

@@ -26,6 +26,7 @@ namespace eval anahuac::config {
     max_backout_passes 2
     runtime_limit_min 180
     round_budget_min 90
+    closing_budget_min 15
     stage_timeout_min 60
     threads 8
   }
@@ -33,7 +34,7 @@ namespace eval anahuac::config {
   variable numbers {
     global_route_adjustment setup_guard_ps hold_guard_ps reroute_reserve_ps
     setup_noise_ps hold_noise_ps memory_guard_ps spef_match_pct
-    runtime_limit_min round_budget_min stage_timeout_min
+    runtime_limit_min round_budget_min closing_budget_min stage_timeout_min
   }
   variable counts {max_reroute_rounds max_backout_passes threads}
   variable bands {setup_wns_band_ps setup_tns_band_ps hold_tns_band_ps}

@@ -681,7 +681,7 @@ proc anahuac::driver::settle {round folder keys begin kind} {
       note "round $round: still failing after $pass back-out passes"
       break
     }
-    if {[elapsed_minutes] + $pass_minutes > [dict get $cfg runtime_limit_min]} {
+    if {[elapsed_minutes] + $pass_minutes + [dict get $cfg closing_budget_min] > [dict get $cfg runtime_limit_min]} {
       note "round $round: a back-out pass does not fit the runtime limit"
       break
     }
