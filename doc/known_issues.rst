@@ -12,24 +12,22 @@ Not met or not run yet
 
    * - item
      - state and reason
-   * - Leakage, timing and area bars on the full-size core
-     - Not judged. The start is recorded and judged (runs/core/start), but no full-size recovery has run, because one takes two to three hours with its reroutes and the noise runs come first. The bars have been judged only on the reduced core (runs/core_small).
-   * - Slack histograms of the start
-     - Not recorded. Neither the judge nor the tool writes them yet.
+   * - Slow-corner setup WNS on the full-size core
+     - The first recovery (runs/core/recovery1, before tuning, default guards and no band check) cut judged leakage by 35.6% and passed 26 of 28 bars, but missed the slow setup WNS band in both modes: func by 0.024 ps (85.687 to 85.277 ps against a band of 0.386 ps) and debug by 0.607 ps (334.944 to 334.330 ps against 0.007 ps). The tool now holds each mode's WNS to its band (setup_wns_band_ps). The second recovery, with the measured guards and bands, is in runs/core/recovery2.
+   * - Thin WNS bands
+     - The bands come from two no-edit reroutes (runs/core/noise). A figure's band is its worst move over those two samples, so the debug WNS band is 0.007 ps and the func one 0.386 ps, while single endpoints moved by up to 11.7 ps in the same runs. A reroute that moves the worst endpoint the other way than both samples did fails the bar, edits or not; the tool then backs out the edits in reach, and with none in reach reverts the round.
    * - Full core below its planned size
      - core_top synthesizes to 30,011 cells and ends at 32,048 standard cells after the flow, against the 45,000 planned. The RTL was neither padded nor cut.
-   * - Noise runs on the full-size core
-     - Not run. They need the recorded start. Until they are judged, ``setup_guard_ps``, ``hold_guard_ps``, ``setup_noise_ps``, ``hold_noise_ps`` and ``reroute_reserve_ps`` in blocks/core/anahuac.cfg are the defaults of the specification, not measurements.
-   * - Dry proposal for the first noise run
-     - No command writes the nets that a dry proposal would reroute. The noise run of the result's own nets works (the reduced core's end-to-end test runs it).
-   * - Frozen bands inside the tool
-     - Acceptance checks each endpoint against its floor less the noise spread, but the bars' WNS, TNS and violation-count bands are not yet carried to the tool by any configuration key. On a fresh build of the reduced core this let the func mode's slow WNS fall 2.27 ps against a judged band of 2.16 ps, so the end-to-end test failed that bar by 0.11 ps (runs/core_small). The test is listed as unstable in tests/pending until the tool checks the bands.
    * - Runtime of 180 minutes on the core
-     - Not measured. On the reduced core (about 15,000 instances) a reroute round took 8 to 14 minutes and a whole two-round recovery 42 minutes. Detailed routing makes full passes over the block even for a few nets, so a round on the full core is estimated at 25 to 35 minutes.
-   * - Replay of a full-size recovery
-     - Not run. Replay reproduced the layout exactly on gcd and on the reduced core in development runs, and the unit tests replay_equal and replay_bad_condition pass on small cases.
+     - Measured once before tuning: 79.6 minutes for two clean rounds and the closing round (runs/core/recovery1), on a machine shared with other runs. No back-out pass or DRT-1231 retry has run at full size, so those lines of the budget are still estimates.
+   * - Memory of full-size stages
+     - Extracting the full core takes about 19 GB and an ECO's marker count about 26 GB (drt::check_drc over the block). Two such stages side by side on the 47 GB machine were killed by the kernel (the first two attempts of the random noise run). The tool has no memory check; full-size runs are started so that their heavy stages do not overlap.
+   * - Large batches in selection
+     - Selection confirms edits in batches of up to about 1,000 in the timer and gives up edits in reach of each failing endpoint, pass by pass. On the full core with the measured guards a loose batch of 914 edits did not settle in 40 passes and is then given up whole (it used to stop the recovery, fixed in 53abced), which leaves leakage that a smaller batch would have kept. Splitting a batch that does not settle would recover it.
+   * - End-to-end test unstable
+     - The reduced core's configuration carries no bands, since the test measures its noise only after the recovery (a no-edit reroute of the result's nets), so the tool holds the WNS only to the floors less the default noise allowance. On a fresh build this missed the func slow WNS band by 0.11 ps (runs/core_small). The test stays in tests/pending as unstable until the reduced core gets noise runs of its own before recovery.
    * - Time-box derivation
-     - The specification derives the round bounds with a back-out pass budget of 70 minutes, while the driver budgets a pass at the measured time of the round's own ECO. The derivation has to be redone with the measured times of the full-size run.
+     - Rederived from the measured stage times (specification, Driver and time box). The back-out pass and retry lines rest on the ECO time of a round, since none has run at full size.
    * - Reduced core size
      - core_small synthesizes to 15,249 cells against the planned 5,000, so sign-off's size check fails on it and CI's end-to-end test takes over an hour, not 20 minutes. It is the same RTL with one I-cache way, no D-cache ways, 16 registers and the iterative multiplier; its pipeline and CSRs alone come to about 9,400 generic cells.
    * - CI time
