@@ -1,5 +1,7 @@
 # Reduced core recovery
 
+placement.png is the placement density of the reduced core's start as the final flow builds it (the build of the last section below), drawn by blocks/core/flow/placement_image.tcl: the two RAMs on the left edge with their pins turned to the logic.
+
 The reduced core (core_small, about 14,900 standard cells and 2 macros after the stock flow at 1200 ps) was recovered with the configuration of blocks/core/anahuac_small.cfg before its round limit was cut to one for CI, so this run had two reroute rounds, two back-out passes and the closing swap round. The start was the stock flow's final database of that configuration. The tool's library was the working tree between commits 385311a and 3f325b1 (the engine's select.tcl changed again after the run began). The start, the result and a no-edit reroute of the result's own 118 nets were each judged by `make judge` in fresh sign-off and sta processes, and bars.tsv beside this note is compare.tcl's output.
 
 We ran it to see the whole loop on a block with two modes, macros and a real clock tree before the full-size core is ready. It decided two things. The noise run is needed in CI, because without its bands the debug mode's slow WNS failed by 0.03 ps (484.659 to 484.627 ps) on a path that no edit touches. And a noise net list must hold one Tcl list element a line, since escaped bus names such as `read_binary_next\[0\]` otherwise lose their backslashes (the first noise run stopped on that, exit 1, and wrote nothing).
