@@ -1,6 +1,7 @@
 namespace eval anahuac {}
 namespace eval anahuac::select {
   variable passes 0
+  variable whole 0
   variable applied {}
   variable emulated {}
   variable limit_cache {}
@@ -1219,6 +1220,7 @@ proc anahuac::select::confirm {targets start_electrical batch {limit 40}} {
   foreach edit $batch {
     dict set batch_names [anahuac::session::plain [dict get $edit instance]] 1
   }
+  variable whole 0
   for {set pass 0} {$pass < $limit} {incr pass} {
     # electrical limits are read only once every endpoint is clean
     set failures [violations $targets]
@@ -1330,6 +1332,7 @@ proc anahuac::select::confirm {targets start_electrical batch {limit 40}} {
       [lindex [lindex $failures 0] 1] in [lindex [lindex $failures 0] 0]" stage
   }
   variable passes $limit
+  set whole 1
   return $given_up
 }
 
@@ -1720,6 +1723,27 @@ proc anahuac::select::propose {config floors_file pool_file moves outdir} {
       }
       set given_up [confirm $targets $start_electrical $batch]
       set confirmed [clock milliseconds]
+
+      # SPLIT
+      # A batch given up whole after every pass goes back to the queue in halves, since
+      # smaller batches settle in fewer passes; edits of earlier batches stay given up.
+      if {$anahuac::select::whole && [llength $batch] > 75} {
+        dict for {name reason} $given_up {
+          if {[dict exists $proposed $name] && ![in_list $batch $name]} {
+            set candidate [dict get $proposed $name]
+            dict unset proposed $name
+            dict set candidate outcome left_alone
+            dict set candidate detail $reason
+            lappend closed $candidate
+          }
+        }
+        set batch_size [expr {[llength $batch] / 2}]
+        puts $log "$phase batch [llength $batch]: not settled in $anahuac::select::passes passes\
+          ([expr {($confirmed - $formed) / 1000.0}] s), split into batches of $batch_size"
+        flush $log
+        set queue [concat $batch $deferred]
+        continue
+      }
       set kept 0
       foreach candidate $batch {
         set name [dict get $candidate instance]
