@@ -622,12 +622,17 @@ proc anahuac::driver::closing_round {round} {
   variable dir
   variable checkpoint
   variable rounds
+  variable candidates
 
   set folder $dir/closing
   set base [dict get $checkpoint folder]
   file mkdir $folder
-  set pool $folder/pool.tsv
-  write_pool $pool {swap}
+  # With no reroute round before it, every swap candidate is open.
+  set pool ""
+  if {[dict size $candidates]} {
+    set pool $folder/pool.tsv
+    write_pool $pool {swap}
+  }
   set begin [clock milliseconds]
   set result [run_stage closing $folder [dict merge [state_arguments $base] \
     [list floors $dir/snapshot/floors.tsv pool $pool round $round]]]
