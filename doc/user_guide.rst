@@ -118,7 +118,16 @@ Before the tool is tuned on a block, we measure how much a reroute with no edit 
    bin/anahuac-pwr recover -config core.tcl -no_edits -nets build/pwr/dry_nets.txt -out build/pwr/core_noise1
    bin/anahuac-pwr recover -config core.tcl -no_edits -nets build/pwr/random_nets.txt -out build/pwr/core_noise2
 
-The first list holds the nets that a dry proposal on the start would reroute, and the second a random sample of as many signal nets off the clock network, with the seed recorded. Each run's ``result/`` is judged like any result. The guards, ``setup_noise_ps``, ``hold_noise_ps`` and the bars' bands then follow as the specification (Judging and bars) derives them, and they go into the block's record under ``runs/``. After a recovery, the nets of the result's ``route`` and ``route_retry`` lines make a third list, whose noise run checks the bands.
+The first list holds the nets that a dry proposal on the start would reroute, and the second a random sample of as many signal nets off the clock network, with the seed recorded. A dry run writes the first, and scripts/noise/sample_nets.tcl draws the second:
+
+.. code-block:: sh
+
+   bin/anahuac-pwr recover -config core.tcl -dry_run -out build/pwr/core_dry
+   cp build/pwr/core_dry/nets.txt build/pwr/dry_nets.txt
+   ODB=build/start/core/start.odb COUNT=$(wc -l < build/pwr/dry_nets.txt) SEED=29 OUT=build/pwr/random_nets.txt \
+       openroad -no_init -no_splash -exit scripts/noise/sample_nets.tcl
+
+Once both runs and the start are judged, ``make spread`` (scripts/noise/spread.tcl) gives the noise allowances and the lowest guards, and ``make compare`` with every run's figures table in ``NOISE`` gives the bands. Each run's ``result/`` is judged like any result. The guards, ``setup_noise_ps``, ``hold_noise_ps`` and the bars' bands then follow as the specification (Judging and bars) derives them, and they go into the block's record under ``runs/``. After a recovery, the nets of the result's ``route`` and ``route_retry`` lines make a third list, whose noise run checks the bands.
 
 Judging
 -------
