@@ -50,8 +50,8 @@ Each row is a case on which the plan gave a wrong or illegal result, with its fi
    * - DR-8
      - The runtime budget priced only 2 × (35 + 30) = 130 minutes of rounds. The loads of each process, check and snapshot, the proposes, the closing round and a DRT-1231 retry bring it to 200 to 220 minutes against the 180-minute aim.
      - serious
-     - Apply, route and extract in one process, with detailed routing at 20 minutes. The driver's clock starts a round or a back-out pass only if it fits. One round with one pass and a retry takes about 131 minutes, and the latest end is 179.
-     - ``runs/core/recovery``
+     - Apply, route and extract in one process. The driver's clock starts a round only if its budget fits, and a back-out pass only if it and the closing round fit. Measured at full size, a round takes 32 minutes and two clean rounds with the closing round 79.5; the latest end under the clock is about 176 minutes.
+     - ``runs/core/recovery1``, ``runs/core/recovery2``
    * - DR-9
      - Each planted fault in the flow settings needs the flow and the judge again (13 minutes), and each in the tool needs the tool and the judge (6). Three faults and the base chain take about 41 minutes against CI's 20.
      - serious
