@@ -1326,7 +1326,27 @@ proc anahuac::select::confirm {targets start_electrical batch {limit 40}} {
     }
   }
   undo_edits $edits
-  set failures [violations $targets]
+
+  # An endpoint can still fail on edits of earlier batches on its path or in its fanin,
+  # which this batch's passes left in place; those go too.
+  for {set sweep 0} {$sweep < 5} {incr sweep} {
+    set failures [violations $targets]
+    set edits {}
+    foreach failure $failures {
+      foreach edit [concat [edits_on [lindex $failure 3]] [edits_in_fanin [lindex $failure 1]]] {
+        foreach member [with_partner $edit] {
+          if {![dict exists $given_up [dict get $member instance]]} {
+            lappend edits $member
+            dict set given_up [dict get $member instance] no_slack
+          }
+        }
+      }
+    }
+    if {![llength $edits]} {
+      break
+    }
+    undo_edits $edits
+  }
   if {[llength $failures]} {
     anahuac::fail "endpoints still fall under their targets once the whole batch is given up, such as\
       [lindex [lindex $failures 0] 1] in [lindex [lindex $failures 0] 0]" stage
