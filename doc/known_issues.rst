@@ -14,6 +14,8 @@ Not met or not run yet
      - state and reason
    * - Slow-corner setup WNS on the full-size core
      - The first recovery (runs/core/recovery1, before tuning, default guards and no band check) cut judged leakage by 35.6% and passed 26 of 28 bars, but missed the slow setup WNS band in both modes: func by 0.024 ps (85.687 to 85.277 ps against a band of 0.386 ps) and debug by 0.607 ps (334.944 to 334.330 ps against 0.007 ps). The tool now holds each mode's WNS to its band (setup_wns_band_ps). The second recovery, with the measured guards and bands, is in runs/core/recovery2.
+   * - Reroute rounds on the core
+     - In the second recovery (runs/core/recovery2) both reroute rounds were reverted: the debug mode's worst path, a 1.2 ns crossing from clk_bus, lost 0.79 ps against a band of 0.007 ps, while no edit was on its nets and none of them was rerouted. Its loads grew by up to 0.09 fF, which points to coupling to rerouted neighbours. The tool has no reach for such a failure and reverts the round, and the next round proposed nearly the same edits. The core is therefore recovered by swaps alone (max_reroute_rounds 0), so resizes, buffer removals and hold-cell removals bring nothing on it. Keeping reroutes away from the wires beside tight paths, or counting rerouted neighbours in the reach, would let them back.
    * - Thin WNS bands
      - The bands come from two no-edit reroutes (runs/core/noise). A figure's band is its worst move over those two samples, so the debug WNS band is 0.007 ps and the func one 0.386 ps, while single endpoints moved by up to 11.7 ps in the same runs. A reroute that moves the worst endpoint the other way than both samples did fails the bar, edits or not; the tool then backs out the edits in reach, and with none in reach reverts the round.
    * - Full core below its planned size
@@ -23,7 +25,9 @@ Not met or not run yet
    * - Memory of full-size stages
      - Extracting the full core takes about 19 GB and an ECO's marker count about 26 GB (drt::check_drc over the block). Two such stages side by side on the 47 GB machine were killed by the kernel (the first two attempts of the random noise run). The tool has no memory check; full-size runs are started so that their heavy stages do not overlap.
    * - Large batches in selection
-     - Selection confirms edits in batches of up to about 1,000 in the timer and gives up edits in reach of each failing endpoint, pass by pass. On the full core with the measured guards a loose batch of 914 edits did not settle in 40 passes and is then given up whole (it used to stop the recovery, fixed in 53abced), which leaves leakage that a smaller batch would have kept. Splitting a batch that does not settle would recover it.
+     - Selection confirms edits in batches of up to about 1,000 in the timer and gives up edits in reach of each failing endpoint, pass by pass. On the full core with the measured guards a loose batch of 914 edits did not settle in 40 passes. Such a batch stopped the recovery until 53abced, was given up whole until 89ff4dc, and is now split in halves.
+   * - Endpoint still failing after a batch is given up
+     - In the first swap-only run on the core, once a batch was given up whole, pipeline.g_multiplier.multiplier.high_stage[41]/D still fell under its target in func at the slow corner, though the state before that batch had met every target. The cause was not found. Since d55fa90 the edits of earlier batches on such an endpoint's path or in its fanin are given up too before the stage fails.
    * - End-to-end test unstable
      - The reduced core's configuration carries no bands, since the test measures its noise only after the recovery (a no-edit reroute of the result's nets), so the tool holds the WNS only to the floors less the default noise allowance. On a fresh build this missed the func slow WNS band by 0.11 ps (runs/core_small). The test stays in tests/pending as unstable until the reduced core gets noise runs of its own before recovery.
    * - Time-box derivation
