@@ -12,8 +12,10 @@ Not met or not run yet
 
    * - item
      - state and reason
-   * - Slow-corner setup WNS on the full-size core
-     - The first recovery (runs/core/recovery1, before tuning, default guards and no band check) cut judged leakage by 35.6% and passed 26 of 28 bars, but missed the slow setup WNS band in both modes: func by 0.024 ps (85.687 to 85.277 ps against a band of 0.386 ps) and debug by 0.607 ps (334.944 to 334.330 ps against 0.007 ps). The tool now holds each mode's WNS to its band (setup_wns_band_ps). The second recovery, with the measured guards and bands, is in runs/core/recovery2.
+   * - Leakage bar on the core with reroutes
+     - The core meets every judged bar by swaps alone (runs/core/recovery3: leakage -23.3%, all 28 bars, 18.8 minutes). The first recovery, which rerouted, reached -35.6% but missed the slow setup WNS band in both modes: func by 0.024 ps (85.687 to 85.277 ps against 0.386 ps) and debug by 0.607 ps (334.944 to 334.330 ps against 0.007 ps), before the tool checked bands or ran with measured guards (runs/core/recovery1).
+   * - DRC deck on the results
+     - Not run. The tool writes a database, a DEF and a netlist but no GDS, so sign-off's drc check (the kit's deck on the layout) has not run on any recovery's result. Sign-off's routing check, which checks the technology LEF's rules, passes on all three.
    * - Reroute rounds on the core
      - In the second recovery (runs/core/recovery2) both reroute rounds were reverted: the debug mode's worst path, a 1.2 ns crossing from clk_bus, lost 0.79 ps against a band of 0.007 ps, while no edit was on its nets and none of them was rerouted. Its loads grew by up to 0.09 fF, which points to coupling to rerouted neighbours. The tool has no reach for such a failure and reverts the round, and the next round proposed nearly the same edits. The core is therefore recovered by swaps alone (max_reroute_rounds 0), so resizes, buffer removals and hold-cell removals bring nothing on it. Keeping reroutes away from the wires beside tight paths, or counting rerouted neighbours in the reach, would let them back.
    * - Thin WNS bands
@@ -21,7 +23,7 @@ Not met or not run yet
    * - Full core below its planned size
      - core_top synthesizes to 30,011 cells and ends at 32,048 standard cells after the flow, against the 45,000 planned. The RTL was neither padded nor cut.
    * - Runtime of 180 minutes on the core
-     - Measured once before tuning: 79.6 minutes for two clean rounds and the closing round (runs/core/recovery1), on a machine shared with other runs. No back-out pass or DRT-1231 retry has run at full size, so those lines of the budget are still estimates.
+     - Met in every full-size run: 79.6 minutes for two clean rounds and the closing round (runs/core/recovery1), 66.5 minutes with two reverted rounds (recovery2) and 18.8 minutes by swaps alone (recovery3), on a machine shared with other runs. No back-out pass or DRT-1231 retry has run at full size, so those lines of the budget are still estimates.
    * - Memory of full-size stages
      - Extracting the full core takes about 19 GB and an ECO's marker count about 26 GB (drt::check_drc over the block). Two such stages side by side on the 47 GB machine were killed by the kernel (the first two attempts of the random noise run). The tool has no memory check; full-size runs are started so that their heavy stages do not overlap.
    * - Large batches in selection

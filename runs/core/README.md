@@ -7,7 +7,8 @@
 | frozen.sha256 | checksums of the sources, constraints and flow settings that the start is built from (scripts/freeze.sh) |
 | noise/ | the two no-edit reroutes of the start, and the guards, noise allowance and bands they gave |
 | recovery1/ | the first full-size recovery, run before tuning with the default guards, judged, with its noise check and replay |
-| recovery2/ | the recovery with the measured guards and bands |
+| recovery2/ | the recovery with the measured guards and bands, whose reroute rounds were reverted |
+| recovery3/ | the recovery by swaps alone with the measured guards and bands, which passes every judged bar |
 | placement.png | placement density of run 5 of period.md (1200 ps, 63% utilization), which closed at +98.6 ps slow-corner setup WNS in the flow's final report |
 
 The picture in this folder comes from run 5 and not from a recorded start, because the start was not finished when it was made; start/placement.png is the start's own. Its twelve RAMs stand in columns with their pins turned to the logic, as blocks/core/flow/macro_place.tcl places them.
