@@ -85,6 +85,12 @@ The configuration is one Tcl file. It is evaluated in a safe interpreter in whic
    * - ``setup_wns_band_ps``, ``setup_tns_band_ps``, ``hold_tns_band_ps``
      - empty
      - the bars' frozen bands of setup WNS and TNS at the slow corner and hold TNS at the fast corner, which acceptance holds the tool's own figures to: one number for every mode, or mode and number pairs such as ``{func 0.4 debug 0}`` that name every mode; empty leaves the noise allowance alone in their place (see `Floors and guards`_)
+   * - ``bands_table``
+     - ``runs/core/noise/bands.tsv``
+     - the frozen band table that the judge also reads (``figure mode corner band unit``), in place of the three band keys above; giving both is an input error
+   * - ``victim_screen``
+     - ``1``
+     - 0 turns off the exclusions of `Near-critical endpoints`_ (for experiments and tests)
    * - ``memory_guard_ps``
      - ``10``
      - added margin on paths to or from a single-view cell
@@ -123,7 +129,7 @@ Every endpoint has a floor for each check in each slow and fast scene, fixed at 
 
 The zero in the setup floor keeps a negative start WNS from lowering the floor of passing endpoints, which would let them all fall to the worst one and ruin TNS.
 
-Selection keeps every endpoint's predicted slack at or above its floor plus ``reroute_reserve_ps``, and plus ``memory_guard_ps`` where the path starts or ends at a single-view cell. After a reroute a state is accepted when every endpoint is at or above its floor less the frozen noise spread (``setup_noise_ps`` or ``hold_noise_ps``), each scene's WNS, TNS and violation count are within the bars' frozen bands of the start, no slew, capacitance or fanout violation is new at any corner, and the router reports no more markers than the start. The reserve keeps edited paths clear of ordinary noise, and the allowance keeps an unedited endpoint that the reroute moved by a fraction of a picosecond from reverting a round. In the tool's timing of each scene:
+Selection keeps every endpoint's predicted slack at or above its floor plus ``reroute_reserve_ps``, and plus ``memory_guard_ps`` where the path starts or ends at a single-view cell. After a reroute a state is accepted when every near-critical endpoint is at or above its held-to value (see `Near-critical endpoints`_) and every other endpoint at or above its floor less the frozen noise spread (``setup_noise_ps`` or ``hold_noise_ps``), each scene's WNS, TNS and violation count are within the bars' frozen bands of the start, no slew, capacitance or fanout violation is new at any corner, and every router marker matches one of the start's. The reserve keeps edited paths clear of ordinary noise, and the allowance keeps an unedited endpoint that the reroute moved by a fraction of a picosecond from reverting a round. In the tool's timing of each scene:
 
 - the violation count may not grow;
 - the WNS may fall below the start's by at most the noise allowance, and for setup at the slow corner by at most ``setup_wns_band_ps`` where that is narrower;
@@ -132,6 +138,38 @@ Selection keeps every endpoint's predicted slack at or above its floor plus ``re
 A scene that breaks one of these fails on each endpoint that makes it break, and the edits in reach of those endpoints are backed out as for any failing endpoint. The bands are the judge's, so holding the tool's own figures to them leaves the difference between the two timers uncovered; the guards carry that difference (see `Judging and bars`_).
 
 The guards and the noise spread come from no-edit reroutes of the start that are judged before the tool is tuned (see `Judging and bars`_). The guards are set at or above the worst endpoint spread plus the measured difference between the tool's timing and sign-off's.
+
+Near-critical endpoints
+-----------------------
+
+The bars hold each scene's WNS to a band that the no-edit reroutes measured, and on the core that band is a fraction of a picosecond. A reroute changes the coupling of nets that were never edited, so an endpoint that starts close to its scene's WNS can set a new WNS with no edit on its path. The floors do not stop this, because acceptance allows the noise spread under a floor and the spread is wider than the band. Snapshot therefore marks the endpoints that can move a banded figure, keeps every reroute away from their paths, and holds them to the band.
+
+The rules apply in the banded scenes, setup at the slow corner and hold at the fast corner of every mode. An endpoint is near-critical when its start slack is
+
+- for setup, below the scene's start WNS plus ``setup_noise_ps``, or below ``setup_noise_ps`` when the start WNS is negative;
+- for hold, below ``hold_noise_ps``.
+
+Every other endpoint of the scene is held by its floor less the noise spread, which keeps it above the start WNS, so only near-critical endpoints can move a WNS, a TNS or a violation count past its band. A near-critical endpoint is held to its held-to value, with no noise allowance under it:
+
+- setup: ``min(start slack, max(scene start WNS - setup WNS band, 0))``
+- hold: ``min(start slack, 0)``
+
+An endpoint that fails at the start is thus held to its own start slack. A start failure is never a failure of a round by itself, and only a fall below the held-to value counts.
+
+The victim nets are the signal nets of each near-critical endpoint's worst data path, and of every other data path to it whose slack is within the noise spread of the worst. Clock nets are not victims, because the clock network is protected from edits and a window around it would cover most of the block. Snapshot writes ``nearcrit.tsv``, ``victims.tsv`` and ``windows.tsv`` (see `Run folder`_).
+
+Victims are kept out of every edit's reach:
+
+- No edit is placed on a victim net. A candidate whose instance has a pin on a victim net is left alone with ``victim_net``.
+- A victim's window is every gcell that its start wire occupies, widened by one gcell on each side, on its own routing levels and those within two of them. The screen is geometric, because OpenRCX grounds couplings below its threshold and leaves no coupling record of a small new neighbour. A resize or removal whose rerouted nets have start wire inside any window is left alone with ``victim_window``.
+- After the ECO's incremental global route, the guides of every rerouted net are checked against the windows before detailed routing. When some enter a window, the ECO stops before detailed routing, the edits that own those nets are left alone with ``victim_guides``, and the ECO runs again without them. After two such restarts the remaining hits are accepted and left to the back-out reach below.
+- Nets that detailed routing names in a DRT-1231 stop are screened the same way. When a named net is a victim or its start wire or guides enter a window, the ECO stops, the edits whose cells lie in the gcell of the blocked pin are left alone with ``blocked_pin``, and the ECO runs again without them instead of rerouting the named net. Named nets that pass the screen are rerouted as before, and each is charged to the edits whose cells lie in its blocked pin's gcell.
+
+``victim_screen 0`` turns the exclusions off, for experiments and tests. The held-to values and the reach below still apply.
+
+After a round's extraction a victim is disturbed when its total capacitance, ground and coupling, differs from the start's by more than 0.001 fF at the scene's corner. The back-out reach of a failing endpoint then holds the edits on its worst path, and every edit whose rerouted nets, or named nets charged to it, have new wire inside the window of a disturbed victim on that path. Such a failure is backed out by cause, and a round is reverted only when nothing is in reach even so. The resizes and removals in reach of a reverted round's failures are not proposed again, and end as ``reverted``. Its swaps still go to the closing round, which confirms them in the session.
+
+Router markers are matched to the start's by rule, layer, box and nets. Every marker with no match gives up the edits whose nets cross its box or whose cells lie under it. A start marker that disappears earns no credit.
 
 Moves
 -----
@@ -213,7 +251,7 @@ A round applies the proposal, reroutes what it touched, and extracts the result.
 1. Read the last committed checkpoint, remove fill and start incremental global routing (``eco_begin``).
 2. Apply the edits in order. A swap or resize replaces the master. A removal moves the loads of its output net to its input net and deletes the cell and the output net.
 3. Lock every unchanged cell, legalize the changed ones, and unlock.
-4. Destroy the wires of every net whose pins changed or moved, end incremental global routing and run detailed routing (``route``).
+4. Destroy the wires of every net whose pins changed or moved and end incremental global routing. Check the new guides against the victim windows, and stop before detailed routing if any enters one (see `Near-critical endpoints`_). Run detailed routing (``route``).
 5. Insert fill, and check that the nets given new guides are exactly the changed ones.
 6. Write the checkpoint with a new wiring id, extract every corner with OpenRCX into a SPEF that carries that id, and write the router's markers.
 
@@ -228,14 +266,14 @@ A state that is not clean goes through back-out passes. Each failure gives up ed
 
    * - failure
      - edits given up
-   * - endpoint under its floor less the noise spread
-     - the edits on its worst path, and on every net of that path whose cell, load or driver changed, most costly first, until their predicted costs cover the shortfall plus the reroute reserve
+   * - endpoint under its floor less the noise spread, or a near-critical endpoint under its held-to value
+     - the edits on its worst path, and on every net of that path whose cell, load or driver changed, most costly first, until their predicted costs cover the shortfall plus the reroute reserve, and every edit with new wire in the window of a disturbed victim on that path (see `Near-critical endpoints`_)
    * - WNS, TNS or violation count of a scene outside its band
      - as for a failing endpoint, for the endpoints of that scene that lost the most slack since the start, until the figure is predicted back inside its band
    * - new slew, capacitance or fanout violation
      - the edits that change the cell, load or driver of the violating net
-   * - router marker over the start's count
-     - the edits whose nets cross the marker's box
+   * - router marker with no match among the start's
+     - the edits whose nets cross the marker's box or whose cells lie under it
 
 A swap or resize is given up by the reverse ``swap`` or ``resize`` line, and a removal by a ``restore`` line at the cell's old place. A pass is an ECO of its own on the round's latest state, with its own ``round`` line in the change list and its own verify, and it writes ``roundN/backoutM/``. If any failure has no edit in reach, the round reverts at once.
 
@@ -341,7 +379,7 @@ Run folder
    * - ``check/``
      - input validation and annotation reports
    * - ``snapshot/``
-     - the tool's own extraction of the start (``CORNER.spef``), ``floors.tsv``, ``start_figures.tsv``, ``sdc_objects.txt``
+     - the tool's own extraction of the start (``CORNER.spef``), ``floors.tsv``, ``nearcrit.tsv``, ``victims.tsv``, ``windows.tsv``, ``start_figures.tsv``, ``sdc_objects.txt``, ``markers.txt``
    * - ``roundN/``
      - ``proposal.txt``, ``apply.log``, ``state.odb``, ``CORNER.spef``, ``slack.tsv``, ``failures.tsv``, ``backoutM/``
    * - ``closing/``
@@ -349,7 +387,7 @@ Run folder
    * - ``result/``
      - ``result.odb``, ``result.def``, ``result.v``, ``CORNER.spef``
 
-Internal tables are tab-separated with a header line. ``floors.tsv`` has ``scene check endpoint start_slack_ps floor_ps``. ``slack.tsv`` has ``scene check endpoint slack_ps floor_ps``. ``failures.tsv`` has ``kind scene object value_ps limit_ps edits``, where kind is ``endpoint``, ``slew``, ``capacitance``, ``fanout`` or ``marker`` and edits lists the change-list instances in reach.
+Internal tables are tab-separated with a header line. ``floors.tsv`` has ``scene check endpoint start_slack_ps floor_ps``. ``nearcrit.tsv`` has ``scene check endpoint start_slack_ps held_to_ps``. ``victims.tsv`` has ``scene check endpoint net`` for each victim net of each near-critical endpoint, and ``victim_caps.tsv`` has ``net corner total_ff`` from the tool's extraction of the start. ``windows.tsv`` has ``net level gx gy``, one row for each gcell that a victim's start wire occupies (routing level, gcell column and row), before widening. ``slack.tsv`` has ``scene check endpoint slack_ps floor_ps``. ``failures.tsv`` has ``kind scene object value_ps limit_ps edits``, where kind is ``endpoint``, ``slew``, ``capacitance``, ``fanout`` or ``marker`` and edits lists the change-list instances in reach.
 
 Report
 ------
@@ -399,6 +437,14 @@ The reasons for ``left_alone`` are the protected-object reasons above and these:
      - the driver's clock ran out before the candidate was tried
    * - ``superseded``
      - another move of the same instance was committed
+   * - ``victim_net``
+     - the instance has a pin on a victim net of a near-critical endpoint
+   * - ``victim_window``
+     - a net that the edit would reroute has start wire inside a victim's window
+   * - ``victim_guides``
+     - the global route gave a net of the edit guides inside a victim's window
+   * - ``blocked_pin``
+     - the edit's cell lies in the gcell of a pin that stopped detailed routing with DRT-1231 on a net inside a victim's window
 
 ``summary.txt`` gives the leakage by Vt flavour before and after, WNS, TNS and violation counts of every scene before and after, the counts of each outcome and reason, and the runtime of each stage.
 

@@ -20,6 +20,8 @@ namespace eval anahuac::config {
     setup_wns_band_ps {}
     setup_tns_band_ps {}
     hold_tns_band_ps {}
+    bands_table {}
+    victim_screen 1
     memory_guard_ps 10
     spef_match_pct 5
     max_reroute_rounds 2
@@ -37,6 +39,7 @@ namespace eval anahuac::config {
     runtime_limit_min round_budget_min closing_budget_min stage_timeout_min
   }
   variable counts {max_reroute_rounds max_backout_passes threads}
+  variable flags {victim_screen}
   variable bands {setup_wns_band_ps setup_tns_band_ps hold_tns_band_ps}
 }
 
@@ -100,13 +103,57 @@ proc anahuac::config::read {file} {
     }
   }
   set config [dict merge $defaults $values]
+  if {[dict get $config bands_table] ne ""} {
+    foreach name {setup_wns_band_ps setup_tns_band_ps hold_tns_band_ps} {
+      if {[dict exists $values $name]} {
+        anahuac::fail "configuration $file: $name and bands_table are both given; the bands come from one table"
+      }
+    }
+    set config [dict merge $config [read_bands $file [dict get $config bands_table] [dict keys [dict get $config modes]]]]
+  }
   validate $file $config
   return $config
+}
+
+# The frozen band table that the judge reads too, so that the tool and the
+# judge hold each figure to one band.
+proc anahuac::config::read_bands {file table modes} {
+  if {![file isfile $table] || ![file readable $table]} {
+    anahuac::fail "configuration $file: bands_table $table does not exist or cannot be read"
+  }
+  set channel [open $table]
+  set lines [split [string trimright [::read $channel] \n] \n]
+  close $channel
+  if {[lindex $lines 0] ne [join {figure mode corner band unit} \t]} {
+    anahuac::fail "bands_table $table does not begin with the header 'figure mode corner band unit'"
+  }
+  set found {}
+  foreach line [lrange $lines 1 end] {
+    set fields [split $line \t]
+    lassign $fields figure mode corner band
+    if {[llength $fields] != 5 || ![string is double -strict $band] || $band < 0} {
+      anahuac::fail "bands_table $table: cannot read line '$line'"
+    }
+    dict set found [list $figure $corner] $mode $band
+  }
+  set result {}
+  foreach {name figure corner} {setup_wns_band_ps setup_wns slow setup_tns_band_ps setup_tns slow hold_tns_band_ps hold_tns fast} {
+    set pairs {}
+    foreach mode $modes {
+      if {![dict exists $found [list $figure $corner] $mode]} {
+        anahuac::fail "bands_table $table has no $figure band of mode $mode at the $corner corner"
+      }
+      lappend pairs $mode [dict get $found [list $figure $corner] $mode]
+    }
+    dict set result $name $pairs
+  }
+  return $result
 }
 
 proc anahuac::config::validate {file config} {
   variable numbers
   variable counts
+  variable flags
   variable bands
 
   foreach name $numbers {
@@ -142,6 +189,11 @@ proc anahuac::config::validate {file config} {
     set value [dict get $config $name]
     if {![string is integer -strict $value] || $value < 0} {
       anahuac::fail "configuration $file: $name must be a whole number, not '$value'"
+    }
+  }
+  foreach name $flags {
+    if {[dict get $config $name] ni {0 1}} {
+      anahuac::fail "configuration $file: $name must be 0 or 1, not '[dict get $config $name]'"
     }
   }
   if {[dict get $config threads] < 1} {

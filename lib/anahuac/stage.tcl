@@ -1,5 +1,5 @@
 set anahuac_lib [file dirname [file normalize [info script]]]
-foreach name {config changes extract eco check session timing candidates select verify} {
+foreach name {config changes extract eco check session timing candidates victims select verify} {
   if {[file exists $anahuac_lib/$name.tcl]} {
     source $anahuac_lib/$name.tcl
   }
