@@ -281,6 +281,8 @@ A round that is still not clean after ``max_backout_passes`` passes, or when the
 
 Detailed routing on a routed ASAP7 block can stop with DRT-1231 (a pin without an access point) on nets that were not touched. This is an expected path and no failure. The process destroys the wires of the named nets too, routes once more and writes a ``route_retry`` line, so that replay and the noise runs reroute the same nets. The guide check then expects the changed nets plus the named ones. A second DRT-1231 stop in the same process is a stage failure.
 
+DRT-1231 cannot be provoked on demand, so for tests the environment variable ``ANAHUAC_TEST_DRT1231`` may list pins (``instance/pin``). The first detailed routing of each ECO process then routes as usual and stops as if DRT-1231 had named those pins.
+
 Driver and time box
 -------------------
 
