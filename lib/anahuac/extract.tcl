@@ -86,7 +86,7 @@ proc anahuac::extract::markers {file {start_file ""}} {
     set kept {}
     set new {}
     foreach marker $markers {
-      if {[dict exists $start [lrange $marker 1 end]]} {
+      if {[dict exists $start $marker]} {
         lappend kept $marker
       } else {
         lappend new $marker
@@ -113,7 +113,7 @@ proc anahuac::extract::markers {file {start_file ""}} {
   puts $channel "# router markers, coordinates in um"
   puts $channel "count [llength $markers]"
   foreach marker $markers {
-    puts $channel [list {*}[lrange $marker 1 end]]
+    puts $channel [list {*}$marker]
   }
   close $channel
   return [llength $markers]

@@ -2,9 +2,9 @@ namespace eval anahuac {}
 namespace eval anahuac::verify {}
 
 # Judges the loaded state against the start. Writes OUTDIR/slack.tsv, figures.tsv and
-# failures.tsv and returns 1 when the state is accepted. The start's router marker count
-# is read from the markers file beside the start figures unless it is given.
-proc anahuac::verify::run {config floors_file start_figures edits_file markers_file outdir {start_markers ""}} {
+# failures.tsv and returns 1 when the state is accepted. The start's router markers and
+# the near-critical tables are read from the folder of the start figures.
+proc anahuac::verify::run {config floors_file start_figures edits_file markers_file outdir} {
   file mkdir $outdir
   set floors [anahuac::timing::read_floors $floors_file]
   set start [anahuac::timing::read_figures $start_figures]
@@ -13,15 +13,15 @@ proc anahuac::verify::run {config floors_file start_figures edits_file markers_f
     anahuac::fail "the start's electrical violations $start_electrical_file are missing" stage
   }
   set start_electrical [anahuac::timing::read_electrical $start_electrical_file]
-  if {$start_markers eq ""} {
-    set start_markers_file [file dirname $start_figures]/markers.txt
-    if {![file isfile $start_markers_file]} {
-      anahuac::fail "the start's router marker count $start_markers_file is missing" stage
-    }
-    set start_markers [anahuac::extract::marker_count $start_markers_file]
-  }
+  set snapshot [file dirname $start_figures]
+  set start_markers [read_markers $snapshot/markers.txt]
+  set held [read_nearcrit $snapshot/nearcrit.tsv]
+  set victims [read_victims $snapshot/victims.tsv]
+  set victim_caps [read_victim_caps $snapshot/victim_caps.tsv]
+  set windows [anahuac::victims::read_cells $snapshot/windows.tsv]
   set edits [active_edits $edits_file]
   set costs [anahuac::select::edit_costs $edits_file]
+  set rerouted [rerouted_nets $edits_file $outdir]
 
   # TIMING
   set slacks [anahuac::timing::all_endpoint_slacks]
@@ -46,6 +46,10 @@ proc anahuac::verify::run {config floors_file start_figures edits_file markers_f
     set worsened {}
     dict for {endpoint entry} $endpoints {
       lassign $entry start_slack floor
+      set limit [expr {$floor - $noise}]
+      if {[dict exists $held $key $endpoint]} {
+        set limit [dict get $held $key $endpoint]
+      }
       if {$start_slack < 0} {
         incr start_count
         set start_total [expr {$start_total + $start_slack}]
@@ -65,9 +69,9 @@ proc anahuac::verify::run {config floors_file start_figures edits_file markers_f
           lappend worsened [list $endpoint $slack $start_slack]
         }
       }
-      if {$slack < $floor - $noise} {
+      if {$slack < $limit} {
         dict set failures [list endpoint $scene $endpoint] \
-          [list [format %.3f $slack] [format %.3f [expr {$floor - $noise}]] $check]
+          [list [format %.3f $slack] [format %.3f $limit] $check]
       }
     }
 
@@ -128,11 +132,16 @@ proc anahuac::verify::run {config floors_file start_figures edits_file markers_f
   }
 
   # ROUTER MARKERS
-  set markers [read_markers $markers_file]
-  if {[llength $markers] > $start_markers} {
-    foreach marker $markers {
-      lassign $marker layer x1 y1 x2 y2 nets
-      dict set failures [list marker - "$layer $x1 $y1 $x2 $y2"] [list [llength $markers] $start_markers $nets]
+  # Matched by rule, layer, box and nets. A start marker that is gone earns
+  # no credit against a new one.
+  set known {}
+  foreach marker $start_markers {
+    dict set known $marker 1
+  }
+  foreach marker [read_markers $markers_file] {
+    if {![dict exists $known $marker]} {
+      lassign $marker rule layer x1 y1 x2 y2 nets
+      dict set failures [list marker - "$layer $x1 $y1 $x2 $y2"] [list 1 0 $nets]
     }
   }
 
@@ -143,7 +152,13 @@ proc anahuac::verify::run {config floors_file start_figures edits_file markers_f
     lassign $entry value limit extra
     switch -- $kind {
       endpoint {
-        set reach [endpoint_reach $edits $scene $extra $object]
+        set nets [endpoint_nets $scene $extra $object]
+        set reach [net_reach $edits $nets]
+        foreach name [window_reach $rerouted $nets $victims $victim_caps $windows $scene] {
+          if {$name ni $reach && [dict exists $edits $name]} {
+            lappend reach $name
+          }
+        }
       }
       marker {
         set reach [marker_reach $edits $object $extra]
@@ -264,11 +279,8 @@ proc anahuac::verify::net_reach {edits nets} {
   return $result
 }
 
-# Edits on the worst path of an endpoint: its data path and both clock paths.
-proc anahuac::verify::endpoint_reach {edits scene check endpoint} {
-  if {![dict size $edits]} {
-    return {}
-  }
+# Nets of the worst path of an endpoint: its data path and both clock paths.
+proc anahuac::verify::endpoint_nets {scene check endpoint} {
   set pin [sta::find_pin $endpoint]
   if {$pin eq "NULL"} {
     set pin [lindex [get_ports -quiet $endpoint] 0]
@@ -282,7 +294,168 @@ proc anahuac::verify::endpoint_reach {edits scene check endpoint} {
   foreach end $ends {
     set nets [dict merge $nets [anahuac::select::path_nets $end]]
   }
-  return [net_reach $edits $nets]
+  return $nets
+}
+
+proc anahuac::verify::endpoint_reach {edits scene check endpoint} {
+  if {![dict size $edits]} {
+    return {}
+  }
+  return [net_reach $edits [endpoint_nets $scene $check $endpoint]]
+}
+
+# NEAR-CRITICAL ENDPOINTS
+
+# A victim on the failing path is disturbed when its capacitance at the scene's
+# corner moved from the start's. Every edit whose rerouted nets, or the nets
+# charged to it after DRT-1231, have wire inside such a victim's window is in
+# reach, since OpenRCX leaves no coupling record of a small new neighbour.
+proc anahuac::verify::window_reach {rerouted nets victims victim_caps windows scene} {
+  set corner [corner_of $scene]
+  set occupancy {}
+  foreach net [dict keys $nets] {
+    if {![dict exists $victims $net]} {
+      continue
+    }
+    if {![dict exists $victim_caps $net $corner]} {
+      anahuac::fail "victim net $net has no start capacitance at the $corner corner" stage
+    }
+    set now [victim_capacitance $net $scene]
+    if {abs($now - [dict get $victim_caps $net $corner]) <= 0.001} {
+      continue
+    }
+    if {![dict exists $windows $net]} {
+      anahuac::fail "victim net $net has no window" stage
+    }
+    anahuac::victims::occupy occupancy [dict get $windows $net]
+  }
+  if {![dict size $occupancy]} {
+    return {}
+  }
+  variable wire_cells
+  set block [ord::get_db_block]
+  set result {}
+  dict for {name edit_nets} $rerouted {
+    foreach net $edit_nets {
+      if {![info exists wire_cells($net)]} {
+        set db_net [$block findNet $net]
+        set wire_cells($net) [expr {$db_net eq "NULL" ? {} : [anahuac::victims::wire_cells $db_net]}]
+      }
+      if {[anahuac::victims::hits $occupancy $wire_cells($net)]} {
+        lappend result $name
+        break
+      }
+    }
+  }
+  return $result
+}
+
+# Total capacitance, ground and coupling, in fF, as the snapshot records it.
+proc anahuac::verify::victim_capacitance {net scene} {
+  set found [sta::find_net $net]
+  if {$found eq "NULL" || $found eq ""} {
+    anahuac::fail "victim net $net is not in the design" stage
+  }
+  return [expr {[$found wire_capacitance [sta::find_scene $scene] max] * 1e15}]
+}
+
+# Nets that each edit of the round rerouted: a resize's signal nets, the net
+# that a removal merged into, a restore's two nets, and the nets named in a
+# DRT-1231 stop that were charged to the edit. dict instance -> nets.
+proc anahuac::verify::rerouted_nets {edits_file outdir} {
+  set lines [anahuac::changes::read_lines $edits_file]
+  set block [ord::get_db_block]
+  set result {}
+  set retried 0
+  foreach line $lines {
+    switch -- [lindex $line 0] {
+      resize {
+        set instance [$block findInst [lindex $line 1]]
+        if {$instance ne "NULL"} {
+          foreach net [anahuac::changes::signal_nets $instance] {
+            dict lappend result [lindex $line 1] $net
+          }
+        }
+      }
+      remove {
+        dict lappend result [lindex $line 1] [lindex $line 3]
+      }
+      restore {
+        dict lappend result [lindex $line 1] [lindex $line 3] [lindex $line 4]
+      }
+      route_retry {
+        set retried 1
+      }
+    }
+  }
+  set charged_files [glob -nocomplain $outdir/charged.tsv]
+  if {[string match backout* [file tail $outdir]]} {
+    lappend charged_files {*}[glob -nocomplain [file dirname $outdir]/charged.tsv]
+  }
+  if {$retried && ![llength $charged_files]} {
+    anahuac::fail "the round rerouted nets after DRT-1231 but no charged.tsv says whose edits they belong to" stage
+  }
+  foreach file $charged_files {
+    foreach row [read_rows $file {net edit}] {
+      lassign $row net name
+      dict lappend result $name $net
+    }
+  }
+  return $result
+}
+
+proc anahuac::verify::read_rows {file header} {
+  if {![file isfile $file]} {
+    anahuac::fail "table $file is missing" stage
+  }
+  set channel [open $file]
+  set lines [split [string trimright [read $channel] \n] \n]
+  close $channel
+  if {[lindex $lines 0] ne [join $header \t]} {
+    anahuac::fail "$file does not begin with the header '$header'" stage
+  }
+  set rows {}
+  foreach line [lrange $lines 1 end] {
+    set fields [split $line \t]
+    if {[llength $fields] != [llength $header]} {
+      anahuac::fail "$file: cannot read line '$line'" stage
+    }
+    lappend rows $fields
+  }
+  return $rows
+}
+
+# dict {scene check} -> endpoint -> held-to slack
+proc anahuac::verify::read_nearcrit {file} {
+  set result {}
+  foreach row [read_rows $file {scene check endpoint start_slack_ps held_to_ps}] {
+    lassign $row scene check endpoint start held_to
+    if {![string is double -strict $held_to]} {
+      anahuac::fail "$file: endpoint $endpoint has no numeric held-to value" stage
+    }
+    dict set result [list $scene $check] $endpoint $held_to
+  }
+  return $result
+}
+
+proc anahuac::verify::read_victims {file} {
+  set result {}
+  foreach row [read_rows $file {scene check endpoint net}] {
+    dict set result [lindex $row 3] 1
+  }
+  return $result
+}
+
+proc anahuac::verify::read_victim_caps {file} {
+  set result {}
+  foreach row [read_rows $file {net corner total_ff}] {
+    lassign $row net corner value
+    if {![string is double -strict $value]} {
+      anahuac::fail "$file: net $net has no numeric capacitance" stage
+    }
+    dict set result $net $corner $value
+  }
+  return $result
 }
 
 # Edits whose nets the marker names, or whose cells lie under its box.
@@ -326,7 +499,7 @@ proc anahuac::verify::read_markers {file} {
     if {[string trim $line] eq "" || [string index $line 0] eq "#" || [regexp {^count \d+$} $line]} {
       continue
     }
-    if {[catch {llength $line} length] || $length != 6} {
+    if {[catch {llength $line} length] || $length != 7} {
       close $channel
       anahuac::fail "router marker file $file: cannot read line '$line'" stage
     }
