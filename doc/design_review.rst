@@ -1,7 +1,7 @@
 Design review
 =============
 
-Each row is a case on which the plan gave a wrong or illegal result, with its fix and the test or run that covers it. DR-13 to DR-16 come from a second reading of the plan after the first fixes. Unit tests are ``tests/unit/NAME.test.sh``.
+Each row is a case on which the plan gave a wrong or illegal result, with its fix and the test or run that covers it. DR-13 to DR-16 come from a second reading of the plan after the first fixes, and DR-17 to DR-21 from a reading of the near-critical endpoint rules that followed the first full-size recoveries. Unit tests are ``tests/unit/NAME.test.sh``.
 
 .. list-table::
    :header-rows: 1
@@ -92,3 +92,28 @@ Each row is a case on which the plan gave a wrong or illegal result, with its fi
      - serious
      - An instance that any mode's SDC names, or whose pins or nets it names, is never removed (``sdc_reference``). After each load the tool checks that every SDC object of the start still matches.
      - ``sdc_reference_protected``
+   * - DR-17
+     - The tool held func WNS to the start's 85.687 ps less the frozen band of 0.386 ps, while the judge could take its band from a no-edit reroute of the result's own nets. The screen keeps those nets away from the WNS paths, so that band came out near zero, and a result at 85.45 ps that the tool accepted failed the bar. A result that rerouted beside the WNS path would have been given a wide band instead.
+     - serious
+     - One band per figure, fixed before tuning from the no-edit runs of the start and kept in a band table with its checksum. The tool reads it through ``bands_table``, and the judge refuses any other table. The no-edit reroute of a result's nets is judged as a check only.
+     - the judge's band check (``judge_frozen_bands``); the full-size recovery's bar table
+   * - DR-18
+     - OpenRCX grounds couplings below its threshold. A new M4 wire over a victim's M2 segment in an empty M3 adds about 0.02 fF and leaves no coupling record, which at a few kilohms of slow-corner drive moves the victim by 0.04 to 0.1 ps, several times the debug band. A reach built on coupling records found nothing and reverted the round. A lateral neighbour across a gcell boundary escaped a same-gcell screen the same way.
+     - serious
+     - The screen and the reach are geometric. A victim's window is its gcells widened by one, on its own levels and two above and below. A victim is disturbed when its capacitance moved, and every edit with new wire in its window is in reach.
+     - ``victim_windows_geometry``, ``dr18_window_screen``; the traces in ``runs/core/trace``
+   * - DR-19
+     - A downsize shifts a site and blocks the only access point of a pin on a net that runs beside a victim. The DRT-1231 retry reroutes that net, which no screen covers, the victim moves by about 1 ps, and with no edit in reach the round is reverted after half an hour.
+     - medium
+     - Nets named by the router are screened like edits. A named net inside a window makes the ECO give up the edits in the blocked pin's gcell and run again, and a named net that is rerouted is charged to those edits for the reach.
+     - ``dr19_named_net``
+   * - DR-20
+     - An endpoint starting at -1.5 ps fast hold was held to zero, which the unedited start already fails, so every round reverted. With a setup WNS of -4 ps, an endpoint at +1 ps was held to -4 ps less the band and could become a new violation.
+     - serious (second release)
+     - A near-critical setup endpoint is held to min(start slack, max(start WNS less the band, 0)), a hold endpoint to min(start slack, 0). A failure present in the start is not a failure of a round by itself.
+     - ``dr20_start_fails``, ``nearcrit_held_to``
+   * - DR-21
+     - The start has two router markers. A removal clears the one on its output net and a downsize elsewhere makes a new M1 short. The count stays at two and the state was committed, though sign-off's routing check and the DRC deck see a new violation.
+     - medium
+     - Markers are matched to the start's by rule, layer, box and nets. Every unmatched marker gives up the edits whose nets cross its box, and a vanished start marker earns no credit.
+     - ``dr21_marker_identity``
