@@ -554,7 +554,9 @@ Each scene also writes ``scenes/MODE.CORNER.endpoints.tsv`` with the columns ``c
    * - ``slew_violations``, ``capacitance_violations``, ``fanout_violations``
      - mode and corner
    * - ``leakage_nw``, and ``leakage_slvt_nw``, ``leakage_lvt_nw``, ``leakage_rvt_nw``, ``leakage_other_nw``
-     - main mode at the typical corner, standard cells only
+     - main mode at the typical corner, standard cells only, from Liberty (below)
+   * - ``leakage_opensta_nw``
+     - OpenSTA's ``report_power`` leakage of the standard cells, listed and not judged
    * - ``macro_leakage_nw``
      - main mode at the typical corner, macros only
    * - ``cell_area_um2``, ``cell_count``, and ``cells_slvt``, ``cells_lvt``, ``cells_rvt``, ``cells_other``
@@ -562,11 +564,17 @@ Each scene also writes ``scenes/MODE.CORNER.endpoints.tsv`` with the columns ``c
    * - ``macro_area_um2``, ``macro_count``
      - macros only
 
+The judged leakage is the sum, over standard-cell instances, of each master's state-independent ``leakage_power`` group (the one with no ``when`` attribute) in the typical Liberty, in nW. OpenSTA's figure is listed beside it but not judged. OpenSTA evaluates ASAP7's leakage conditions, which name the output pin, as if the output were independent of the inputs, and reads about half, and it gives logic that no port reaches a duty of zero. The tool ranks its gains by the same Liberty figure. A master with no state-independent group, or a Liberty that cannot be read, fails the judgement.
+
+The judge also writes ``electrical.tsv`` (``kind mode corner pin``), one row for each pin that violates a slew, capacitance or fanout limit, in every mode and corner. The electrical bars compare these sets pin by pin. A result pin that the start's table lacks fails its bar, whatever the counts.
+
 Noise is measured before the tool is tuned. We reroute and re-extract the start with no edit at least twice, once on the nets that a dry proposal would reroute and once on a random sample of as many signal nets off the clock network, drawn with a recorded seed. Each run is judged. The spread of an endpoint is the largest difference of its slack from the start over those runs, in the tool's timing and in the judge's. From these runs, recorded in ``runs/core/noise``, we fix the following:
 
 - ``setup_noise_ps`` and ``hold_noise_ps`` are the worst endpoint spread of each check in the tool's timing, rounded up to a picosecond.
 - ``setup_guard_ps`` and ``hold_guard_ps`` are at least the worst endpoint spread plus the largest difference between the tool's slack and the judge's for one endpoint of the start.
-- The band of each judged figure is its largest difference from the start over the runs, in the direction that worsens it. A run that improves a figure gives it no band. The comparison of a result takes every run's figures table, each with its own ``-noise``.
+- The band of each judged figure is its largest difference from the start over the runs, in the direction that worsens it. A run that improves a figure gives it no band. ``spread.tcl`` writes the bands to ``bands.tsv`` (``figure mode corner band unit``), which is frozen with its checksum in ``bands.sha256`` beside it.
+
+One band table serves the tool (``bands_table``), the judge and CI. The comparison of a result takes ``-bands`` and ``-frozen`` and refuses a table whose checksum is not the frozen one, or that lacks a banded bar.
 
 ``scripts/noise/spread.tcl`` derives these settings from the judge folders of the start and the runs, the tool's ``floors.tsv`` of the start and the tool's ``slack.tsv`` of each run. The judge's spread is taken over every judged scene, and a guard covers the larger of the two spreads. The guards are rounded up to a picosecond. The table names the endpoint, scene and run behind each figure. Endpoints are matched by name, and the tool's scene ``func_slow`` is the judge's mode ``func`` at the ``slow`` corner. An endpoint that one side lacks, or that the tool could not time, is counted. If more than 1% of the endpoints of one scene and check fail to match, the script stops, because a naming mismatch would otherwise read as no spread.
 
