@@ -63,7 +63,8 @@ set timing_figures {
     slew_violations count capacitance_violations count fanout_violations count
 }
 set leakage_figures {
-    leakage_nw nW leakage_slvt_nw nW leakage_lvt_nw nW leakage_rvt_nw nW leakage_other_nw nW macro_leakage_nw nW
+    leakage_nw nW leakage_slvt_nw nW leakage_lvt_nw nW leakage_rvt_nw nW leakage_other_nw nW
+    leakage_opensta_nw nW macro_leakage_nw nW
 }
 set cell_figures {
     cell_area_um2 um2 cell_count count cells_slvt count cells_lvt count cells_rvt count cells_other count
@@ -90,7 +91,7 @@ if {[setting JUDGE_SCENE none] eq "none"} {
         fail "JUDGE_JOBS must be a positive whole number"
     }
     file mkdir $out/scenes
-    file delete -force $out/figures.tsv $out/histogram.tsv
+    file delete -force $out/figures.tsv $out/histogram.tsv $out/electrical.tsv
     foreach stale [glob -nocomplain $out/scenes/*] { file delete -force $stale }
 
     set waiting {}
@@ -169,6 +170,7 @@ if {[setting JUDGE_SCENE none] eq "none"} {
     set rows {}
     set design_rows {}
     set histogram {}
+    set electrical {}
     dict for {mode files} $modes {
         foreach corner $corners {
             set file $out/scenes/$mode.$corner.tsv
@@ -242,6 +244,32 @@ if {[setting JUDGE_SCENE none] eq "none"} {
                 }
                 lappend histogram {*}[bins $mode $corner $check $values]
             }
+
+            # Each kind's pins must add up to the scene's own count.
+            set file $out/scenes/$mode.$corner.electrical.tsv
+            readable $file "violating pins of scene $mode/$corner"
+            set stream [open $file]
+            set lines [split [string trimright [read $stream] \n] \n]
+            close $stream
+            if {[lindex $lines 0] ne [join {kind pin} \t]} {
+                fail "$file does not begin with the header 'kind pin'"
+            }
+            set pins {slew {} capacitance {} fanout {}}
+            foreach line [lrange $lines 1 end] {
+                set fields [split $line \t]
+                lassign $fields kind pin
+                if {[llength $fields] != 2 || ![dict exists $pins $kind] || $pin eq ""} {
+                    fail "$file: cannot read line '$line'"
+                }
+                dict lappend pins $kind $pin
+            }
+            dict for {kind names} $pins {
+                set count [dict get $found [list ${kind}_violations $mode $corner count]]
+                if {[llength $names] != $count} {
+                    fail "$file lists [llength $names] $kind pins and the scene counts $count violations"
+                }
+                foreach pin $names { lappend electrical [join [list $kind $mode $corner $pin] \t] }
+            }
         }
     }
     set stream [open $out/histogram.tsv.part w]
@@ -250,12 +278,19 @@ if {[setting JUDGE_SCENE none] eq "none"} {
     close $stream
     file rename -force $out/histogram.tsv.part $out/histogram.tsv
 
+    set stream [open $out/electrical.tsv.part w]
+    puts $stream [join {kind mode corner pin} \t]
+    if {[llength $electrical]} { puts $stream [join $electrical \n] }
+    close $stream
+    file rename -force $out/electrical.tsv.part $out/electrical.tsv
+
     set stream [open $out/figures.tsv.part w]
     puts $stream [join {figure mode corner value unit} \t]
     puts $stream [join [concat $rows $design_rows] \n]
     close $stream
     file rename -force $out/figures.tsv.part $out/figures.tsv
-    puts "judge: [expr {[llength $rows] + [llength $design_rows]}] figures in $out/figures.tsv"
+    puts "judge: [expr {[llength $rows] + [llength $design_rows]}] figures in $out/figures.tsv,\
+          [llength $electrical] violating pins in $out/electrical.tsv"
     exit 0
 }
 
@@ -509,30 +544,144 @@ file rename -force $out/scenes/$mode.$corner.endpoints.tsv.part $out/scenes/$mod
 sta::redirect_string_begin
 report_check_types -max_slew -max_capacitance -max_fanout -violators -no_line_splits -max_count 100000000
 set report [sta::redirect_string_end]
-set violations [dict create slew 0 capacitance 0 fanout 0]
+set violations [dict create slew {} capacitance {} fanout {}]
+set named {}
 set section ""
 foreach line [split $report \n] {
     if {[string trim $line] eq "" || [regexp {^-+$} $line]} continue
     if {[regexp {^max (slew|capacitance|fanout)$} $line -> section]} continue
     if {$section ne "" && [regexp {^Pin\s+Limit\s+\w+\s+Slack$} $line]} continue
-    if {$section ne "" && [regexp {^\S+\s+-?[\d.]+\s+-?[\d.]+\s+(-?[\d.]+\s+)?\((VIOLATED|MET)\)$} $line -> slack verdict]} {
-        if {$verdict eq "VIOLATED"} { dict incr violations $section }
+    if {$section ne "" && [regexp {^(\S+)\s+-?[\d.]+\s+-?[\d.]+\s+(-?[\d.]+\s+)?\((VIOLATED|MET)\)$} $line -> pin slack verdict]} {
+        if {$verdict eq "VIOLATED"} {
+            set pin [string map {\\ {}} $pin]
+            if {[dict exists $named $section $pin]} {
+                fail "the $section report names $pin twice once the escapes are dropped"
+            }
+            dict set named $section $pin 1
+            dict lappend violations $section $pin
+        }
         continue
     }
     fail "cannot read report_check_types line '$line'"
 }
 foreach {kind command} {slew max_slew_violation_count capacitance max_capacitance_violation_count} {
-    if {[sta::$command] != [dict get $violations $kind]} {
-        fail "the $kind report lists [dict get $violations $kind] violations and the timer counts [sta::$command]"
+    if {[sta::$command] != [llength [dict get $violations $kind]]} {
+        fail "the $kind report lists [llength [dict get $violations $kind]] violations and the timer counts [sta::$command]"
     }
 }
-dict for {kind count} $violations {
-    emit ${kind}_violations $count
+set electrical_rows {}
+dict for {kind pins} $violations {
+    emit ${kind}_violations [llength $pins]
+    foreach pin [lsort $pins] { lappend electrical_rows [join [list $kind $pin] \t] }
+}
+set stream [open $out/scenes/$mode.$corner.electrical.tsv.part w]
+puts $stream [join {kind pin} \t]
+if {[llength $electrical_rows]} { puts $stream [join $electrical_rows \n] }
+close $stream
+file rename -force $out/scenes/$mode.$corner.electrical.tsv.part $out/scenes/$mode.$corner.electrical.tsv
+
+# Leakage of each cell of one Liberty file in nW: the values of its leakage_power groups
+# that carry no when condition, one for each power or ground pin. A cell with no such
+# group has an empty list.
+proc liberty_leakage {file} {
+    if {[string match *.gz $file]} {
+        if {[catch {exec zcat $file} text]} {
+            fail "cannot read Liberty $file: $text"
+        }
+    } elseif {[catch {open $file} stream]} {
+        fail "cannot read Liberty $file: $stream"
+    } else {
+        set text [read $stream]
+        close $stream
+    }
+    regsub -all {/\*.*?\*/} $text {} text
+
+    set scale ""
+    set depth 0
+    set cell ""
+    set cell_depth 0
+    set group_depth 0
+    set cells {}
+    set number 0
+    foreach line [split $text \n] {
+        incr number
+        if {[regexp {^\s*library\s*\(} $line]} {
+            set scale ""
+        } elseif {[regexp {^\s*leakage_power_unit\s*:} $line]} {
+            if {![regexp {^\s*leakage_power_unit\s*:\s*"?\s*([0-9.]+)\s*([munpf]?)W\s*"?\s*;} $line -> size prefix]
+                || ![string is double -strict $size]} {
+                fail "$file:$number: cannot read '[string trim $line]'"
+            }
+            set scale [expr {$size * [dict get {m 1e6 u 1e3 n 1.0 p 1e-3 f 1e-6 {} 1e9} $prefix]}]
+        } elseif {[regexp {^\s*cell\s*\(\s*"?([^"\s)]+)"?\s*\)\s*\{} $line -> name]} {
+            if {$cell ne ""} {
+                fail "$file:$number: cell $name opens inside cell $cell"
+            }
+            if {[dict exists $cells $name]} {
+                fail "$file:$number: cell $name is defined twice"
+            }
+            set cell $name
+            set cell_depth [expr {$depth + 1}]
+            dict set cells $name {}
+        } elseif {[regexp {^\s*leakage_power\s*\(} $line]} {
+            if {$cell eq "" || $depth != $cell_depth || ![regexp {^\s*leakage_power\s*\(\s*\)\s*\{} $line]} {
+                fail "$file:$number: cannot read a leakage_power group here"
+            }
+            set group_depth [expr {$depth + 1}]
+            set when 0
+            set value ""
+        } elseif {$group_depth && $depth == $group_depth} {
+            if {[regexp {^\s*when\s*:} $line]} {
+                set when 1
+            } elseif {[regexp {^\s*value\s*:\s*"?([^";\s]*)"?\s*;} $line -> value] && ![string is double -strict $value]} {
+                fail "$file:$number: leakage of $cell is '$value'"
+            }
+        }
+
+        # Depth of groups; quoted text holds no brace that counts.
+        if {[string first "\{" $line] < 0 && [string first "\}" $line] < 0} continue
+        regsub -all {"[^"]*"} $line {} bare
+        incr depth [expr {[regexp -all {\{} $bare] - [regexp -all {\}} $bare]}]
+        if {$depth < 0} {
+            fail "$file:$number: a group closes that was not opened"
+        }
+        if {$group_depth && $depth < $group_depth} {
+            if {$value eq ""} {
+                fail "$file:$number: a leakage_power group of $cell has no value"
+            }
+            if {!$when} {
+                if {$scale eq ""} {
+                    fail "$file gives no leakage_power_unit before cell $cell"
+                }
+                dict lappend cells $cell [expr {$value * $scale}]
+            }
+            set group_depth 0
+        }
+        if {$cell ne "" && $depth < $cell_depth} { set cell "" }
+    }
+    if {$depth != 0 || ![dict size $cells]} {
+        fail "$file is cut off or holds no cell"
+    }
+    return $cells
 }
 
 # LEAKAGE AND AREA
 if {$mode eq $main_mode && $corner eq "typical"} {
-    set leakage [dict create slvt 0.0 lvt 0.0 rvt 0.0 other 0.0 macro 0.0]
+    # The judged leakage is Liberty's state-independent figure. OpenSTA evaluates ASAP7's
+    # conditions, which name the output pin, as if it were free of the inputs, and reads about
+    # half of it, so its report_power figure is only listed.
+    set library {}
+    foreach file [dict get $liberty typical] {
+        dict for {name groups} [liberty_leakage $file] {
+            if {[dict exists $library $name]} {
+                fail "cell $name is in both [lindex [dict get $library $name] 0] and $file"
+            }
+            dict set library $name [list $file $groups]
+        }
+    }
+
+    set leakage [dict create slvt 0.0 lvt 0.0 rvt 0.0 other 0.0]
+    set opensta [dict create cell 0.0 macro 0.0]
     set area [dict create cell 0.0 macro 0.0]
     set cells [dict create slvt 0 lvt 0 rvt 0 other 0 macro 0]
     foreach instance [sta::network_leaf_instances] {
@@ -541,23 +690,34 @@ if {$mode eq $main_mode && $corner eq "typical"} {
             fail "[get_full_name $instance] has no Liberty cell"
         }
         # ASAP7 standard cells end in their flavour (_SL, _L, _R, _SRAM); anything else counts as a macro.
-        if {[regexp {_ASAP7_75t_([A-Z]+)$} [$master name] -> suffix]} {
+        set name [$master name]
+        set power [expr {[lindex [sta::instance_power $instance [sta::cmd_scene]] 2] * 1e9}]
+        if {[regexp {_ASAP7_75t_([A-Z]+)$} $name -> suffix]} {
             set class other
             if {$suffix in {SL L R}} { set class [dict get {SL slvt L lvt R rvt} $suffix] }
             dict set area cell [expr {[dict get $area cell] + [get_property $master area]}]
+            if {![dict exists $library $name]} {
+                fail "$name ([get_full_name $instance]) is in no typical Liberty file"
+            }
+            lassign [dict get $library $name] file groups
+            if {![llength $groups]} {
+                fail "$name has no leakage_power group without a when condition in $file"
+            }
+            dict set leakage $class [expr {[dict get $leakage $class] + [tcl::mathop::+ {*}$groups]}]
+            dict set opensta cell [expr {[dict get $opensta cell] + $power}]
         } else {
             set class macro
             dict set area macro [expr {[dict get $area macro] + [get_property $master area]}]
+            dict set opensta macro [expr {[dict get $opensta macro] + $power}]
         }
-        set power [sta::instance_power $instance [sta::cmd_scene]]
-        dict set leakage $class [expr {[dict get $leakage $class] + [lindex $power 2] * 1e9}]
         dict incr cells $class
     }
     emit leakage_nw [expr {[dict get $leakage slvt] + [dict get $leakage lvt] + [dict get $leakage rvt] + [dict get $leakage other]}]
     foreach class {slvt lvt rvt other} {
         emit leakage_${class}_nw [dict get $leakage $class]
     }
-    emit macro_leakage_nw [dict get $leakage macro]
+    emit leakage_opensta_nw [dict get $opensta cell]
+    emit macro_leakage_nw [dict get $opensta macro]
     emit cell_area_um2 [dict get $area cell] - -
     emit cell_count [expr {[dict get $cells slvt] + [dict get $cells lvt] + [dict get $cells rvt] + [dict get $cells other]}] - -
     foreach class {slvt lvt rvt other} {

@@ -3,7 +3,7 @@ proc fail {message} {
     exit 1
 }
 
-proc lines {file columns} {
+proc lines {file columns {what endpoint}} {
     if {![file isfile $file] || ![file readable $file]} {
         fail "no table $file"
     }
@@ -22,7 +22,7 @@ proc lines {file columns} {
         lappend rows $fields
     }
     if {![llength $rows]} {
-        fail "$file holds no endpoint"
+        fail "$file holds no $what"
     }
     return $rows
 }
@@ -83,6 +83,75 @@ proc judge_slacks {folder} {
     return $table
 }
 
+# Figures of one judge, keyed by figure, mode and corner
+proc figures {file} {
+    set table {}
+    foreach row [lines $file {figure mode corner value unit} figure] {
+        lassign $row figure mode corner value unit
+        if {![string is double -strict $value]} {
+            fail "$file: $figure $mode $corner has no numeric value ('$value')"
+        }
+        if {[dict exists $table [list $figure $mode $corner]]} {
+            fail "$file: $figure $mode $corner appears twice"
+        }
+        dict set table [list $figure $mode $corner] [list $value $unit]
+    }
+    return $table
+}
+
+# Band of each banded bar: the largest move from the start over the noise runs that worsens the
+# figure, or 0 where no run worsens it.
+proc bands {start_file noise_files out} {
+    set start [figures $start_file]
+    set modes {}
+    foreach key [dict keys $start] {
+        lassign $key figure mode corner
+        if {$figure eq "setup_wns" && $corner eq "slow"} { lappend modes $mode }
+    }
+    if {![llength $modes]} {
+        fail "$start_file has no slow setup_wns"
+    }
+    set runs {}
+    foreach file $noise_files {
+        if {[dict exists $runs $file]} {
+            fail "noise run $file is given twice"
+        }
+        dict set runs $file [figures $file]
+    }
+
+    set rows {}
+    foreach mode $modes {
+        foreach {figure corner better} {setup_wns slow higher setup_tns slow higher hold_violations fast lower hold_tns fast higher} {
+            set key [list $figure $mode $corner]
+            if {![dict exists $start $key]} {
+                fail "$start_file has no $figure for $mode at $corner"
+            }
+            lassign [dict get $start $key] before unit
+            set band 0.0
+            set widest -
+            dict for {file table} $runs {
+                if {![dict exists $table $key] || [lindex [dict get $table $key] 1] ne $unit} {
+                    fail "$file has no $figure for $mode at $corner in $unit"
+                }
+                set moved [expr {[lindex [dict get $table $key] 0] - $before}]
+                if {$better eq "higher"} { set moved [expr {-$moved}] }
+                if {$moved > $band} {
+                    set band $moved
+                    set widest $file
+                }
+            }
+            set band [format [expr {$unit eq "count" ? "%.0f" : "%.4f"}] $band]
+            lappend rows [join [list $figure $mode $corner $band $unit] \t]
+            puts "spread: band $figure $mode $corner $band $unit ($widest)"
+        }
+    }
+    set stream [open $out.part w]
+    puts $stream [join {figure mode corner band unit} \t]
+    puts $stream [join $rows \n]
+    close $stream
+    file rename -force $out.part $out
+}
+
 # Compares two slack tables of one scene and check. Returns the endpoint with the largest
 # difference (other minus base), the endpoints on one side only and the number matched.
 proc difference {base other} {
@@ -106,23 +175,45 @@ proc difference {base other} {
 }
 
 # ARGUMENTS
-# -noise_judge and -noise_slack may be given again, and each value may list several runs.
-set usage "usage: spread.tcl -start_judge FOLDER -start_slack FLOORS -noise_judge FOLDER ... -noise_slack SLACK ... -out TABLE ?-unmatched_pct PERCENT?"
-set options [dict create -unmatched_pct 1 -noise_judge {} -noise_slack {}]
+# -noise_judge, -noise_slack and -noise_figures may be given again, and each value may list several runs.
+# With -start_figures only the bands are written, from figures tables alone.
+set usage "usage: spread.tcl -start_judge FOLDER -start_slack FLOORS -noise_judge FOLDER ... -noise_slack SLACK ...\
+           -out TABLE -bands BANDS ?-unmatched_pct PERCENT?, or spread.tcl -start_figures FIGURES\
+           -noise_figures FIGURES ... -bands BANDS"
+set options [dict create -unmatched_pct 1 -noise_judge {} -noise_slack {} -noise_figures {}]
 if {[llength $argv] % 2} {
     fail $usage
 }
 foreach {option value} $argv {
     switch -- $option {
-        -noise_judge - -noise_slack { dict lappend options $option {*}$value }
-        -start_judge - -start_slack - -out - -unmatched_pct { dict set options $option $value }
+        -noise_judge - -noise_slack - -noise_figures { dict lappend options $option {*}$value }
+        -start_judge - -start_slack - -start_figures - -out - -bands - -unmatched_pct { dict set options $option $value }
         default { fail "unknown option $option; $usage" }
     }
 }
-foreach option {-start_judge -start_slack -noise_judge -noise_slack -out} {
+if {[dict exists $options -start_figures]} {
+    foreach option {-start_judge -start_slack -out} {
+        if {[dict exists $options $option]} {
+            fail "$option goes with the judge folders, not with -start_figures; $usage"
+        }
+    }
+    foreach option {-noise_figures -bands} {
+        if {![dict exists $options $option] || ![llength [dict get $options $option]]} {
+            fail "$option is missing; $usage"
+        }
+    }
+    file delete -force [dict get $options -bands]
+    bands [dict get $options -start_figures] [dict get $options -noise_figures] [dict get $options -bands]
+    puts "spread: see [dict get $options -bands]"
+    exit 0
+}
+foreach option {-start_judge -start_slack -noise_judge -noise_slack -out -bands} {
     if {![dict exists $options $option] || ![llength [dict get $options $option]]} {
         fail "$option is missing; $usage"
     }
+}
+if {[llength [dict get $options -noise_figures]]} {
+    fail "-noise_figures goes with -start_figures; $usage"
 }
 set limit [dict get $options -unmatched_pct]
 if {![string is double -strict $limit] || $limit < 0} {
@@ -133,7 +224,7 @@ if {[llength [dict get $options -noise_judge]] != [llength [dict get $options -n
 }
 
 # TABLES
-file delete -force [dict get $options -out]
+file delete -force [dict get $options -out] [dict get $options -bands]
 set tool_start [tool_slacks [dict get $options -start_slack] start_slack_ps]
 set judge_start [judge_slacks [dict get $options -start_judge]]
 set tool_runs {}
@@ -247,6 +338,8 @@ foreach check {setup hold} {
 }
 
 set out [dict get $options -out]
+bands [dict get $options -start_judge]/figures.tsv \
+    [lmap folder [dict get $options -noise_judge] { string cat $folder /figures.tsv }] [dict get $options -bands]
 set stream [open $out.part w]
 puts $stream [join {figure check scene value unit endpoint run} \t]
 puts $stream [join [concat $rows $unmatched_rows] \n]
@@ -266,4 +359,4 @@ foreach check {setup hold} {
     lassign [dict get $settings $check] noise guard
     puts "spread: ${check}_noise_ps $noise, lowest ${check}_guard_ps $guard"
 }
-puts "spread: see $out"
+puts "spread: see $out and [dict get $options -bands]"

@@ -37,86 +37,64 @@ expect_bar() {
     fi
 }
 
-# NOISE RUN
-edit noise.tsv "setup_wns func slow 10.5000" "setup_tns debug slow -12.0000" "hold_tns debug fast -3.0000" \
-    "hold_violations debug fast 3"
+# Writes a pin table for a figures table: "kind mode corner pin" for each violating pin.
+pins() {
+    table=$1
+    shift
+    { printf 'kind\tmode\tcorner\tpin\n'; [ $# -eq 0 ] || printf '%s\n' "$@" | tr ' ' '\t'; } > $out/$table
+}
+pins start_pins.tsv "slew debug slow u1/Y" "slew debug slow u2/Y"
+
+# FROZEN BANDS
+printf '%s\n' "figure mode corner band unit" "setup_wns func slow 2.0000 ps" "setup_tns func slow 0.0000 ps" \
+    "hold_violations func fast 0 count" "hold_tns func fast 0.0000 ps" "setup_wns debug slow 0.0000 ps" \
+    "setup_tns debug slow 2.0000 ps" "hold_violations debug fast 1 count" "hold_tns debug fast 0.5000 ps" \
+    | tr ' ' '\t' > $out/bands.tsv
+sha256sum $out/bands.tsv > $out/bands.sha256
+frozen="-bands $out/bands.tsv -frozen $out/bands.sha256"
 
 # A GOOD RESULT
 edit good.tsv "leakage_nw func typical 780.0000" "setup_wns func slow 11.0000" "setup_tns debug slow -11.5000" \
     "hold_violations debug fast 3" "hold_tns debug fast -2.9000" "cell_area_um2 - - 1990.0000"
-compare 0 -start $start -result $out/good.tsv -noise $out/noise.tsv -out $out/bars.tsv
+compare 0 -start $start -result $out/good.tsv -start_pins $out/start_pins.tsv -result_pins $out/start_pins.tsv \
+    $frozen -out $out/bars.tsv
 test "$(wc -l < $out/bars.tsv)" -eq $((1 + 1 + 2 * 4 + 2 * 3 * 3 + 1))
 expect_bar leakage_nw func typical pass
 expect_bar setup_wns func slow pass
 expect_bar hold_violations debug fast pass
 
-# NO NOISE TABLE: the same result breaks its bars, and the output says the bands are zero
-compare 1 -start $start -result $out/good.tsv -out $out/bars.tsv
-grep -q "no noise table" $out/compare.log
-expect_bar setup_wns func slow fail
-expect_bar hold_violations debug fast fail
-test "$(awk -F '\t' '$1 == "setup_wns" && $2 == "func" { print $6 }' $out/bars.tsv)" = none
-
 # LEAKAGE NOT RECOVERED
 edit leaky.tsv "leakage_nw func typical 810.0000"
-compare 1 -start $start -result $out/leaky.tsv -noise $out/noise.tsv -out $out/bars.tsv
+compare 1 -start $start -result $out/leaky.tsv -start_pins $out/start_pins.tsv -result_pins $out/start_pins.tsv \
+    $frozen -out $out/bars.tsv
 expect_bar leakage_nw func typical fail
 
 # BEYOND THE NOISE BAND
 edit worse.tsv "leakage_nw func typical 700.0000" "hold_tns debug fast -3.1000" "setup_wns func slow 10.4000"
-compare 1 -start $start -result $out/worse.tsv -noise $out/noise.tsv -out $out/bars.tsv
+compare 1 -start $start -result $out/worse.tsv -start_pins $out/start_pins.tsv -result_pins $out/start_pins.tsv \
+    $frozen -out $out/bars.tsv
 expect_bar hold_tns debug fast fail
 expect_bar setup_wns func slow fail
 
 # NEW ELECTRICAL VIOLATION AND MORE AREA
 edit electrical.tsv "leakage_nw func typical 700.0000" "fanout_violations func fast 1" "cell_area_um2 - - 2000.0100"
-compare 1 -start $start -result $out/electrical.tsv -noise $out/noise.tsv -out $out/bars.tsv
-expect_bar fanout_violations func fast fail
+pins electrical_pins.tsv "slew debug slow u1/Y" "slew debug slow u2/Y" "fanout func fast u3/Y"
+compare 1 -start $start -result $out/electrical.tsv -start_pins $out/start_pins.tsv \
+    -result_pins $out/electrical_pins.tsv $frozen -out $out/bars.tsv
+expect_bar new_fanout_pins func fast fail
 expect_bar cell_area_um2 - - fail
-
-# TWO NOISE RUNS
-# The second run worsens func slow WNS by 3 ps and improves debug fast hold TNS, so the bands are the
-# widest worsening over both runs: 3 ps for that WNS and still 0.5 ps for that TNS.
-edit noise2.tsv "setup_wns func slow 9.5000" "hold_tns debug fast -2.0000"
-edit close.tsv "leakage_nw func typical 780.0000" "setup_wns func slow 9.6000" "hold_tns debug fast -2.9000"
-compare 1 -start $start -result $out/close.tsv -noise $out/noise.tsv -out $out/bars.tsv
-expect_bar setup_wns func slow fail
-compare 0 -start $start -result $out/close.tsv -noise $out/noise.tsv -noise $out/noise2.tsv -out $out/bars.tsv
-expect_bar setup_wns func slow pass
-expect_bar hold_tns debug fast pass
-band() {
-    awk -F '\t' -v b="$1" -v m="$2" -v c="$3" '$1 == b && $2 == m && $3 == c { print $6 }' $out/bars.tsv
-}
-if [ "$(band setup_wns func slow)" != 3.0000 ] || [ "$(band hold_tns debug fast)" != 0.5000 ]; then
-    echo "FAIL: bands are $(band setup_wns func slow) and $(band hold_tns debug fast), expected 3.0000 and 0.5000"
-    exit 1
-fi
-grep -q "band setup_wns func slow 3.0000 from $out/noise2.tsv" $out/compare.log
-compare 0 -start $start -result $out/close.tsv -noise "$out/noise2.tsv $out/noise.tsv" -out $out/bars.tsv
-test "$(band setup_wns func slow)" = 3.0000
-
-# A run that only improves a figure gives it no band.
-edit better.tsv "setup_wns func slow 14.5000"
-edit slower.tsv "leakage_nw func typical 780.0000" "setup_wns func slow 12.4000"
-compare 1 -start $start -result $out/slower.tsv -noise $out/better.tsv -out $out/bars.tsv
-expect_bar setup_wns func slow fail
-test "$(band setup_wns func slow)" = 0.0000
-
-# A noise table that lacks a row or is given twice
-grep -v "^setup_tns	debug	slow" $out/noise2.tsv > $out/noise_short.tsv
-compare 2 -start $start -result $out/good.tsv -noise $out/noise.tsv -noise $out/noise_short.tsv -out $out/bars.tsv
-grep -q "noise $out/noise_short.tsv lacks setup_tns debug slow" $out/compare.log
-compare 2 -start $start -result $out/good.tsv -noise $out/noise.tsv -noise $out/noise.tsv -out $out/bars.tsv
-grep -q "given twice" $out/compare.log
 
 # A ROW MISSING, A BAD VALUE, A MISSING TABLE
 grep -v "^hold_tns	debug	fast" $out/good.tsv > $out/short.tsv
-compare 2 -start $start -result $out/short.tsv -noise $out/noise.tsv -out $out/bars.tsv
+compare 2 -start $start -result $out/short.tsv -start_pins $out/start_pins.tsv -result_pins $out/start_pins.tsv \
+    $frozen -out $out/bars.tsv
 grep -q "lacks hold_tns debug fast" $out/compare.log
 test ! -e $out/bars.tsv
 sed 's/^setup_wns	func	slow	11.0000/setup_wns	func	slow	n\/a/' $out/good.tsv > $out/unread.tsv
-compare 2 -start $start -result $out/unread.tsv -noise $out/noise.tsv -out $out/bars.tsv
+compare 2 -start $start -result $out/unread.tsv -start_pins $out/start_pins.tsv -result_pins $out/start_pins.tsv \
+    $frozen -out $out/bars.tsv
 grep -q "no numeric value" $out/compare.log
-compare 2 -start $start -result $out/absent.tsv -out $out/bars.tsv
+compare 2 -start $start -result $out/absent.tsv -start_pins $out/start_pins.tsv -result_pins $out/start_pins.tsv \
+    $frozen -out $out/bars.tsv
 grep -q "no figures table" $out/compare.log
 echo PASS

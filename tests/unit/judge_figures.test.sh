@@ -38,7 +38,7 @@ expect() {
 }
 
 rows=$(wc -l < $out/figures.tsv)
-if [ $rows -ne $((1 + 3 * 9 + 6 + 8)) ]; then
+if [ $rows -ne $((1 + 3 * 9 + 7 + 8)) ]; then
     echo "FAIL: the figures table has $rows lines"
     exit 1
 fi

@@ -76,7 +76,8 @@ edit $out/tool/same.tsv $out/tool/b.tsv "func_slow setup r0/D 101.800" "func_fas
 judge() {
     folder=$1
     table $folder/figures.tsv "figure mode corner value unit" "setup_wns func slow 50.0000 ps" \
-        "setup_wns func typical 120.0000 ps" "setup_wns func fast 250.0000 ps" "cell_count - - 4 count"
+        "setup_tns func slow 0.0000 ps" "setup_wns func typical 120.0000 ps" "setup_wns func fast 250.0000 ps" \
+        "hold_violations func fast 0 count" "hold_tns func fast 0.0000 ps" "cell_count - - 4 count"
     table $folder/scenes/func.slow.endpoints.tsv "check endpoint slack_ps" \
         "setup out 200.0000" "setup q[0]/D 75.0000" "setup r0/D 98.0000" "setup r1/D 50.5000" \
         "hold out 30.0000" "hold q[0]/D 15.0000" "hold r0/D 21.0000" "hold r1/D 10.0000"
@@ -94,11 +95,12 @@ judge $out/judge/b
 edit $out/judge/start/scenes/func.slow.endpoints.tsv $out/judge/b/scenes/func.slow.endpoints.tsv "hold out 27.5000"
 
 # TWO RUNS
+tables="-out $out/spread.tsv -bands $out/bands.tsv"
 # Setup: tool spread 2.4 ps, judge spread 4.0 ps, tool less judge -3.5 ps, so the guard is 8 ps.
 # Hold: tool spread 1.3 ps, judge spread 2.5 ps, tool less judge -1.0 ps, so the guard is 4 ps.
 spread 0 "setup_noise_ps 3, lowest setup_guard_ps 8" -start_judge $out/judge/start -start_slack $out/tool/floors.tsv \
     -noise_judge $out/judge/a -noise_slack $out/tool/a.tsv -noise_judge $out/judge/b -noise_slack $out/tool/b.tsv \
-    -out $out/spread.tsv
+    $tables
 grep -qF "hold_noise_ps 2, lowest hold_guard_ps 4" $out/spread.log || { echo "FAIL: hold settings"; cat $out/spread.log; exit 1; }
 expect tool_spread_worst setup func_slow "-2.400 r1/D $out/tool/a.tsv"
 expect tool_spread_worst hold func_fast "1.300 r1/D $out/tool/b.tsv"
@@ -113,13 +115,43 @@ expect tool_unmatched setup func_slow "0 - $out/tool/a.tsv;0 - $out/tool/b.tsv"
 
 # The same as one list
 spread 0 "setup_noise_ps 3, lowest setup_guard_ps 8" -start_judge $out/judge/start -start_slack $out/tool/floors.tsv \
-    -noise_judge "$out/judge/a $out/judge/b" -noise_slack "$out/tool/a.tsv $out/tool/b.tsv" -out $out/spread.tsv
+    -noise_judge "$out/judge/a $out/judge/b" -noise_slack "$out/tool/a.tsv $out/tool/b.tsv" $tables
+
+# BANDS
+# The widest worsening over both runs: 3 ps for func WNS (second run) and 0.5 ps for fast hold TNS
+# (first run, which the second improves); a run that only improves a figure gives it no band.
+table $out/bands/start.tsv "figure mode corner value unit" "setup_wns func slow 12.5000 ps" \
+    "setup_tns func slow 0.0000 ps" "hold_violations func fast 2 count" "hold_tns func fast -2.5000 ps" \
+    "cell_count - - 4 count"
+sed -e 's/^setup_wns\tfunc\tslow\t12.5000/setup_wns\tfunc\tslow\t10.5000/' \
+    -e 's/^hold_tns\tfunc\tfast\t-2.5000/hold_tns\tfunc\tfast\t-3.0000/' $out/bands/start.tsv > $out/bands/noise.tsv
+sed -e 's/^setup_wns\tfunc\tslow\t12.5000/setup_wns\tfunc\tslow\t9.5000/' \
+    -e 's/^hold_tns\tfunc\tfast\t-2.5000/hold_tns\tfunc\tfast\t-2.0000/' $out/bands/start.tsv > $out/bands/noise2.tsv
+sed 's/^setup_wns\tfunc\tslow\t12.5000/setup_wns\tfunc\tslow\t14.5000/' $out/bands/start.tsv > $out/bands/better.tsv
+band() {
+    awk -F '\t' -v f="$1" -v m="$2" -v c="$3" '$1 == f && $2 == m && $3 == c { print $4 }' $out/bands.tsv
+}
+spread 0 "band setup_wns func slow 3.0000 ps ($out/bands/noise2.tsv)" -start_figures $out/bands/start.tsv \
+    -noise_figures $out/bands/noise.tsv -noise_figures $out/bands/noise2.tsv -bands $out/bands.tsv
+if [ "$(band setup_wns func slow)" != 3.0000 ] || [ "$(band hold_tns func fast)" != 0.5000 ] \
+    || [ "$(band hold_violations func fast)" != 0 ] || [ "$(wc -l < $out/bands.tsv)" -ne 5 ]; then
+    echo "FAIL: bands are $(band setup_wns func slow) and $(band hold_tns func fast), expected 3.0000 and 0.5000"
+    exit 1
+fi
+spread 0 "" -start_figures $out/bands/start.tsv -noise_figures $out/bands/better.tsv -bands $out/bands.tsv
+test "$(band setup_wns func slow)" = 0.0000 || { echo "FAIL: an improving run gives a band"; exit 1; }
+grep -v '^setup_tns' $out/bands/noise2.tsv > $out/bands/short.tsv
+spread 1 "$out/bands/short.tsv has no setup_tns for func at slow" -start_figures $out/bands/start.tsv \
+    -noise_figures $out/bands/noise.tsv -noise_figures $out/bands/short.tsv -bands $out/bands.tsv
+test ! -e $out/bands.tsv || { echo "FAIL: a band table was written from a short noise table"; exit 1; }
+spread 1 "given twice" -start_figures $out/bands/start.tsv -noise_figures "$out/bands/noise.tsv $out/bands/noise.tsv" \
+    -bands $out/bands.tsv
 
 # AN UNTIMED ENDPOINT AND A FEW UNMATCHED, UNDER THE LIMIT
 edit $out/tool/a.tsv $out/tool/untimed.tsv "func_fast hold out untimed"
 spread 0 "tool_unmatched func_fast hold: 1 of 4 endpoints on one side only, such as out" \
     -start_judge $out/judge/start -start_slack $out/tool/floors.tsv -noise_judge $out/judge/a \
-    -noise_slack $out/tool/untimed.tsv -unmatched_pct 30 -out $out/spread.tsv
+    -noise_slack $out/tool/untimed.tsv -unmatched_pct 30 $tables
 expect tool_unmatched hold func_fast "1 out $out/tool/untimed.tsv"
 expect tool_spread_worst hold func_fast "0.000 - -"
 
@@ -127,28 +159,28 @@ expect tool_spread_worst hold func_fast "0.000 - -"
 # The escaped name of a bus bit must not pass as a zero spread.
 sed 's/q\[0\]/q\\[0\\]/' $out/tool/a.tsv > $out/tool/escaped.tsv
 spread 1 "do not match" -start_judge $out/judge/start -start_slack $out/tool/floors.tsv \
-    -noise_judge $out/judge/a -noise_slack $out/tool/escaped.tsv -out $out/spread.tsv
+    -noise_judge $out/judge/a -noise_slack $out/tool/escaped.tsv $tables
 test ! -e $out/spread.tsv || { echo "FAIL: a table was written although the names do not match"; exit 1; }
 spread 1 "more than 1% of the endpoints do not match" -start_judge $out/judge/start \
-    -start_slack $out/tool/floors.tsv -noise_judge $out/judge/a -noise_slack $out/tool/untimed.tsv -out $out/spread.tsv
+    -start_slack $out/tool/floors.tsv -noise_judge $out/judge/a -noise_slack $out/tool/untimed.tsv $tables
 sed 's/^\(setup\|hold\)\tq\[0\]/\1\tq_0_/' $out/judge/start/scenes/func.fast.endpoints.tsv > $out/renamed.tsv
 cp -r $out/judge/start $out/judge/renamed
 cp $out/renamed.tsv $out/judge/renamed/scenes/func.fast.endpoints.tsv
 spread 1 "tool_judge_unmatched func_fast setup: 2 of 5 endpoints unmatched" -start_judge $out/judge/renamed \
-    -start_slack $out/tool/floors.tsv -noise_judge $out/judge/renamed -noise_slack $out/tool/a.tsv -out $out/spread.tsv
+    -start_slack $out/tool/floors.tsv -noise_judge $out/judge/renamed -noise_slack $out/tool/a.tsv $tables
 
 # MISSING AND EMPTY TABLES
 cp -r $out/judge/b $out/judge/missing
 rm $out/judge/missing/scenes/func.typical.endpoints.tsv
 spread 1 "no table $out/judge/missing/scenes/func.typical.endpoints.tsv" -start_judge $out/judge/start \
-    -start_slack $out/tool/floors.tsv -noise_judge $out/judge/missing -noise_slack $out/tool/b.tsv -out $out/spread.tsv
+    -start_slack $out/tool/floors.tsv -noise_judge $out/judge/missing -noise_slack $out/tool/b.tsv $tables
 cp -r $out/judge/b $out/judge/empty
 head -1 $out/judge/b/scenes/func.slow.endpoints.tsv > $out/judge/empty/scenes/func.slow.endpoints.tsv
 spread 1 "func.slow.endpoints.tsv holds no endpoint" -start_judge $out/judge/start \
-    -start_slack $out/tool/floors.tsv -noise_judge $out/judge/empty -noise_slack $out/tool/b.tsv -out $out/spread.tsv
+    -start_slack $out/tool/floors.tsv -noise_judge $out/judge/empty -noise_slack $out/tool/b.tsv $tables
 grep -v '^func_fast' $out/tool/b.tsv > $out/tool/scene_missing.tsv
 spread 1 "times the scenes func_slow and start times func_fast func_slow" -start_judge $out/judge/start \
-    -start_slack $out/tool/floors.tsv -noise_judge $out/judge/b -noise_slack $out/tool/scene_missing.tsv -out $out/spread.tsv
+    -start_slack $out/tool/floors.tsv -noise_judge $out/judge/b -noise_slack $out/tool/scene_missing.tsv $tables
 spread 1 "every noise run needs both" -start_judge $out/judge/start -start_slack $out/tool/floors.tsv \
-    -noise_judge "$out/judge/a $out/judge/b" -noise_slack $out/tool/a.tsv -out $out/spread.tsv
+    -noise_judge "$out/judge/a $out/judge/b" -noise_slack $out/tool/a.tsv $tables
 echo PASS

@@ -1,6 +1,6 @@
 # Noise runs on the core start
 
-Two no-edit reroutes of the full-size start (runs/core/start), run before any setting of the tool was changed from its defaults, as the specification's "Judging and bars" asks. Each rerouted and re-extracted a list of 390 nets and edited nothing (`anahuac-pwr recover -no_edits -nets`), and each result was judged by `make judge` in fresh sign-off and sta processes. spread.tsv is the output of scripts/noise/spread.tcl (`make spread`) over the judged start, both judged runs, the tool's start slacks and the tool's slacks of each run; figures_dry.tsv and figures_random.tsv are the judge's figures tables.
+Two no-edit reroutes of the full-size start (runs/core/start), run before any setting of the tool was changed from its defaults, as the specification's "Judging and bars" asks. Each rerouted and re-extracted a list of 390 nets and edited nothing (`anahuac-pwr recover -no_edits -nets`), and each result was judged by `make judge` in fresh sign-off and sta processes. spread.tsv is the output of scripts/noise/spread.tcl (`make spread`) over the judged start, both judged runs, the tool's start slacks and the tool's slacks of each run; figures_dry.tsv and figures_random.tsv are the judge's figures tables, written before the judge took leakage from the Liberty, so their leakage rows are OpenSTA's report_power figures. No band depends on them.
 
 | run | nets | tool commit | tool time |
 |---|---|---|---|
@@ -23,12 +23,20 @@ The dry run's worst moves are on reset pins (recovery and removal checks), since
 
 ## Bands
 
-A figure's band is its worst move from the start over the two runs, in the direction that worsens it.
+A figure's band is its worst move from the start over the two runs, in the direction that worsens it. bands.tsv holds the band of every banded bar, and bands.sha256 its checksum. The judge's bars take their bands from this table alone, and scripts/judge/compare.tcl refuses a band table whose path is not listed in bands.sha256 or whose checksum differs. Both were made from the figures tables in this repository:
+
+```
+make spread START_FIGURES=runs/core/start/figures.tsv \
+    NOISE_FIGURES="runs/core/noise/figures_dry.tsv runs/core/noise/figures_random.tsv" OUT=runs/core/noise
+sha256sum runs/core/noise/bands.tsv > runs/core/noise/bands.sha256
+```
+
+The start's figures.tsv was then judged again with leakage from the Liberty. Its timing rows did not change, and the same command gives the same checksum.
 
 | figure | start | dry | random | band |
 |---|---|---|---|---|
-| func setup WNS, slow (ps) | 85.687 | 85.301 | 85.706 | 0.386 |
-| debug setup WNS, slow (ps) | 334.944 | 335.049 | 334.937 | 0.007 |
+| func setup WNS, slow (ps) | 85.687 | 85.301 | 85.706 | 0.386 (0.3858 in bands.tsv) |
+| debug setup WNS, slow (ps) | 334.944 | 335.049 | 334.937 | 0.007 (0.0073 in bands.tsv) |
 | setup TNS, slow, both modes | 0 | 0 | 0 | 0 |
 | hold violations and TNS, fast, both modes | 0 | 0 | 0 | 0 |
 
