@@ -1,17 +1,18 @@
 # First recovery of the core start
 
-The first full-size recovery (`anahuac-pwr recover -config blocks/core/anahuac.cfg`) ran on the core start (runs/core/start) with the tool and configuration of commit dfe1fff. It ran alongside the noise runs, before their figures were known, so its guards and noise allowance were still the specification's defaults (setup_guard_ps 10, hold_guard_ps 5, setup_noise_ps 4, hold_noise_ps 3) and the tool checked no band. It is recorded as the run before tuning. Its result was judged by `make judge` (sign-off's timing, placement and routing groups, then scripts/judge/judge.tcl in a fresh sta process per scene), by `signoff run signoff/core.toml --only frozen` against the start and by `--only equiv`. bars.tsv is compare.tcl's output with the bands of both noise runs (runs/core/noise), and figures.tsv the judged figures of the result.
+The first full-size recovery (`anahuac-pwr recover -config blocks/core/anahuac.cfg`) ran on the core start (runs/core/start) with the tool and configuration of commit dfe1fff. It ran alongside the noise runs, before their figures were known, so its guards and noise allowance were still the specification's defaults (setup_guard_ps 10, hold_guard_ps 5, setup_noise_ps 4, hold_noise_ps 3) and the tool checked no band. It is recorded as the run before tuning. Its result was judged by `make judge` (sign-off's timing, placement and routing groups, then scripts/judge/judge.tcl in a fresh sta process per scene), by `signoff run signoff/core.toml --only frozen` against the start and by `--only equiv`. figures.tsv holds the judged figures of the result and bars.tsv compare.tcl's output against the start with the frozen bands of runs/core/noise (bands.tsv). Both come from the judge of bf158a5, run again on the result's sign-off folder with the sta step alone (`make judge-figures SIGNOFF=build/run/core-A/judge-result/signoff`), which takes standard-cell leakage from the typical Liberty and compares violating pins one by one. The first judgement's leakage, OpenSTA's report_power figure, is kept in the table below.
 
 ## Result
 
 | bar | start | result | band | verdict |
 |---|---|---|---|---|
-| standard-cell leakage at typical (nW) | 77,931.8 | 50,187.6 (-35.6%) | | pass (limit 62,345.5) |
+| standard-cell leakage at typical, Liberty (nW) | 86,986.7 | 56,785.9 (-34.7%) | | pass (limit 69,589.4) |
+| standard-cell leakage at typical, OpenSTA report_power (nW) | 77,931.8 | 50,187.6 (-35.6%) | | listed, not judged |
 | func setup WNS, slow (ps) | 85.687 | 85.277 | 0.386 | fail by 0.024 ps |
 | debug setup WNS, slow (ps) | 334.944 | 334.330 | 0.007 | fail by 0.607 ps |
 | setup TNS, slow, both modes | 0 | 0 | 0 | pass |
 | hold violations and TNS, fast, both modes | 0 | 0 | 0 | pass |
-| slew, capacitance, fanout violations, every mode and corner | 0 | 0 | | pass |
+| slew, capacitance and fanout pins violating in the result but not in the start, every mode and corner | | 0 | | pass |
 | standard-cell area (um2) | 3,982.7 | 3,972.5 | | pass |
 | placement and routing (sign-off) | pass | pass | | pass |
 | frozen: ports, logic, pins, outline against the start | | 4 of 4 items | | pass |
@@ -24,11 +25,13 @@ Both misses are setup WNS at the slow corner. The tool held each endpoint to its
 
 ## Noise check and replay
 
-A no-edit reroute of the result's own 436 nets (its two `route` lines) on the start, judged (figures_noise.tsv, bars_noise.tsv), moved func WNS by -0.365 ps and debug WNS by +0.105 ps, both inside the bands, and moved no other barred figure (compare.tcl passes every bar but leakage, which a run without edits cannot pass). The bands held on this check.
+A no-edit reroute of the result's own 436 nets (its two `route` lines) on the start, judged as a result against the start (figures_noise.tsv, bars_noise.tsv, from the judge before bf158a5, with OpenSTA's leakage and electrical bars by count, not judged again), moved func WNS by -0.365 ps and debug WNS by +0.105 ps, both inside the bands, and moved no other barred figure (compare.tcl passes every bar but leakage, which a run without edits cannot pass). The bands held on this check.
 
 `anahuac-pwr replay` of the change list (4,241 lines in 3 rounds) on a fresh copy of the start took 20.8 minutes, and tests/e2e/same_layout.sh found the same netlist, placement and wires as the result.
 
 ## Tool figures
+
+The tool's leakage of this run is close to OpenSTA's report_power figure, not to the Liberty one.
 
 | flavour | start (nW) | result (nW) |
 |---|---|---|

@@ -1,6 +1,6 @@
 # Second recovery of the core start, with the measured guards
 
-The second full-size recovery ran on the core start with the guards, noise allowance and bands that the noise runs gave (runs/core/noise): setup_noise_ps 12, hold_noise_ps 10, setup_guard_ps 21, hold_guard_ps 13, setup_wns_band_ps {func 0.386 debug 0}, both TNS bands 0. It was judged like the first (bars.tsv, figures.tsv), and by `signoff run signoff/core.toml --only frozen,equiv`.
+The second full-size recovery ran on the core start with the guards, noise allowance and bands that the noise runs gave (runs/core/noise): setup_noise_ps 12, hold_noise_ps 10, setup_guard_ps 21, hold_guard_ps 13, setup_wns_band_ps {func 0.386 debug 0}, both TNS bands 0. It was judged like the first, and by `signoff run signoff/core.toml --only frozen,equiv`. figures.tsv and bars.tsv come from the judge of bf158a5, run again on the result's sign-off folder with the sta step alone (`make judge-figures SIGNOFF=build/run/core-B/judge-result/signoff`) and compared with the frozen bands of runs/core/noise. That judge takes leakage from the typical Liberty, and the first judgement's figure, OpenSTA's report_power, is kept in the table.
 
 ## First attempt (e7483e1)
 
@@ -10,19 +10,20 @@ The recovery stopped in round 1's propose after 14.2 minutes, exit 2: "edits sti
 
 | bar | start | result | band | verdict |
 |---|---|---|---|---|
-| standard-cell leakage at typical (nW) | 77,931.8 | 62,900.6 (-19.3%) | | fail (limit 62,345.5) |
+| standard-cell leakage at typical, Liberty (nW) | 86,986.7 | 71,096.4 (-18.3%) | | fail (limit 69,589.4) |
+| standard-cell leakage at typical, OpenSTA report_power (nW) | 77,931.8 | 62,900.6 (-19.3%) | | listed, not judged |
 | func setup WNS, slow (ps) | 85.687 | 85.687 | 0.386 | pass |
 | debug setup WNS, slow (ps) | 334.944 | 334.946 | 0.007 | pass |
 | setup TNS, slow, both modes | 0 | 0 | 0 | pass |
 | hold violations and TNS, fast, both modes | 0 | 0 | 0 | pass |
-| slew, capacitance, fanout violations, every mode and corner | 0 | 0 | | pass |
+| slew, capacitance and fanout pins violating in the result but not in the start, every mode and corner | | 0 | | pass |
 | standard-cell area (um2) | 3,982.7 | 3,982.7 | | pass |
 | placement and routing (sign-off) | pass | pass | | pass |
 | frozen: ports, logic, pins, outline | | 4 of 4 items | | pass |
 | equivalence with the synthesized netlist | | 6 of 6 items | | pass |
 | runtime | | 66.5 min | | pass |
 
-27 of 28 judged bars pass; leakage misses the 20% by 555 nW. Sign-off's frozen check counts 2,104 cells resized and nothing added, removed, moved or rerouted, since only the closing round's swaps survived.
+27 of 28 judged bars pass. Leakage misses the 20% by 1,507 nW by Liberty (555 nW by OpenSTA's figure). Sign-off's frozen check counts 2,104 cells resized and nothing added, removed, moved or rerouted, since only the closing round's swaps survived.
 
 | round | outcome |
 |---|---|

@@ -1,6 +1,6 @@
 # Third recovery of the core start: swaps alone
 
-The third full-size recovery ran on the core start with the measured guards and bands of the second (runs/core/noise) and with max_reroute_rounds 0, so that the closing round's Vt swaps, confirmed in the session against the start's own extraction, are the only edits and no wire is touched. The second recovery had shown why (runs/core/recovery2): each reroute round moved the debug mode's worst path by coupling and was reverted. The result was judged like the others (bars.tsv, figures.tsv) and by `signoff run signoff/core.toml --only frozen,equiv`.
+The third full-size recovery ran on the core start with the measured guards and bands of the second (runs/core/noise) and with max_reroute_rounds 0, so that the closing round's Vt swaps, confirmed in the session against the start's own extraction, are the only edits and no wire is touched. The second recovery had shown why (runs/core/recovery2): each reroute round moved the debug mode's worst path by coupling and was reverted. The result was judged like the others and by `signoff run signoff/core.toml --only frozen,equiv`. figures.tsv and bars.tsv come from the judge of bf158a5, run again on the result's sign-off folder with the sta step alone (`make judge-figures SIGNOFF=build/run/core-C/judge-result/signoff`) and compared with the frozen bands of runs/core/noise. That judge takes leakage from the typical Liberty, and the first judgement's figure, OpenSTA's report_power, is kept in the table.
 
 ## Attempts
 
@@ -14,23 +14,26 @@ The third full-size recovery ran on the core start with the measured guards and 
 
 | bar | start | result | band | verdict |
 |---|---|---|---|---|
-| standard-cell leakage at typical (nW) | 77,931.8 | 59,765.4 (-23.3%) | | pass (limit 62,345.5) |
+| standard-cell leakage at typical, Liberty (nW) | 86,986.7 | 67,441.8 (-22.5%) | | pass (limit 69,589.4) |
+| standard-cell leakage at typical, OpenSTA report_power (nW) | 77,931.8 | 59,765.4 (-23.3%) | | listed, not judged |
 | func setup WNS, slow (ps) | 85.687 | 85.687 | 0.386 | pass |
 | debug setup WNS, slow (ps) | 334.944 | 334.946 | 0.007 | pass |
 | setup TNS, slow, both modes | 0 | 0 | 0 | pass |
 | hold violations and TNS, fast, both modes | 0 | 0 | 0 | pass |
-| slew, capacitance, fanout violations, every mode and corner | 0 | 0 | | pass |
+| slew, capacitance and fanout pins violating in the result but not in the start, every mode and corner | | 0 | | pass |
 | standard-cell area (um2) | 3,982.7 | 3,982.7 | | pass |
 | placement and routing (sign-off) | pass | pass | | pass |
 | frozen: ports, logic, pins, outline | | 4 of 4 items | | pass |
 | equivalence with the synthesized netlist | | 6 of 6 items | | pass |
 | runtime | | 18.8 min | | pass |
 
-All 28 judged bars pass, and sign-off's timing, placement, routing, frozen and equivalence checks pass. Sign-off's frozen check counts 2,566 cells resized and nothing added, removed, moved or rerouted. SLVT cells went from 3,880 to 2,885 and the SLVT leakage from 62,302.8 to 47,467.5 nW.
+All 28 judged bars pass, and sign-off's timing, placement, routing, frozen and equivalence checks pass. Sign-off's frozen check counts 2,566 cells resized and nothing added, removed, moved or rerouted. SLVT cells went from 3,880 to 2,885 and the SLVT leakage from 67,705.0 to 51,656.5 nW by Liberty (62,302.8 to 47,467.5 nW by OpenSTA).
 
 `anahuac-pwr replay` of the change list (2,567 lines, one round of swaps) gave the same netlist, placement and wires (tests/e2e/same_layout.sh). No noise run of the result's nets was made: the result has no route line, so no net of it was rerouted, and its timing was read on the start's wires.
 
 ## Tool figures
+
+The tool's leakage of this run is close to OpenSTA's report_power figure, not to the Liberty one.
 
 | flavour | start (nW) | result (nW) |
 |---|---|---|
@@ -52,4 +55,4 @@ Of 30,558 swap candidates, 2,566 were committed and 27,992 left alone (21,583 no
 
 ## What is left out
 
-Resizes, buffer removals and hold-cell removals are not used on the core in this configuration, since each needs a reroute. The first recovery, which rerouted, reached -35.6% but missed both WNS bands (runs/core/recovery1).
+Resizes, buffer removals and hold-cell removals are not used on the core in this configuration, since each needs a reroute. The first recovery, which rerouted, reached -34.7% but missed both WNS bands (runs/core/recovery1).

@@ -89,18 +89,27 @@ clocks port_skew/func/SS/clk_core pass 0.0053382 ns (at most 0.06); 0 of 281 por
 
 ## Judged figures
 
-`make judge CONFIG=signoff/core.toml DB=build/start/core/start.odb OUT=build/run/core/judge-start` (sign-off's timing, placement and routing groups, then scripts/judge/judge.tcl in fresh sta sessions, one per mode and corner) gave figures.tsv beside this note. The start was built from the inputs committed in a9d2aca, which runs/core/frozen.sha256 records.
+`make judge CONFIG=signoff/core.toml DB=build/start/core/start.odb OUT=build/run/core/judge-start` (sign-off's timing, placement and routing groups, then scripts/judge/judge.tcl in fresh sta sessions, one per mode and corner) judged the start first. figures.tsv beside this note is the judge of bf158a5 run again on that sign-off folder, with the sta step alone:
 
-| standard-cell leakage at typical (nW) | value | share |
-|---|---|---|
-| SLVT | 62,302.8 | 79.9% |
-| LVT | 12,927.0 | 16.6% |
-| RVT | 2,702.0 | 3.5% |
-| total | 77,931.8 | |
+```
+make judge-figures SIGNOFF=build/run/core/judge-start/signoff OUT=FOLDER \
+    MODES="func blocks/core/sdc/func.sdc debug blocks/core/sdc/debug.sdc" JUDGE_JOBS=2
+```
 
-Setup and hold TNS and violation counts are zero in both modes at both corners, and there is no slew, capacitance or fanout violation at any corner. Standard-cell area is 3,982.7 um2 over 32,048 cells.
+That judge takes standard-cell leakage from the typical Liberty, as the sum over instances of each master's leakage_power groups that have no when condition (the VDD group, since ASAP7 gives the VSS group 0), and it lists every violating pin. Every figure other than leakage came out as in the first judgement, and so did histogram.tsv. The start was built from the inputs committed in a9d2aca, which runs/core/frozen.sha256 records.
 
-With 79.9% of the leakage in SLVT cells and each Vt step cutting a cell's leakage about tenfold, the 20% bar needs about 0.222 / 0.799 = 28% of the SLVT leakage moved one step (specification, Budgets). The leakage figures are OpenSTA's, which read ASAP7's conditional leakage at about half of Liberty's value; the ratio that the bar judges is unaffected.
+| standard-cell leakage at typical (nW) | Liberty | share | OpenSTA report_power |
+|---|---|---|---|
+| SLVT | 67,705.0 | 77.8% | 62,302.8 |
+| LVT | 16,450.5 | 18.9% | 12,927.0 |
+| RVT | 2,831.2 | 3.3% | 2,702.0 |
+| total | 86,986.7 | | 77,931.8 |
+
+The judged figure is the Liberty one. OpenSTA's figure is listed in figures.tsv as leakage_opensta_nw and was the judged figure before. It reads 0.896 of the Liberty figure on this start, but 0.92 in SLVT, 0.79 in LVT and 0.95 in RVT, so the ratio that the bar judges depends on which one is used (the third recovery saves 22.5% by Liberty and 23.3% by OpenSTA).
+
+Setup and hold TNS and violation counts are zero in both modes at both corners, and there is no slew, capacitance or fanout violation at any corner (the judge's pin table is empty). Standard-cell area is 3,982.7 um2 over 32,048 cells.
+
+With 77.8% of the leakage in SLVT cells and each Vt step cutting a cell's leakage about tenfold, the 20% bar needs about 0.222 / 0.778 = 29% of the SLVT leakage moved one step (specification, Budgets).
 
 ## Slack histograms
 
