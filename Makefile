@@ -20,6 +20,7 @@ test-unit:
 # Outside CI. Each target reruns only what its inputs' content asks for.
 CORE_MODES = func blocks/core/sdc/func.sdc debug blocks/core/sdc/debug.sdc
 CORE_RUN = build/run/core
+CORE_BANDS = BANDS=runs/core/noise/bands.tsv FROZEN=runs/core/noise/bands.sha256
 
 judge-start-core: start-core
 	$(MAKE) judge CONFIG=signoff/core.toml DB=build/start/core/start.odb OUT=$(CORE_RUN)/judge-start MODES="$(CORE_MODES)"
@@ -28,8 +29,7 @@ recover-core: start-core
 	rm -rf $(CORE_RUN)/recover
 	bin/anahuac-pwr recover -config blocks/core/anahuac.cfg -out $(CORE_RUN)/recover
 	$(MAKE) judge CONFIG=signoff/core.toml DB=$(CORE_RUN)/recover/result/result.odb OUT=$(CORE_RUN)/judge-result MODES="$(CORE_MODES)"
-	$(MAKE) compare START=$(CORE_RUN)/judge-start/figures.tsv RESULT=$(CORE_RUN)/judge-result/figures.tsv \
-		$(if $(wildcard $(CORE_RUN)/judge-noise/figures.tsv),NOISE=$(CORE_RUN)/judge-noise/figures.tsv) OUT=$(CORE_RUN)/bars
+	$(MAKE) compare START=$(CORE_RUN)/judge-start RESULT=$(CORE_RUN)/judge-result $(CORE_BANDS) OUT=$(CORE_RUN)/bars
 
 replay-core:
 	rm -rf $(CORE_RUN)/replay
@@ -42,5 +42,6 @@ noise-core: start-core
 	rm -rf $(CORE_RUN)/noise
 	bin/anahuac-pwr recover -config blocks/core/anahuac.cfg -no_edits -nets $(NETS) -out $(CORE_RUN)/noise
 	$(MAKE) judge CONFIG=signoff/core.toml DB=$(CORE_RUN)/noise/result/result.odb OUT=$(CORE_RUN)/judge-noise MODES="$(CORE_MODES)"
+	$(MAKE) compare START=$(CORE_RUN)/judge-start RESULT=$(CORE_RUN)/judge-noise $(CORE_BANDS) OUT=$(CORE_RUN)/bars-noise
 
 release-core: judge-start-core recover-core replay-core
