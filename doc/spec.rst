@@ -189,7 +189,7 @@ After each load the tool checks that every object that the SDC matched at the st
 Selection
 ---------
 
-The gain of a candidate is the drop of its instance's leakage in the typical scene (all of it for a removal). Its cost in each slow and fast scene is the slack that the edit is predicted to take from the worst path through it, for setup and for hold, bounded as in `Moves`_. A predicted gain in slack counts as zero cost, so that one edit never buys room for another. The report's ``cost_ps`` is the largest cost over the scenes.
+The gain of a candidate is the drop of its instance's leakage at the typical corner (all of it for a removal). The leakage of a master is the sum of its state-independent ``leakage_power`` groups, those without a ``when`` condition, in the typical Liberty, which is the figure that the judge sums. A standard-cell master without such a group stops the stage. The cost of a candidate in each slow and fast scene is the slack that the edit is predicted to take from the worst path through it, for setup and for hold, bounded as in `Moves`_. A predicted gain in slack counts as zero cost, so that one edit never buys room for another. The report's ``cost_ps`` is the largest cost over the scenes.
 
 Candidates are ranked by gain over cost, in nW per ps. Candidates with no cost in any scene come first, in order of gain. An instance gets at most one move in a proposal, the one that ranks highest.
 

@@ -1232,29 +1232,24 @@ proc anahuac::select::confirm {targets start_electrical batch {limit 40}} {
         return $given_up
       }
     }
+    # Only the batch's own edits are given up, since the state before the batch met every
+    # target. An earlier edit given up here would not lead back to that state: its faster
+    # master has larger input pins, which slows the edges that its driver sends elsewhere.
     set chosen {}
     foreach failure $failures {
       lassign $failure key endpoint slack nets target
       # An endpoint that fails again has edits on more paths than its worst one, so every
       # edit of the batch on its present worst path goes at once.
       dict incr repeats [list $key $endpoint]
-      set reach [edits_on $nets]
-      if {[dict get $repeats [list $key $endpoint]] >= 2} {
-        set batch_reach {}
+      set reach [of_batch [edits_on $nets] $batch_names]
+      if {[dict get $repeats [list $key $endpoint]] >= 2 && [llength $reach]} {
         foreach edit $reach {
-          if {[dict exists $batch_names [anahuac::session::plain [dict get $edit instance]]]} {
-            lappend batch_reach $edit
-          }
+          dict set chosen [dict get $edit instance] [list $edit no_slack]
         }
-        if {[llength $batch_reach]} {
-          foreach edit $batch_reach {
-            dict set chosen [dict get $edit instance] [list $edit no_slack]
-          }
-          continue
-        }
+        continue
       }
       if {![llength $reach]} {
-        set reach [edits_in_fanin $endpoint]
+        set reach [of_batch [edits_in_fanin $endpoint] $batch_names]
       }
       # most costly first, until the predicted costs given up cover the deficit
       set covered 0.0
@@ -1272,7 +1267,7 @@ proc anahuac::select::confirm {targets start_electrical batch {limit 40}} {
     }
     foreach entry $electrical {
       lassign $entry scene kind pin
-      foreach edit [edits_on [pin_nets $pin]] {
+      foreach edit [of_batch [edits_on [pin_nets $pin]] $batch_names] {
         dict set chosen [dict get $edit instance] [list $edit electrical]
       }
     }
@@ -1326,26 +1321,12 @@ proc anahuac::select::confirm {targets start_electrical batch {limit 40}} {
     }
   }
   undo_edits $edits
-
-  # An endpoint can still fail on edits of earlier batches on its path or in its fanin,
-  # which this batch's passes left in place; those go too.
-  for {set sweep 0} {$sweep < 5} {incr sweep} {
+  set failures [violations $targets]
+  if {[llength $failures]} {
+    # Incremental timing after many swaps strays from a full update by up to about a
+    # femtosecond, the tolerance on a target held at the start slack, so update it all.
+    sta::delays_invalid
     set failures [violations $targets]
-    set edits {}
-    foreach failure $failures {
-      foreach edit [concat [edits_on [lindex $failure 3]] [edits_in_fanin [lindex $failure 1]]] {
-        foreach member [with_partner $edit] {
-          if {![dict exists $given_up [dict get $member instance]]} {
-            lappend edits $member
-            dict set given_up [dict get $member instance] no_slack
-          }
-        }
-      }
-    }
-    if {![llength $edits]} {
-      break
-    }
-    undo_edits $edits
   }
   if {[llength $failures]} {
     anahuac::fail "endpoints still fall under their targets once the whole batch is given up, such as\
@@ -1354,6 +1335,16 @@ proc anahuac::select::confirm {targets start_electrical batch {limit 40}} {
   variable passes $limit
   set whole 1
   return $given_up
+}
+
+proc anahuac::select::of_batch {edits batch_names} {
+  set result {}
+  foreach edit $edits {
+    if {[dict exists $batch_names [anahuac::session::plain [dict get $edit instance]]]} {
+      lappend result $edit
+    }
+  }
+  return $result
 }
 
 proc anahuac::select::with_partner {candidate} {

@@ -1,8 +1,8 @@
 namespace eval anahuac {}
 namespace eval anahuac::timing {
   variable checks {setup max hold min}
-  variable unreached {}
-  variable half_duty {}
+  variable liberty_leakage {}
+  variable liberty_read 0
 }
 
 proc anahuac::timing::ps {seconds} {
@@ -282,89 +282,91 @@ proc anahuac::timing::is_physical_master {config master} {
   return 0
 }
 
-# Leakage of one instance at the typical scene, in nW.
-# OpenSTA weighs the Liberty leakage states by activity propagated from the ports, so logic
-# that no port reaches (a register loop, a macro's outputs) reads as if every pin were low,
-# and an inverter there reads zero. Such a cell is read with every pin at a duty of one half.
+# State-independent leakage of every cell of the typical Liberty, in nW: the sum of the
+# leakage_power groups that have no when condition, one for each supply pin. A master that
+# two files define keeps the first file's value.
+proc anahuac::timing::liberty_leakage {} {
+  variable liberty_leakage
+  variable liberty_read
+  if {!$liberty_read} {
+    foreach file [dict get $anahuac::session::config liberty typical] {
+      dict for {master value} [read_leakage $file] {
+        if {![dict exists $liberty_leakage $master]} {
+          dict set liberty_leakage $master $value
+        }
+      }
+    }
+    set liberty_read 1
+  }
+  return $liberty_leakage
+}
+
+proc anahuac::timing::read_leakage {file} {
+  if {[catch {
+    set channel [open $file rb]
+    if {[file extension $file] eq ".gz"} {
+      zlib push gunzip $channel
+    }
+    set text [read $channel]
+    close $channel
+  } message]} {
+    anahuac::fail "Liberty file $file cannot be read for leakage: $message" stage
+  }
+  regsub -all {/\*.*?\*/} $text { } text
+
+  # unit
+  set scales {m 1e6 u 1e3 n 1.0 p 1e-3 f 1e-6 {} 1e9}
+  if {![regexp {\mleakage_power_unit\s*:\s*"?\s*(1|10|100)\s*([munpf]?)W\s*"?\s*;} $text -> size prefix]} {
+    anahuac::fail "Liberty file $file gives no leakage_power_unit that the tool reads" stage
+  }
+  set scale [expr {$size * [dict get $scales $prefix]}]
+
+  # groups by cell
+  set cells [regexp -all -indices -inline {\mcell\s*\(\s*"?([A-Za-z0-9_]+)"?\s*\)\s*\{} $text]
+  set groups [regexp -all -indices -inline {\mleakage_power\s*\(\s*\)\s*\{([^{}]*)\}} $text]
+  set result {}
+  set next 0
+  set cell ""
+  foreach {group body} $groups {
+    while {$next < [llength $cells] && [lindex $cells $next 0] < [lindex $group 0]} {
+      set cell [string range $text {*}[lindex $cells [expr {$next + 1}]]]
+      incr next 2
+    }
+    if {$cell eq ""} {
+      anahuac::fail "Liberty file $file has a leakage_power group outside any cell" stage
+    }
+    set body [string range $text {*}$body]
+    if {[regexp {\mwhen\s*:} $body]} {
+      continue
+    }
+    if {![regexp {\mvalue\s*:\s*"?([-+0-9.eE]+)"?\s*;} $body -> value] || ![string is double -strict $value]} {
+      anahuac::fail "Liberty file $file: a leakage_power group of $cell has no value that the tool reads" stage
+    }
+    dict set result $cell [expr {([dict exists $result $cell] ? [dict get $result $cell] : 0.0) + $value * $scale}]
+  }
+  return $result
+}
+
+proc anahuac::timing::master_leakage {master} {
+  set leakage [liberty_leakage]
+  if {![dict exists $leakage $master]} {
+    anahuac::fail "master $master has no leakage_power group without a when condition in the typical Liberty" stage
+  }
+  return [dict get $leakage $master]
+}
+
+# Leakage of one standard cell at the typical corner, in nW, from its present master.
 proc anahuac::timing::instance_leakage {instance} {
-  set scene [sta::find_scene [anahuac::session::typical_scene]]
-  if {[is_unreached $instance $scene]} {
-    return [half_duty_leakage $instance $scene]
-  }
-  return [expr {[lindex [sta::instance_power $instance $scene] 2] * 1e9}]
+  return [master_leakage [get_name [$instance liberty_cell]]]
 }
 
-# An instance with a signal pin that activity propagation never reached, an unconnected
-# one included. Edits keep every cell's function, so the answer holds for the session.
-proc anahuac::timing::is_unreached {instance scene} {
-  variable unreached
-  set name [get_full_name $instance]
-  if {![dict exists $unreached $name]} {
-    # pin activity follows the command scene
-    set current [sta::cmd_scene]
-    sta::set_cmd_scene $scene
-    set found 0
-    set iterator [$instance pin_iterator]
-    while {[$iterator has_next]} {
-      set pin [$iterator next]
-      if {[get_property $pin direction] in {input output bidirect} &&
-          [lindex [get_property $pin activity] 2] eq "unknown"} {
-        set found 1
-        break
-      }
-    }
-    $iterator finish
-    sta::set_cmd_scene $current
-    dict set unreached $name $found
-  }
-  return [dict get $unreached $name]
-}
-
-# Leakage of the instance's master with every pin at a duty of one half. Each change of the
-# global activity costs a full power update, so one pass reads every master in the netlist,
-# each from an instance with every pin connected and no output on the clock network.
-proc anahuac::timing::half_duty_leakage {instance scene} {
-  variable half_duty
-  set master [get_name [$instance liberty_cell]]
-  if {![dict exists $half_duty $master]} {
-    set_power_activity -global -density 0.1 -duty 0.5
-    foreach leaf [sta::network_leaf_instances] {
-      set cell [$leaf liberty_cell]
-      if {$cell eq "NULL" || [dict exists $half_duty [get_name $cell]] || ![is_plain $leaf]} {
-        continue
-      }
-      dict set half_duty [get_name $cell] [expr {[lindex [sta::instance_power $leaf $scene] 2] * 1e9}]
-    }
-    if {![dict exists $half_duty $master]} {
-      dict set half_duty $master [expr {[lindex [sta::instance_power $instance $scene] 2] * 1e9}]
-    }
-    unset_power_activity -global
-  }
-  return [dict get $half_duty $master]
-}
-
-proc anahuac::timing::is_plain {instance} {
-  set clock_nets [anahuac::session::clock_nets]
-  set plain 1
-  set iterator [$instance pin_iterator]
-  while {[$iterator has_next]} {
-    set pin [$iterator next]
-    set net [$pin net]
-    if {$net eq "NULL" ||
-        ([get_property $pin direction] eq "output" && [dict exists $clock_nets [get_full_name $net]])} {
-      set plain 0
-      break
-    }
-  }
-  $iterator finish
-  return $plain
-}
-
-# Standard-cell and macro totals at the typical scene.
+# Standard-cell and macro totals at the typical scene. Macros keep OpenSTA's figure, and
+# OpenSTA's reading of the standard cells is kept beside the Liberty total for the summary.
 proc anahuac::timing::census {config} {
   set leakage [dict create slvt 0.0 lvt 0.0 rvt 0.0 other 0.0 macro 0.0]
   set cells [dict create slvt 0 lvt 0 rvt 0 other 0 macro 0]
   set area [dict create cell 0.0 macro 0.0]
+  set opensta 0.0
   set scene [sta::find_scene [anahuac::session::typical_scene]]
   foreach db_instance [[ord::get_db_block] getInsts] {
     set master [$db_instance getMaster]
@@ -379,21 +381,24 @@ proc anahuac::timing::census {config} {
     if {$cell eq "NULL"} {
       continue
     }
+    set power [expr {[lindex [sta::instance_power $instance $scene] 2] * 1e9}]
     if {[$master getType] eq "BLOCK"} {
       set class macro
       dict set area macro [expr {[dict get $area macro] + [get_property $cell area]}]
+      set value $power
     } else {
       set class [flavour_name [flavour $config [$master getName]]]
       if {![dict exists $cells $class]} {
         set class other
       }
       dict set area cell [expr {[dict get $area cell] + [get_property $cell area]}]
+      set value [master_leakage [get_name $cell]]
+      set opensta [expr {$opensta + $power}]
     }
-    set power [lindex [sta::instance_power $instance $scene] 2]
-    dict set leakage $class [expr {[dict get $leakage $class] + $power * 1e9}]
+    dict set leakage $class [expr {[dict get $leakage $class] + $value}]
     dict incr cells $class
   }
-  return [dict create leakage $leakage cells $cells area $area]
+  return [dict create leakage $leakage cells $cells area $area opensta $opensta]
 }
 
 proc anahuac::timing::leakage_by_vt {config} {
@@ -457,6 +462,7 @@ proc anahuac::timing::write_figures {file {slacks ""}} {
   foreach class {slvt lvt rvt other} {
     lappend rows [list leakage_${class}_nw $main typical [format %.4f [dict get $leakage $class]] nW]
   }
+  lappend rows [list opensta_leakage_nw $main typical [format %.4f [dict get $census opensta]] nW]
   lappend rows [list macro_leakage_nw $main typical [format %.4f [dict get $leakage macro]] nW]
   lappend rows [list cell_area_um2 - - [format %.4f [dict get $census area cell]] um2]
   lappend rows [list cell_count - - $count count]

@@ -27,7 +27,7 @@ Tests that only read a recovery of pipe share one, kept under `build/tests/share
 | annotation_wiring_id | a round's SPEF carries the wiring id of its database; the start's SPEF and a SPEF with another id are refused over the round's wires | wiring id comparison removed: "the other SPEF is read over the round's wires" |
 | moves_targets | swaps go one flavour slower with the same footprint, resizes to a smaller drive of the same function and flavour, no target is dont_use, removals take buffers or inverters | swap target two flavours up: "swap ram_rb0 BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_R" |
 | no_edits_noise_run | a noise run edits nothing, reroutes the listed nets, keeps every cell in place and the wires of every other net | route line left out of the noise round: "holds no route line" |
-| leakage_and_area | the leakage by flavour in the tool's start and result figures equals our own at typical within 0.5%, leakage does not rise and cell area does not grow | census timed at the slow scene: "start leakage_nw: the tool gives 5468.4581 nW, we find 861.085 nW" |
+| leakage_and_area | the leakage by flavour in the tool's start and result figures equals our own at typical within 0.5%, our own being the sum of each master's leakage_power groups without a when condition in the typical Liberty, read as text; the tool's OpenSTA line equals OpenSTA's reading; leakage does not rise and cell area does not grow | census timed at the slow scene: "start leakage_nw: the tool gives 5468.4581 nW, we find 861.085 nW"; the census read from OpenSTA: "start leakage_nw: the tool gives 861.0813 nW, we find 1097.507 nW" |
 | run_folder | the run folder holds what the specification lists, floors.tsv, slack.tsv and failures.tsv have their headers, the snapshot's SPEF carries a wiring id, run.log times each stage, and the summary gives leakage by flavour, every scene, every outcome and reason | on a copy of the test that does not ask for apply.log, one reason dropped from the summary: "summary.txt does not count reason clock_network" |
 | dry_run | a dry run exits 0, applies nothing, leaves the start unchanged, and lists in nets.txt exactly the resized cells' signal nets and the removals' input nets, one Tcl element a line; with -no_edits it is refused; a noise run reroutes exactly that list | removal's output net listed: "nets.txt lacks sq0 (remove rep_ok)" |
 | scene_bands | with no band, a slow setup WNS or TNS loss inside the noise allowance is accepted; a narrower setup WNS, setup TNS or hold TNS band fails the endpoint, naming the edit in reach, at its own corner only; a negative or non-numeric band is an input error | WNS band ignored: "setup_wns_band_ps below the loss: the state is accepted" |
