@@ -165,6 +165,8 @@ Victims are kept out of every edit's reach:
 - After the ECO's incremental global route, the guides of every rerouted net are checked against the windows before detailed routing. When some enter a window, the ECO stops before detailed routing, the edits that own those nets are left alone with ``victim_guides``, and the ECO runs again without them. After two such restarts the remaining hits are accepted and left to the back-out reach below.
 - Nets that detailed routing names in a DRT-1231 stop are screened the same way. When a named net is a victim or its start wire or guides enter a window, the ECO stops, the edits whose cells lie in the gcell of the blocked pin are left alone with ``blocked_pin``, and the ECO runs again without them instead of rerouting the named net. Named nets that pass the screen are rerouted as before, and each is charged to the edits whose cells lie in its blocked pin's gcell.
 
+The victim paths of an endpoint are searched with up to 1000 paths, and the snapshot log names any endpoint that reaches that cap. The start slacks of ``nearcrit.tsv`` are those of ``floors.tsv``. ``victim_caps.tsv`` gives the timer's wire capacitance of each victim (the sum of its extracted ground and coupling capacitance, without pin loads) in the main mode's scene of each corner. The window screen of selection reads the wire of the state that the proposal starts from. A cell lies in a gcell when its box overlaps it, a pin's gcell is the one at the centre of its box, and a removed cell counts at the place that its restore line keeps. An edit that a screen leaves alone takes the other inverter of its pair with it. The screens of new guides and of named nets share the two restarts of a round, and the ECO after them writes its remaining hits to ``screen.tsv`` and goes on. Back-out passes are never stopped by a screen, because their lines must be applied, but they charge named nets like any ECO. A named net that fails the screen with no edit in the gcells of its blocked pins is rerouted as before, charged to nothing. Every ECO writes ``roundN/charged.tsv`` (``net edit``), and a stopped one writes ``roundN/screen.tsv`` (``edit net reason``), kept as ``screenK.tsv`` for the K-th restart. The test hook ``ANAHUAC_TEST_DRT1231`` acts in replay too, so a replay of a list made under it needs the same setting.
+
 ``victim_screen 0`` turns the exclusions off, for experiments and tests. The held-to values and the reach below still apply.
 
 After a round's extraction a victim is disturbed when its total capacitance, ground and coupling, differs from the start's by more than 0.001 fF at the scene's corner. The back-out reach of a failing endpoint then holds the edits on its worst path, and every edit whose rerouted nets, or named nets charged to it, have new wire inside the window of a disturbed victim on that path. Such a failure is backed out by cause, and a round is reverted only when nothing is in reach even so. The resizes and removals in reach of a reverted round's failures are not proposed again, and end as ``reverted``. Its swaps still go to the closing round, which confirms them in the session.

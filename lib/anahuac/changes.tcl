@@ -11,6 +11,8 @@ namespace eval anahuac::changes {
   variable eco_active 0
   variable routed 0
   variable retry_nets {}
+  variable retry_pins {}
+  variable test_stop_used 0
   variable guides_before {}
   variable moved {}
   variable restore_lines
@@ -540,12 +542,25 @@ proc anahuac::changes::guides_cover_pins {net} {
   return 1
 }
 
+# A route line is the global route of its nets followed by detailed routing.
+# The ECO runs the two halves itself, so that it can screen the new guides
+# between them.
+proc anahuac::changes::route {names} {
+  route_global $names
+  route_detailed $names
+}
+
+proc anahuac::changes::route_detailed {names} {
+  variable routed
+  detailed $names
+  set routed 1
+}
+
 # The incremental router reroutes a net only when a callback marked it, so
 # every listed net has a pin taken off and put back while the ECO is open.
-proc anahuac::changes::route {names} {
+proc anahuac::changes::route_global {names} {
   variable eco_active
   variable guides_before
-  variable routed
 
   if {!$eco_active} {
     anahuac::fail "route outside an ECO" stage
@@ -605,13 +620,11 @@ proc anahuac::changes::route {names} {
   }
   puts [format "global routing: %d of %d listed nets have new guides, no other net changed (%.1f s)" \
     $changed [llength $nets] $seconds]
-
-  detailed $names
-  set routed 1
 }
 
 proc anahuac::changes::route_retry {names} {
   variable retry_nets
+  variable retry_pins
   variable routed
 
   if {$retry_nets eq {}} {
@@ -621,6 +634,7 @@ proc anahuac::changes::route_retry {names} {
     anahuac::fail "route_retry names $names, but routing stopped on $retry_nets" stage
   }
   set retry_nets {}
+  set retry_pins {}
   foreach name $names {
     set wire [[find_net $name] getWire]
     if {$wire ne "NULL"} {
@@ -635,14 +649,21 @@ proc anahuac::changes::route_retry {names} {
 }
 
 # DRT-1231 (a pin without an access point) is the one expected stop. The
-# nets of the named pins are kept for the route_retry line that follows.
+# nets of the named pins are kept for the route_retry line that follows, and
+# the pins of each net for the screen and the charges of the ECO.
+#
+# ANAHUAC_TEST_DRT1231 stands in for the stop in tests: the first detailed
+# routing of the process routes as usual and then stops on the listed pins.
+# It acts in replay too, so a replay of such a list needs the same variable.
 proc anahuac::changes::detailed {names} {
   variable retry_nets
-  variable drc_file
+  variable retry_pins
+  variable test_stop_used
 
   utl::teeStringBegin
   set failed [catch {detailed_route -verbose 1} message options]
   set log [utl::teeStringEnd]
+  set pins {}
   if {!$failed} {
     foreach name $names {
       set net [find_net $name]
@@ -650,18 +671,30 @@ proc anahuac::changes::detailed {names} {
         anahuac::fail "net $name has no wire after detailed routing" stage
       }
     }
-    return
+    if {$test_stop_used || ![info exists ::env(ANAHUAC_TEST_DRT1231)]
+        || [string trim $::env(ANAHUAC_TEST_DRT1231)] eq ""} {
+      return
+    }
+    set test_stop_used 1
+    set pins $::env(ANAHUAC_TEST_DRT1231)
+    puts "test stop: detailed routing stops as if DRT-1231 named [llength $pins] pins"
+  } else {
+    if {![string match *DRT-1231* $message] && ![string match {*\[ERROR DRT-1231\]*} $log]} {
+      return -options $options $message
+    }
+    foreach {match pin} [regexp -all -inline {\[ERROR DRT-1231\] Pin (\S+) does not have access point} $log] {
+      lappend pins $pin
+    }
   }
-  if {![string match *DRT-1231* $message] && ![string match {*\[ERROR DRT-1231\]*} $log]} {
-    return -options $options $message
-  }
-  set pins [regexp -all -inline {\[ERROR DRT-1231\] Pin (\S+) does not have access point} $log]
+  set test_stop_used 1
   set nets {}
-  foreach {match pin} $pins {
+  set retry_pins {}
+  foreach pin $pins {
     set net [pin_net $pin]
     if {$net ni $nets} {
       lappend nets $net
     }
+    dict lappend retry_pins $net $pin
   }
   if {[llength $nets] == 0} {
     anahuac::fail "detailed routing stopped with DRT-1231 but named no pin" stage
@@ -692,6 +725,12 @@ proc anahuac::changes::pin_net {pin} {
 proc anahuac::changes::retry_nets {} {
   variable retry_nets
   return $retry_nets
+}
+
+# dict net -> pins that DRT-1231 named on it
+proc anahuac::changes::retry_pins {} {
+  variable retry_pins
+  return $retry_pins
 }
 
 proc anahuac::changes::fill {} {

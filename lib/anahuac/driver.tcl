@@ -441,6 +441,12 @@ proc anahuac::driver::state_arguments {folder} {
     start_opens $dir/snapshot/opens.txt start_markers $dir/snapshot/markers.txt]
 }
 
+# The victim tables of the snapshot, which selection and the ECO screen with.
+proc anahuac::driver::screen_arguments {{mode off}} {
+  variable dir
+  return [list screen [list mode $mode victims $dir/snapshot/victims.tsv windows $dir/snapshot/windows.tsv]]
+}
+
 proc anahuac::driver::verify_arguments {folder} {
   variable dir
   return [dict merge [state_arguments $folder] [list floors $dir/snapshot/floors.tsv \
@@ -499,6 +505,9 @@ proc anahuac::driver::set_outcome {key outcome round detail} {
 
 proc anahuac::driver::retriable {entry} {
   set outcome [dict get $entry outcome]
+  if {[dict exists $entry barred]} {
+    return 0
+  }
   if {$outcome in {open backed_out reverted}} {
     return 1
   }
@@ -557,7 +566,7 @@ proc anahuac::driver::commit_keys {keys round} {
   dict for {key entry} $candidates {
     # A move already left alone keeps its own reason.
     if {[dict get $entry instance] in $instances && $key ni $keys
-        && [dict get $entry outcome] ni {committed left_alone}} {
+        && [dict get $entry outcome] ni {committed left_alone} && ![dict exists $entry barred]} {
       set_outcome $key left_alone $round superseded
     }
   }
@@ -574,8 +583,8 @@ proc anahuac::driver::dry_round {} {
   set folder $dir/round1
   set base [dict get $checkpoint folder]
   file mkdir $folder
-  run_stage propose $folder [dict merge [state_arguments $base] [list floors $dir/snapshot/floors.tsv \
-    pool "" moves {swap resize remove}]]
+  run_stage propose $folder [dict merge [state_arguments $base] [screen_arguments] \
+    [list floors $dir/snapshot/floors.tsv pool "" moves {swap resize remove}]]
   merge_candidates $folder/candidates.tsv 1
   file copy -force $folder/route_nets.txt $dir/nets.txt
   set count [llength [split [string trim [read_text $dir/nets.txt]] \n]]
@@ -586,6 +595,7 @@ proc anahuac::driver::dry_round {} {
 # was nothing to propose.
 proc anahuac::driver::eco_round {round} {
   variable dir
+  variable cfg
   variable checkpoint
   variable rounds
 
@@ -597,8 +607,8 @@ proc anahuac::driver::eco_round {round} {
     set pool $folder/pool.tsv
     write_pool $pool {swap resize remove}
   }
-  run_stage propose $folder [dict merge [state_arguments $base] [list floors $dir/snapshot/floors.tsv \
-    pool $pool moves {swap resize remove}]]
+  run_stage propose $folder [dict merge [state_arguments $base] [screen_arguments] \
+    [list floors $dir/snapshot/floors.tsv pool $pool moves {swap resize remove}]]
   merge_candidates $folder/candidates.tsv $round
   set proposal [anahuac::changes::read_lines $folder/proposal.txt]
   if {[llength $proposal] == 0} {
@@ -607,13 +617,77 @@ proc anahuac::driver::eco_round {round} {
   }
   set keys [proposed_keys]
 
-  set begin [clock milliseconds]
-  guarded $keys $round {
-    run_stage apply $folder [dict merge [state_arguments $base] \
-      [list lines [linsert $proposal 0 [list round $round]]]]
+  # VICTIM SCREEN
+  # An ECO that the screen stops is run again from the same checkpoint without
+  # the edits that it named. After two restarts the hits are accepted.
+  set restarts 0
+  while {1} {
+    set mode off
+    if {[dict get $cfg victim_screen]} {
+      set mode [expr {$restarts < 2 ? "stop" : "accept"}]
+    }
+    set begin [clock milliseconds]
+    guarded $keys $round {
+      set result [run_stage apply $folder [dict merge [state_arguments $base] [screen_arguments $mode] \
+        [list lines [linsert $proposal 0 [list round $round]]]]]
+    }
+    if {![dict get $result stopped]} {
+      break
+    }
+    incr restarts
+    set dropped [drop_screened $folder $round $keys [dict get $result screen]]
+    file copy -force $folder/screen.tsv $folder/screen$restarts.tsv
+    note "round $round: the victim screen stopped the ECO; [llength $dropped] edits left alone, restart $restarts"
+    set kept {}
+    foreach line $proposal {
+      if {[lindex $line 1] ni $dropped} {
+        lappend kept $line
+      }
+    }
+    set proposal $kept
+    set keys [proposed_keys]
+    if {[llength $proposal] == 0} {
+      lappend rounds [list $round empty "the victim screen stopped the ECO $restarts times and left every edit alone"]
+      return done
+    }
+  }
+  if {$restarts > 0} {
+    lappend rounds [list $round screened "the victim screen stopped the ECO $restarts times"]
+  }
+  if {[dict get $result accepted] > 0} {
+    note "round $round: after $restarts restarts, [dict get $result accepted] victim screen hits are accepted ($folder/screen.tsv)"
   }
   settle $round $folder $keys $begin reroute
   return done
+}
+
+# Leaves alone the edits that a stopped ECO named, with the screen's reason,
+# and the other inverter of a pair with them. Returns the instances dropped.
+proc anahuac::driver::drop_screened {folder round keys rows} {
+  set partners {}
+  foreach row [read_tsv $folder/candidates.tsv] {
+    if {[dict exists $row partner] && [dict get $row partner] ni {"" -}} {
+      dict set partners [dict get $row instance] [dict get $row partner]
+    }
+  }
+  set dropped {}
+  foreach row $rows {
+    lassign $row edit net reason
+    set names [list $edit]
+    if {[dict exists $partners $edit]} {
+      lappend names [dict get $partners $edit]
+    }
+    foreach name $names {
+      if {[dict exists $keys $name] && $name ni $dropped} {
+        set_outcome [dict get $keys $name] left_alone $round $reason
+        lappend dropped $name
+      }
+    }
+  }
+  if {[llength $dropped] == 0} {
+    anahuac::fail "the victim screen stopped round $round on edits that it did not propose: [lrange $rows 0 2]" stage
+  }
+  return $dropped
 }
 
 # Swaps need no reroute. They are confirmed against the extracted wire of the
@@ -634,7 +708,7 @@ proc anahuac::driver::closing_round {round} {
     write_pool $pool {swap}
   }
   set begin [clock milliseconds]
-  set result [run_stage closing $folder [dict merge [state_arguments $base] \
+  set result [run_stage closing $folder [dict merge [state_arguments $base] [screen_arguments] \
     [list floors $dir/snapshot/floors.tsv pool $pool round $round]]]
   merge_candidates $folder/candidates.tsv $round
   if {[dict get $result applied] == 0} {
@@ -709,7 +783,8 @@ proc anahuac::driver::settle {round folder keys begin kind} {
     set pass_folder $folder/backout$pass
     guarded $keys $round {
       run_stage apply $pass_folder [dict merge [state_arguments $current] \
-        [list lines [linsert $backout_lines 0 [list round $round]]]]
+        [list lines [linsert $backout_lines 0 [list round $round]] \
+          context [list lines $round_lines restores $restores]]]
       lappend round_lines {*}[anahuac::changes::read_lines $pass_folder/applied.txt]
       anahuac::changes::write $pass_folder/edits.txt $round_lines
       set result [run_stage verify $pass_folder [verify_arguments $pass_folder]]
@@ -718,8 +793,22 @@ proc anahuac::driver::settle {round folder keys begin kind} {
   }
 
   # COMMIT OR REVERT
+  # The resizes and removals in reach of the last failures are not proposed
+  # again in a later reroute round, and the swaps go on to the closing round.
   if {![dict get $result clean]} {
-    revert_keys $keys $round "not clean after $pass back-out passes"
+    set barred 0
+    foreach row [read_tsv $current/failures.tsv] {
+      foreach instance [dict get $row edits] {
+        if {[dict exists $keys $instance]} {
+          set key [dict get $keys $instance]
+          if {[dict get $candidates $key move] ne "swap" && ![dict exists $candidates $key barred]} {
+            dict set candidates $key barred 1
+            incr barred
+          }
+        }
+      }
+    }
+    revert_keys $keys $round "not clean after $pass back-out passes, $barred resizes and removals not proposed again"
     return
   }
   lappend committed {*}$round_lines
@@ -834,6 +923,6 @@ proc anahuac::driver::write_report {noise} {
   set result_figures [dict get $checkpoint figures]
   anahuac::report::write_summary $dir/summary.txt [dict create \
     noise $noise failure $failure rounds $rounds times $times \
-    start_figures $start_figures result_figures $result_figures \
+    start_figures $start_figures result_figures $result_figures snapshot $dir/snapshot \
     checkpoint [dict get $checkpoint folder] candidates [dict values $candidates]]
 }

@@ -132,6 +132,11 @@ proc anahuac::report::write_summary {file info} {
   }
   append text [table $rows]
 
+  # NEAR-CRITICAL ENDPOINTS
+  if {[dict exists $info snapshot]} {
+    append text [near_critical [dict get $info snapshot]]
+  }
+
   # ROUNDS
   append text "\nRounds\n"
   set rows [list {round outcome detail}]
@@ -202,4 +207,63 @@ proc anahuac::report::figure_row {label key start result} {
     set change [format %.3f [expr {$after - $before}]]
   }
   return [list $label $before $after $change]
+}
+
+# Counts of the snapshot's near-critical endpoints and victims, or nothing
+# when the snapshot did not get that far.
+proc anahuac::report::near_critical {folder} {
+  foreach name {nearcrit victims windows} {
+    if {![file exists $folder/$name.tsv]} {
+      return ""
+    }
+  }
+  # Every banded scene gets a row, those without near-critical endpoints too.
+  set endpoints {}
+  if {[file exists $folder/floors.tsv]} {
+    set channel [open $folder/floors.tsv]
+    gets $channel
+    while {[gets $channel line] >= 0} {
+      lassign [split $line \t] scene check
+      if {($check eq "setup" && [string match *_slow $scene]) || ($check eq "hold" && [string match *_fast $scene])} {
+        dict set endpoints [list $scene $check] 0
+      }
+    }
+    close $channel
+  }
+  set victims {}
+  foreach {name table} {nearcrit endpoints victims victims} {
+    set channel [open $folder/$name.tsv]
+    gets $channel
+    while {[gets $channel line] >= 0} {
+      lassign [split $line \t] scene check endpoint net
+      if {$name eq "victims"} {
+        dict set victims [list $scene $check] $net 1
+        dict set nets $net 1
+      } else {
+        dict incr endpoints [list $scene $check]
+      }
+    }
+    close $channel
+  }
+  set gcells 0
+  set channel [open $folder/windows.tsv]
+  gets $channel
+  while {[gets $channel line] >= 0} {
+    incr gcells
+  }
+  close $channel
+
+  set text "\nNear-critical endpoints\n"
+  set rows [list {scene check endpoints victim_nets}]
+  dict for {key count} $endpoints {
+    set scene_nets [expr {[dict exists $victims $key] ? [dict size [dict get $victims $key]] : 0}]
+    lappend rows [list {*}$key $count $scene_nets]
+  }
+  if {[dict size $endpoints] == 0} {
+    lappend rows {- - 0 0}
+  }
+  append text [table $rows]
+  set count [expr {[info exists nets] ? [dict size $nets] : 0}]
+  append text "$count victim nets, whose start wire occupies $gcells gcells before widening.\n"
+  return $text
 }

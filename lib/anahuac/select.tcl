@@ -1501,7 +1501,7 @@ proc anahuac::select::share_paths {ranked targets} {
 
 # PROPOSE
 
-proc anahuac::select::propose {config floors_file pool_file moves outdir} {
+proc anahuac::select::propose {config floors_file pool_file moves outdir {screen {}}} {
   variable applied
   variable emulated
   variable limit_cache
@@ -1571,6 +1571,13 @@ proc anahuac::select::propose {config floors_file pool_file moves outdir} {
   puts $log "measured swaps and downsizes, [expr {([clock milliseconds] - $began) / 1000.0}] s"
   lappend measured {*}[measure_removals $config $removals $keys]
   puts $log "measured [llength $measured] in [expr {([clock milliseconds] - $began) / 1000.0}] s"
+
+  # VICTIMS
+  # Screened after the costs, so that a removal that breaks an electrical
+  # limit keeps that reason.
+  if {[dict size $screen] > 0 && [dict get $config victim_screen]} {
+    set measured [victim_screen $screen $measured $log]
+  }
 
   # RANKING
   sta::find_requireds
@@ -1831,6 +1838,64 @@ proc anahuac::select::propose {config floors_file pool_file moves outdir} {
   puts $log "proposed [llength $lines] edits in [expr {([clock milliseconds] - $began) / 1000.0}] s"
   close $log
   return $lines
+}
+
+# VICTIM SCREEN
+# Before ranking, as for electrical limits: a candidate with a pin on a victim
+# net is left alone for victim_net, and a resize or removal whose rerouted
+# nets have wire inside a victim's window for victim_window. A resize reroutes
+# every signal net of its cell, and a removal the two nets that it merges.
+proc anahuac::select::victim_screen {screen candidates log} {
+  set began [clock milliseconds]
+  set victims [anahuac::victims::read_victims [dict get $screen victims]]
+  set occupancy [anahuac::victims::read_windows [dict get $screen windows]]
+  set block [ord::get_db_block]
+  set inside {}
+  set result {}
+  set counts [dict create victim_net 0 victim_window 0]
+  foreach candidate $candidates {
+    if {[dict get $candidate outcome] ne "open"} {
+      lappend result $candidate
+      continue
+    }
+    set nets {}
+    foreach {pin net} [concat [dict get $candidate inputs] [dict get $candidate outputs]] {
+      if {$net ne ""} {
+        lappend nets $net
+      }
+    }
+    set reason ""
+    foreach net $nets {
+      if {[dict exists $victims [anahuac::session::plain $net]]} {
+        set reason victim_net
+        break
+      }
+    }
+    if {$reason eq "" && [dict get $candidate move] in {resize remove}} {
+      foreach name $nets {
+        if {![dict exists $inside $name]} {
+          set net [$block findNet $name]
+          dict set inside $name [expr {$net ne "NULL" && ![$net isSpecial]
+            && [anahuac::victims::hits $occupancy [anahuac::victims::wire_cells $net]]}]
+        }
+        if {[dict get $inside $name]} {
+          set reason victim_window
+          break
+        }
+      }
+    }
+    if {$reason ne ""} {
+      dict set candidate outcome left_alone
+      dict set candidate detail $reason
+      dict incr counts $reason
+    }
+    lappend result $candidate
+  }
+  puts $log "victim screen: [dict size $victims] victim nets, [dict get $counts victim_net] candidates left\
+    alone for victim_net, [dict get $counts victim_window] for victim_window,\
+    [expr {([clock milliseconds] - $began) / 1000.0}] s"
+  flush $log
+  return $result
 }
 
 proc anahuac::select::in_list {candidates name} {

@@ -132,7 +132,12 @@ proc anahuac::stage::snapshot {cfg dir arguments} {
     puts $channel $object
   }
   close $channel
-  return {}
+
+  # NEAR-CRITICAL ENDPOINTS
+  set begin [clock milliseconds]
+  set victims [anahuac::victims::write_snapshot $cfg $dir]
+  dict set victims victim_seconds [expr {([clock milliseconds] - $begin) / 1000.0}]
+  return $victims
 }
 
 proc anahuac::stage::load_state {cfg arguments} {
@@ -140,10 +145,18 @@ proc anahuac::stage::load_state {cfg arguments} {
   anahuac::session::check_sdc_objects [dict get $arguments sdc_objects]
 }
 
+# The victim tables that selection screens candidates with, or none.
+proc anahuac::stage::screen_of {arguments} {
+  if {[dict exists $arguments screen]} {
+    return [dict get $arguments screen]
+  }
+  return {}
+}
+
 proc anahuac::stage::propose {cfg dir arguments} {
   load_state $cfg $arguments
   anahuac::select::propose $cfg [dict get $arguments floors] [dict get $arguments pool] \
-    [dict get $arguments moves] $dir
+    [dict get $arguments moves] $dir [screen_of $arguments]
   write_route_nets $dir/proposal.txt $dir/route_nets.txt
   return [list proposed [llength [lines_of $dir/proposal.txt]]]
 }
@@ -178,8 +191,15 @@ proc anahuac::stage::apply {cfg dir arguments} {
   if {[dict exists $arguments start_markers]} {
     set anahuac::eco::start_markers [dict get $arguments start_markers]
   }
+  set anahuac::eco::screen [screen_of $arguments]
+  if {[dict exists $arguments context]} {
+    set anahuac::eco::context [dict get $arguments context]
+  }
   set applied [anahuac::eco::round $cfg [dict get $arguments state] [dict get $arguments spefs] \
     [dict get $arguments lines] $dir]
+  if {[llength $anahuac::eco::stopped] > 0} {
+    return [list stopped 1 screen $anahuac::eco::stopped]
+  }
   set retry {}
   set rerouted 0
   foreach line $applied {
@@ -202,7 +222,8 @@ proc anahuac::stage::apply {cfg dir arguments} {
       anahuac::fail "[llength $opens] nets are open after routing: [lrange $opens 0 9]" stage
     }
   }
-  return [list applied [llength $applied] retry $retry markers [anahuac::extract::marker_count $dir/markers.txt]]
+  return [list applied [llength $applied] retry $retry markers [anahuac::extract::marker_count $dir/markers.txt] \
+    stopped 0 accepted $anahuac::eco::accepted]
 }
 
 proc anahuac::stage::verify {cfg dir arguments} {
@@ -220,7 +241,8 @@ proc anahuac::stage::verify {cfg dir arguments} {
 # extracted wire, so they need no reroute and keep the wiring id.
 proc anahuac::stage::closing {cfg dir arguments} {
   load_state $cfg $arguments
-  anahuac::select::propose $cfg [dict get $arguments floors] [dict get $arguments pool] {swap} $dir
+  anahuac::select::propose $cfg [dict get $arguments floors] [dict get $arguments pool] {swap} $dir \
+    [screen_of $arguments]
   set lines [lines_of $dir/proposal.txt]
   set applied [list [list round [dict get $arguments round]]]
   foreach line $lines {

@@ -183,3 +183,229 @@ proc anahuac::victims::read_cells {file} {
   }
   return $result
 }
+
+# NEAR-CRITICAL ENDPOINTS
+# The banded scenes are setup at the slow corner and hold at the fast corner
+# of every mode. Start slacks come from floors.tsv, so that the two tables
+# agree to the last digit.
+
+proc anahuac::victims::band {config key mode} {
+  set value [dict get $config $key]
+  if {$value eq ""} {
+    return 0.0
+  }
+  if {[string is double -strict $value]} {
+    return $value
+  }
+  return [dict get $value $mode]
+}
+
+# dict {scene check} -> dict endpoint -> {start_slack held_to}
+proc anahuac::victims::near_critical {config floors} {
+  set result {}
+  foreach entry [anahuac::session::scenes] {
+    lassign $entry scene mode corner
+    set check [expr {$corner eq "slow" ? "setup" : "hold"}]
+    set key [list $scene $check]
+    if {![dict exists $floors $key]} {
+      anahuac::fail "the floors have no $check table of scene $scene" stage
+    }
+    set endpoints [dict get $floors $key]
+    set wns ""
+    dict for {endpoint entry} $endpoints {
+      set slack [lindex $entry 0]
+      if {$wns eq "" || $slack < $wns} {
+        set wns $slack
+      }
+    }
+    set marked {}
+    if {$check eq "setup"} {
+      set limit [expr {max($wns, 0.0) + [dict get $config setup_noise_ps]}]
+      set cap [expr {max($wns - [band $config setup_wns_band_ps $mode], 0.0)}]
+    } else {
+      set limit [dict get $config hold_noise_ps]
+      set cap 0.0
+    }
+    dict for {endpoint entry} $endpoints {
+      set slack [lindex $entry 0]
+      if {$slack < $limit} {
+        dict set marked $endpoint [list $slack [expr {min($slack, $cap)}]]
+      }
+    }
+    dict set result $key $marked
+  }
+  return $result
+}
+
+proc anahuac::victims::endpoint_object {name} {
+  set pin [sta::find_pin $name]
+  if {$pin ne "NULL" && $pin ne ""} {
+    return $pin
+  }
+  set port [lindex [get_ports -quiet $name] 0]
+  if {$port eq ""} {
+    anahuac::fail "near-critical endpoint $name is neither a pin nor a port" stage
+  }
+  return $port
+}
+
+# Signal nets of the data paths to one endpoint whose slack lies within the
+# noise spread of the worst. Returns {nets paths capped}. The path count
+# grows until the timer returns fewer paths than asked for.
+proc anahuac::victims::path_nets {scene check endpoint noise_ps clock_nets} {
+  set delay [expr {$check eq "setup" ? "max" : "min"}]
+  set object [endpoint_object $endpoint]
+  set unit [sta::time_ui_sta 1.0]
+  set worst [find_timing_paths -to $object -scenes $scene -path_delay $delay \
+    -group_path_count 1 -endpoint_path_count 1]
+  if {[llength $worst] == 0} {
+    return [list {} 0 0]
+  }
+  set limit [expr {[[lindex $worst 0] slack] / $unit + $noise_ps * 1e-12 / $unit + 1e-6}]
+
+  # Path ends are owned by the timer and go stale at its next search, so
+  # each search is read out before the next one starts.
+  set count 16
+  while {1} {
+    set ends [find_timing_paths -to $object -scenes $scene -path_delay $delay \
+      -group_path_count $count -endpoint_path_count $count -unique_paths_to_endpoint -slack_max $limit]
+    if {[llength $ends] < $count || $count >= 1000} {
+      break
+    }
+    set count [expr {min($count * 8, 1000)}]
+  }
+  set nets {}
+  foreach end $ends {
+    foreach pin [[$end path] pins] {
+      set net [$pin net]
+      if {$net eq "NULL" || $net eq ""} {
+        continue
+      }
+      set name [get_full_name $net]
+      if {![dict exists $clock_nets $name]} {
+        dict set nets $name 1
+      }
+    }
+  }
+  set capped [expr {[llength $ends] >= 1000}]
+  return [list [dict keys $nets] [llength $ends] $capped]
+}
+
+# Writes nearcrit.tsv, victims.tsv, victim_caps.tsv and windows.tsv beside
+# floors.tsv and returns their counts.
+proc anahuac::victims::write_snapshot {config dir} {
+  set floors [anahuac::timing::read_floors $dir/floors.tsv]
+  set marked [near_critical $config $floors]
+  set clock_nets [anahuac::session::clock_nets]
+
+  set nearcrit_rows {}
+  set victim_rows {}
+  set victims {}
+  set counts {}
+  set capped {}
+  dict for {key endpoints} $marked {
+    lassign $key scene check
+    set noise [dict get $config [expr {$check eq "setup" ? "setup_noise_ps" : "hold_noise_ps"}]]
+    dict set counts $scene.$check [dict size $endpoints]
+    foreach endpoint [lsort [dict keys $endpoints]] {
+      lassign [dict get $endpoints $endpoint] slack held_to
+      lappend nearcrit_rows [list $scene $check $endpoint [format %.3f $slack] [format %.3f $held_to]]
+      lassign [path_nets $scene $check $endpoint $noise $clock_nets] nets paths limit_hit
+      if {$limit_hit} {
+        lappend capped "$endpoint ($scene $check)"
+      }
+      foreach net [lsort $nets] {
+        lappend victim_rows [list $scene $check $endpoint $net]
+        dict set victims $net 1
+      }
+    }
+  }
+  if {[llength $capped] > 0} {
+    puts "near-critical endpoints with 1000 paths in the noise spread, the rest not searched:\
+      [llength $capped], first [lindex $capped 0]"
+  }
+  anahuac::timing::write_tsv $dir/nearcrit.tsv {scene check endpoint start_slack_ps held_to_ps} $nearcrit_rows
+  anahuac::timing::write_tsv $dir/victims.tsv {scene check endpoint net} $victim_rows
+
+  # CAPACITANCE AND WINDOWS
+  # The wire capacitance of a net is the sum of its extracted ground and
+  # coupling capacitance, without pin loads.
+  set main [anahuac::session::main_mode]
+  set cap_rows {}
+  set window_rows {}
+  set gcells 0
+  foreach name [lsort [dict keys $victims]] {
+    set net [sta::find_net $name]
+    if {$net eq "NULL" || $net eq ""} {
+      anahuac::fail "victim net $name is not in the timer's netlist" stage
+    }
+    foreach corner {slow typical fast} {
+      set scene [sta::find_scene ${main}_$corner]
+      lappend cap_rows [list $name $corner [format %.6f [expr {[$net wire_capacitance $scene max] * 1e15}]]]
+    }
+    set db_net [sta::sta_to_db_net $net]
+    if {$db_net eq "NULL" || $db_net eq ""} {
+      anahuac::fail "victim net $name is not in the database" stage
+    }
+    set cells [wire_cells $db_net]
+    incr gcells [llength $cells]
+    lappend window_rows [list $name $cells]
+  }
+  anahuac::timing::write_tsv $dir/victim_caps.tsv {net corner total_ff} $cap_rows
+  write_cells $dir/windows.tsv $window_rows
+  return [dict create nearcrit $counts victims [dict size $victims] window_gcells $gcells capped [llength $capped]]
+}
+
+# SCREEN
+# Victim nets as the timer names them: dict net -> 1.
+proc anahuac::victims::read_victims {file} {
+  set result {}
+  foreach row [anahuac::timing::read_tsv $file {scene check endpoint net}] {
+    dict set result [lindex $row 3] 1
+  }
+  return $result
+}
+
+proc anahuac::victims::read_windows {file} {
+  set occupancy {}
+  dict for {net cells} [read_cells $file] {
+    occupy occupancy $cells
+  }
+  return $occupancy
+}
+
+# Gcells "gx,gy" that a box covers, whatever the level.
+proc anahuac::victims::box_gcells {x1 y1 x2 y2} {
+  set result {}
+  foreach cell [box_cells 0 $x1 $y1 $x2 $y2] {
+    lappend result [lindex $cell 1],[lindex $cell 2]
+  }
+  return $result
+}
+
+# The gcell of a pin (instance/pin, or a port), taken at the centre of its box.
+proc anahuac::victims::pin_gcell {pin} {
+  set block [ord::get_db_block]
+  set split [string last / $pin]
+  set box NULL
+  if {$split < 0} {
+    set bterm [$block findBTerm $pin]
+    if {$bterm ne "NULL"} {
+      set box [$bterm getBBox]
+    }
+  } else {
+    set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+    if {$inst ne "NULL"} {
+      set iterm [$inst findITerm [string range $pin [expr {$split + 1}] end]]
+      if {$iterm ne "NULL"} {
+        set box [$iterm getBBox]
+      }
+    }
+  }
+  if {$box eq "NULL"} {
+    anahuac::fail "pin $pin named by detailed routing is not in the database" stage
+  }
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  return [lindex [box_gcells $x $y $x $y] 0]
+}

@@ -12,7 +12,8 @@ cat >"$WORK/outcomes.tcl" <<TCL
 set rows [check::tsv $RECOVERY/report.tsv {instance move from to gain_nw cost_ps outcome round detail}]
 set cfg [check::config build/cases/pipe/anahuac.cfg]
 set reasons {clock_network macro macro_pin port_buffer dont_touch sdc_reference physical dont_use
-  no_target no_slack memory_guard electrical backed_out_twice not_reached superseded}
+  no_target no_slack memory_guard electrical backed_out_twice not_reached superseded
+  victim_net victim_window victim_guides blocked_pin}
 set scenes {func_slow func_fast debug_slow debug_fast}
 
 # ONE OUTCOME EACH
