@@ -32,6 +32,21 @@ set cases {
     modes {func branch.sdc}
     dont_touch_db {} dont_touch_cfg {}
   }
+  victim {
+    netlist victim.v top victim die {0 0 16.2 16.2}
+    macros {} pins {M4 M5}
+    modes {func victim.sdc}
+    dont_touch_db {} dont_touch_cfg {}
+    places {
+      r_v0 {6.588 8.1} u_v0 {7.02 8.37} vb0 {7.668 8.1} vb1 {8.208 7.56} r_v1 {8.208 8.1}
+      v_inv {9.288 8.1} r_v2 {9.612 8.1}
+      r_e0 {7.29 2.16} u_e0 {8.37 2.16} e_drv {8.586 2.16}
+      f_drv {8.586 13.23} r_e1 {8.802 13.23} r_f1 {9.882 13.23}
+      r_w0 {11.016 2.16} wb0 {12.096 2.16} wb1 {12.366 2.16} wb2 {12.636 2.16} wb3 {12.906 2.16}
+      r_w1 {13.176 2.16} u_w0 {13.176 2.43}
+    }
+    blockages {{M2 M3} {8.55 5.7 9.12 10.26}}
+  }
 }
 if {![dict exists $cases $case]} {
   puts "unknown case $case (known: [dict keys $cases])"
@@ -148,16 +163,44 @@ add_pdn_connect -grid top -layers {M1 M2}
 pdngen
 
 # PLACEMENT
+# A case that lists places has every cell placed by hand, so that its wires
+# keep set distances from each other. Legalization then only snaps the cells
+# to their rows.
 set_thread_count $threads
-global_placement -density 0.6
+if {[dict exists $spec places]} {
+  set units [$block getDbUnitsPerMicron]
+  foreach {name place} [dict get $spec places] {
+    set inst [$block findInst $name]
+    $inst setLocation [expr {round([lindex $place 0] * $units)}] [expr {round([lindex $place 1] * $units)}]
+    $inst setPlacementStatus PLACED
+  }
+} else {
+  global_placement -density 0.6
+}
 detailed_placement
 check_placement
 
 # ROUTING
+# A case's blockages steer the first route only and are gone from the start
+# database, so that the tool's own routes may cross them.
 set_global_routing_layer_adjustment M2-M7 0.25
+set blockages {}
+if {[dict exists $spec blockages]} {
+  set units [$block getDbUnitsPerMicron]
+  foreach {layers box} [dict get $spec blockages] {
+    lassign $box x0 y0 x1 y1
+    foreach layer $layers {
+      lappend blockages [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+        [expr {round($x0 * $units)}] [expr {round($y0 * $units)}] [expr {round($x1 * $units)}] [expr {round($y1 * $units)}]]
+    }
+  }
+}
 set_routing_layers -signal M2-M7 -clock M4-M7
 global_route
 detailed_route -output_drc $out/route_drc.rpt -verbose 0
+foreach blockage $blockages {
+  odb::dbObstruction_destroy $blockage
+}
 set markers [drt::detailed_route_num_drvs]
 puts "router markers $markers"
 if {$markers != 0} {
