@@ -18,6 +18,7 @@ set hold_noise [dict get \$cfg hold_noise_ps]
 anahuac::session::load \$cfg $case/start.odb [dict get \$cfg spef] -check_wiring_id 0
 anahuac::timing::write_floors \$cfg $WORK/floors.tsv
 anahuac::timing::write_figures $WORK/start_figures.tsv
+anahuac::victims::write_snapshot \$cfg $WORK
 anahuac::changes::apply [lindex [check::change_lines $WORK/edits.txt] 1]
 
 # floors.tsv with r_w0/D raised to its start slack plus the given margins

@@ -15,6 +15,7 @@ set cfg [check::tool_config $case/anahuac.cfg]
 anahuac::session::load \$cfg $case/start.odb [dict get \$cfg spef] -check_wiring_id 0
 anahuac::timing::write_floors \$cfg $WORK/floors.tsv
 anahuac::timing::write_figures $WORK/start_figures.tsv
+anahuac::victims::write_snapshot \$cfg $WORK
 foreach row [check::tsv $WORK/start_figures.tsv {figure mode corner value}] {
   if {[dict get \$row figure] eq "slew_violations"} {
     check::expect {[dict get \$row value] == 0} "the start already has slew violations: \$row"

@@ -135,6 +135,7 @@ set cfg [check::tool_config $work/$scenario.cfg]
 anahuac::session::load $cfg $::env(CASE)/start.odb [dict get $cfg spef] -check_wiring_id 0
 anahuac::timing::write_floors $cfg $folder/floors.tsv
 anahuac::timing::write_figures $folder/start_figures.tsv
+anahuac::victims::write_snapshot $cfg $folder
 check::write_file $folder/markers.txt "# router markers, coordinates in um\ncount 0\n"
 anahuac::changes::apply [lindex [check::change_lines $work/edits.txt] 1]
 

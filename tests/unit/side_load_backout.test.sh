@@ -61,6 +61,7 @@ set cfg [check::tool_config $WORK/branch.cfg]
 anahuac::session::load \$cfg $case/start.odb [dict get \$cfg spef] -check_wiring_id 0
 anahuac::timing::write_floors \$cfg $WORK/floors.tsv
 anahuac::timing::write_figures $WORK/start_figures.tsv
+anahuac::victims::write_snapshot \$cfg $WORK
 file mkdir $WORK/propose
 anahuac::select::propose \$cfg $WORK/floors.tsv "" {resize} $WORK/propose
 set proposal [check::change_lines $WORK/propose/proposal.txt]
