@@ -154,7 +154,7 @@ Every other endpoint of the scene is held by its floor less the noise spread, wh
 - setup: ``min(start slack, max(scene start WNS - setup WNS band, 0))``
 - hold: ``min(start slack, 0)``
 
-An endpoint that fails at the start is thus held to its own start slack. A start failure is never a failure of a round by itself, and only a fall below the held-to value counts.
+The band is the mode's ``setup_wns_band_ps``, and the noise allowance where no band is set, as in acceptance. An endpoint that fails at the start is thus held to its own start slack. A start failure is never a failure of a round by itself, and only a fall below the held-to value counts. A near-critical endpoint is never held under its floor less the noise spread either.
 
 The victim nets are the signal nets of each near-critical endpoint's worst data path, and of every other data path to it whose slack is within the noise spread of the worst. Clock nets are not victims, because the clock network is protected from edits and a window around it would cover most of the block. Snapshot writes ``nearcrit.tsv``, ``victims.tsv`` and ``windows.tsv`` (see `Run folder`_).
 

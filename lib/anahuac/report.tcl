@@ -111,7 +111,9 @@ proc anahuac::report::write_summary {file info} {
     }
     lappend rows $row
   }
+  lappend rows [figure_row "OpenSTA's reading" [find_key $start leakage_opensta_nw] $start $result]
   append text [table $rows]
+  append text "The figures above sum each master's state-independent leakage in the typical Liberty; OpenSTA's report_power reading is listed for comparison.\n"
 
   # FIGURES
   append text "\nFigures of every scene\n"

@@ -271,7 +271,7 @@ proc anahuac::timing::flavour_name {code} {
 
 proc anahuac::timing::is_physical_master {config master} {
   set name [$master getName]
-  if {[$master getType] ni {CORE BLOCK}} {
+  if {[$master getType] ni {CORE CORE_TIEHIGH CORE_TIELOW BLOCK}} {
     return 1
   }
   foreach pattern [concat [dict get $config fill_cells] [dict get $config tap_cells]] {
@@ -462,7 +462,7 @@ proc anahuac::timing::write_figures {file {slacks ""}} {
   foreach class {slvt lvt rvt other} {
     lappend rows [list leakage_${class}_nw $main typical [format %.4f [dict get $leakage $class]] nW]
   }
-  lappend rows [list opensta_leakage_nw $main typical [format %.4f [dict get $census opensta]] nW]
+  lappend rows [list leakage_opensta_nw $main typical [format %.4f [dict get $census opensta]] nW]
   lappend rows [list macro_leakage_nw $main typical [format %.4f [dict get $leakage macro]] nW]
   lappend rows [list cell_area_um2 - - [format %.4f [dict get $census area cell]] um2]
   lappend rows [list cell_count - - $count count]

@@ -30,6 +30,7 @@ proc anahuac::verify::run {config floors_file start_figures edits_file markers_f
   set now_electrical [anahuac::timing::read_electrical $outdir/figures.electrical.tsv]
 
   set failures {}
+  set start_failures {}
   dict for {key endpoints} $floors {
     lassign $key scene check
     set noise [dict get $config [expr {$check eq "setup" ? "setup_noise_ps" : "hold_noise_ps"}]]
@@ -48,7 +49,10 @@ proc anahuac::verify::run {config floors_file start_figures edits_file markers_f
       lassign $entry start_slack floor
       set limit [expr {$floor - $noise}]
       if {[dict exists $held $key $endpoint]} {
-        set limit [dict get $held $key $endpoint]
+        set limit [expr {max($limit, [dict get $held $key $endpoint])}]
+        if {$start_slack < 0} {
+          dict set start_failures [list endpoint $scene $endpoint] 1
+        }
       }
       if {$start_slack < 0} {
         incr start_count
@@ -69,7 +73,9 @@ proc anahuac::verify::run {config floors_file start_figures edits_file markers_f
           lappend worsened [list $endpoint $slack $start_slack]
         }
       }
-      if {$slack < $limit} {
+      # Start slacks are kept to the femtosecond, so a held-to value is met
+      # within half of that.
+      if {$slack < $limit - 0.0005} {
         dict set failures [list endpoint $scene $endpoint] \
           [list [format %.3f $slack] [format %.3f $limit] $check]
       }
@@ -99,7 +105,7 @@ proc anahuac::verify::run {config floors_file start_figures edits_file markers_f
     if {$barred && $tns_band ne ""} {
       set band [expr {min($band, $tns_band)}]
     }
-    if {$now_total < $start_total - $band - 1e-6} {
+    if {$now_total < $start_total - $band - 0.0005} {
       foreach entry $worsened {
         lassign $entry endpoint slack start_slack
         if {![dict exists $failures [list endpoint $scene $endpoint]]} {
@@ -109,9 +115,9 @@ proc anahuac::verify::run {config floors_file start_figures edits_file markers_f
     }
     set start_wns [dict get $start [list ${check}_wns $mode $corner]]
     set now_wns [anahuac::timing::worst $current]
-    if {$now_wns ne "" && $now_wns < $start_wns - $wns_allowance} {
+    if {$now_wns ne "" && $now_wns < $start_wns - $wns_allowance - 0.0005} {
       dict for {endpoint slack} $current {
-        if {$slack < $start_wns - $wns_allowance && ![dict exists $failures [list endpoint $scene $endpoint]]} {
+        if {$slack < $start_wns - $wns_allowance - 0.0005 && ![dict exists $failures [list endpoint $scene $endpoint]]} {
           dict set failures [list endpoint $scene $endpoint] \
             [list [format %.3f $slack] [format %.3f [expr {$start_wns - $wns_allowance}]] $check]
         }

@@ -189,10 +189,11 @@ proc anahuac::victims::read_cells {file} {
 # of every mode. Start slacks come from floors.tsv, so that the two tables
 # agree to the last digit.
 
+# An empty band leaves the noise allowance in its place, as in acceptance.
 proc anahuac::victims::band {config key mode} {
   set value [dict get $config $key]
   if {$value eq ""} {
-    return 0.0
+    return [dict get $config setup_noise_ps]
   }
   if {[string is double -strict $value]} {
     return $value

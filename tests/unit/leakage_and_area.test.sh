@@ -154,7 +154,7 @@ proc theirs {file} {
 proc near {a b} {
   return [expr {abs(\$a - \$b) <= max(0.005 * abs(\$b), 0.01)}]
 }
-set names {total leakage_nw leakage_SL leakage_slvt_nw leakage_L leakage_lvt_nw leakage_R leakage_rvt_nw opensta opensta_leakage_nw}
+set names {total leakage_nw leakage_SL leakage_slvt_nw leakage_L leakage_lvt_nw leakage_R leakage_rvt_nw opensta leakage_opensta_nw}
 foreach {label ours theirs} [list start $WORK/start.tsv $RECOVERY/snapshot/start_figures.tsv result $WORK/result.tsv $RECOVERY/result/figures.tsv] {
   set ours [ours \$ours]
   set theirs [theirs \$theirs]

@@ -197,15 +197,20 @@ switch $scenario {
     fails_only "setup_wns_band_ps below the loss" [verify narrow $work/wns_narrow.cfg $floors] func_slow r_a1/D ab5
   }
   tns {
-    lassign [verify empty $work/tns.cfg $floors] clean failing
-    check::expect {$clean == 1} "with no band, a slow setup TNS loss inside the noise allowance fails the state: $failing"
+    # r_a1/D fails at the start, so it is near-critical and held to its start
+    # slack: with no band the swap on its path is still given up.
+    fails_only "with no band, a start violator under its start slack" [verify empty $work/tns.cfg $floors] func_slow r_a1/D ab5
     fails_only "setup_tns_band_ps below the loss" [verify narrow $work/tns_narrow.cfg $floors] func_slow r_a1/D ab5
 
     # r_a0/D as if it had lost 2 ps of fast hold, inside the 3 ps hold allowance
     set hold_floors [raised hold_floors func_fast hold r_a0/D 2.0]
+    # The swap still fails r_a1/D, which is held to its start slack, so only
+    # r_a0/D's row tells the hold band's effect.
     lassign [verify hold_empty $work/tns.cfg $hold_floors] clean failing
-    check::expect {$clean == 1} "with no band, a fast hold TNS loss inside the noise allowance fails the state: $failing"
-    fails_only "hold_tns_band_ps below the loss" [verify hold_narrow $work/hold_narrow.cfg $hold_floors] func_fast r_a0/D {}
+    check::expect {![dict exists $failing {endpoint func_fast r_a0/D}]} "with no band, a fast hold TNS loss inside the noise allowance fails r_a0/D: $failing"
+    lassign [verify hold_narrow $work/hold_narrow.cfg $hold_floors] clean failing
+    check::expect {[dict exists $failing {endpoint func_fast r_a0/D}]} "hold_tns_band_ps below the loss: no failure row names r_a0/D in func_fast: $failing"
+    check::expect {[dict size $failing] == 2} "hold_tns_band_ps below the loss: failure rows beside r_a0/D and r_a1/D: $failing"
   }
 }
 TCL

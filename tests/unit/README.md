@@ -36,3 +36,4 @@ Tests that only read a recovery of pipe share one, kept under `build/tests/share
 | resize_keeps_function | every class that build_classes makes from the kit's slow-corner Liberty (SRAM flavour left out), and every target that resize_target picks, keeps the pins, output functions, register clock edge, latch enable level and clock-gate state table of the Liberty text, compared as truth tables; INVx2 to INVx1, BUFx4 to BUFx2 or BUFx3, NAND2x2 to NAND2x1 or NAND2x1p5, DFFHQNx2 to DFFHQNx1, DFFLQNx3 to DFFLQNx1 or DFFLQNx2, DHLx3 to DHLx1 or DHLx2 and DLLx2 to DLLx1 remain in every flavour | function key without arc edges: "21 resize targets and 33 class members differ in function from their master, first resize DFFLQNx2_ASAP7_75t_L -> DFFHQNx1_ASAP7_75t_L: ff IQN,IQNN clocked_on is '!CLK' in DFFLQNx2_ASAP7_75t_L and 'CLK' in DFFHQNx1_ASAP7_75t_L"; without port functions: "resize A2O1A1Ixp33_ASAP7_75t_L -> O2A1O1Ixp33_ASAP7_75t_L: pin Y function is ..."; with each cell's area in the key: "INVx2_ASAP7_75t_SL has no resize target" |
 | batch_given_up | on floor, a batch of twelve chain swaps whose predicted costs are four times the measured ones takes r_a1/D under its target and needs two passes; confirm with a limit of one pass returns without error, gives up all twelve as no_slack, and leaves every master, every slack (our own timing) and every target as at the start; with r_b1/D asked for 5 ps more than it has, confirm stops with "no edit in reach" (default limit) or "still fall under their targets" (one pass), with or without the batch | the old ending of confirm: "confirm with a limit of one pass stops: edits still fail after 1 passes of giving up"; no check after the batch is given up: "no edit, one pass: confirm returns with r_b1/D under its target"; the batch not undone: "confirm with a limit of one pass stops: endpoints still fall under their targets once the whole batch is given up, such as r_a1/D in func_slow setup" |
 | batch_split | on floor, with r_a0/D held at 0 ps by a maximum delay so that both chains have room, propose costs each swap at a quarter of its measured loss and confirm at four times with one pass, so the first batch of 24 swaps does not settle; propose puts it back in its queue in halves (threshold lowered from 75 to 16 in a copy of select.tcl, since the case has too few candidates), selection.log gives the split, swaps of that batch are proposed, every candidate has one row and one outcome, and with the proposal every endpoint meets its target by our own timing | select.tcl before the split: "none of the 24 swaps of the batch that did not settle is proposed"; the halves dropped instead of queued: "candidates.tsv has no row for u_b0/swap of the first batch" |
+| batch_earlier_edits | on floor, an earlier batch that swaps ab5 to LVT at twenty times its measured cost, the costliest edit on r_a1/D's path, is confirmed and kept with r_a1/D's setup targets at both corners lowered by the swap's measured loss plus 1 ps; the other eleven chain swaps at four times their cost then take r_a1/D under; confirm with a limit of one pass returns, gives up exactly those eleven as no_slack, keeps ab5 as LVT and the only applied edit, and leaves every slack (our own timing) as the earlier batch left it within 1e-6 ps; with the default limit ab5 is kept as well | select.tcl before confirmation gave up only the batch's own edits: "confirm of the second batch gives up ab5 of the earlier batch: ab5 no_slack ab0 no_slack ..." (with that check and the count left out, "ab5 is BUFx2_ASAP7_75t_SL, it was BUFx2_ASAP7_75t_L", and with the master checks left out as well, "r_a1/D func_slow setup slack is 81.095856 ps, the earlier batch left 77.277077 ps") |
