@@ -1,157 +1,867 @@
 anahuac-pwr user guide
 ======================
 
-anahuac-pwr takes a block that the stock flow has routed and closed, and gives back the same block with less standard-cell leakage and the same sign-off timing. It runs from the checkout as ``bin/anahuac-pwr`` and needs ``tclsh`` and ``openroad`` on the path. The rules behind each step are in the anahuac-pwr specification.
+anahuac-pwr takes a block that the stock flow has routed, extracted and closed, and gives back the same block with less standard-cell leakage and the same sign-off timing. It swaps cells to a slower Vt, downsizes cells, and removes buffers and hold cells that the routed wire has made needless. It then reroutes what it touched, extracts the whole block again, times every mode at the slow and fast corners, and backs out the edits that cost more slack than the start allows. Every change goes into a change list that replays on a fresh copy of the start, and every candidate ends in the report with an outcome and, where it was left alone, a reason.
+
+The rules behind each step are in the anahuac-pwr specification.
+
+What it needs
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - input
+     - form
+   * - routed start
+     - an OpenDB database (only ever read) and its Verilog netlist, which must match it cell for cell and pin for pin
+   * - modes
+     - one SDC for each mode, with a name, the first mode being the main one
+   * - Liberty
+     - for each corner role (slow, typical, fast), every Vt flavour and every macro
+   * - parasitics
+     - one SPEF for each corner role, extracted from the start's own wires
+   * - OpenRCX rules
+     - the rules that sign-off extracts with (the platform's ``rcx_patterns.rules`` on ASAP7)
+   * - configuration
+     - one Tcl file of ``set`` lines (see `Configuration`_)
+
+The tool runs from the checkout as ``bin/anahuac-pwr``. It needs ``tclsh`` 8.6, ``openroad`` (with its OpenSTA, OpenDB, detailed placer, routers and OpenRCX), ``sha256sum``, ``gzip`` and ``grep`` on the path. Judging a result needs ``signoff``, ``sta``, ``make`` and tcllib as well. ``FLOW_HOME`` points at the ORFS flow, whose ASAP7 platform holds the kit's LEF, Liberty and extraction rules. The Makefile sets it to ``/opt/orfs/flow`` unless it is set already.
+
+A first run
+-----------
+
+The unit tests build small routed ASAP7 cases with ``tests/cases/build_case.tcl``, and any of them can be recovered by hand in a few seconds. pipe is the one to start with: 101 cells and a fakeram7_64x21 macro, two modes (func and debug), a clock tree with a clock gate, port buffers, hold buffers, repeaters, an inverter pair, and dont_touch cells from the database and the configuration. From the top of the checkout:
+
+.. code-block:: sh
+
+   CASE=pipe openroad -exit -no_init tests/cases/build_case.tcl
+
+This takes about ten seconds and writes ``build/cases/pipe/``: ``start.odb``, ``start.v``, ``slow.spef``, ``typical.spef`` and ``fast.spef`` (one extraction under each corner's name), run-time copies of the kit's Liberty cut down to the cell families that the cases use, and ``anahuac.cfg``. The build is skipped when its inputs have not changed. The case's configuration has a short clock (``runtime_limit_min 30``, ``round_budget_min 10``, ``stage_timeout_min 5``) and two threads.
+
+We check the inputs first, because it writes nothing but its report:
+
+.. code-block:: sh
+
+   bin/anahuac-pwr check -config build/cases/pipe/anahuac.cfg -out build/try/check
+
+``build/try/check/check/report.tsv`` then reads:
+
+.. code-block:: text
+
+   check       result  detail
+   liberty     pass    slow 157 cells, typical 157 cells, fast 157 cells
+   sdc         pass    every name matches
+   annotation  pass    supplied SPEF annotates every driver
+   netlist     pass    101 instances, 301 pins
+
+A dry run takes the snapshot and makes the first round's proposal without applying it:
+
+.. code-block:: sh
+
+   bin/anahuac-pwr recover -config build/cases/pipe/anahuac.cfg -dry_run -out build/try/dry
+
+Its ``summary.txt`` ends the rounds table with ``1  dry  18 edits proposed, 7 nets to reroute, nothing applied``, and ``nets.txt`` lists those seven nets. The recovery itself takes about 15 seconds:
+
+.. code-block:: sh
+
+   bin/anahuac-pwr recover -config build/cases/pipe/anahuac.cfg -out build/try/recover
+
+``run.log`` gives one line for each stage:
+
+.. code-block:: text
+
+   check      build/try/recover/check           0.6 s  ok
+   extract    build/try/recover/snapshot        0.5 s  ok
+   snapshot   build/try/recover/snapshot        0.5 s  ok
+   propose    build/try/recover/round1          0.8 s  ok
+   apply      build/try/recover/round1          4.1 s  ok
+   verify     build/try/recover/round1          0.5 s  ok
+   propose    build/try/recover/round2          0.8 s  ok
+   apply      build/try/recover/round2          4.1 s  ok
+   verify     build/try/recover/round2          0.5 s  ok
+   closing    build/try/recover/closing         0.6 s  ok
+   finish     build/try/recover/finish          0.1 s  ok
+
+and ``summary.txt`` opens with the leakage:
+
+.. code-block:: text
+
+   flavour            start     result   change
+   SLVT               1030.327  778.092  -252.235
+   LVT                66.212    75.638   9.426
+   RVT                0.968     1.241    0.273
+   other              0.000     0.000    0.000
+   total              1097.507  854.972  -242.535  (-22.1%)
+   OpenSTA's reading  861.086   696.222  -164.864
+
+Both reroute rounds are committed (18 edits, then 4), and the closing round finds no further swap. We then replay the change list on a fresh copy of the start and compare the two layouts:
+
+.. code-block:: sh
+
+   bin/anahuac-pwr replay -config build/cases/pipe/anahuac.cfg \
+       -changes build/try/recover/changes.txt -out build/try/replay
+   tests/e2e/same_layout.sh build/try/recover/result/result.odb \
+       build/try/replay/result/result.odb build/try/same
+
+Replay logs ``replayed 32 lines in 2 rounds``, and the comparison prints ``same netlist, placement and wires``.
+
+Commands
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - what it does
+   * - ``anahuac-pwr check -config F -out DIR``
+     - reads every input, checks the netlist against the database, the SDC names, the Liberty cover and the annotation, extracts the start and compares the supplied SPEF with that extraction
+   * - ``anahuac-pwr recover -config F -out DIR``
+     - the whole recovery: check, snapshot, up to ``max_reroute_rounds`` reroute rounds with their back-out passes, the closing swap round and finish
+   * - ``anahuac-pwr recover -config F -dry_run -out DIR``
+     - check, snapshot and the first round's proposal, with nothing applied
+   * - ``anahuac-pwr recover -config F -no_edits -nets FILE -out DIR``
+     - a noise run: one round that reroutes and re-extracts the listed nets with no edit, then verify and finish
+   * - ``anahuac-pwr replay -config F -changes FILE -out DIR``
+     - applies a change list to a fresh copy of the start, one round at a time in its own process
+
+``-no_edits`` and ``-nets`` are given together, and ``-dry_run`` cannot be given with them. ``-out`` must be a new or empty folder, because a run never shares its folder. The net list of ``-nets`` holds one net a line, written as a Tcl list element (``{ram_q[11]}`` or ``ram_q[11]``, and a name with a backslash or a space needs its braces). The dry run's ``nets.txt`` and ``scripts/noise/sample_nets.tcl`` write it in that form.
+
+.. list-table::
+   :header-rows: 1
+
+   * - exit status
+     - meaning
+   * - 0
+     - the command did its job. A recovery whose every round was reverted, or whose every candidate was backed out, still exits 0
+   * - 1
+     - bad input: a wrong command line, configuration, input file, net list or change list, including a change-list condition that fails during replay. The folder holds only ``error.txt`` and ``run.log``, and the message is printed on stderr
+   * - 2
+     - a stage failed (see `When a stage fails`_)
+
+A wrong command line prints the usage and creates no folder:
+
+.. code-block:: text
+
+   $ bin/anahuac-pwr recover -config x
+   anahuac-pwr: recover needs -out
+   usage: anahuac-pwr recover -config FILE -out DIR ?-no_edits -nets FILE? ?-dry_run?
+          anahuac-pwr check -config FILE -out DIR
+          anahuac-pwr replay -config FILE -changes FILE -out DIR
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - writes into ``-out``
+   * - check
+     - ``run.log`` and ``check/`` (``report.tsv``, ``spef_match.tsv``, the start's router markers and each stage's log), with its own extraction deleted
+   * - recover
+     - ``run.log``, ``check/``, ``snapshot/``, ``roundN/``, ``closing/``, ``result/``, ``changes.txt``, ``report.tsv``, ``summary.txt`` (see `Reading the outputs`_)
+   * - recover -dry_run
+     - ``run.log``, ``check/``, ``snapshot/``, ``round1/`` (``proposal.txt``, ``candidates.tsv``, ``route_nets.txt``, ``selection.log``), ``nets.txt``, ``report.tsv`` and ``summary.txt``, with no result and no change list
+   * - recover -no_edits -nets
+     - ``run.log``, ``check/``, ``snapshot/``, ``round1/`` with its ``slack.tsv``, ``result/``, ``changes.txt`` (``eco_begin``, ``legalize {}``, one ``route`` line, ``fill``), ``report.tsv`` with its header alone, and ``summary.txt``
+   * - replay
+     - ``run.log``, ``replay/segmentK/`` (each round's log), and ``result/`` with ``result.odb``, ``result.def`` and ``result.v`` (no SPEF)
+
+In a dry run every proposed candidate ends as ``left_alone`` with ``not_reached``, and a move that the proposal passed over for another move of the same instance as ``superseded``. ``nets.txt`` holds the nets that the proposal's resizes and removals would reroute (a resized cell's signal nets, a removal's input net). The nets of cells that legalization would move are not known before it runs and are not in it.
+
+The driver keeps a clock from the start of the command. A reroute round starts only if the elapsed time plus ``round_budget_min`` fits under ``runtime_limit_min``. A back-out pass starts only if the elapsed time plus the round's own measured ECO and verify time plus ``closing_budget_min`` fits. A round that does not fit ends the reroute rounds, and a pass that does not fit leaves its round to be reverted. The closing round follows in either case. A single stage that runs past ``stage_timeout_min`` is killed and counts as failed. ``max_reroute_rounds 0`` gives a recovery by swaps alone, confirmed in the session against the start's extraction, with no wire touched.
 
 Configuration
 -------------
 
-A recovery is described by one Tcl file of ``set`` lines. Only ``set`` and ``$env(NAME)`` work in it, and paths are relative to the directory that the tool is run from. Every key is listed in the specification (Configuration). This is the core's, with the Liberty lists cut short:
+The configuration is one Tcl file, evaluated in a safe interpreter in which only ``set`` and ``$env(NAME)`` work. Paths are relative to the folder that the tool is run from. An unknown key, a missing required key, an array, any other command or an unset environment variable is an input error. The defaults below are those of ``lib/anahuac/config.tcl``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 10 48
+
+   * - key
+     - default
+     - unit
+     - effect
+   * - ``database``
+     - required
+     - path
+     - routed start database, never written
+   * - ``netlist``
+     - required
+     - path
+     - flat Verilog with named connections, matching the database
+   * - ``modes``
+     - required
+     - pairs
+     - mode name and SDC, the first mode being the main one, whose typical scene gives the leakage
+   * - ``liberty``
+     - required
+     - pairs
+     - corner role (``slow``, ``typical``, ``fast``) and its list of Liberty files
+   * - ``spef``
+     - required
+     - pairs
+     - corner role and its supplied SPEF
+   * - ``rcx_rules``
+     - required
+     - path
+     - OpenRCX rules of the tool's own extractions
+   * - ``fill_cells``
+     - required
+     - masters
+     - fill and decap masters, removed before and inserted after each reroute. Flavoured fill must come in every flavour of ``vt_order``
+   * - ``tap_cells``
+     - ``{}``
+     - masters
+     - tap masters, which need no Liberty
+   * - ``vt_pattern``
+     - ``{^(.+)_ASAP7_75t_(SL|L|R)$}``
+     - regexp
+     - splits a master name into base and flavour
+   * - ``vt_order``
+     - ``{SL L R}``
+     - flavours
+     - at least two flavours, fastest first. A swap goes one step along it
+   * - ``dont_use``
+     - ``{*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}``
+     - globs
+     - masters never used as targets
+   * - ``dont_touch``
+     - ``{}``
+     - globs
+     - instance and net names never edited, beside the dont_touch objects of the database and the SDC
+   * - ``min_routing_layer``
+     - ``M2``
+     - layer
+     - lowest signal layer of the ECO's routing
+   * - ``max_routing_layer``
+     - ``M7``
+     - layer
+     - highest signal and clock layer of the ECO's routing
+   * - ``min_clock_routing_layer``
+     - ``M4``
+     - layer
+     - lowest clock layer of the ECO's routing
+   * - ``global_route_adjustment``
+     - ``0.25``
+     - fraction
+     - capacity adjustment of the layers from ``min_routing_layer`` to ``max_routing_layer`` in the ECO's global route
+   * - ``setup_guard_ps``
+     - ``10``
+     - ps
+     - setup floor of each endpoint: min(start slack, max(scene start WNS, 0) + guard)
+   * - ``hold_guard_ps``
+     - ``5``
+     - ps
+     - hold floor of each endpoint: min(start slack, guard)
+   * - ``reroute_reserve_ps``
+     - ``5``
+     - ps
+     - margin above the floor that selection keeps for reroute noise
+   * - ``setup_noise_ps``
+     - ``4``
+     - ps
+     - how far an endpoint may fall under its setup floor after a reroute, and the margin over the scene's WNS that makes a setup endpoint near-critical
+   * - ``hold_noise_ps``
+     - ``3``
+     - ps
+     - the same for hold, where an endpoint below it is near-critical
+   * - ``setup_wns_band_ps``
+     - empty
+     - ps
+     - band of slow setup WNS, where it is narrower than the noise allowance. It also lowers the held-to value of near-critical setup endpoints
+   * - ``setup_tns_band_ps``
+     - empty
+     - ps
+     - band of slow setup TNS, where it is narrower than the noise allowance times the start's violation count
+   * - ``hold_tns_band_ps``
+     - empty
+     - ps
+     - the same for fast hold TNS
+   * - ``bands_table``
+     - empty
+     - path
+     - the frozen band table (``figure mode corner band unit``), read in place of the three band keys
+   * - ``victim_screen``
+     - ``1``
+     - 0 or 1
+     - 0 turns off the exclusions around near-critical paths (for experiments and tests). The held-to values and the back-out reach still apply
+   * - ``memory_guard_ps``
+     - ``10``
+     - ps
+     - added margin on paths that start or end at a single-view cell
+   * - ``spef_match_pct``
+     - ``5``
+     - percent
+     - largest difference of a net's total capacitance or resistance between the supplied SPEF and the tool's extraction of the start
+   * - ``max_reroute_rounds``
+     - ``2``
+     - count
+     - reroute rounds before the closing swap round
+   * - ``max_backout_passes``
+     - ``2``
+     - count
+     - back-out passes of one round before it is reverted
+   * - ``runtime_limit_min``
+     - ``180``
+     - min
+     - the driver's clock
+   * - ``round_budget_min``
+     - ``90``
+     - min
+     - time that a reroute round must have left to start
+   * - ``closing_budget_min``
+     - ``15``
+     - min
+     - time kept for the closing round when a back-out pass is weighed
+   * - ``stage_timeout_min``
+     - ``60``
+     - min
+     - a stage that runs longer is killed and counts as failed (above 0)
+   * - ``threads``
+     - ``8``
+     - count
+     - threads of the router, extraction and timer (at least 1)
+
+Each band key takes one number for every mode, or mode and number pairs that name every mode (``{func 0.386 debug 0}``). Empty leaves the noise allowance in its place. ``bands_table`` is how a block normally gets its bands. It must name a band of ``setup_wns`` and ``setup_tns`` at the slow corner and ``hold_tns`` at the fast corner for every mode, and giving it together with a band key is an input error. The judge reads the same table, so the tool and the judge hold each figure to one band.
+
+The core's configuration (``blocks/core/anahuac.cfg``) lists the 17 Liberty files of each corner, fill of all three flavours, and these settings, of which the first five come from its noise runs:
 
 .. code-block:: tcl
 
-   set database build/start/core/start.odb
-   set netlist  build/start/core/start.v
-   set modes    {func blocks/core/sdc/func.sdc debug blocks/core/sdc/debug.sdc}
-
-   set liberty "
-     slow {
-       $env(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_SLVT_SS_nldm_220122.lib.gz
-       $env(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz
-       $env(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
-       $env(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_256x32.lib
-       $env(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_64x21.lib
-     }
-     typical {...}
-     fast {...}
-   "
-   set spef {slow build/start/core/slow.spef typical build/start/core/typical.spef fast build/start/core/fast.spef}
-   set rcx_rules $env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-
-   set vt_pattern {^(.+)_ASAP7_75t_(SL|L|R)$}
-   set vt_order {SL L R}
-   set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
-   set dont_touch {}
-   set fill_cells {
-     FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
-     DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L
-   }
-   set tap_cells {TAPCELL_ASAP7_75t_L}
-
-   set min_routing_layer M2
-   set max_routing_layer M7
-   set min_clock_routing_layer M4
-   set global_route_adjustment 0.25
-
-   set setup_guard_ps 10
-   set hold_guard_ps 5
-   set reroute_reserve_ps 5
-   set setup_noise_ps 4
-   set hold_noise_ps 3
-   set memory_guard_ps 10
-   set spef_match_pct 5
+   set setup_noise_ps 12
+   set hold_noise_ps 10
+   set setup_guard_ps 21
+   set hold_guard_ps 13
+   set bands_table runs/core/noise/bands.tsv
 
    set max_reroute_rounds 2
-   set max_backout_passes 2
-   set runtime_limit_min 180
-   set round_budget_min 90
-   set stage_timeout_min 60
-   set threads 8
+   set threads 12
 
-Each corner lists every cell family (AO, INVBUF, OA, SEQ, SIMPLE) in each of the three flavours, at SS, TT or FF, and every macro's Liberty. The guards and the noise spread are not free choices. They come from the block's noise runs (see below), and they are fixed before the tool is tuned.
+Bringing up a new block
+-----------------------
 
-Running
--------
+Every block goes through the same steps, and each step's figures go into the block's folder under ``runs/`` before the next step starts. The guards and bands are fixed from no-edit runs before the tool is tuned on the block, and are never changed afterwards. We give the core's commands as the example. A block ``BLOCK`` keeps its sources in ``blocks/BLOCK/`` (``rtl/``, ``sdc/``, ``flow/``, ``flow.mk``), its sign-off configuration in ``signoff/BLOCK.toml``, and its records in ``runs/BLOCK/``.
 
-We check the inputs first, because it takes a few minutes and writes nothing but its report:
+.. Placeholder for the ci block's own make targets, to be filled in when blocks/ci lands.
+
+For the ci block the whole chain is one make target (see blocks/ci).
+
+Memory bounds the order of the full-size steps. On the core, extraction takes about 19 GB and an ECO's router marker count about 26 GB, so two full-size runs of the tool, or a run and a judgement, are never started side by side on one machine.
+
+1. The start
+~~~~~~~~~~~~
+
+The start is the stock flow's final database with its own repair and power recovery on, at both corners, with all three Vt flavours allowed. Its package holds the database, written again before extraction, its netlist, and one SPEF for each corner role from OpenRCX with the platform's rules (``blocks/core/flow/write_start.tcl``). ASAP7 has one rule set, so the three files are one extraction under three names.
 
 .. code-block:: sh
 
-   bin/anahuac-pwr check   -config core.tcl -out build/pwr/core_check
-   bin/anahuac-pwr recover -config core.tcl -out build/pwr/core_run1
+   make start-core            # flow-core, then build/start/core/{start.odb,start.v,slow,typical,fast.spef}
+   scripts/freeze.sh core     # runs/core/frozen.sha256
 
-``-out`` must be a new or empty folder. The exit status is 0 when the command did its job, 1 on bad input and 2 when a stage failed. On bad input the folder holds only ``error.txt`` and ``run.log``, and ``error.txt`` names the input and what is wrong with it. After a stage failure the outputs are still written, from the last round that came out clean, and ``summary.txt`` says which stage failed.
+The start package is rewritten only when the flow's inputs change, so its database keeps the checksum that every change list names. ``scripts/freeze.sh BLOCK`` records the checksums of every file under ``rtl/``, ``sdc/``, ``flow/`` and ``flow.mk``. We run ``scripts/freeze.sh BLOCK --check`` before each later step. When it fails, the start must be rebuilt, judged and recorded again, and the noise runs and bands made again, because they belong to that start.
 
-``run.log`` has one line a stage with its time, so ``tail -f`` on it shows where a recovery is. On the core a recovery is budgeted at a little over two hours, and never starts work that would take it past ``runtime_limit_min``.
+2. Judging the start
+~~~~~~~~~~~~~~~~~~~~
 
-The run folder
---------------
+.. code-block:: sh
+
+   make judge-start-core
+   bin/anahuac-pwr check -config blocks/core/anahuac.cfg -out build/run/core/check
+
+``make judge-start-core`` is ``make judge CONFIG=signoff/core.toml DB=build/start/core/start.odb OUT=build/run/core/judge-start MODES="func blocks/core/sdc/func.sdc debug blocks/core/sdc/debug.sdc"``. The judge runs ``signoff run --only timing,placement,routing`` into ``OUT/signoff/``, then ``scripts/judge/judge.tcl`` in fresh ``sta`` processes, which writes ``figures.tsv``, ``histogram.tsv``, ``electrical.tsv`` and ``scenes/MODE.CORNER.endpoints.tsv``. It exits with sign-off's verdict once the figures are written, and with 2 or more when sign-off could not run. ``make judge-figures SIGNOFF=OUT/signoff OUT=... MODES=...`` runs the ``sta`` step alone on a sign-off folder that exists already.
+
+The record (``runs/core/start/``) keeps ``figures.tsv``, ``histogram.tsv``, the leakage by flavour and the slack of every scene, with the commit of the inputs that ``frozen.sha256`` records.
+
+3. The first configuration
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We write ``blocks/BLOCK/anahuac.cfg`` with the inputs, the cell settings and the routing layers of the flow, and leave the guards, the noise allowance and the bands at their defaults. The noise runs are made with this configuration, before any setting is tuned. ``anahuac-pwr check`` must pass on it.
+
+4. Noise runs
+~~~~~~~~~~~~~
+
+A reroute moves the coupling of nets that were never edited, so we measure how far a reroute with no edit moves the timing. We make at least two runs: one on the nets that a dry proposal would reroute, and one on a random sample of as many signal nets off the clock network, drawn with a recorded seed.
+
+.. code-block:: sh
+
+   bin/anahuac-pwr recover -config blocks/core/anahuac.cfg -dry_run -out build/run/core/dry
+   ODB=build/start/core/start.odb COUNT=$(wc -l < build/run/core/dry/nets.txt) SEED=29 \
+       OUT=build/run/core/random_nets.txt \
+       openroad -no_init -no_splash -exit scripts/noise/sample_nets.tcl
+
+   bin/anahuac-pwr recover -config blocks/core/anahuac.cfg -no_edits \
+       -nets build/run/core/dry/nets.txt -out build/run/core/noise-dry
+   bin/anahuac-pwr recover -config blocks/core/anahuac.cfg -no_edits \
+       -nets build/run/core/random_nets.txt -out build/run/core/noise-random
+
+``sample_nets.tcl`` leaves out special nets, nets that the clock-tree builder marked, nets that reach a clock pin and nets with no cell pin. It sorts the names before the draw, so the same database and seed give the same list, and it prints the draw (``sample_nets: 7 of 124 nets, seed 29`` on pipe). Each noise run's ``result/`` is then judged like any result:
+
+.. code-block:: sh
+
+   CORE_MODES="func blocks/core/sdc/func.sdc debug blocks/core/sdc/debug.sdc"
+   make judge CONFIG=signoff/core.toml DB=build/run/core/noise-dry/result/result.odb \
+       OUT=build/run/core/judge-noise-dry MODES="$CORE_MODES"
+   make judge CONFIG=signoff/core.toml DB=build/run/core/noise-random/result/result.odb \
+       OUT=build/run/core/judge-noise-random MODES="$CORE_MODES"
+
+``make noise-core NETS=FILE`` runs and judges one noise run in one step, but it empties ``build/run/core/noise`` each time, so for the two runs of the start we give each its own folder.
+
+5. Noise allowance, guards and the frozen band table
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make spread`` compares the judged start and noise runs endpoint by endpoint, in the tool's timing (the start's ``floors.tsv`` from any snapshot of the start, and each run's ``round1/slack.tsv``) and in the judge's:
+
+.. code-block:: sh
+
+   make spread START_JUDGE=build/run/core/judge-start \
+       START_SLACK=build/run/core/dry/snapshot/floors.tsv \
+       NOISE_JUDGE="build/run/core/judge-noise-dry build/run/core/judge-noise-random" \
+       NOISE_SLACK="build/run/core/noise-dry/round1/slack.tsv build/run/core/noise-random/round1/slack.tsv" \
+       OUT=runs/core/noise
+   sha256sum runs/core/noise/bands.tsv > runs/core/noise/bands.sha256
+
+It writes ``spread.tsv`` (the worst spread of every scene and check, naming the endpoint and run behind it) and ``bands.tsv``, and prints the settings. It stops when more than 1% of one scene's endpoints do not match by name, because a naming mismatch would read as no spread.
+
+.. list-table::
+   :header-rows: 1
+
+   * - setting
+     - from
+     - core
+   * - ``setup_noise_ps``, ``hold_noise_ps``
+     - the worst endpoint spread of each check in the tool's timing, rounded up to a picosecond
+     - 12, 10
+   * - ``setup_guard_ps``, ``hold_guard_ps``
+     - at least the larger of the tool's and the judge's worst spread plus the largest difference between the tool's and the judge's start slack, rounded up (the "lowest guard" that spread prints)
+     - 21, 13
+   * - bands (``bands.tsv``)
+     - each banded figure's largest move from the start over the runs in the direction that worsens it. A run that improves a figure gives it no band
+     - func WNS 0.3858 ps, debug WNS 0.0073 ps, TNS and hold counts 0
+
+The checksum file is written from the top of the checkout, because ``make compare`` looks the table up in it by path and refuses a table that is not listed or whose checksum differs. ``make spread START_FIGURES=... NOISE_FIGURES=... OUT=...`` gives the bands alone from figures tables, and on the core it gives the committed table again with the same checksum. The settings go into the configuration with a comment that names the figures behind them, and ``bands_table`` names the table. The record (``runs/core/noise/``) keeps ``spread.tsv``, ``bands.tsv``, ``bands.sha256``, each run's net count, seed, commit and time, and what the runs decided.
+
+6. The memory guard
+~~~~~~~~~~~~~~~~~~~
+
+Cells whose Liberty gives the same timing at every corner are single-view cells (the fakeram macros). The tool finds them from the Liberty, not by name. Their slow and fast timing is only as right as that one view, and no run of ours can measure how far off it is, so ``memory_guard_ps`` is a margin we choose rather than one we measure. Selection keeps every endpoint whose path starts or ends at a single-view cell at its floor plus the reserve plus this guard, and leaves out what does not fit with ``memory_guard``.
+
+On the core we kept the default of 10 ps. Before changing it we price it with dry runs: ``round1/selection.log`` counts the endpoints at single-view cells (``floors 8 tables, 32 endpoints at single-view cells`` on pipe), and ``report.tsv`` counts the candidates left alone for ``memory_guard`` (1,052 of the core's swap candidates in its third recovery). Buffers that drive or are loaded by a macro pin are never removed, whatever the guard.
+
+7. Dont-touch and protected objects
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tool never edits the clock network, macros, port buffers, dont_touch instances and nets from the database, the SDC or the configuration, or cells without timing arcs. It never removes buffers at macro pins or instances that an SDC names, and it never uses a ``dont_use`` master as a target. After every load it checks that each object that an SDC matched at the start still matches, so an edit cannot drop a constraint in silence.
+
+We read the dry run's ``report.tsv`` to see what these rules protect on the block, and add to ``dont_touch`` whatever else must keep its cell and wire (glob patterns, matched against instance and net names with and without Verilog escapes). A candidate with a pin on a dont_touch net can still be swapped, because a swap keeps the wire. The default ``dont_use`` keeps the kit's fractional drives (the ``xp`` and ``x1p`` sizes), scan flops and clock gates out of the targets, and a block that must avoid other masters adds them there.
+
+8. The recovery and its judgement
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. code-block:: sh
+
+   make recover-core
+
+After ``make judge-start-core``, this empties ``build/run/core/recover``, runs ``bin/anahuac-pwr recover`` into it, judges ``result/result.odb`` into ``build/run/core/judge-result``, and compares it with the judged start against the frozen bands:
+
+.. code-block:: sh
+
+   make compare START=build/run/core/judge-start RESULT=build/run/core/judge-result \
+       BANDS=runs/core/noise/bands.tsv FROZEN=runs/core/noise/bands.sha256 OUT=build/run/core/bars
+
+``bars.tsv`` (``bar mode corner start result band limit verdict``) holds the leakage bar (at most 0.80 of the start at typical), hold violations and TNS at the fast corner and setup WNS and TNS at the slow corner of each mode within their bands, the slew, capacitance and fanout pins that violate in the result but not in the start (at every mode and corner, compared pin by pin), and standard-cell area. The core has 28 bars. ``compare`` prints ``compare: N of 28 bars pass`` and a line for each failing bar, and exits with 1 when a bar fails and 2 when it cannot run. Sign-off's logic checks of the result run separately, with an output folder of their own:
+
+.. code-block:: sh
+
+   signoff run signoff/core.toml --only frozen,equiv \
+       -D odb=build/run/core/recover/result/result.odb --out build/run/core/frozen-result
+
+A full recovery of the core is budgeted at under three hours. Only the judge's figures count against the bars. The tool's own figures in ``summary.txt`` show where the run went, but they come from another timer and another extraction.
+
+9. Replay
+~~~~~~~~~
+
+.. code-block:: sh
+
+   make replay-core
+
+This replays ``changes.txt`` into ``build/run/core/replay`` and compares the two databases with ``tests/e2e/same_layout.sh``, which must find the same netlist, placement and wires. ``make release-core`` runs the start's judgement, the recovery and the replay in turn.
+
+10. The no-edit reroute of the result's nets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+As a check on the bands, we reroute every net of the result's ``route`` and ``route_retry`` lines on the start with no edit, and judge that run as a result:
+
+.. code-block:: sh
+
+   tclsh <<'EOF' > build/run/core/result_nets.txt
+   set channel [open build/run/core/recover/changes.txt]
+   while {[gets $channel line] >= 0} {
+       if {[lindex $line 0] in {route route_retry}} {
+           foreach net [lindex $line 1] { set nets($net) 1 }
+       }
+   }
+   close $channel
+   foreach net [lsort [array names nets]] { puts [list $net] }
+   EOF
+   make noise-core NETS=build/run/core/result_nets.txt
+
+``make noise-core`` judges the run into ``build/run/core/judge-noise`` and compares it into ``build/run/core/bars-noise``. Its leakage bar fails by construction, since nothing was edited. Every other bar must pass. A figure that this run moves beyond its band means the band was too narrow, and that is recorded as a failure. The band is not widened after the fact. A result with no ``route`` line (a recovery by swaps alone) has no such run.
+
+11. The record
+~~~~~~~~~~~~~~
+
+Each recovery that decides something gets a folder ``runs/BLOCK/recoveryN/`` with the judge's ``figures.tsv`` and ``bars.tsv`` and a short README: the commit and configuration, a few paragraphs on cause and fix, some lines from the reports, a before-and-after table of the bars, the outcome counts and stage times, and whatever failed or went unchecked. ``runs/core/recovery3`` is an example.
+
+Reading the outputs
+-------------------
 
 .. list-table::
    :header-rows: 1
 
    * - path
-     - what to look at
-   * - ``result/``
-     - the edited database, with DEF, Verilog and the SPEF for each corner
-   * - ``changes.txt``
-     - the change list, for replay
+     - contents
+   * - ``run.log``
+     - the driver's log, one line a stage with its folder, time and status
    * - ``summary.txt``
-     - leakage by flavour, the figures of every scene before and after, outcome counts, stage times
+     - leakage by flavour, the tool's figures of every scene, near-critical endpoints, rounds, outcome and reason counts, stage times
    * - ``report.tsv``
      - one row for each candidate
-   * - ``roundN/``
-     - the proposal, the rerouted state, its slack table and its failures, and each back-out pass
+   * - ``changes.txt``
+     - the change list of the surviving database
+   * - ``check/``
+     - the input checks (``report.tsv``) and each stage's log
    * - ``snapshot/``
-     - the tool's own extraction of the start, its floors and its figures
+     - the tool's extraction of the start (``CORNER.spef``, ``state.odb``), ``floors.tsv``, ``start_figures.tsv``, ``nearcrit.tsv``, ``victims.tsv``, ``victim_caps.tsv``, ``windows.tsv``, ``sdc_objects.txt``, ``markers.txt``, ``spef_match.tsv``
+   * - ``roundN/``
+     - ``proposal.txt``, ``candidates.tsv``, ``selection.log``, ``apply.log``, ``applied.txt``, ``state.odb``, ``CORNER.spef``, ``markers.txt``, ``charged.tsv``, ``slack.tsv``, ``failures.tsv``, ``figures.tsv``, and ``screen.tsv`` and ``backoutM/`` where they apply
+   * - ``closing/``
+     - the closing swap round, with its own ``slack.tsv`` and ``failures.tsv``
+   * - ``result/``
+     - ``result.odb``, ``result.def``, ``result.v`` (without physical cells), ``CORNER.spef`` and the tool's ``figures.tsv``
 
-Reading the report
-------------------
+Internal tables are tab-separated with a header line. Each stage folder also keeps ``NAME.args``, ``NAME.log`` and ``NAME.result`` of its ``openroad`` process.
 
-``summary.txt`` comes first. It shows whether the leakage fell by the 20% that the bar asks for, and how every scene's WNS, TNS and violation counts moved. Note that these are the tool's own figures. Only the judge's figures count against the bars.
+summary.txt
+~~~~~~~~~~~
 
-``report.tsv`` has the columns ``instance move from to gain_nw cost_ps outcome round detail``. Every candidate ends in one outcome, and ``detail`` gives the reason for one that was left alone, or the endpoint and scene that backed it out. To see why candidates were left alone:
+The first line says whether the run finished and which state the result is (``The run finished. The result is the state in build/try/recover/round2.``), or which stage stopped it. A noise run adds ``This is a no-edit reroute of the listed nets.`` Then come the leakage by flavour (the sum of each master's state-independent ``leakage_power`` in the typical Liberty), and the tool's figures of every scene at start and result: WNS, TNS and violation counts for setup and hold, the electrical violation counts, OpenSTA's leakage, macro leakage, cell area and counts by flavour. The near-critical table counts the endpoints and victim nets of each banded scene, and its last line gives the victim nets and the gcells that their start wire occupies. The rounds table gives each round's outcome. On pipe with the noise allowance cut to 0.2 ps and the guards to 1 ps (the run of the change-list example below) it reads:
+
+.. code-block:: text
+
+   round  outcome    detail
+   1      committed  reroute: 21 edits kept, 2 backed out in 1 passes
+   2      committed  reroute: 3 edits kept, 2 backed out in 1 passes
+   3      committed  closing: 3 edits kept, 0 backed out in 0 passes
+
+A reverted round reads ``reverted  not clean after 0 back-out passes, 0 resizes and removals not proposed again``, and a round whose ECO the victim screen stopped has a row ``screened``. The outcome and reason counts and the stage times close the file.
+
+report.tsv
+~~~~~~~~~~
+
+``report.tsv`` has the columns ``instance move from to gain_nw cost_ps outcome round detail``. Each instance is a candidate once for each move that applies to it (``swap``, ``resize``, ``remove``, and ``remove_hold`` for a removal whose limit is fast-corner hold), and each candidate ends in exactly one outcome. ``gain_nw`` is the typical-corner leakage saving, and ``cost_ps`` the worst predicted slack loss over the scenes. Both are ``-`` for a candidate that was protected before it was priced. Macros, taps, fill, tie cells, decaps and other cells without timing arcs are not candidates at all, so they have no row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - outcome
+     - ``round`` and ``detail``
+   * - ``committed``
+     - the round that kept it
+   * - ``backed_out``
+     - the round, and the endpoint and scene that gave it up (``r_h1/D func_fast``), the kind, object and scene of an electrical or marker failure, or ``chained removal``
+   * - ``reverted``
+     - the round that was reverted, or that stopped on a stage failure
+   * - ``left_alone``
+     - a reason from the table below
+
+.. list-table::
+   :header-rows: 1
+
+   * - reason
+     - meaning
+   * - ``clock_network``
+     - the cell is on a clock network of some mode (tree buffers, the clock mux, clock gates)
+   * - ``macro_pin``
+     - a buffer that drives or is loaded by a macro pin (removal only)
+   * - ``port_buffer``
+     - the buffer or inverter at a port
+   * - ``dont_touch``
+     - a dont_touch instance, or a resize or removal with a pin on a dont_touch net
+   * - ``sdc_reference``
+     - the SDC names the instance, its pins or its nets (removal only)
+   * - ``physical``
+     - a removal with a pin on no net
+   * - ``dont_use``
+     - the only target is a dont_use master
+   * - ``no_target``
+     - no slower flavour or smaller drive with the same footprint or function
+   * - ``no_slack``
+     - the predicted cost does not fit the room of some endpoint in some scene
+   * - ``memory_guard``
+     - only the memory guard is short, on a path to or from a single-view cell
+   * - ``electrical``
+     - Liberty predicts a new slew, capacitance or fanout violation
+   * - ``backed_out_twice``
+     - backed out in two rounds
+   * - ``not_reached``
+     - the clock ran out before the candidate was tried (in a dry run, every proposed candidate)
+   * - ``superseded``
+     - another move of the same instance was committed, or proposed in a dry run
+   * - ``victim_net``
+     - the instance has a pin on a victim net of a near-critical endpoint
+   * - ``victim_window``
+     - a net that the edit would reroute has start wire inside a victim's window
+   * - ``victim_guides``
+     - the ECO's global route gave a net of the edit guides inside a victim's window
+   * - ``blocked_pin``
+     - the edit's cell lies in the gcell of a pin that stopped detailed routing with DRT-1231 on a net in a victim's window
+
+To count the reasons:
 
 .. code-block:: sh
 
    awk -F'\t' 'NR > 1 && $7 == "left_alone" {print $9}' report.tsv | sort | uniq -c | sort -rn
 
-A long ``no_slack`` list with much gain is normal on a block whose SLVT cells sit on critical paths. Many ``backed_out`` rows that name one endpoint point to noise or to a misprediction on that endpoint's paths, and the round's ``failures.tsv`` shows the slack that was measured there. A ``reverted`` round has its state and failures kept in its folder.
+A long ``no_slack`` list with much gain is normal where the SLVT cells sit on critical paths. Many ``backed_out`` rows that name one endpoint point to noise or a misprediction on its paths. ``scripts/noise/hold_table.tcl`` lists every ``remove_hold`` candidate with the fast hold slack of its endpoints at the start, as predicted and as delivered (``HOLD_CONFIG``, ``HOLD_RUN``, ``HOLD_RESULT`` as the folder of the last committed state, ``HOLD_OUT``).
 
-Noise runs
-----------
+The change list
+~~~~~~~~~~~~~~~
 
-Before the tool is tuned on a block, we measure how much a reroute with no edit moves the timing. The noise run reroutes and re-extracts the nets listed in a file, one net name a line, and edits nothing:
+``changes.txt`` holds every operation that the surviving database went through, in order, one Tcl list a line. Each edit states the condition that it expects, and replay checks it against the state that the earlier lines left. A reverted round leaves nothing in it.
 
-.. code-block:: sh
+.. list-table::
+   :header-rows: 1
 
-   bin/anahuac-pwr recover -config core.tcl -no_edits -nets build/pwr/dry_nets.txt -out build/pwr/core_noise1
-   bin/anahuac-pwr recover -config core.tcl -no_edits -nets build/pwr/random_nets.txt -out build/pwr/core_noise2
+   * - line
+     - effect and condition
+   * - ``start SHA256``
+     - first line, the checksum of the start database file
+   * - ``round N``
+     - starts a round or one of its back-out passes (which repeat the round's number)
+   * - ``eco_begin``
+     - removes fill and starts incremental global routing
+   * - ``swap INST FROM TO``
+     - Vt swap, when INST has master FROM
+   * - ``resize INST FROM TO``
+     - downsize, when INST has master FROM
+   * - ``remove INST MASTER IN_NET OUT_NET``
+     - when INST has master MASTER, input on IN_NET and output on OUT_NET, moves OUT_NET's loads to IN_NET and deletes INST and OUT_NET
+   * - ``restore INST MASTER IN_NET OUT_NET X Y ORIENT LOADS``
+     - when INST and OUT_NET do not exist and every pin of LOADS is on IN_NET, recreates them at X Y (DBU) and moves LOADS back
+   * - ``legalize INSTS``
+     - legalizes the changed cells with every other cell locked
+   * - ``route NETS``
+     - destroys the wires of NETS, ends incremental global routing and runs detailed routing
+   * - ``route_retry NETS``
+     - after a DRT-1231 stop, destroys the wires of the named nets too and routes again
+   * - ``fill``
+     - inserts fill
 
-The first list holds the nets that a dry proposal on the start would reroute, and the second a random sample of as many signal nets off the clock network, with the seed recorded. A dry run writes the first, and scripts/noise/sample_nets.tcl draws the second:
+This is a recovery of pipe with the noise allowance cut to 0.2 ps and the guards to 1 ps, so that round 1 needs a back-out pass (cut short):
 
-.. code-block:: sh
+.. code-block:: text
 
-   bin/anahuac-pwr recover -config core.tcl -dry_run -out build/pwr/core_dry
-   cp build/pwr/core_dry/nets.txt build/pwr/dry_nets.txt
-   ODB=build/start/core/start.odb COUNT=$(wc -l < build/pwr/dry_nets.txt) SEED=29 OUT=build/pwr/random_nets.txt \
-       openroad -no_init -no_splash -exit scripts/noise/sample_nets.tcl
+   start eb31fdc32330c6eb2ecce768c0b92734ec2a86add454427b9533aeb8ab2c5d04
+   round 1
+   swap sdc_buf BUFx4_ASAP7_75t_SL BUFx4_ASAP7_75t_L
+   swap u_m0 XOR2x1_ASAP7_75t_SL XOR2x1_ASAP7_75t_L
+   ...
+   eco_begin
+   remove ip1 INVx2_ASAP7_75t_SL p0 p1
+   remove ip0 INVx2_ASAP7_75t_SL pq0 p0
+   remove hb2 BUFx2_ASAP7_75t_L h1 h2
+   ...
+   legalize {}
+   route {h1 hq0 pq0 r1 rq0 s0 s2 s4}
+   fill
+   round 1
+   eco_begin
+   restore ip0 INVx2_ASAP7_75t_SL pq0 p0 12636 4860 R0 {{r_p1 D}}
+   restore ip1 INVx2_ASAP7_75t_SL p0 p1 12366 4860 R0 {{r_p1 D}}
+   legalize {ip0 ip1}
+   route {p0 p1 pq0}
+   fill
+   round 2
+   ...
+   round 3
+   swap sb1 BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L
+   swap sb5 BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L
+   swap hb1 BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R
 
-Once both runs and the start are judged, ``make spread`` (scripts/noise/spread.tcl) gives the noise allowances and the lowest guards, and ``make compare`` with every run's figures table in ``NOISE`` gives the bands. Each run's ``result/`` is judged like any result. The guards, ``setup_noise_ps``, ``hold_noise_ps`` and the bars' bands then follow as the specification (Judging and bars) derives them, and they go into the block's record under ``runs/``. After a recovery, the nets of the result's ``route`` and ``route_retry`` lines make a third list, whose noise run checks the bands.
+The swaps of a round come before its ``eco_begin``, and resizes (``resize INST FROM TO``) go after it with the removals, their cells in the ``legalize`` line. The removal of the inverter pair ip0 and ip1 took the fast hold WNS of both modes, at r_p1/D, more than the allowance below the start's, so the pass restored both at their old places and rerouted their nets. The closing round (3) holds swaps alone and no routing. Its swaps keep the wiring id, and the state is timed on the SPEF of the last reroute. When detailed routing stops with DRT-1231, the ECO destroys the named nets' wires and routes once more, which on the branch case reads:
 
-Judging
--------
+.. code-block:: text
 
-A result is judged by sign-off and the judge script in fresh processes, never by the tool. Each database gets its own sign-off name through a ``-D`` variable, because sign-off empties its output folder at every run:
+   route sq0
+   route_retry w_out
+   fill
 
-.. code-block:: sh
+DRT-1231 cannot be provoked on demand, so tests set ``ANAHUAC_TEST_DRT1231`` to a list of pins (``instance/pin``), and the first detailed routing of each ECO process then stops as if DRT-1231 had named them. A replay of a list made under it needs the same setting.
 
-   signoff run signoff/core.toml -D state=run1 --only timing,placement,routing,frozen,equiv
+failures.tsv and back-out passes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The judge script then reads that run's netlist and SPEF and writes the leakage, TNS, violation counts and area that sign-off does not give.
+Verify writes ``slack.tsv`` (``scene check endpoint slack_ps floor_ps``) and ``failures.tsv`` (``kind scene object value_ps limit_ps edits``) for each state. The kind is ``endpoint``, ``slew``, ``capacitance``, ``fanout`` or ``marker``, and ``edits`` lists the change-list instances in reach. The check is not a column, so we look an endpoint up in ``slack.tsv`` to tell setup from hold. From the run above, round 2:
 
-Full-size runs
---------------
+.. code-block:: text
 
-The full-size runs on the core are make targets, run outside CI: ``make judge-start-core`` judges the frozen start, ``make noise-core`` makes and judges the noise runs, ``make recover-core`` runs and judges a recovery, and ``make replay-core`` replays its change list and compares the result. ``make release-core`` runs them all from a clean checkout.
+   kind      scene       object  value_ps  limit_ps  edits
+   endpoint  func_fast   r_h1/D  5.749     6.751     hb3
+   endpoint  func_fast   r_r1/D  5.911     6.751     rb1
+   endpoint  debug_slow  r_h1/D  18.264    33.355    hb3
 
-Replay
-------
+The limit of an endpoint is its floor less the noise allowance, or its held-to value if it is near-critical. A scene whose WNS, TNS or violation count leaves its band fails on the endpoints that make it break, with the band's edge as their limit. Every row above is of that kind. Each is a hold endpoint whose scene's hold WNS may fall at most the 0.2 ps allowance below the start's (6.951 ps in func_fast, 33.555 ps in debug_slow). Each pass gives up the edits in reach by the reverse ``swap`` or ``resize`` line, or a ``restore``, runs as an ECO of its own into ``roundN/backoutM/``, and has a verify of its own. A failure with no edit in reach reverts the round at once (``round 1: failures with no edit in reach`` in ``run.log``), and a round still failing after ``max_backout_passes`` passes is reverted too. Its swaps go on to the closing round, and the resizes and removals in reach of its failures are not proposed again.
 
-Replay applies a change list to a fresh copy of the start:
+Near-critical endpoints and the victim screen
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-.. code-block:: sh
+An endpoint whose start slack is close to its scene's WNS can move a banded figure with no edit on its path, through the coupling of a rerouted neighbour. Snapshot marks these endpoints in the banded scenes (setup at slow, hold at fast) and keeps every reroute away from their paths:
 
-   bin/anahuac-pwr replay -config core.tcl -changes build/pwr/core_run1/changes.txt -out build/pwr/core_replay1
+.. list-table::
+   :header-rows: 1
 
-It first parses the whole list and checks the start's checksum, then applies the lines in order. At the first line whose condition does not hold it stops and writes no database, and ``error.txt`` names the line. A replay of a recovery's own list gives the same netlist, placement and wires as the recovery.
+   * - table
+     - columns
+   * - ``snapshot/nearcrit.tsv``
+     - ``scene check endpoint start_slack_ps held_to_ps``
+   * - ``snapshot/victims.tsv``
+     - ``scene check endpoint net``, the signal nets of each near-critical endpoint's worst path and of the paths within the noise allowance of it
+   * - ``snapshot/victim_caps.tsv``
+     - ``net corner total_ff``, each victim's wire capacitance in the start's extraction
+   * - ``snapshot/windows.tsv``
+     - ``net level gx gy``, each gcell that a victim's start wire occupies, before it is widened by one gcell on each side and to the routing levels within two
+   * - ``roundN/screen.tsv``
+     - ``edit net reason``, the edits that a stopped ECO left alone (``screenK.tsv`` keeps the K-th restart)
+   * - ``roundN/charged.tsv``
+     - ``net edit``, the DRT-1231 nets charged to the edits in the gcell of their blocked pin
+
+On the branch case one endpoint is near-critical (``func_slow  setup  r_w0/D  112.959  108.959``), and the global route gave the merged net of one removal guides inside a victim's window. ``run.log`` then reads ``round 1: the victim screen stopped the ECO; 1 edits left alone, restart 1``, ``screen.tsv`` reads ``rep_ok  sq0  victim_guides``, and the ECO runs again without that edit. After two restarts the remaining hits are accepted and left to the back-out reach. After each round's extraction, a victim whose capacitance moved by more than 0.001 fF is disturbed, and the edits with new wire in its window are in reach of a failure on its path. ``scripts/noise/trace_path.tcl`` draws the worst path of one endpoint with the wires, cells and gcells of its nets, to trace such a coupling loss (``TRACE_DB``, ``TRACE_OUT``, ``TRACE_ENDPOINT``, ``TRACE_SPEF``, ``TRACE_LIBERTY``, ``TRACE_SDC``, and ``TRACE_CHECK min`` for hold).
+
+Stage times
+~~~~~~~~~~~
+
+``run.log`` gives each stage with its folder, time and status (``ok``, ``bad input`` or ``failed``), the driver's notes (a round that does not fit the clock, a screen restart, a revert), and the exit status with the total time. ``summary.txt`` repeats the stage times with their total. On the core, with 12 threads, check and snapshot took about 5 minutes, a propose about 13, an ECO about 17 and a verify about 2 (specification, Driver and time box).
+
+What the tool refuses
+---------------------
+
+Bad or unsupported input gives one error that names the input, exit status 1, and a folder with only ``error.txt`` and ``run.log``. A wrong command line or a used ``-out`` folder writes nothing at all. The start database is only ever read. These are the messages of the checks, as the tool gives them on the pipe case:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - input
+     - message
+   * - ``-out``
+     - ``-out build/nonempty must be a new or empty folder`` (nothing written)
+   * - configuration
+     - ``configuration F cannot be read``
+   * -
+     - ``configuration F: unknown key setup_guard``
+   * -
+     - ``configuration F: missing key rcx_rules``
+   * -
+     - ``configuration F: invalid command name "exec"``
+   * -
+     - ``configuration F: can't read "env(NAME)": no such element in array``
+   * -
+     - ``configuration F: foo is an array``
+   * - numbers
+     - ``configuration F: setup_guard_ps must be a number of at least 0, not 'ten'``
+   * -
+     - ``configuration F: max_reroute_rounds must be a whole number, not '1.5'``
+   * -
+     - ``configuration F: victim_screen must be 0 or 1, not '2'``
+   * -
+     - ``configuration F: threads must be at least 1``
+   * -
+     - ``configuration F: stage_timeout_min must be above 0``
+   * - bands
+     - ``configuration F: setup_wns_band_ps and bands_table are both given; the bands come from one table``
+   * -
+     - ``configuration F: setup_wns_band_ps gives no band for mode debug``
+   * -
+     - ``configuration F: setup_wns_band_ps names mode 'test', which is not a mode``
+   * -
+     - ``bands_table T has no setup_wns band of mode debug at the slow corner``
+   * - modes
+     - ``configuration F: mode name '1func' must be a word of letters, digits and underscores``
+   * -
+     - ``configuration F: mode func is given twice``
+   * - corner roles
+     - ``configuration F: spef has no fast corner (every corner role slow, typical and fast is needed)``
+   * -
+     - ``configuration F: spef names corner 'worst'; the corner roles are slow, typical and fast``
+   * - Vt and fill
+     - ``configuration F: vt_pattern is not a regular expression: ...``
+   * -
+     - ``configuration F: vt_order needs at least two flavours``
+   * -
+     - ``configuration F: fill_cells is empty``
+   * -
+     - ``configuration F: fill_cells has no cell of Vt flavour R; the filler placer needs fill of every flavour``
+   * -
+     - ``liberty of corner slow has no cell of Vt flavour A (vt_order A B)``
+   * - named files
+     - ``netlist: build/cases/pipe/none.v does not exist or cannot be read``
+   * -
+     - ``SDC of mode func: F does not exist or cannot be read``
+   * - netlist
+     - ``netlist F does not match the database (1 differences): instance rb0 is BUFx2_ASAP7_75t_SL in the netlist and BUFx4_ASAP7_75t_SL in the database``
+   * - Liberty
+     - ``liberty of corner slow has no cell BUFx2_ASAP7_75t_SL, which the netlist uses``
+   * - SDC
+     - ``an SDC names objects that do not exist: STA-0363 pin 'no_such_cell/D' not found.``
+   * - supplied SPEF
+     - ``reading the inputs failed: SPEF F leaves 1 loaded drivers unannotated and 0 partially annotated, such as ib_a1/Y``
+   * -
+     - ``the supplied SPEF does not match the routed database within 5%: slow: 127 of 127 nets differ, first a0 (capacitance 0.000159663 pF supplied, 0.000198062 pF extracted); ...`` (a SPEF of another route)
+   * - ``-nets``
+     - ``the net list names 1 nets that are not signal nets of the database: no_such_net``
+   * -
+     - ``net list F is empty``
+   * - ``-changes``
+     - ``change list F line 29: unknown operation 'fil': fil``
+   * -
+     - ``change list F line 57 is not a Tcl list: ...``
+   * -
+     - ``the change list starts from database aaaa..., but build/cases/pipe/start.odb is eb31...``
+   * -
+     - ``change list line 4 (swap u_m0 XOR2x2_ASAP7_75t_SL XOR2x1_ASAP7_75t_L): swap u_m0 expects master XOR2x2_ASAP7_75t_SL, found XOR2x1_ASAP7_75t_SL`` (a condition that fails in replay)
+
+Replay parses the whole list and checks the start's checksum before it applies a line. A condition is checked only when the lines before it have been applied, and a failing one stops replay with no database written.
+
+When a stage fails
+~~~~~~~~~~~~~~~~~~
+
+A stage fails when its process crashes, exits with an error, prints an ``[ERROR ...]`` line other than DRT-1231, writes no result, or runs past ``stage_timeout_min``. The run then ends from the last committed checkpoint. Finish writes ``result/``, ``changes.txt`` and the report from it, the candidates of the failed round end as ``reverted``, the closing round is skipped, and the exit status is 2. Before any round is committed that checkpoint is the snapshot, so ``result/`` holds the start again. A failure in check or snapshot writes no result, because nothing has been committed. On pipe with ``stage_timeout_min 0.05``:
+
+.. code-block:: text
+
+   apply      build/try/timeout/round1          3.0 s  failed
+   stopping: stage apply in build/try/timeout/round1 timed out after 0.05 min; outputs come from build/try/timeout/snapshot
+   finish     build/try/timeout/finish          0.1 s  ok
+   exit 2 after 0.1 min
+
+``summary.txt`` then begins:
+
+.. code-block:: text
+
+   The run stopped: stage apply in build/try/timeout/round1 timed out after 0.05 min
+   Failed stage: apply in build/try/timeout/round1
+   The result is the last committed state, build/try/timeout/snapshot.
+
+Nothing is printed on stderr in this case, so scripts must read the exit status. The failed stage's folder keeps its ``NAME.log``, and its ``error.txt`` when the stage caught the error itself.
+
+Known limits
+------------
+
+Everything not met and every weakness found so far is in the Known issues document. Those that a user meets first:
+
+- The core meets its bars by swaps alone so far. With reroutes, the first recovery missed both slow setup WNS bands and the second had both reroute rounds reverted, because a reroute moved the coupling of a near-critical path. No recorded full-size run has the victim screen yet.
+- The WNS bands come from two no-edit samples and are thin (0.386 ps in func and 0.007 ps in debug on the core), while single endpoints moved by up to 11.7 ps in the same runs.
+- The tool writes no GDS, so sign-off's DRC deck has not run on any result.
+- The tool has no memory check. Extraction and the ECO's marker count on the core each take 19 to 26 GB.
+- No back-out pass or DRT-1231 retry has run at full size, so their lines of the time box are estimates.
