@@ -3,10 +3,12 @@ export FLOW_HOME
 SHELL := /bin/bash
 .DEFAULT_GOAL := test
 
-.PHONY: test test-unit release-core noise-core recover-core replay-core judge-start-core
+.PHONY: test test-unit e2e-core-small release-core noise-core recover-core replay-core judge-start-core
 
 -include blocks/core/flow.mk
 -include blocks/core/bench.mk
+-include blocks/ci/flow.mk
+-include blocks/ci/bench.mk
 -include scripts/judge/judge.mk
 
 # CI ENTRY
@@ -15,6 +17,11 @@ test:
 
 test-unit:
 	tests/run.sh unit
+
+# REDUCED CORE
+# Outside CI: about an hour, with its own noise run ahead of its recovery.
+e2e-core-small:
+	tests/e2e/core_small.sh
 
 # FULL-SIZE CORE
 # Outside CI. Each target reruns only what its inputs' content asks for.

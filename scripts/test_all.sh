@@ -1,11 +1,24 @@
 #!/usr/bin/env bash
-# Runs the test suite and the planted faults, and sums their counts.
+# Runs the test suite (unit tests and the CI block's end-to-end chain) and the
+# planted faults side by side, and sums their counts.
 set -u
 cd "$(dirname "$0")/.."
 mkdir -p build
 
-tests/run.sh 2>&1 | tee build/test_suite.log
-tests/faults/run.sh 2>&1 | tee build/test_faults.log
+began=$SECONDS
+tests/run.sh > build/test_suite.log 2>&1 &
+suite=$!
+tests/faults/run.sh > build/test_faults.log 2>&1 &
+faults=$!
+wait $faults
+echo "faults ran in $((SECONDS - began)) s"
+wait $suite
+echo "suite ran in $((SECONDS - began)) s"
+cat build/test_suite.log build/test_faults.log
+if [ -f build/ci/e2e/times.tsv ]; then
+    echo "CI block chain, seconds a part:"
+    sed 1d build/ci/e2e/times.tsv | tr '\t' ' ' | sed 's/^/  /'
+fi
 
 # COUNTS
 passed=0
@@ -27,8 +40,9 @@ done
 failures=$( (sed -n 's/^FAIL \([^ ]*\) .*/\1/p' build/test_suite.log | sed 's|^|unit/|; s|^unit/e2e/|e2e/|'
              sed -n 's/^MISSED \([^ ]*\).*/fault\/\1/p' build/test_faults.log) | sort -u)
 # A row marked 'unstable' in its second column may pass or fail, because its
-# result moves with routing noise; either outcome is printed.
-listed=$(grep -v '^#' tests/pending | cut -f1 | sed '/^$/d' | sort -u)
+# result moves with routing noise; either outcome is printed. A row marked
+# 'outside' names a test that make test does not run.
+listed=$(grep -v '^#' tests/pending | awk -F'\t' '$2 != "outside" {print $1}' | sed '/^$/d' | sort -u)
 unstable=$(grep -v '^#' tests/pending | awk -F'\t' '$2 == "unstable" {print $1}' | sort -u)
 unlisted=$(comm -23 <(echo "$failures" | sed '/^$/d') <(echo "$listed"))
 stale=$(comm -13 <(echo "$failures" | sed '/^$/d') <(echo "$listed") | comm -23 - <(echo "$unstable"))

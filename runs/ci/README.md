@@ -1,0 +1,59 @@
+# CI block: start, chain and bar check
+
+placement.png is the placement density of the CI block's start, drawn by blocks/ci/flow/placement_image.tcl: the RAM on the left edge with its pins turned to the logic. bars.tsv is compare.tcl's output for the chain's result, and bars_slow_path.tsv for the result with one path slowed by hand. frozen.sha256 records the start's sources, constraints and flow settings (scripts/freeze.sh ci).
+
+Both runs below are `make ci-e2e` on the working tree on top of e22a7cf, in two fresh clones with a build folder of their own. The second ran inside `.ci/run` with an empty HOME, beside the unit tests and the planted faults. The two stock flows wrote byte-identical start databases.
+
+## Start
+
+The stock flow with the core's settings (slow and fast corners, LVT, RVT and SLVT, repair and RECOVER_POWER on) at a core period of 860 ps:
+
+    SLACK final slow setup WNS 69.4 TNS 0.0 hold WNS 45.5 TNS 0.0
+    SLACK final fast setup WNS 239.0 TNS 0.0 hold WNS 15.1 TNS 0.0
+
+| figure (judged) | value |
+|---|---|
+| func setup WNS, slow | 69.450 ps (8.1% of the period) |
+| debug setup WNS, slow | 496.455 ps |
+| hold WNS, fast, both modes | 15.094 ps |
+| standard cells | 3,002 (590 SLVT, 493 LVT, 1,919 RVT), 375.36 um2 |
+| hold buffers of the flow (`hold*`) | 159 |
+| utilization, RAM included | 65.0% of a 23.7 x 47.3 um core |
+| standard-cell leakage at typical | 8,605.5 nW, of which SLVT 7,003.0 (81%), LVT 1,410.3, RVT 192.1 |
+
+## Chain
+
+| part | seconds |
+|---|---|
+| stock flow and start package | 470 |
+| judge of the start (beside the noise run) | 64 |
+| noise run, 120 random nets of 3,027, seed 23 | 167 |
+| judge of the noise run | 64 |
+| spread, bands and settings | about 5 |
+| recovery, one reroute round and the closing swap round | 301 |
+| judge of the result | 62 |
+| whole chain | 1,073 |
+
+In the same `.ci/run` the unit tests (33) took about 65 s and the planted faults 135 s, both beside the chain's flow, and the whole run 17.9 minutes.
+
+spread.tcl gave a worst endpoint spread of 1.63 ps for setup and 1.00 ps for hold, and the tool's start slack differed from the judge's by up to 2.34 ps, so the settings were setup_noise_ps 2, hold_noise_ps 1, setup_guard_ps 4 and hold_guard_ps 2. The noise run raised both WNS figures (func 69.450 to 69.752 ps, debug 496.455 to 496.735 ps) and moved no TNS or hold figure, so every band is 0.
+
+## Result
+
+The recovery kept nothing, and the leakage bar fails (27 of 28 bars pass). Round 1 proposed 279 edits (263 swaps, 11 hold-cell removals, 3 buffer removals, 2 downsizes). After its reroute the debug slow endpoint bus_data[10]/D, the bus_ready input path that sets the debug WNS, read 495.762 ps against its limit of 496.455 ps. No edit is on that path. The 14 edits in reach are swaps of the FIFO's storage flops, whose outputs enter the same read-mux gates as the path. The one back-out pass gave up one of them and the round was reverted. The closing swap round failed on the same endpoint by 0.062 ps (496.393 ps) with no rerouted wire, and was reverted as well. We take this to be the timer's slew merging: a slower storage flop slows the slew at the shared gate's output, which the bus_ready path then inherits. With a band of 0 no such change is allowed. The e2e/ci row of tests/pending carries this failure.
+
+## Bar check on a bad input
+
+tests/e2e/slow_path.sh (`make ci-slow-path`) takes the chain's result, swaps the cell with the largest stage delay on the path to the judge's worst func setup endpoint to the next slower Vt (_3712_, OA211x2 SLVT to LVT, 37.1 ps stage), judges it and compares. compare.tcl rejected it:
+
+    compare: fails setup_wns func slow 69.4496 62.2805 0.0000 69.4496 fail
+
+The leakage bar failed there too, since the result it started from is the start.
+
+## Sign-off on the start
+
+The judge's sign-off run passed its timing, placement and routing groups on the start (10 checks, SIGNOFF PARTIAL as the other groups were left out). Separately, `--only design,bench` passed (14 and 10 items) and `--only crossings,structure` passed on the start (8 and 6 items).
+
+## Not checked
+
+No replay, frozen or equivalence check and no DRC were run. The gate-level, coverage and mutant checks of sign-off were not run on the CI block.
