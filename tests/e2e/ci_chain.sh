@@ -54,12 +54,11 @@ timed judge_noise judge "$out/noise/result/result.odb" "$out/judge-noise"
 wait $judge_start
 
 # SETTINGS
-# Guards and noise allowances by spread.tcl, bands by the bars' own method.
+# Guards, noise allowances and the band table by spread.tcl, frozen with its checksum.
 make --no-print-directory spread START_JUDGE="$out/judge-start" START_SLACK="$out/noise/snapshot/floors.tsv" \
     NOISE_JUDGE="$out/judge-noise" NOISE_SLACK="$out/noise/round1/slack.tsv" OUT="$out/spread" > "$out/spread.log"
-tclsh tests/e2e/bands.tcl -start "$out/judge-start/figures.tsv" -noise "$out/judge-noise/figures.tsv" -out "$out/bands.tsv"
-sha256sum "$out/bands.tsv" > "$out/bands.sha256"
-tclsh tests/e2e/settings.tcl -template blocks/ci/anahuac.cfg.in -start "$start" -out "$out/anahuac.cfg" -spread "$out/spread/spread.tsv" -bands "$out/bands.tsv"
+sha256sum "$out/spread/bands.tsv" > "$out/bands.sha256"
+tclsh tests/e2e/settings.tcl -template blocks/ci/anahuac.cfg.in -start "$start" -out "$out/anahuac.cfg" -spread "$out/spread/spread.tsv" -bands "$out/spread/bands.tsv"
 
 # RECOVERY
 timed recovery bin/anahuac-pwr recover -config "$out/anahuac.cfg" -out "$out/recover" > "$out/recover.log" 2>&1 \
@@ -71,8 +70,8 @@ timed judge_result judge "$out/recover/result/result.odb" "$out/judge-result"
 # BARS
 # Every bar is asserted, and the recovery must have kept a reroute round.
 status=0
-make --no-print-directory compare START="$out/judge-start/figures.tsv" RESULT="$out/judge-result/figures.tsv" \
-    NOISE="$out/judge-noise/figures.tsv" OUT="$out/bars" || status=1
+make --no-print-directory compare START="$out/judge-start" RESULT="$out/judge-result" \
+    BANDS="$out/spread/bands.tsv" FROZEN="$out/bands.sha256" OUT="$out/bars" || status=1
 if ! grep -q '^route ' "$out/recover/changes.txt"; then
     echo "ci: the recovery kept no reroute round (see $out/recover/summary.txt)"
     status=1

@@ -35,10 +35,9 @@ wait $judge_start
 # SETTINGS
 make --no-print-directory spread START_JUDGE="$out/judge-start" START_SLACK="$out/noise/snapshot/floors.tsv" \
     NOISE_JUDGE="$out/judge-noise" NOISE_SLACK="$out/noise/round1/slack.tsv" OUT="$out/spread"
-tclsh tests/e2e/bands.tcl -start "$out/judge-start/figures.tsv" -noise "$out/judge-noise/figures.tsv" -out "$out/bands.tsv"
-sha256sum "$out/bands.tsv" > "$out/bands.sha256"
+sha256sum "$out/spread/bands.tsv" > "$out/bands.sha256"
 tclsh tests/e2e/settings.tcl -template blocks/core/anahuac_small.cfg -out "$out/anahuac.cfg" \
-    -spread "$out/spread/spread.tsv" -bands "$out/bands.tsv"
+    -spread "$out/spread/spread.tsv" -bands "$out/spread/bands.tsv"
 
 # RECOVERY
 bin/anahuac-pwr recover -config "$out/anahuac.cfg" -out "$out/recover"
@@ -48,5 +47,5 @@ test -s "$out/recover/report.tsv"
 judge "$out/recover/result/result.odb" "$out/judge-result"
 
 # BARS
-make --no-print-directory compare START="$out/judge-start/figures.tsv" \
-    RESULT="$out/judge-result/figures.tsv" NOISE="$out/judge-noise/figures.tsv" OUT="$out/bars"
+make --no-print-directory compare START="$out/judge-start" RESULT="$out/judge-result" \
+    BANDS="$out/spread/bands.tsv" FROZEN="$out/bands.sha256" OUT="$out/bars"

@@ -67,19 +67,13 @@ if {![dict exists $options -spread]} {
         lappend lines "set $name [dict get $found $name]"
     }
 
+    # The tool reads the very table that the judge's compare is given.
     set bands_file [dict get $options -bands]
-    set bands {}
     foreach row [rows $bands_file {figure mode corner band unit}] {
         lassign $row figure mode corner band
         if {![string is double -strict $band] || $band < 0} { fail "$bands_file: $figure $mode $corner has band '$band'" }
-        dict set bands "$figure $corner" $mode $band
     }
-    foreach {name key} {setup_wns_band_ps {setup_wns slow} setup_tns_band_ps {setup_tns slow} hold_tns_band_ps {hold_tns fast}} {
-        if {![dict exists $bands $key]} { fail "$bands_file has no band of [join $key { at }]" }
-        set pairs {}
-        dict for {mode band} [dict get $bands $key] { lappend pairs $mode [format %.4f $band] }
-        lappend lines "set $name [list $pairs]"
-    }
+    lappend lines "set bands_table [list $bands_file]"
     set settings [join $lines \n]
 }
 

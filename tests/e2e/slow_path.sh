@@ -20,8 +20,8 @@ make --no-print-directory judge CONFIG=signoff/ci.toml DB="$out/slow.odb" OUT="$
     > "$out/judge.log" 2>&1 || { tail -n 20 "$out/judge.log"; exit 1; }
 
 status=0
-make --no-print-directory compare START="$e2e/judge-start/figures.tsv" RESULT="$out/judge/figures.tsv" \
-    NOISE="$e2e/judge-noise/figures.tsv" OUT="$out/bars" > "$out/compare.log" 2>&1 || status=$?
+make --no-print-directory compare START="$e2e/judge-start" RESULT="$out/judge" \
+    BANDS="$e2e/spread/bands.tsv" FROZEN="$e2e/bands.sha256" OUT="$out/bars" > "$out/compare.log" 2>&1 || status=$?
 cat "$out/compare.log"
 if [ $status -eq 0 ]; then
     echo "ci: the bars passed a result with a slowed worst path"
