@@ -2069,13 +2069,28 @@ proc anahuac::select::choose_backouts {failures_file edits_file} {
       set ordered [lsort -real -decreasing -index 1 [lmap edit $edits {
         list $edit [expr {[dict exists $costs $edit $scene] ? [dict get $costs $edit $scene] : 0.0}]
       }]]
+      set beside {}
+      if {[info exists anahuac::verify::uncosted] && [dict exists $anahuac::verify::uncosted [list $kind $scene $object]]} {
+        set beside [dict get $anahuac::verify::uncosted [list $kind $scene $object]]
+      }
       set covered 0.0
       foreach entry $ordered {
         lassign $entry edit cost
+        if {$edit in $beside} {
+          continue
+        }
         dict set result $edit 1
         set covered [expr {$covered + $cost}]
         if {$covered >= $deficit} {
           break
+        }
+      }
+      # An edit beside the data path (a slew taken at a shared stage, a clock pin's
+      # load, a port budget's register) has no predicted cost on it, so all such
+      # edits go at once when the costed ones fall short.
+      if {$covered < $deficit} {
+        foreach edit $beside {
+          dict set result $edit 1
         }
       }
     } else {

@@ -152,19 +152,28 @@ proc anahuac::verify::run {config floors_file start_figures edits_file markers_f
   }
 
   # REACH
+  # Edits beside a failing data path have no predicted cost there; the back-out
+  # gives them up together when the costed ones fall short.
+  variable uncosted {}
   set rows {}
   dict for {key entry} $failures {
     lassign $key kind scene object
     lassign $entry value limit extra
     switch -- $kind {
       endpoint {
-        set nets [endpoint_nets $scene $extra $object]
+        lassign [worst_path_nets $scene $extra $object] nets data_nets clocks
         set reach [net_reach $edits $nets]
-        foreach name [window_reach $rerouted $nets $victims $victim_caps $windows $scene] {
+        set costed [net_reach $edits $data_nets]
+        foreach name [concat [window_reach $rerouted $nets $victims $victim_caps $windows $scene] \
+            [reference_reach $edits $clocks]] {
           if {$name ni $reach && [dict exists $edits $name]} {
             lappend reach $name
           }
         }
+        dict set uncosted $key [lmap name $reach {
+          if {$name in $costed} continue
+          set name
+        }]
       }
       marker {
         set reach [marker_reach $edits $object $extra]
@@ -287,6 +296,15 @@ proc anahuac::verify::net_reach {edits nets} {
 
 # Nets of the worst path of an endpoint: its data path and both clock paths.
 proc anahuac::verify::endpoint_nets {scene check endpoint} {
+  return [lindex [worst_path_nets $scene $check $endpoint] 0]
+}
+
+# The worst path of an endpoint over every path group, as {nets data_nets clocks}.
+# nets holds the data path, both clock paths and the other input nets of each
+# stage, whose slew the stage's output takes when it is the worst. data_nets holds
+# the data path alone, where predicted costs apply. clocks names the clocks of a
+# port delay at either end, whose budget may come from a register's clock arrival.
+proc anahuac::verify::worst_path_nets {scene check endpoint} {
   set pin [sta::find_pin $endpoint]
   if {$pin eq "NULL"} {
     set pin [lindex [get_ports -quiet $endpoint] 0]
@@ -295,12 +313,118 @@ proc anahuac::verify::endpoint_nets {scene check endpoint} {
     return {}
   }
   set delay [expr {$check eq "setup" ? "max" : "min"}]
-  set ends [find_timing_paths -to $pin -scenes $scene -path_delay $delay -group_path_count 1 -endpoint_path_count 1]
-  set nets {}
-  foreach end $ends {
-    set nets [dict merge $nets [anahuac::select::path_nets $end]]
+  set worst ""
+  foreach end [find_timing_paths -to $pin -scenes $scene -path_delay $delay -group_path_count 1 -endpoint_path_count 1] {
+    if {$worst eq "" || [$end slack] < [$worst slack]} {
+      set worst $end
+    }
   }
-  return $nets
+  if {$worst eq ""} {
+    return {}
+  }
+  set nets [anahuac::select::path_nets $worst]
+
+  # DATA PATH
+  # The launch clock path ends at the first pin off a clock net.
+  set clock_nets [anahuac::session::clock_nets]
+  set data_nets {}
+  set stages {}
+  set pins [lreverse [[$worst path] pins]]
+  set first ""
+  foreach path_pin $pins {
+    set net [$path_pin net]
+    if {$net eq "NULL"} {
+      if {$first eq "" && [$path_pin is_top_level_port]} {
+        set first $path_pin
+      }
+      continue
+    }
+    set name [get_full_name $net]
+    if {$first eq "" && [dict exists $clock_nets $name]} {
+      continue
+    }
+    if {$first eq ""} {
+      set first $path_pin
+    }
+    dict set data_nets $name 1
+    if {![$path_pin is_top_level_port] && [$path_pin is_driver]} {
+      dict set stages [$path_pin instance] 1
+    }
+  }
+  foreach instance [dict keys $stages] {
+    set iterator [$instance pin_iterator]
+    while {[$iterator has_next]} {
+      set other [$iterator next]
+      set net [$other net]
+      if {$net ne "NULL" && [$other is_load] && ![dict exists $clock_nets [get_full_name $net]]} {
+        dict set nets [get_full_name $net] 1
+      }
+    }
+    $iterator finish
+  }
+
+  # PORT BUDGETS
+  set clocks {}
+  if {$first ne "" && [$first is_top_level_port]} {
+    lappend clocks [lindex [[$worst path] tag] 3]
+  }
+  if {[$pin is_top_level_port] && [$worst target_clk] ne "NULL"} {
+    lappend clocks [get_name [$worst target_clk]]
+  }
+  return [list $nets $data_nets [lsort -unique $clocks]]
+}
+
+# A port delay set at the mean clock arrival takes its time from the register
+# nearest that mean when the SDC is read, so an edit that changes the load of
+# any clock pin of the clock can move the budget, or pick another register.
+# Every edit with a pin on a clock net that the clock reaches is in reach.
+proc anahuac::verify::reference_reach {edits clocks} {
+  if {![llength $clocks] || ![array exists ::clock_arrival::chosen]} {
+    return {}
+  }
+  set referenced {}
+  foreach entry [array names ::clock_arrival::chosen] {
+    set clock [lindex [split $entry ,] 0]
+    if {$clock in $clocks} {
+      dict set referenced $clock 1
+    }
+  }
+  if {![dict size $referenced]} {
+    return {}
+  }
+  set clock_nets [anahuac::session::clock_nets]
+  set block [ord::get_db_block]
+  set result {}
+  dict for {name edit_nets} $edits {
+    set instance [$block findInst $name]
+    if {$instance eq "NULL"} {
+      continue
+    }
+    foreach iterm [$instance getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![dict exists $clock_nets [anahuac::session::plain [$net getName]]]} {
+        continue
+      }
+      set pin [sta::find_pin [anahuac::session::plain $name]/[[$iterm getMTerm] getName]]
+      if {$pin eq "NULL" || ![$pin is_load]} {
+        continue
+      }
+      set reached 0
+      set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+      while {[$paths has_next]} {
+        set tag [[$paths next] tag]
+        if {[string match {*(clock prop*} $tag] && [dict exists $referenced [lindex $tag 3]]} {
+          set reached 1
+        }
+      }
+      $paths finish
+      if {$reached} {
+        lappend result $name
+        break
+      }
+    }
+  }
+  return $result
 }
 
 proc anahuac::verify::endpoint_reach {edits scene check endpoint} {
