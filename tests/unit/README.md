@@ -37,3 +37,13 @@ Tests that only read a recovery of pipe share one, kept under `build/tests/share
 | batch_given_up | on floor, a batch of twelve chain swaps whose predicted costs are four times the measured ones takes r_a1/D under its target and needs two passes; confirm with a limit of one pass returns without error, gives up all twelve as no_slack, and leaves every master, every slack (our own timing) and every target as at the start; with r_b1/D asked for 5 ps more than it has, confirm stops with "no edit in reach" (default limit) or "still fall under their targets" (one pass), with or without the batch | the old ending of confirm: "confirm with a limit of one pass stops: edits still fail after 1 passes of giving up"; no check after the batch is given up: "no edit, one pass: confirm returns with r_b1/D under its target"; the batch not undone: "confirm with a limit of one pass stops: endpoints still fall under their targets once the whole batch is given up, such as r_a1/D in func_slow setup" |
 | batch_split | on floor, with r_a0/D held at 0 ps by a maximum delay so that both chains have room, propose costs each swap at a quarter of its measured loss and confirm at four times with one pass, so the first batch of 24 swaps does not settle; propose puts it back in its queue in halves (threshold lowered from 75 to 16 in a copy of select.tcl, since the case has too few candidates), selection.log gives the split, swaps of that batch are proposed, every candidate has one row and one outcome, and with the proposal every endpoint meets its target by our own timing | select.tcl before the split: "none of the 24 swaps of the batch that did not settle is proposed"; the halves dropped instead of queued: "candidates.tsv has no row for u_b0/swap of the first batch" |
 | batch_earlier_edits | on floor, an earlier batch that swaps ab5 to LVT at twenty times its measured cost, the costliest edit on r_a1/D's path, is confirmed and kept with r_a1/D's setup targets at both corners lowered by the swap's measured loss plus 1 ps; the other eleven chain swaps at four times their cost then take r_a1/D under; confirm with a limit of one pass returns, gives up exactly those eleven as no_slack, keeps ab5 as LVT and the only applied edit, and leaves every slack (our own timing) as the earlier batch left it within 1e-6 ps; with the default limit ab5 is kept as well | select.tcl before confirmation gave up only the batch's own edits: "confirm of the second batch gives up ab5 of the earlier batch: ab5 no_slack ab0 no_slack ..." (with that check and the count left out, "ab5 is BUFx2_ASAP7_75t_SL, it was BUFx2_ASAP7_75t_L", and with the master checks left out as well, "r_a1/D func_slow setup slack is 81.095856 ps, the earlier batch left 77.277077 ps") |
+| nearcrit_held_to | nearcrit.tsv lists exactly the near-critical endpoints of each banded scene with min(start slack, max(WNS less the band, 0)) for setup and min(start slack, 0) for hold, over three modes; a state that takes a near-critical endpoint under its held-to value but above its floor less the noise is not kept | feature absent: "the snapshot wrote no nearcrit.tsv"; with that part skipped, "state is accepted… failures.tsv does not name it" |
+| victim_windows_geometry | the window rule of one gcell and two routing levels over 2,352 offsets, and the tool's wire and guide gcells against our own reading on 32 nets | planted copies of victims.tcl: three-level reach, "90 cells wrong"; two-gcell reach, "174 cells wrong"; a via on its bottom level only, "misses {4 6 0}" |
+| dr18_window_screen | on the victim case, a resize whose net passes one gcell and two levels from a victim is left alone with victim_window; forced in with victim_screen 0 and the victim disturbed, the failure names it in reach and the back-out gives it up | feature absent: "the snapshot wrote no victims.tsv"; forced part: "does not count e_drv in reach (edits: )" |
+| dr19_named_net | with ANAHUAC_TEST_DRT1231 naming a pin whose net lies in a victim's window, the edit in the blocked pin's gcell is left alone with blocked_pin, the named net is in no route line and keeps its wire, and other edits are committed | feature absent: "the f_drv resize ends 'committed -'" |
+| dr20_start_fails | with a setup WNS of -4 ps and a -1.5 ps hold violation at the start, failing endpoints are held to their start slack, an endpoint at +1 ps to 0, edits elsewhere are committed, nothing is reverted, and no new violation appears by our own timing | feature absent: "the snapshot wrote no nearcrit.tsv" |
+| dr21_marker_identity | a start with one real router marker, where one removal clears it and another edit makes a new one of the same count, has the new marker backed out and the clearing removal kept | markers compared by count: "round1/failures.tsv has no marker failure that reaches bb3" |
+| judge_liberty_leakage | the judge's leakage_nw and its split equal a hand sum of the typical Liberty's state-independent groups (22.166486 nW) within 0.001 nW, OpenSTA's figure is listed, and a master stripped of its group or a truncated Liberty fails the judgement | the judge before the change: "the judge's leakage_nw is '11.3134' nW, the typical Liberty sums to 22.166486 nW" |
+| judge_electrical_pins | compare fails a result whose violating pins differ from the start's at equal counts, or moved to another corner; identical sets pass; a missing pin table exits 2 | compare before the change: "unknown option -start_pins" |
+| judge_frozen_bands | compare accepts the frozen band table and uses it, and refuses a table edited by 0.001 ps, one not listed in the checksum file, -bands without -frozen, and a table lacking any one of the eight banded bars | compare before the change: "unknown option -start_pins"; stand-in compares without each check: "edited", "not_listed", "lacks_setup_wns_func_slow" |
+| tool_liberty_leakage | the tool's start leakage and its split equal the Liberty sum over start.v within 0.001 nW, and every priced swap and resize gains its master's less its target's state-independent leakage | timing.tcl before the change: "the tool gives 861.0813 nW, the typical Liberty sums to 1097.5074 nW over 100 cells"; then with tie cells skipped as physical: "the tool gives 1097.5031 nW" |
