@@ -1,6 +1,9 @@
-# Hold cells of a recovery: every remove_hold candidate, its outcome, and for
-# each committed removal the fast-corner hold slack of the endpoints whose
-# hold paths pass through it, at the start, as predicted and as delivered.
+# Hold cells of a recovery and, for each one removed, the fast-corner hold
+# slack of the endpoints whose hold paths pass through it, at the start, as
+# predicted and as delivered. A hold cell is a removal candidate on a
+# hold-limited path in the start: its worst fast hold slack through the cell
+# is under 50 ps and under a tenth of its worst slow setup slack. The tool's
+# own move name remove_hold marks only removals that the hold room binds.
 #
 #   HOLD_CONFIG=blocks/core/anahuac.cfg HOLD_RUN=build/run/core/recover \
 #   HOLD_RESULT=build/run/core/recover/round1/backout1 HOLD_OUT=runs/core/X/hold \
@@ -32,12 +35,12 @@ set cfg [anahuac::config::read $::env(HOLD_CONFIG)]
 set hold_cells {}
 foreach row [anahuac::timing::read_tsv $run/report.tsv {instance move from to gain_nw cost_ps outcome round detail}] {
   lassign $row instance move from to gain cost outcome round detail
-  if {$move eq "remove_hold"} {
-    dict set hold_cells $instance [list $from $outcome $round $detail]
+  if {$move in {remove remove_hold} && $detail ne "clock_network"} {
+    dict set removals $instance [list $from $outcome $round $detail $move]
   }
 }
-if {![dict size $hold_cells]} {
-  fail "$run/report.tsv has no remove_hold candidate"
+if {![info exists removals]} {
+  fail "$run/report.tsv has no removal candidate"
 }
 
 # PREDICTED COSTS
@@ -54,7 +57,7 @@ foreach file [lsort [glob -nocomplain $run/round*/candidates.tsv]] {
   }
   while {[gets $channel line] >= 0} {
     set fields [split $line \t]
-    if {[lindex $fields $move_column] ne "remove_hold"} {
+    if {[lindex $fields $move_column] ni {remove remove_hold}} {
       continue
     }
     foreach item [split [lindex $fields $predicted_column] ,] {
@@ -97,20 +100,21 @@ foreach corner {slow typical fast} {
 }
 anahuac::session::load $cfg $run/snapshot/state.odb $spefs -check_wiring_id 1
 set fast_scenes {}
+set slow_scenes {}
 foreach entry [anahuac::session::scenes] {
   if {[lindex $entry 2] eq "fast"} {
     lappend fast_scenes [lindex $entry 0]
+  } elseif {[lindex $entry 2] eq "slow"} {
+    lappend slow_scenes [lindex $entry 0]
   }
 }
-file mkdir $::env(HOLD_OUT)
-set channel [open $::env(HOLD_OUT)/hold_cells.tsv w]
-puts $channel [join {instance master outcome round scene endpoint start_ps predicted_ps delivered_ps} \t]
-set errors {}
-dict for {instance entry} $hold_cells {
-  lassign $entry master outcome round detail
+# HOLD CELLS BY TIMING
+# Path ends go stale at the timer's next search, so each is read at once.
+set hold_cells {}
+dict for {instance entry} $removals {
   set cell [sta::find_instance $instance]
   if {$cell eq "NULL" || $cell eq ""} {
-    fail "hold cell $instance is not in the start"
+    fail "removal candidate $instance is not in the start"
   }
   set output ""
   foreach pin [get_pins -of_objects $cell] {
@@ -119,7 +123,28 @@ dict for {instance entry} $hold_cells {
     }
   }
   if {$output eq ""} {
-    fail "hold cell $instance has no output pin"
+    continue
+  }
+  set ends [find_timing_paths -through $output -scenes $fast_scenes -path_delay min -group_path_count 1 -endpoint_path_count 1]
+  set hold [expr {[llength $ends] ? [anahuac::timing::ps [[lindex $ends 0] slack]] : ""}]
+  set ends [find_timing_paths -through $output -scenes $slow_scenes -path_delay max -group_path_count 1 -endpoint_path_count 1]
+  set setup [expr {[llength $ends] ? [anahuac::timing::ps [[lindex $ends 0] slack]] : ""}]
+  if {$hold ne "" && $setup ne "" && $hold < 50.0 && 10.0 * $hold < $setup} {
+    dict set hold_cells $instance [linsert [dict get $removals $instance] end $output]
+  }
+}
+if {![dict size $hold_cells]} {
+  fail "no removal candidate lies on a hold-limited path"
+}
+file mkdir $::env(HOLD_OUT)
+set channel [open $::env(HOLD_OUT)/hold_cells.tsv w]
+puts $channel [join {instance master move outcome round scene endpoint start_ps predicted_ps delivered_ps} \t]
+set errors {}
+dict for {instance entry} $hold_cells {
+  lassign $entry master outcome round detail move output
+  if {$outcome ne "committed"} {
+    puts $channel [join [list $instance $master $move $outcome $round - - - - -] \t]
+    continue
   }
   foreach scene $fast_scenes {
     set ends [find_timing_paths -through $output -scenes $scene -path_delay min \
@@ -143,7 +168,7 @@ dict for {instance entry} $hold_cells {
           lappend errors [expr {$delivered_slack - $predicted_slack}]
         }
       }
-      puts $channel [join [list $instance $master $outcome $round $scene $endpoint $start_slack $predicted_slack $delivered_slack] \t]
+      puts $channel [join [list $instance $master $move $outcome $round $scene $endpoint $start_slack $predicted_slack $delivered_slack] \t]
     }
   }
 }
@@ -152,12 +177,12 @@ close $channel
 # SUMMARY
 set counts {}
 dict for {instance entry} $hold_cells {
-  lassign $entry master outcome round detail
+  lassign $entry master outcome round detail move
   set key [expr {$outcome eq "left_alone" ? "left_alone $detail" : $outcome}]
   dict incr counts $key
 }
 set channel [open $::env(HOLD_OUT)/summary.txt w]
-puts $channel "hold cells found by timing: [dict size $hold_cells]"
+puts $channel "removal candidates: [dict size $removals], hold cells found by timing among them: [dict size $hold_cells]"
 dict for {key count} $counts {
   puts $channel "  $key: $count"
 }
