@@ -40,15 +40,29 @@ spread.tcl gave a worst endpoint spread of 1.63 ps for setup and 1.00 ps for hol
 
 ## Result
 
-The recovery kept nothing, and the leakage bar fails (27 of 28 bars pass). Round 1 proposed 279 edits (263 swaps, 11 hold-cell removals, 3 buffer removals, 2 downsizes). After its reroute the debug slow endpoint bus_data[10]/D, the bus_ready input path that sets the debug WNS, read 495.762 ps against its limit of 496.455 ps. No edit is on that path. The 14 edits in reach are swaps of the FIFO's storage flops, whose outputs enter the same read-mux gates as the path. The one back-out pass gave up one of them and the round was reverted. The closing swap round failed on the same endpoint by 0.062 ps (496.393 ps) with no rerouted wire, and was reverted as well. We take this to be the timer's slew merging: a slower storage flop slows the slew at the shared gate's output, which the bus_ready path then inherits. With a band of 0 no such change is allowed. The e2e/ci row of tests/pending carries this failure.
+### First runs (working tree on e22a7cf)
+
+The recovery kept nothing, and the leakage bar failed (27 of 28 bars). Round 1 proposed 279 edits (263 swaps, 11 hold-cell removals, 3 buffer removals, 2 downsizes). After its reroute the debug slow endpoint bus_data[10]/D, the bus_ready input path that sets the debug WNS, read 495.762 ps against its limit of 496.455 ps. No edit was on that path, and the 14 edits in reach were swaps of the FIFO's storage flops. The one back-out pass gave up one of them and the round was reverted. The closing swap round failed on the same endpoint by 0.062 ps with no rerouted wire, and was reverted as well. The cause was traced afterwards (slew_cause.md): the swaps moved the register that the bus_ready input budget takes its clock arrival from, and the reroute's removal loaded a gate on the path. The reach and back-out were fixed at ff1f142.
+
+### With the victim screen (3c0ed08)
+
+`make ci-e2e` from the checkout at 3c0ed08, with the flow's start rebuilt:
+
+| bar | start | result | band | verdict |
+|---|---|---|---|---|
+| standard-cell leakage at typical, Liberty (nW) | 10,949.3 | 8,670.9 (-20.8%) | | pass (limit 8,759.4) |
+| func setup WNS, slow (ps) | 69.450 | 69.458 | 0 | pass |
+| debug setup WNS, slow (ps) | 496.455 | 496.615 | 0 | pass |
+| setup TNS, hold violations and hold TNS, both modes | 0 | 0 | 0 | pass |
+| new slew, capacitance or fanout pins, every mode and corner | | 0 | | pass |
+
+All 28 bars pass (bars.tsv). Round 1 kept 276 edits (264 swaps, 11 hold-cell removals, 1 buffer removal) with no back-out pass, and the closing round 3 swaps. The noise run again only raised the WNS figures, so every band was 0 (the band table is spread.tcl's bands.tsv, frozen with its checksum before the recovery and read by both the tool and compare). The pass owes something to luck: bus_data[10]/D gained 0.16 ps, because its budget's reference register changed again.
 
 ## Bar check on a bad input
 
-tests/e2e/slow_path.sh (`make ci-slow-path`) takes the chain's result, swaps the cell with the largest stage delay on the path to the judge's worst func setup endpoint to the next slower Vt (_3712_, OA211x2 SLVT to LVT, 37.1 ps stage), judges it and compares. compare.tcl rejected it:
+tests/e2e/slow_path.sh (`make ci-slow-path`) takes the chain's result, swaps the cell with the largest stage delay on the path to the judge's worst func setup endpoint to the next slower Vt (_3712_, OA211x2 SLVT to LVT), judges it and compares with the frozen bands. compare.tcl rejected it (bars_slow_path.tsv, at 3c0ed08):
 
-    compare: fails setup_wns func slow 69.4496 62.2805 0.0000 69.4496 fail
-
-The leakage bar failed there too, since the result it started from is the start.
+    compare: fails setup_wns func slow 69.4496 62.2891 0.0000 69.4496 fail
 
 ## Sign-off on the start
 
