@@ -51,4 +51,8 @@ noise-core: start-core
 	$(MAKE) judge CONFIG=signoff/core.toml DB=$(CORE_RUN)/noise/result/result.odb OUT=$(CORE_RUN)/judge-noise MODES="$(CORE_MODES)"
 	$(MAKE) compare START=$(CORE_RUN)/judge-start RESULT=$(CORE_RUN)/judge-noise $(CORE_BANDS) OUT=$(CORE_RUN)/bars-noise
 
-release-core: judge-start-core recover-core replay-core
+# From a clean clone: the stock flow checked against runs/core/frozen.sha256, the
+# judged start, the recovery, replay, the judged result and its bars, the no-edit
+# reroute of its nets, and DRC on both, each step timed (build/release/core).
+release-core:
+	scripts/release_core.sh

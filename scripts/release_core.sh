@@ -1,0 +1,78 @@
+#!/usr/bin/env bash
+# Usage: scripts/release_core.sh   (make release-core)
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+out=build/release/core
+modes="func blocks/core/sdc/func.sdc debug blocks/core/sdc/debug.sdc"
+bands="BANDS=runs/core/noise/bands.tsv FROZEN=runs/core/noise/bands.sha256"
+mkdir -p $out
+printf 'step\tseconds\tstatus\n' > $out/times.tsv
+failed=0
+
+# Each step is timed into times.tsv. A step whose output the later ones need
+# stops the run; a failed bar or check is recorded and the run goes on.
+step() {
+    local kind=$1 name=$2
+    shift 2
+    local begin=$(date +%s)
+    "$@" > $out/$name.log 2>&1
+    local status=$?
+    printf '%s\t%d\t%d\n' $name $(( $(date +%s) - begin )) $status >> $out/times.tsv
+    echo "release: $name exit $status after $(( $(date +%s) - begin )) s"
+    if [ $status -ne 0 ]; then
+        failed=1
+        if [ $kind = needed ]; then
+            tail -n 20 $out/$name.log
+            exit 1
+        fi
+    fi
+}
+
+# START
+step needed freeze scripts/freeze.sh core --check
+step needed flow make --no-print-directory start-core
+step checked judge_start make --no-print-directory judge CONFIG=signoff/core.toml DB=build/start/core/start.odb \
+    OUT=$out/judge-start MODES="$modes"
+test -s $out/judge-start/figures.tsv || { echo "release: the start was not judged"; exit 1; }
+
+# RECOVERY AND REPLAY
+rm -rf $out/recover $out/replay $out/noise
+step needed recover bin/anahuac-pwr recover -config blocks/core/anahuac.cfg -out $out/recover
+step checked replay bin/anahuac-pwr replay -config blocks/core/anahuac.cfg -changes $out/recover/changes.txt -out $out/replay
+step checked same_layout tests/e2e/same_layout.sh $out/recover/result/result.odb $out/replay/result/result.odb $out/replay-compare
+
+# JUDGEMENT
+step checked judge_result make --no-print-directory judge CONFIG=signoff/core.toml DB=$out/recover/result/result.odb \
+    OUT=$out/judge-result MODES="$modes"
+step checked bars make --no-print-directory compare START=$out/judge-start RESULT=$out/judge-result $bands OUT=$out/bars
+step checked logic signoff run signoff/core.toml --only frozen,equiv -D odb=$out/recover/result/result.odb \
+    --out $out/signoff-logic
+
+# NO-EDIT REROUTE OF THE RESULT'S NETS
+tclsh <<TCL > $out/result_nets.txt
+set channel [open $out/recover/changes.txt]
+foreach line [split [read \$channel] \n] {
+    if {[lindex \$line 0] in {route route_retry}} {
+        foreach net [lindex \$line 1] { puts [list \$net] }
+    }
+}
+TCL
+sort -u -o $out/result_nets.txt $out/result_nets.txt
+if [ -s $out/result_nets.txt ]; then
+    step checked noise bin/anahuac-pwr recover -config blocks/core/anahuac.cfg -no_edits -nets $out/result_nets.txt -out $out/noise
+    step checked judge_noise make --no-print-directory judge CONFIG=signoff/core.toml DB=$out/noise/result/result.odb \
+        OUT=$out/judge-noise MODES="$modes"
+    step checked bars_noise make --no-print-directory compare START=$out/judge-start RESULT=$out/judge-noise $bands \
+        OUT=$out/bars-noise
+else
+    echo "release: the result has no route line, so no net of it was rerouted"
+fi
+
+# DRC
+step checked drc_start make --no-print-directory drc DB=build/start/core/start.odb OUT=$out/drc-start
+step checked drc_result make --no-print-directory drc DB=$out/recover/result/result.odb OUT=$out/drc-result
+step checked drc_compare make --no-print-directory drc-compare START=$out/drc-start RESULT=$out/drc-result
+
+column -t $out/times.tsv
+exit $failed
