@@ -8,6 +8,7 @@ SHELL := /bin/bash
 -include blocks/core/flow.mk
 -include blocks/core/bench.mk
 -include scripts/judge/judge.mk
+-include scripts/gds/gds.mk
 
 # CI ENTRY
 test:

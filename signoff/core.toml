@@ -6,11 +6,12 @@ cells = 45000
 work = "build/flow/core/results/asap7/core/base"
 odb = "build/flow/core/results/asap7/core/base/6_final.odb"
 start = "build/start/core/start.odb"
+gds = "$work/6_final.gds"
 
 [files]
 synth = "$work/1_2_yosys.v"
 odb = "$odb"
-gds = "$work/6_final.gds"
+gds = "$gds"
 
 [[mode]]
 name = "func"
