@@ -10,6 +10,7 @@ SHELL := /bin/bash
 -include blocks/ci/flow.mk
 -include blocks/ci/bench.mk
 -include scripts/judge/judge.mk
+-include scripts/gds/gds.mk
 
 # CI ENTRY
 test:
