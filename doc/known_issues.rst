@@ -12,32 +12,16 @@ Not met or not run yet
 
    * - item
      - state and reason
-   * - Leakage bar on the core with reroutes
-     - The core meets every judged bar by swaps alone (runs/core/recovery3: leakage -23.3%, all 28 bars, 18.8 minutes). The first recovery, which rerouted, reached -35.6% but missed the slow setup WNS band in both modes: func by 0.024 ps (85.687 to 85.277 ps against 0.386 ps) and debug by 0.607 ps (334.944 to 334.330 ps against 0.007 ps), before the tool checked bands or ran with measured guards (runs/core/recovery1).
-   * - DRC deck on the results
-     - Not run. The tool writes a database, a DEF and a netlist but no GDS, so sign-off's drc check (the kit's deck on the layout) has not run on any recovery's result. Sign-off's routing check, which checks the technology LEF's rules, passes on all three.
-   * - Reroute rounds on the core
-     - In the second recovery (runs/core/recovery2) both reroute rounds were reverted: the debug mode's worst path, a 1.2 ns crossing from clk_bus, lost 0.79 ps against a band of 0.007 ps, while no edit was on its nets and none of them was rerouted. Its loads grew by up to 0.09 fF, which points to coupling to rerouted neighbours. The tool has no reach for such a failure and reverts the round, and the next round proposed nearly the same edits. The core is therefore recovered by swaps alone (max_reroute_rounds 0), so resizes, buffer removals and hold-cell removals bring nothing on it. Keeping reroutes away from the wires beside tight paths, or counting rerouted neighbours in the reach, would let them back.
-   * - Thin WNS bands
-     - The bands come from two no-edit reroutes (runs/core/noise). A figure's band is its worst move over those two samples, so the debug WNS band is 0.007 ps and the func one 0.386 ps, while single endpoints moved by up to 11.7 ps in the same runs. A reroute that moves the worst endpoint the other way than both samples did fails the bar, edits or not; the tool then backs out the edits in reach, and with none in reach reverts the round.
+   * - Release run from a clean clone
+     - Not finished. ``make release-core`` (scripts/release_core.sh) chains the freeze check, the stock flow, the judged start, the recovery, replay, the judged result and its bars, the no-edit reroute of its nets and DRC on both. Only its first two steps have run from a clean clone (runs/core/release): the freeze check passed and the stock flow rebuilt the start with the same netlist, placement and wires in 52 minutes. The recovery and the steps after it were run on the same start from a working checkout (runs/core/recovery4), not from the clone.
+   * - DRC of rerouted results, place by place
+     - Sign-off's drc check passes on the start and on every result it was run on (runs/core/drc). The kit's deck swept over the whole die finds the start's 37,762 markers, nearly all in cell-level rules that sign-off does not judge. Recovery 3 (swaps alone) has exactly the start's markers. Recovery 1 and a no-edit reroute of the start have new markers in stock wire rules (M4.S.5, M5.S.5, V5.M6.AUX.2) that the detailed router does not see and sign-off does not judge, so ``make drc-compare`` fails every rerouted result, edits or not, until those rules get a band of their own.
    * - Full core below its planned size
      - core_top synthesizes to 30,011 cells and ends at 32,048 standard cells after the flow, against the 45,000 planned. The RTL was neither padded nor cut.
-   * - Runtime of 180 minutes on the core
-     - Met in every full-size run: 79.6 minutes for two clean rounds and the closing round (runs/core/recovery1), 66.5 minutes with two reverted rounds (recovery2) and 18.8 minutes by swaps alone (recovery3), on a machine shared with other runs. No back-out pass or DRT-1231 retry has run at full size, so those lines of the budget are still estimates.
-   * - Memory of full-size stages
-     - Extracting the full core takes about 19 GB and an ECO's marker count about 26 GB (drt::check_drc over the block). Two such stages side by side on the 47 GB machine were killed by the kernel (the first two attempts of the random noise run). The tool has no memory check; full-size runs are started so that their heavy stages do not overlap.
-   * - Large batches in selection
-     - Selection confirms edits in batches of up to about 1,000 in the timer and gives up edits in reach of each failing endpoint, pass by pass. On the full core with the measured guards a loose batch of 914 edits did not settle in 40 passes. Such a batch stopped the recovery until 53abced, was given up whole until 89ff4dc, and is now split in halves.
-   * - Endpoint still failing after a batch is given up
-     - In the first swap-only run on the core, once a batch was given up whole, pipeline.g_multiplier.multiplier.high_stage[41]/D still fell under its target in func at the slow corner, though the state before that batch had met every target. The cause was not found. Since d55fa90 the edits of earlier batches on such an endpoint's path or in its fanin are given up too before the stage fails.
-   * - End-to-end test unstable
-     - The reduced core's configuration carries no bands, since the test measures its noise only after the recovery (a no-edit reroute of the result's nets), so the tool holds the WNS only to the floors less the default noise allowance. On a fresh build this missed the func slow WNS band by 0.11 ps (runs/core_small). The test stays in tests/pending as unstable until the reduced core gets noise runs of its own before recovery.
-   * - Time-box derivation
-     - Rederived from the measured stage times (specification, Driver and time box). The back-out pass and retry lines rest on the ECO time of a round, since none has run at full size.
-   * - Reduced core size
-     - core_small synthesizes to 15,249 cells against the planned 5,000, so sign-off's size check fails on it and CI's end-to-end test takes over an hour, not 20 minutes. It is the same RTL with one I-cache way, no D-cache ways, 16 registers and the iterative multiplier; its pipeline and CSRs alone come to about 9,400 generic cells.
-   * - CI time
-     - The end-to-end test on the reduced core (flow of 38 minutes on 4 cores, recovery with one reroute round, noise run, three judgements) dominates CI at about an hour and a half, over the 20-minute aim.
+   * - Hold-cell removal on the core
+     - The release recovery removed 5 of the 88 hold buffers that the stock flow left, and 249 removal candidates lie on hold-limited paths (runs/core/recovery4). Most of the rest sit in front of RAM pins (memory_guard, macro_pin) or near victims. The tool's own move name ``remove_hold`` marks only removals whose chain's hold cost exceeds the room, so the five appear as ``remove`` in report.tsv.
+   * - Reduced core size and its end-to-end test
+     - core_small synthesizes to 15,249 cells against the planned 5,000. Its end-to-end test left CI for ``make e2e-core-small``, which now runs a noise run before the recovery so that its configuration carries bands. It has not been run since, so its row stays in tests/pending.
    * - L2 slice and the core after a netlist drop
      - Second release. Not started.
 
@@ -50,23 +34,41 @@ Weaknesses
 
    * - item
      - reason
-   * - Leakage reads about half of Liberty's figure
-     - OpenSTA treats the ASAP7 leakage conditions, which name the output pin, as independent of the input, so BUFx2_ASAP7_75t_SL reads 6.81 nW where its Liberty entry is 13.6 nW. The tool and the judge both use OpenSTA, so the ratio that the bar judges is unaffected, but absolute figures do not match the specification's Budgets.
-   * - Leakage of logic that no port reaches
-     - OpenSTA propagates activity from the input ports, so a register loop, or the logic behind a macro's outputs, keeps a duty of zero and reads as if every pin were low. An inverter there reads no leakage at all. When the tool measures a gain it reads such a cell with every pin at a duty of one half, as a cell driven from a port reads, but its own figures and the judge's keep OpenSTA's reading. On the full-size start 527 of the 30,558 standard cells sit in such logic (the inverters on the caches' read data among them), with 859 nW of the 77,930 nW total, and 68 of them (INVx1_ASAP7_75t_R) read zero. An edit there saves leakage that the judged figure does not show, or shows at another value.
-   * - Electrical violations are judged by count
-     - The judge compares counts for each corner, so a violation fixed on one pin and a new one on another would pass. The tool itself compares pin by pin.
+   * - Thin WNS bands
+     - The bands come from two no-edit reroutes (runs/core/noise): 0.3858 ps for func WNS and 0.0073 ps for debug, while single endpoints moved by up to 11.7 ps in the same runs. The victim screen keeps reroutes away from the near-critical paths, which held both bands in the release recovery, but a reroute that moves a near-critical path by other means (the router's repairs, the clock tree) still fails the bar.
+   * - Nets that the router moves without an edit
+     - The traces of the first two recoveries (runs/core/trace) found 44 and 21 nets rewired by detailed routing with no edit on them, among them the core clock's root net (2.11 to about 2.6 um of wire) and clock leaves. A route line understates what a round rewired, and a noise run of the route line's nets misses these nets. Clock nets are not victims, since a window around the clock network would cover most of the block.
+   * - Windows cover many removals
+     - On the core the widened windows keep out 39% of the removals that had room (810 of 2,088 in a dry run) and every flop downsize, since a flop's resize reroutes its clock leaf. No hold endpoint is near-critical at the core's hold noise of 10 ps.
+   * - Port budgets that follow a register's clock
+     - An input or output budget set with sign-off's ``at_mean_arrival`` takes its reference register at each read of the SDC. Swaps that load the clock tree can move that choice, which shifts every path from the port with no edit on it (runs/ci/slew_cause.md). Selection cannot see it in the session; verify puts the clock's edited registers in reach, and gives up every uncosted edit in reach at once.
+   * - Back-out shortfall without the reserve
+     - The back-out gives up edits until their predicted costs cover the shortfall, without the reroute reserve that the specification adds.
+   * - Held-to values at the femtosecond
+     - Start slacks are written to 1 fs, and held-to and band checks allow half of that. The 1,865 endpoints at single-view cells get a target equal to their start slack in selection, where incremental timing strays from a full update by up to about 1 fs.
+   * - One set of extraction rules
+     - The platform ships one OpenRCX rules file, so the tool's slow, typical and fast SPEFs are identical, and so are sign-off's; the corners differ in Liberty alone.
+   * - OpenSTA's leakage reading
+     - The judged figure and the tool's gains are Liberty sums. OpenSTA's report_power, listed beside them, reads 0.896 of the Liberty figure on the core start (0.92 in SLVT, 0.79 in LVT, 0.95 in RVT) and gives logic that no port reaches a duty of zero. The tool's and the judge's cell counts differ by about 1,490 cells, which was not looked into; their leakage agrees within 2 nW.
+   * - Memory of full-size stages
+     - Extracting the full core takes about 19 GB and an ECO's marker count about 26 GB (drt::check_drc over the block). Two such stages side by side on the 47 GB machine were killed by the kernel. The tool has no memory check; full-size runs are started so that their heavy stages do not overlap.
    * - Unconfirmed router markers
-     - New markers are confirmed one by one with a box check (about 7 s each). Above 40 new markers all are kept unconfirmed, which can cause needless back-outs.
+     - New markers are confirmed one by one with a box check (about 7 s each). Above 40 new markers all are kept unconfirmed, which can cause needless back-outs. A shape changed after detailed routing in the same process is not seen by drt::check_drc, which keeps its own copy of the design.
    * - Fill after a swap-only round
      - Fill beside a swapped cell keeps its old Vt flavour. check_placement passes and the kit has no implant rule in its deck, so this is not checked.
    * - DRT-1231 retry
-     - Never seen in a real run. The path was exercised only by injecting the error through a test hook.
+     - Never seen in a real run. The retry and its screen were exercised only through the test hook ANAHUAC_TEST_DRT1231, which also acts in replay.
    * - Chained removals
      - A chain of removals proposed against a stale input net fails its change-list condition and stops the run (exit 2), from the last committed checkpoint.
+   * - Code and specification apart
+     - Replay exits 1, not 2, when a line's condition fails, as the tests expect. A stage failure writes no error.txt at the top of the run folder. There is no check of its own for a signal net with two or more pins and no wire. The ``macro`` reason never appears, because macros are skipped before selection. failures.tsv has no check column.
+   * - Tests that stand in for the router
+     - dr18_window_screen, dr21_marker_identity and nearcrit_held_to run the tool under a stand-in openroad that hooks detailed_route to make a state that the router would not give on demand. dr21_marker_identity writes the new marker line itself, since drt::check_drc does not see a shape added after routing.
    * - Listed test misses
-     - tests/pending lists only the end-to-end test, as unstable. Every planted fault that is not marked equivalent is caught. make test passes only while every failure is listed there.
+     - tests/pending lists only the reduced core's end-to-end test, which make test does not run. Every planted fault that is not marked equivalent is caught. make test passes only while every failure is listed there.
    * - Weak planted faults
-     - F1 in tests/faults/faults.tsv is equivalent. It makes the 2% drive resistance step of a resize target non-strict, and no two masters of one class in the kit's Liberty sit exactly 2% apart, so F6 was drawn in its place. F3 is caught only through the swap costs that it inflates. Its other half, an output net above 16 loads, is reached by no case, because no candidate on the cases drives that many. Both settings faults are caught only by the freeze checksums, since sign-off does not read those files.
+     - F1 in tests/faults/faults.tsv is equivalent. It makes the 2% drive resistance step of a resize target non-strict, and no two masters of one class in the kit's Liberty sit exactly 2% apart, so F6 was drawn in its place. F3 is caught only through the swap costs that it inflates. Both settings faults are caught only by the freeze checksums, since sign-off does not read those files.
    * - sta crash on fanout counts
      - sta::max_fanout_violation_count crashes in this build, so the judge counts fanout violations from the report text.
+   * - Judge details
+     - compare.tcl resolves the band table's path from the working folder, as sha256sum -c does, so it runs from the repository root. The Liberty leakage reads the original Liberty files, not sign-off's mended copies. judge-figures does not read sign-off's verdict again. The start column of the new-pin bars is always 0.

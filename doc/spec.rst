@@ -329,6 +329,8 @@ The driver keeps a clock from the start of the command, and it starts work only 
 
 On the core the round bounds follow from this clock and the times that the first full-size recovery measured (runs/core/recovery1): check and snapshot 5 minutes, a propose 13, an ECO 17 and a verify 2, so a round takes 32 minutes and a back-out pass 19; the closing round with its verify and the finish take 11. ``round_budget_min`` of 90 covers a round with two passes and a DRT-1231 retry (32 + 38 + 17 = 87). Round 1 with two passes ends by minute 75, so round 2 can start. Two clean rounds end by minute 69, so the clock alone would let a third start; ``max_reroute_rounds`` of 2 stops there. With two passes in each round and no retry the recovery ends by 5 + 2 × 70 + 11 = 156 minutes. Retries and slower passes are absorbed by the clock: a pass that would end after minute 165 is not started, so the closing round starts by minute 165 and the latest end is about 176 minutes.
 
+The release recovery of the core (runs/core/recovery4) took 42.9 minutes: two clean rounds of about 19 and 15 minutes, each with one stop of the guide check that cost 8 seconds before the ECO ran again, and a closing round of 5 minutes. The victim screen leaves fewer resizes and removals to route, so the ECO took 10 minutes instead of 17.
+
 The clock only decides when work starts. A stage that overruns its budget is stopped by ``stage_timeout_min``, which is set at 60 minutes to cover the longest stage, an ECO of 17 minutes with its retry, with room for a slower machine.
 
 Change list
