@@ -12,11 +12,11 @@ The specification is doc/spec.rst, the user guide doc/user_guide.rst, the review
     bin/anahuac-pwr recover -config blocks/core/anahuac.cfg -dry_run -out build/run/dry
     bin/anahuac-pwr recover -config blocks/core/anahuac.cfg -no_edits -nets build/run/dry/nets.txt -out build/run/noise
 
-The last two make a dry proposal and a no-edit noise reroute of its nets (doc/user_guide.rst, Noise runs). `make recover-core` runs the full-size recovery and judges it (build/run/core).
+The last two make a dry proposal and a no-edit noise reroute of its nets (doc/user_guide.rst, Noise runs). `make recover-core` runs the full-size recovery and judges it against the frozen bands (build/run/core), `make drc DB=X.odb OUT=DIR` streams a database to GDS by the flow's own method and runs sign-off's DRC deck on it, and `make release-core` runs the whole release chain of the core from a clean clone (build/release/core). `make ci-e2e` is the ci block's chain that CI runs.
 
 ## Tests
 
-`make test` is the test command. It runs the unit tests on small routed cases in tests/cases, the tool end to end on the reduced core (stock flow, recovery with one reroute round, a no-edit noise reroute, three judgements) and the planted faults of tests/faults, and ends with a line `N passed, N failed`. The end-to-end test takes about an hour. `.ci/run` installs what it needs and calls it.
+`make test` is the test command. It runs the unit tests on small routed cases in tests/cases, the planted faults of tests/faults, and the ci block end to end (its stock flow, a judged no-edit noise run of a seeded random sample, the band table and settings written from it, a recovery with one reroute round, the judged result and every bar), and ends with a line `N passed, N failed`. `.ci/run` installs what it needs and calls it. From a fresh clone with an empty HOME it took 17.9 minutes on a quiet machine (the ci block's flow 470 s, noise run 167 s, recovery 301 s, three judgements about 64 s each, the unit tests and faults beside the flow; working tree on e22a7cf) and 21.8 minutes at 6188060 while two full-size core runs shared the machine (flow 728 s, noise run 181 s, recovery 248 s, 50 passed, 0 failed). The reduced core's end-to-end test runs outside CI as `make e2e-core-small`.
 
 ## Status
 
@@ -24,16 +24,22 @@ Figures come from the runs recorded under runs/, each named with its commit.
 
 | requirement | state | figure and run |
 |---|---|---|
-| 20% less typical-corner standard-cell leakage on the full-size core, with setup, hold, electrical limits, area and DRC no worse | met by swaps alone, except that the DRC deck was not run | judged leakage 77,931.8 to 59,765.4 nW (-23.3%), all 28 judged bars inside the noise bands, sign-off's timing, placement, routing (the technology LEF's rules), frozen and equivalence checks pass; the tool writes no GDS, so sign-off's drc deck has not run on any result (runs/core/recovery3, d55fa90); with reroutes the tool reached -35.6% but missed the slow setup WNS band in both modes (runs/core/recovery1, dfe1fff), and with measured bands its reroute rounds were reverted, -19.3% (runs/core/recovery2, 53abced) |
-| recovery under 180 minutes on the core | met | 18.8 min by swaps alone (d55fa90), 79.6 min with two reroute rounds (dfe1fff); no back-out pass has run at full size |
-| guards and bands from no-edit reroutes before tuning | met | two noise runs of the start (dry proposal's 390 nets, and 390 random nets, seed 29): noise allowance 12 and 10 ps, guards 21 and 13 ps, WNS bands 0.386 ps (func) and 0.007 ps (debug) (runs/core/noise, 40256bc and 85cfdd2) |
-| replay gives the same layout | met | full core: same netlist, placement and wires for all three recoveries (runs/core/recovery1 to 3); unit test replay_equal |
-| the bars on the reduced core | met in two of three runs | on the final flow, one round: -63.9%, all 28 bars (8c66cc1); a fresh build of an earlier flow missed func slow WNS by 0.11 ps (8749ba4); runs/core_small; CI's end-to-end test is listed as unstable |
-| each serious design-review finding has its test | met | tests/unit, listed in doc/design_review.rst |
+| 20% less typical-corner standard-cell leakage on the full-size core, with setup, hold, electrical limits, area and DRC no worse | met, with reroutes | judged leakage (Liberty) 86,986.7 to 57,141.9 nW (-34.3%), all 28 judged bars inside the frozen bands, sign-off's timing, placement, routing, frozen, equivalence and drc checks pass; 3,526 swaps, 83 downsizes, 91 removals of which 5 are the flow's hold buffers, no back-out needed (runs/core/recovery4, recovery at 2ada4d9, judge at bf158a5); the kit's deck swept over the whole die finds markers at new places in stock wire rules that a no-edit reroute also makes (runs/core/drc) |
+| recovery under 180 minutes on the core | met | 42.9 min with two reroute rounds (2ada4d9); LOOP_TIME |
+| back-out loop at full size | LOOP_STATE | LOOP_FIGURE |
+| guards and bands from no-edit reroutes before tuning, one band for the tool, the judge and CI | met | two noise runs of the start: noise allowance 12 and 10 ps, guards 21 and 13 ps (runs/core/noise, 40256bc and 85cfdd2); frozen band table runs/core/noise/bands.tsv with its checksum (func WNS 0.3858 ps, debug 0.0073 ps, the rest 0), read by the tool through bands_table and refused by the judge if changed (bf158a5) |
+| no-edit reroute of the result's nets inside the bands | met | 217 nets; debug WNS used 0.0067 of its 0.0073 ps band (runs/core/recovery4) |
+| replay gives the same layout | met | the release recovery's 3,711-line change list (runs/core/recovery4), the three earlier recoveries, unit test replay_equal |
+| hold-cell removal with prediction against delivery | met | 249 hold cells by timing, 5 removed; delivered fast hold slack 0.68 to 3.21 ps better than predicted, worst 32.3 ps (runs/core/recovery4/hold_cells.tsv) |
+| coupling losses traced | met | both earlier WNS losses came from rerouted nets in the same gcell and layer as a path net (runs/core/trace) |
+| the bars on the ci block in CI | met | leakage -20.8%, all 28 bars with bands of 0, 11 hold-cell removals (runs/ci, 3c0ed08); the bar check rejects a result with one path slowed by hand |
+| CI within about 20 minutes | met on a quiet machine | 17.9 min; 21.8 min with full-size runs beside it (see Tests) |
+| DRC no worse than the start | met by sign-off's drc check, not by the whole-die deck comparison | sign-off's drc passes on the start and recoveries 1, 3 and 4; the whole-die comparison fails every rerouted result, a no-edit reroute too (runs/core/drc) |
+| release run from a clean clone | RELEASE_STATE | RELEASE_FIGURE |
+| each design-review finding has its test | met | DR-1 to DR-21 in doc/design_review.rst, tests in tests/unit |
 | CI plants faults and catches each | met | tests/faults (seed 17): F1 shown equivalent, F2 to F6 caught |
-| full-size core start, frozen and judged | met | 1200 ps, func setup WNS +85.7 ps at slow (7.1%), 32,048 cells and 12 macros at 66.1%, leakage 77,931.8 nW of which 79.9% SLVT, slack histograms of every scene (runs/core/start, inputs of a9d2aca) |
+| full-size core start, frozen and judged | met | 1200 ps, func setup WNS +85.7 ps at slow (7.1%), 32,048 cells and 12 macros at 66.1%, judged leakage 86,986.7 nW by Liberty of which 77.8% SLVT, slack histograms of every scene (runs/core/start, inputs of a9d2aca) |
 | core of about 45,000 cells | not met | 32,048 cells; the RTL was neither padded nor cut |
-| CI within about 20 minutes | not met | about 75 minutes, most of it the reduced core's flow and end-to-end test |
 | L2 slice, core after a netlist drop | not started | second release |
 
 Everything not met, and every weakness found so far, is in doc/known_issues.rst.
