@@ -343,7 +343,6 @@ Bringing up a new block
 
 Every block goes through the same steps, and each step's figures go into the block's folder under ``runs/`` before the next step starts. The guards and bands are fixed from no-edit runs before the tool is tuned on the block, and are never changed afterwards. We give the core's commands as the example. A block ``BLOCK`` keeps its sources in ``blocks/BLOCK/`` (``rtl/``, ``sdc/``, ``flow/``, ``flow.mk``), its sign-off configuration in ``signoff/BLOCK.toml``, and its records in ``runs/BLOCK/``.
 
-
 For the ci block the whole chain is one make target, ``make ci-e2e`` (tests/e2e/ci_chain.sh): the stock flow, the judged start, a no-edit noise run of 120 random nets drawn with seed 23, spread.tcl's settings and band table written into a configuration from blocks/ci/anahuac.cfg.in, the recovery, the judged result and the bars. It is the protocol below in about 18 minutes, and CI runs it.
 
 Memory bounds the order of the full-size steps. On the core, extraction takes about 19 GB and an ECO's router marker count about 26 GB, so two full-size runs of the tool, or a run and a judgement, are never started side by side on one machine.
