@@ -26,7 +26,7 @@ What it needs
    * - configuration
      - one Tcl file of ``set`` lines (see `Configuration`_)
 
-The tool runs from the checkout as ``bin/anahuac-pwr``. It needs ``tclsh`` 8.6, ``openroad`` (with its OpenSTA, OpenDB, detailed placer, routers and OpenRCX), ``sha256sum``, ``gzip`` and ``grep`` on the path. Judging a result needs ``signoff``, ``sta``, ``make`` and tcllib as well. ``FLOW_HOME`` points at the ORFS flow, whose ASAP7 platform holds the kit's LEF, Liberty and extraction rules. The Makefile sets it to ``/opt/orfs/flow`` unless it is set already.
+The tool runs from the checkout as ``bin/anahuac-pwr``. It needs ``tclsh`` 8.6, ``openroad`` (with its OpenSTA, OpenDB, detailed placer, routers and OpenRCX), ``sha256sum``, ``gzip`` and ``grep`` on the path. Judging a result needs ``signoff``, ``sta``, ``make`` and tcllib as well. ``FLOW_HOME`` points at the ORFS flow, whose ASAP7 platform holds the kit's LEF, Liberty and extraction rules. The Makefile sets it to ``/opt/orfs/flow`` unless it is set already. That setting reaches the make targets alone, so a configuration that reads ``$env(FLOW_HOME)``, as the blocks' configurations do, needs it exported in the shell that runs ``bin/anahuac-pwr`` (``export FLOW_HOME=/opt/orfs/flow``).
 
 A first run
 -----------
@@ -67,7 +67,7 @@ Its ``summary.txt`` ends the rounds table with ``1  dry  18 edits proposed, 7 ne
 
    bin/anahuac-pwr recover -config build/cases/pipe/anahuac.cfg -out build/try/recover
 
-``run.log`` gives one line for each stage:
+``run.log`` opens with the command line, gives one line for each stage and closes with the exit status. Each line begins with the date and time, which are left out here:
 
 .. code-block:: text
 
@@ -343,7 +343,28 @@ Bringing up a new block
 
 Every block goes through the same steps, and each step's figures go into the block's folder under ``runs/`` before the next step starts. The guards and bands are fixed from no-edit runs before the tool is tuned on the block, and are never changed afterwards. We give the core's commands as the example. A block ``BLOCK`` keeps its sources in ``blocks/BLOCK/`` (``rtl/``, ``sdc/``, ``flow/``, ``flow.mk``), its sign-off configuration in ``signoff/BLOCK.toml``, and its records in ``runs/BLOCK/``.
 
-For the ci block the whole chain is one make target, ``make ci-e2e`` (tests/e2e/ci_chain.sh): the stock flow, the judged start, a no-edit noise run of 120 random nets drawn with seed 23, spread.tcl's settings and band table written into a configuration from blocks/ci/anahuac.cfg.in, the recovery, the judged result and the bars. It is the protocol below in about 18 minutes, and CI runs it.
+For the ci block the whole chain is one make target, ``make ci-e2e`` (tests/e2e/ci_chain.sh): the stock flow, the judged start, a no-edit noise run of 120 random nets drawn with seed 23, spread.tcl's settings and band table written into a configuration from blocks/ci/anahuac.cfg.in, the recovery, the judged result and the bars. It writes under ``build/ci/e2e/``, takes about 18 minutes, and CI runs it. It is a shortened protocol, with no noise run on the dry run's nets, no replay and no no-edit reroute of the result's nets.
+
+The make targets that end in ``-core`` (``judge-start-core``, ``recover-core``, ``replay-core``, ``noise-core``, ``release-core``) exist for the core alone. On another block each step is run by the commands that its target stands for, which the steps below give. The ci block's names are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - core
+     - ci
+   * - stock flow and start package
+     - ``make start-core``, ``build/start/core/``
+     - ``make start-ci``, ``build/ci/start/``
+   * - modes (``MODES``)
+     - ``func blocks/core/sdc/func.sdc debug blocks/core/sdc/debug.sdc``
+     - ``func blocks/ci/sdc/func.sdc debug blocks/ci/sdc/debug.sdc``
+   * - configuration
+     - ``blocks/core/anahuac.cfg``
+     - ``blocks/ci/anahuac.cfg``, written from ``blocks/ci/anahuac.cfg.in`` (step 3)
+   * - sign-off configuration
+     - ``signoff/core.toml``
+     - ``signoff/ci.toml``
 
 Memory bounds the order of the full-size steps. On the core, extraction takes about 19 GB and an ECO's router marker count about 26 GB, so two full-size runs of the tool, or a run and a judgement, are never started side by side on one machine.
 
@@ -357,6 +378,8 @@ The start is the stock flow's final database with its own repair and power recov
    make start-core            # flow-core, then build/start/core/{start.odb,start.v,slow,typical,fast.spef}
    scripts/freeze.sh core     # runs/core/frozen.sha256
 
+On the ci block ``make start-ci`` runs the stock flow into ``build/ci/flow/`` and writes the package into ``build/ci/start/`` in about 7 minutes. It prints nothing when it writes a new package, and ``ci: start package is up to date`` when it keeps the old one. A block whose ``frozen.sha256`` is committed already, as the core's and the ci block's are, is checked with ``scripts/freeze.sh BLOCK --check`` rather than written again.
+
 The start package is rewritten only when the flow's inputs change, so its database keeps the checksum that every change list names. ``scripts/freeze.sh BLOCK`` records the checksums of every file under ``rtl/``, ``sdc/``, ``flow/`` and ``flow.mk``. We run ``scripts/freeze.sh BLOCK --check`` before each later step. When it fails, the start must be rebuilt, judged and recorded again, and the noise runs and bands made again, because they belong to that start.
 
 2. Judging the start
@@ -365,21 +388,42 @@ The start package is rewritten only when the flow's inputs change, so its databa
 .. code-block:: sh
 
    make judge-start-core
-   bin/anahuac-pwr check -config blocks/core/anahuac.cfg -out build/run/core/check
 
-``make judge-start-core`` is ``make judge CONFIG=signoff/core.toml DB=build/start/core/start.odb OUT=build/run/core/judge-start MODES="func blocks/core/sdc/func.sdc debug blocks/core/sdc/debug.sdc"``. The judge runs ``signoff run --only timing,placement,routing`` into ``OUT/signoff/``, then ``scripts/judge/judge.tcl`` in fresh ``sta`` processes, which writes ``figures.tsv``, ``histogram.tsv``, ``electrical.tsv`` and ``scenes/MODE.CORNER.endpoints.tsv``. It exits with sign-off's verdict once the figures are written, and with 2 or more when sign-off could not run. ``make judge-figures SIGNOFF=OUT/signoff OUT=... MODES=...`` runs the ``sta`` step alone on a sign-off folder that exists already.
+``make judge-start-core`` is ``make judge CONFIG=signoff/core.toml DB=build/start/core/start.odb OUT=build/run/core/judge-start MODES="func blocks/core/sdc/func.sdc debug blocks/core/sdc/debug.sdc"``. The judge runs ``signoff run --only timing,placement,routing`` into ``OUT/signoff/``, then ``scripts/judge/judge.tcl`` in fresh ``sta`` processes, which writes ``figures.tsv``, ``histogram.tsv``, ``electrical.tsv`` and ``scenes/MODE.CORNER.endpoints.tsv``. It exits with sign-off's verdict once the figures are written, and with 2 or more when sign-off could not run. Sign-off ends with ``SIGNOFF PARTIAL BLOCK (not signed off)`` and lists the checks that ``--only`` left out. That is expected, and the status is 0 when every check that ran passed. ``make judge-figures SIGNOFF=OUT/signoff OUT=... MODES=...`` runs the ``sta`` step alone on a sign-off folder that exists already. The ci block has no target of its own, so its start is judged with:
+
+.. code-block:: sh
+
+   CI_MODES="func blocks/ci/sdc/func.sdc debug blocks/ci/sdc/debug.sdc"
+   make judge CONFIG=signoff/ci.toml DB=build/ci/start/start.odb \
+       OUT=build/run/ci/judge-start MODES="$CI_MODES"
+
+This takes about a minute and a quarter.
 
 The record (``runs/core/start/``) keeps ``figures.tsv``, ``histogram.tsv``, the leakage by flavour and the slack of every scene, with the commit of the inputs that ``frozen.sha256`` records.
 
 3. The first configuration
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-We write ``blocks/BLOCK/anahuac.cfg`` with the inputs, the cell settings and the routing layers of the flow, and leave the guards, the noise allowance and the bands at their defaults. The noise runs are made with this configuration, before any setting is tuned. ``anahuac-pwr check`` must pass on it.
+We write ``blocks/BLOCK/anahuac.cfg`` with the inputs, the cell settings and the routing layers of the flow, and leave the guards, the noise allowance and the bands at their defaults. The noise runs are made with this configuration, before any setting is tuned. ``anahuac-pwr check`` must pass on it:
+
+.. code-block:: sh
+
+   bin/anahuac-pwr check -config blocks/core/anahuac.cfg -out build/run/core/check
+
+The ci block keeps a template instead, ``blocks/ci/anahuac.cfg.in``, in which ``@START@`` stands for the start package's folder and ``@SETTINGS@`` for the guards and bands. ``tests/e2e/settings.tcl`` fills it, and with no noise figures it leaves the defaults in place:
+
+.. code-block:: sh
+
+   tclsh tests/e2e/settings.tcl -template blocks/ci/anahuac.cfg.in -start build/ci/start \
+       -out blocks/ci/anahuac.cfg
+   bin/anahuac-pwr check -config blocks/ci/anahuac.cfg -out build/run/ci/check
+
+On ci the check takes about 30 seconds and reports ``6553 instances, 10226 pins``.
 
 4. Noise runs
 ~~~~~~~~~~~~~
 
-A reroute moves the coupling of nets that were never edited, so we measure how far a reroute with no edit moves the timing. We make at least two runs: one on the nets that a dry proposal would reroute, and one on a random sample of as many signal nets off the clock network, drawn with a recorded seed.
+A reroute moves the coupling of nets that were never edited, so we measure how far a reroute with no edit moves the timing. We make at least two runs: one on the nets that a dry proposal would reroute, and one on a random sample of at least as many signal nets off the clock network, drawn with a recorded seed. The dry run's list leaves out the nets of the cells that legalization moves, so it is short on a block whose proposal is mostly swaps. On ci it holds 2 nets (``232 edits proposed, 2 nets to reroute``) and the recovery later rerouted 12, so there the sample is drawn several times larger, 120 nets with seed 23 as in ``make ci-e2e``.
 
 .. code-block:: sh
 
@@ -419,7 +463,7 @@ A reroute moves the coupling of nets that were never edited, so we measure how f
        OUT=runs/core/noise
    sha256sum runs/core/noise/bands.tsv > runs/core/noise/bands.sha256
 
-It writes ``spread.tsv`` (the worst spread of every scene and check, naming the endpoint and run behind it) and ``bands.tsv``, and prints the settings. It stops when more than 1% of one scene's endpoints do not match by name, because a naming mismatch would read as no spread.
+It writes ``spread.tsv`` (the worst spread of every scene and check, naming the endpoint and run behind it) and ``bands.tsv``, and prints the settings. It stops when more than 1% of one scene's endpoints do not match by name, because a naming mismatch would read as no spread. An endpoint's spread is its largest move in either direction, printed with its sign, so a negative worst spread is an endpoint that gained slack, and it still sets the allowance (``hold tool spread -0.890 ps`` on ci gives ``hold_noise_ps 1``).
 
 .. list-table::
    :header-rows: 1
@@ -437,7 +481,14 @@ It writes ``spread.tsv`` (the worst spread of every scene and check, naming the 
      - each banded figure's largest move from the start over the runs in the direction that worsens it. A run that improves a figure gives it no band
      - func WNS 0.3858 ps, debug WNS 0.0073 ps, TNS and hold counts 0
 
-The checksum file is written from the top of the checkout, because ``make compare`` looks the table up in it by path and refuses a table that is not listed or whose checksum differs. ``make spread START_FIGURES=... NOISE_FIGURES=... OUT=...`` gives the bands alone from figures tables, and on the core it gives the committed table again with the same checksum. The settings go into the configuration with a comment that names the figures behind them, and ``bands_table`` names the table. The record (``runs/core/noise/``) keeps ``spread.tsv``, ``bands.tsv``, ``bands.sha256``, each run's net count, seed, commit and time, and what the runs decided.
+The checksum file is written from the top of the checkout, because ``make compare`` looks the table up in it by path and refuses a table that is not listed or whose checksum differs. ``make spread START_FIGURES=... NOISE_FIGURES=... OUT=...`` gives the bands alone from figures tables, and on the core it gives the committed table again with the same checksum. The settings go into the configuration with a comment that names the figures behind them, and ``bands_table`` names the table. On the ci block ``settings.tcl`` writes both from the two tables:
+
+.. code-block:: sh
+
+   tclsh tests/e2e/settings.tcl -template blocks/ci/anahuac.cfg.in -start build/ci/start \
+       -out blocks/ci/anahuac.cfg -spread runs/ci/noise/spread.tsv -bands runs/ci/noise/bands.tsv
+
+The record (``runs/core/noise/``) keeps ``spread.tsv``, ``bands.tsv``, ``bands.sha256``, each run's net count, seed, commit and time, and what the runs decided.
 
 6. The memory guard
 ~~~~~~~~~~~~~~~~~~~
@@ -474,7 +525,19 @@ After ``make judge-start-core``, this empties ``build/run/core/recover``, runs `
    signoff run signoff/core.toml --only frozen,equiv \
        -D odb=build/run/core/recover/result/result.odb --out build/run/core/frozen-result
 
-A full recovery of the core is budgeted at under three hours. Only the judge's figures count against the bars. The tool's own figures in ``summary.txt`` show where the run went, but they come from another timer and another extraction.
+On the ci block the same three steps, and the logic checks, are:
+
+.. code-block:: sh
+
+   bin/anahuac-pwr recover -config blocks/ci/anahuac.cfg -out build/run/ci/recover
+   make judge CONFIG=signoff/ci.toml DB=build/run/ci/recover/result/result.odb \
+       OUT=build/run/ci/judge-result MODES="$CI_MODES"
+   make compare START=build/run/ci/judge-start RESULT=build/run/ci/judge-result \
+       BANDS=runs/ci/noise/bands.tsv FROZEN=runs/ci/noise/bands.sha256 OUT=build/run/ci/bars
+   signoff run signoff/ci.toml --only frozen,equiv \
+       -D odb=build/run/ci/recover/result/result.odb --out build/run/ci/frozen-result
+
+The ci recovery takes about 4 minutes and its judgement a little over one, and the block has 28 bars as well. A full recovery of the core is budgeted at under three hours. Only the judge's figures count against the bars. The tool's own figures in ``summary.txt`` show where the run went, but they come from another timer and another extraction.
 
 9. Replay
 ~~~~~~~~~
@@ -483,7 +546,14 @@ A full recovery of the core is budgeted at under three hours. Only the judge's f
 
    make replay-core
 
-This replays ``changes.txt`` into ``build/run/core/replay`` and compares the two databases with ``tests/e2e/same_layout.sh``, which must find the same netlist, placement and wires. ``make release-core`` runs the start's judgement, the recovery and the replay in turn.
+This replays ``changes.txt`` into ``build/run/core/replay`` and compares the two databases with ``tests/e2e/same_layout.sh``, which must find the same netlist, placement and wires. ``make release-core`` runs the start's judgement, the recovery and the replay in turn. On the ci block:
+
+.. code-block:: sh
+
+   bin/anahuac-pwr replay -config blocks/ci/anahuac.cfg \
+       -changes build/run/ci/recover/changes.txt -out build/run/ci/replay
+   tests/e2e/same_layout.sh build/run/ci/recover/result/result.odb \
+       build/run/ci/replay/result/result.odb build/run/ci/replay-compare
 
 10. The no-edit reroute of the result's nets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -504,7 +574,16 @@ As a check on the bands, we reroute every net of the result's ``route`` and ``ro
    EOF
    make noise-core NETS=build/run/core/result_nets.txt
 
-``make noise-core`` judges the run into ``build/run/core/judge-noise`` and compares it into ``build/run/core/bars-noise``. Its leakage bar fails by construction, since nothing was edited. Every other bar must pass. A figure that this run moves beyond its band means the band was too narrow, and that is recorded as a failure. The band is not widened after the fact. A result with no ``route`` line (a recovery by swaps alone) has no such run.
+``make noise-core`` judges the run into ``build/run/core/judge-noise`` and compares it into ``build/run/core/bars-noise``. Its leakage bar fails by construction, since nothing was edited. Every other bar must pass. A figure that this run moves beyond its band means the band was too narrow, and that is recorded as a failure. The band is not widened after the fact. A result with no ``route`` line (a recovery by swaps alone) has no such run. On the ci block the net list is written the same way into ``build/run/ci/result_nets.txt``, and the run that ``make noise-core`` stands for is:
+
+.. code-block:: sh
+
+   bin/anahuac-pwr recover -config blocks/ci/anahuac.cfg -no_edits \
+       -nets build/run/ci/result_nets.txt -out build/run/ci/noise
+   make judge CONFIG=signoff/ci.toml DB=build/run/ci/noise/result/result.odb \
+       OUT=build/run/ci/judge-noise MODES="$CI_MODES"
+   make compare START=build/run/ci/judge-start RESULT=build/run/ci/judge-noise \
+       BANDS=runs/ci/noise/bands.tsv FROZEN=runs/ci/noise/bands.sha256 OUT=build/run/ci/bars-noise
 
 11. The record
 ~~~~~~~~~~~~~~
