@@ -64,6 +64,10 @@ Weaknesses
      - Replay exits 1, not 2, when a line's condition fails, as the tests expect. A stage failure writes no error.txt at the top of the run folder. There is no check of its own for a signal net with two or more pins and no wire. The ``macro`` reason never appears, because macros are skipped before selection. failures.tsv has no check column.
    * - Tests that stand in for the router
      - dr18_window_screen, dr21_marker_identity and nearcrit_held_to run the tool under a stand-in openroad that hooks detailed_route to make a state that the router would not give on demand. dr21_marker_identity writes the new marker line itself, since drt::check_drc does not see a shape added after routing.
+   * - Dry run's net list
+     - A dry run lists only the nets of the proposal's resizes and removals, not those of cells that legalization moves or of later rounds, so a noise run on it reroutes far fewer nets than the recovery (2 against 12 on the ci block). The random sample is drawn at least as large as the recovery's route lines for that reason. A dry run's summary also names a result state, though it writes no result.
+   * - Spread in either direction
+     - spread.tcl takes an endpoint's largest move in either direction and over every scene, so a gain in a scene that no bar judges can set a noise allowance (on the ci block a 0.89 ps gain in func at the slow corner set the hold allowance).
    * - Listed test misses
      - tests/pending lists only the reduced core's end-to-end test, which make test does not run. Every planted fault that is not marked equivalent is caught. make test passes only while every failure is listed there.
    * - Weak planted faults
