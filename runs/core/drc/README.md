@@ -109,3 +109,7 @@ The window sweep took the rest, about 5 minutes each. The planted GDS below (drc
 - Sign-off's lvs check was not run on any stream, and neither were its other checks.
 - Recovery 2 and the random noise run were not streamed.
 - No rule was waived or left out. The comparison treats every rule alike, stock rules too.
+
+## Release recovery
+
+The release recovery (runs/core/recovery4, at 2ada4d9) went through the same `make drc` at 6188060. Sign-off's drc check passed (3 of 3 items). The whole-die sweep found 37,771 markers against the start's 37,762, with counts moved only in stock wire rules (V5.M6.AUX.2 3,821 to 3,835, V1.S.4 4,566 to 4,567, M4.S.3 30 to 29, M4.S.4 16 to 15, M5.S.5 70 to 66), and `make drc-compare` failed it on 13 findings at new places in M4.S.3, M4.S.4, M4.S.5 and V5.M6.AUX.2, the rules in which the no-edit reroute above also failed.
