@@ -49,7 +49,7 @@ Weaknesses
    * - One set of extraction rules
      - The platform ships one OpenRCX rules file, so the tool's slow, typical and fast SPEFs are identical, and so are sign-off's; the corners differ in Liberty alone.
    * - OpenSTA's leakage reading
-     - The judged figure and the tool's gains are Liberty sums. OpenSTA's report_power, listed beside them, reads 0.896 of the Liberty figure on the core start (0.92 in SLVT, 0.79 in LVT, 0.95 in RVT) and gives logic that no port reaches a duty of zero. The tool's and the judge's cell counts differ by about 1,490 cells, which was not looked into; their leakage agrees within 2 nW.
+     - The judged figure and the tool's gains are Liberty sums. OpenSTA's report_power, listed beside them, reads 0.896 of the Liberty figure on the core start (0.92 in SLVT, 0.79 in LVT, 0.95 in RVT) and gives logic that no port reaches a duty of zero. The tool's census skipped the 1,490 tie cells as physical until f8e709e, which is why its cell count was below the judge's; both now count 32,048 on the start.
    * - Memory of full-size stages
      - Extracting the full core takes about 19 GB and an ECO's marker count about 26 GB (drt::check_drc over the block). Two such stages side by side on the 47 GB machine were killed by the kernel. The tool has no memory check; full-size runs are started so that their heavy stages do not overlap.
    * - Unconfirmed router markers
