@@ -74,8 +74,10 @@ if [ -s $out/result_nets.txt ]; then
     step checked noise gate 28 bin/anahuac-pwr recover -config blocks/core/anahuac.cfg -no_edits -nets $out/result_nets.txt -out $out/noise
     step checked judge_noise gate 12 make --no-print-directory judge CONFIG=signoff/core.toml DB=$out/noise/result/result.odb \
         OUT=$out/judge-noise MODES="$modes"
-    step checked bars_noise make --no-print-directory compare START=$out/judge-start RESULT=$out/judge-noise $bands \
-        OUT=$out/bars-noise
+    # A no-edit run keeps the start's leakage, so only its leakage bar may fail.
+    step checked bars_noise bash -c "make --no-print-directory compare START=$out/judge-start RESULT=$out/judge-noise \
+        $bands OUT=$out/bars-noise; test -s $out/bars-noise/bars.tsv && \
+        awk -F '\t' 'NR > 1 && \$1 != \"leakage_nw\" && \$NF != \"pass\" { bad = 1 } END { exit bad }' $out/bars-noise/bars.tsv"
 else
     echo "release: the result has no route line, so no net of it was rerouted"
 fi
