@@ -1,0 +1,27 @@
+# Release chain of the core from a clean clone
+
+We cloned the repository at 3c0ed08 into an empty folder with a build folder of its own and ran the core's stock flow there with the freeze check first (`scripts/freeze.sh core --check`, then `make start-core`). The freeze check passed, and the flow took 52 minutes (3,137 s by its own log, 8 cores, beside other full-size runs). It rebuilt the start with the same netlist, placement and wires as the frozen start (tests/e2e/same_layout.sh), and its extraction equals the frozen start's SPEF line for line below the header. The database file differs in bytes only, so change lists of this start name another checksum.
+
+The clone was then brought to df2601e (`git pull`, which changed no input of the flow) and `make release-core` ran the rest with a memory gate (`GATE=memrun`, which waits until the step's memory is free). It found the start package up to date, so its flow step only waited for memory. Step times include the gate's waits, since two other full-size runs shared the machine.
+
+| step | seconds | outcome |
+|---|---|---|
+| freeze check | 0 | inputs match runs/core/frozen.sha256 |
+| flow (start package up to date; waiting for memory) | 573 | the stock flow itself took 3,137 s before, in the same clone |
+| judge of the start | 405 | same figures as runs/core/start (leakage 86,986.7185 nW, func WNS 85.6870 ps) |
+| recovery | 2,227 | 37.1 min; the same change list as runs/core/recovery4, line for line below the start line |
+| replay | 641 | 3,711 lines in 3 rounds |
+| same layout | 2 | same netlist, placement and wires |
+| judge of the result | 506 | |
+| bars | 0 | 28 of 28 pass (bars.tsv) |
+| frozen and equivalence | 43 | frozen 4 of 4, equiv 6 of 6 |
+| no-edit reroute of the result's nets | 1,582 | includes about 14 minutes of waiting for memory |
+| its judgement | 514 | |
+| its bars | 0 | every timing, electrical and area bar inside its band; the leakage bar fails, as it must for a no-edit run (bars_noise.tsv) |
+| DRC of the start | 509 | sign-off's drc check passes |
+| DRC of the result | DRC_RESULT_TIME | DRC_RESULT |
+| DRC comparison | | DRC_COMPARE |
+
+The release figures match the README's, which come from runs/core/recovery4: judged leakage 86,986.7 to 57,141.9 nW (-34.3%), func WNS 85.6870 to 85.6872 ps, debug WNS 334.9442 to 334.9404 ps, and the no-edit check's debug WNS at 334.9375 ps against its limit of 334.9369 ps.
+
+The script at df2601e counted the no-edit check's leakage bar as a failed step, so `make release-core` would end with status 1 even on a clean chain; the check now fails only on another bar.
