@@ -12,10 +12,12 @@ Not met or not run yet
 
    * - item
      - state and reason
-   * - Release run from a clean clone
-     - Not finished. ``make release-core`` (scripts/release_core.sh) chains the freeze check, the stock flow, the judged start, the recovery, replay, the judged result and its bars, the no-edit reroute of its nets and DRC on both. Only its first two steps have run from a clean clone (runs/core/release): the freeze check passed and the stock flow rebuilt the start with the same netlist, placement and wires in 52 minutes. The recovery and the steps after it were run on the same start from a working checkout (runs/core/recovery4), not from the clone.
+   * - Release run in one command
+     - The release chain ran from a clean clone in two commands (runs/core/release): the freeze check and the stock flow at 3c0ed08, then ``make release-core`` at df2601e, which found the start up to date. Its figures equal the release recovery's. No single ``make release-core`` has run from an empty build folder.
    * - DRC of rerouted results, place by place
      - Sign-off's drc check passes on the start and on every result it was run on (runs/core/drc). The kit's deck swept over the whole die finds the start's 37,762 markers, nearly all in cell-level rules that sign-off does not judge. Recovery 3 (swaps alone) has exactly the start's markers. Recovery 1 and a no-edit reroute of the start have new markers in stock wire rules (M4.S.5, M5.S.5, V5.M6.AUX.2) that the detailed router does not see and sign-off does not judge, so ``make drc-compare`` fails every rerouted result, edits or not, until those rules get a band of their own.
+   * - Back-out loop at full size
+     - Not seen. The release recovery, a run with no reroute reserve and a run that also cut the noise allowance to 1 ps kept every round with no failure after the reroute (runs/core/loop), so no back-out pass has run on the core. Back-out passes have run on the test cases (unit tests) and on the ci block before the victim screen. The budget's lines for a pass and for a DRT-1231 retry are still estimates from the ECO's time.
    * - Full core below its planned size
      - core_top synthesizes to 30,011 cells and ends at 32,048 standard cells after the flow, against the 45,000 planned. The RTL was neither padded nor cut.
    * - Hold-cell removal on the core
