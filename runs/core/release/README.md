@@ -19,9 +19,9 @@ The clone was then brought to df2601e (`git pull`, which changed no input of the
 | its judgement | 514 | |
 | its bars | 0 | every timing, electrical and area bar inside its band; the leakage bar fails, as it must for a no-edit run (bars_noise.tsv) |
 | DRC of the start | 509 | sign-off's drc check passes |
-| DRC of the result | DRC_RESULT_TIME | DRC_RESULT |
-| DRC comparison | | DRC_COMPARE |
+| DRC of the result | 458 | sign-off's drc check passes; 37,771 markers over the whole die against the start's 37,762 |
+| DRC comparison | 1 | fails on 13 findings at new places in stock wire rules (M4.S.3, M4.S.4, M4.S.5, V5.M6.AUX.2), as runs/core/recovery4 and a no-edit reroute did (runs/core/drc) |
 
 The release figures match the README's, which come from runs/core/recovery4: judged leakage 86,986.7 to 57,141.9 nW (-34.3%), func WNS 85.6870 to 85.6872 ps, debug WNS 334.9442 to 334.9404 ps, and the no-edit check's debug WNS at 334.9375 ps against its limit of 334.9369 ps.
 
-The script at df2601e counted the no-edit check's leakage bar as a failed step, so `make release-core` would end with status 1 even on a clean chain; the check now fails only on another bar.
+`make release-core` ended with status 2, from two steps: the script at df2601e counted the no-edit check's leakage bar as a failed step (the check now fails only on another bar), and the DRC comparison failed as above.
