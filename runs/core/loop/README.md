@@ -17,7 +17,7 @@ All 28 bars pass, and the run took 23.5 minutes. Round 1 kept 3,379 edits (the g
 
 ## No reserve and a noise allowance of 1 ps
 
-The same with `setup_noise_ps 1` and `hold_noise_ps 1` as well, narrower than the frozen allowance, so that acceptance allows almost nothing under a floor (build/run/core-F). It took 25.8 minutes. Round 1 kept 3,361 edits (11 left alone by the guide check) and the closing round 556 swaps, and the tool's leakage fell by 35.9%. No endpoint failed after the reroute, so again no back-out pass ran. With fewer near-critical endpoints at this allowance the screen kept fewer edits out, and still no endpoint outside the near-critical paths moved by 1 ps.
+The same with `setup_noise_ps 1` and `hold_noise_ps 1` as well, narrower than the frozen allowance, so that acceptance allows almost nothing under a floor (build/run/core-F). It took 25.8 minutes. Round 1 kept 3,361 edits (11 left alone by the guide check) and the closing round 556 swaps. Judged with the frozen bands (bars_narrow_noise.tsv), 28 of 28 bars pass: leakage 86,986.7 to 55,771.6 nW (-35.9%), func WNS 85.6870 to 85.6871 ps, debug WNS 334.9442 to 334.9473 ps. No endpoint failed after the reroute, so again no back-out pass ran. With fewer near-critical endpoints at this allowance the screen kept fewer edits out, and still no endpoint outside the near-critical paths moved by 1 ps.
 
 ## What this shows
 
