@@ -26,7 +26,7 @@ Figures come from the runs recorded under runs/, each named with its commit.
 |---|---|---|
 | 20% less typical-corner standard-cell leakage on the full-size core, with setup, hold, electrical limits, area and DRC no worse | met, with reroutes | judged leakage (Liberty) 86,986.7 to 57,141.9 nW (-34.3%), all 28 judged bars inside the frozen bands, sign-off's timing, placement, routing, frozen, equivalence and drc checks pass; 3,526 swaps, 83 downsizes, 91 removals of which 5 are the flow's hold buffers, no back-out needed (runs/core/recovery4, recovery at 2ada4d9, judge at bf158a5); the kit's deck swept over the whole die finds markers at new places in stock wire rules that a no-edit reroute also makes (runs/core/drc) |
 | recovery under 180 minutes on the core | met | 42.9 min with two reroute rounds (2ada4d9), 37.1 min in the release chain (df2601e), 23.5 min for one round with no reroute reserve (ff1f142) |
-| back-out loop at full size | not met | no full-size run failed after a reroute: the release recovery, a run with no reroute reserve (28 of 28 bars, -36.2%) and a run that also cut the noise allowance to 1 ps all kept every round without a back-out pass (runs/core/loop, ff1f142); back-out passes have run only on the test cases and the ci block |
+| back-out loop at full size | not met | no full-size run failed after a reroute: the release recovery, a run with no reroute reserve (28 of 28 bars, -36.2%) and a run that also cut the noise allowance to 1 ps (28 of 28 bars, -35.9%) all kept every round without a back-out pass (runs/core/loop, ff1f142); back-out passes have run only on the test cases and the ci block |
 | guards and bands from no-edit reroutes before tuning, one band for the tool, the judge and CI | met | two noise runs of the start: noise allowance 12 and 10 ps, guards 21 and 13 ps (runs/core/noise, 40256bc and 85cfdd2); frozen band table runs/core/noise/bands.tsv with its checksum (func WNS 0.3858 ps, debug 0.0073 ps, the rest 0), read by the tool through bands_table and refused by the judge if changed (bf158a5) |
 | no-edit reroute of the result's nets inside the bands | met | 217 nets; debug WNS used 0.0067 of its 0.0073 ps band (runs/core/recovery4) |
 | replay gives the same layout | met | the release recovery's 3,711-line change list (runs/core/recovery4), the three earlier recoveries, unit test replay_equal |
