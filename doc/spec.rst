@@ -19,8 +19,8 @@ Commands
      - validates the inputs and the annotation, writes only its report
    * - ``anahuac-pwr replay -config F -changes FILE -out DIR``
      - applies a change list to a fresh copy of the start
-   * - ``anahuac-pwr recover -config F -no_edits -nets FILE -out DIR``
-     - the noise run: reroutes and re-extracts the listed nets with no edit
+   * - ``anahuac-pwr recover -config F -no_edits -nets FILE ?-nets FILE ...? -out DIR``
+     - the noise run: reroutes and re-extracts the listed nets with no edit, one round for each ``-nets`` in the order given, so that a sample can be routed in as many passes as a recovery
    * - ``anahuac-pwr recover -config F -dry_run -out DIR``
      - checks the inputs, takes the snapshot and makes the first round's proposal, applies nothing, and writes ``DIR/nets.txt``: the nets that the proposal's resizes and removals would reroute, in the form that ``-nets`` reads. The nets of cells that legalization would move are not known before it runs and are not in the list. It cannot be given with ``-no_edits``. Its report ends every proposed candidate as ``left_alone`` with reason ``not_reached``, and a move that the proposal passed over for another move of the same instance as ``superseded``
 

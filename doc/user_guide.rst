@@ -120,12 +120,12 @@ Commands
      - the whole recovery: check, snapshot, up to ``max_reroute_rounds`` reroute rounds with their back-out passes, the closing swap round and finish
    * - ``anahuac-pwr recover -config F -dry_run -out DIR``
      - check, snapshot and the first round's proposal, with nothing applied
-   * - ``anahuac-pwr recover -config F -no_edits -nets FILE -out DIR``
-     - a noise run: one round that reroutes and re-extracts the listed nets with no edit, then verify and finish
+   * - ``anahuac-pwr recover -config F -no_edits -nets FILE ?-nets FILE ...? -out DIR``
+     - a noise run: one round for each net list, in the order given, that reroutes and re-extracts its nets with no edit and is verified, then finish
    * - ``anahuac-pwr replay -config F -changes FILE -out DIR``
      - applies a change list to a fresh copy of the start, one round at a time in its own process
 
-``-no_edits`` and ``-nets`` are given together, and ``-dry_run`` cannot be given with them. ``-out`` must be a new or empty folder, because a run never shares its folder. The net list of ``-nets`` holds one net a line, written as a Tcl list element (``{ram_q[11]}`` or ``ram_q[11]``, and a name with a backslash or a space needs its braces). The dry run's ``nets.txt`` and ``scripts/noise/sample_nets.tcl`` write it in that form.
+``-no_edits`` and ``-nets`` are given together, and ``-dry_run`` cannot be given with them. ``-out`` must be a new or empty folder, because a run never shares its folder. The net list of ``-nets`` holds one net a line, written as a Tcl list element (``{ram_q[11]}`` or ``ram_q[11]``, and a name with a backslash or a space needs its braces). The dry run's ``nets.txt`` and ``scripts/noise/sample_nets.tcl`` write it in that form. A recovery reroutes in more than one pass (each round and each back-out pass is an ECO of its own), so a noise sample of a recovery's size is given as one list for each pass, with ``-nets`` repeated.
 
 .. list-table::
    :header-rows: 1
@@ -145,7 +145,7 @@ A wrong command line prints the usage and creates no folder:
 
    $ bin/anahuac-pwr recover -config x
    anahuac-pwr: recover needs -out
-   usage: anahuac-pwr recover -config FILE -out DIR ?-no_edits -nets FILE? ?-dry_run?
+   usage: anahuac-pwr recover -config FILE -out DIR ?-no_edits -nets FILE ?-nets FILE ...?? ?-dry_run?
           anahuac-pwr check -config FILE -out DIR
           anahuac-pwr replay -config FILE -changes FILE -out DIR
 

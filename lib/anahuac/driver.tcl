@@ -16,7 +16,7 @@ namespace eval anahuac::driver {
 }
 
 proc anahuac::driver::usage {} {
-  return "usage: anahuac-pwr recover -config FILE -out DIR ?-no_edits -nets FILE? ?-dry_run?
+  return "usage: anahuac-pwr recover -config FILE -out DIR ?-no_edits -nets FILE ?-nets FILE ...?? ?-dry_run?
        anahuac-pwr check -config FILE -out DIR
        anahuac-pwr replay -config FILE -changes FILE -out DIR"
 }
@@ -37,6 +37,11 @@ proc anahuac::driver::parse_options {command words} {
       incr index
       if {$index >= [llength $words]} {
         error "$word needs a value"
+      }
+      if {$word eq "-nets"} {
+        # Each net list is rerouted in a pass of its own, in the order given
+        dict lappend options $word [lindex $words $index]
+        continue
       }
       dict set options $word [lindex $words $index]
     } else {
@@ -312,8 +317,8 @@ proc anahuac::driver::recover {options} {
   set noise [dict exists $options -nets]
   set check_arguments {}
   if {$noise} {
-    set nets [read_net_list [dict get $options -nets]]
-    dict set check_arguments nets $nets
+    set passes [lmap file [dict get $options -nets] {read_net_list $file}]
+    dict set check_arguments nets [lsort -unique [concat {*}$passes]]
   }
   set start_sum [anahuac::changes::checksum [dict get $cfg database]]
   set committed [list [list start $start_sum]]
@@ -341,9 +346,12 @@ proc anahuac::driver::recover {options} {
     write_report $noise
     return [expr {$failure eq "" ? 0 : 2}]
   } elseif {$failure eq "" && $noise} {
-    incr round
-    if {[catch {noise_round $round $nets} message options_]} {
-      stage_failed $message $options_
+    foreach nets $passes {
+      incr round
+      if {[catch {noise_round $round $nets} message options_]} {
+        stage_failed $message $options_
+        break
+      }
     }
   } elseif {$failure eq ""} {
     while {$round < [dict get $cfg max_reroute_rounds]} {
