@@ -3,7 +3,7 @@ export FLOW_HOME
 SHELL := /bin/bash
 .DEFAULT_GOAL := test
 
-.PHONY: test test-unit e2e-core-small release-core noise-core recover-core replay-core judge-start-core
+.PHONY: test test-unit e2e-core-small
 
 -include blocks/core/flow.mk
 -include blocks/core/bench.mk
@@ -24,36 +24,47 @@ test-unit:
 e2e-core-small:
 	tests/e2e/core_small.sh
 
-# FULL-SIZE CORE
-# Outside CI. Each target reruns only what its inputs' content asks for.
-CORE_MODES = func blocks/core/sdc/func.sdc debug blocks/core/sdc/debug.sdc
-CORE_RUN = build/run/core
-CORE_BANDS = BANDS=runs/core/noise/bands.tsv FROZEN=runs/core/noise/bands.sha256
+# FULL-SIZE BLOCKS
+# Outside CI. Each target reruns only what its inputs' content asks for, and
+# takes the block's settings below (judge-start-core, recover-l2, ...).
+core_TOOL_CONFIG = blocks/core/anahuac.cfg
+core_SIGNOFF = signoff/core.toml
+core_MODES = func blocks/core/sdc/func.sdc debug blocks/core/sdc/debug.sdc
+core_NOISE = runs/core/noise
+core_GDS_FLOW = build/flow/core
 
-judge-start-core: start-core
-	$(MAKE) judge CONFIG=signoff/core.toml DB=build/start/core/start.odb OUT=$(CORE_RUN)/judge-start MODES="$(CORE_MODES)"
+block_settings = TOOL_CONFIG=$($(1)_TOOL_CONFIG) SIGNOFF=$($(1)_SIGNOFF) MODES="$($(1)_MODES)" \
+	NOISE=$($(1)_NOISE) GDS_FLOW=$($(1)_GDS_FLOW)
+block_bands = BANDS=$($(1)_NOISE)/bands.tsv FROZEN=$($(1)_NOISE)/bands.sha256
 
-recover-core: start-core
-	rm -rf $(CORE_RUN)/recover
-	bin/anahuac-pwr recover -config blocks/core/anahuac.cfg -out $(CORE_RUN)/recover
-	$(MAKE) judge CONFIG=signoff/core.toml DB=$(CORE_RUN)/recover/result/result.odb OUT=$(CORE_RUN)/judge-result MODES="$(CORE_MODES)"
-	$(MAKE) compare START=$(CORE_RUN)/judge-start RESULT=$(CORE_RUN)/judge-result $(CORE_BANDS) OUT=$(CORE_RUN)/bars
+judge-start-%: start-%
+	$(MAKE) judge CONFIG=$($*_SIGNOFF) DB=build/start/$*/start.odb OUT=build/run/$*/judge-start MODES="$($*_MODES)"
 
-replay-core:
-	rm -rf $(CORE_RUN)/replay
-	bin/anahuac-pwr replay -config blocks/core/anahuac.cfg -changes $(CORE_RUN)/recover/changes.txt -out $(CORE_RUN)/replay
-	tests/e2e/same_layout.sh $(CORE_RUN)/recover/result/result.odb $(CORE_RUN)/replay/result/result.odb $(CORE_RUN)/replay-compare
+recover-%: start-%
+	rm -rf build/run/$*/recover
+	bin/anahuac-pwr recover -config $($*_TOOL_CONFIG) -out build/run/$*/recover
+	$(MAKE) judge CONFIG=$($*_SIGNOFF) DB=build/run/$*/recover/result/result.odb OUT=build/run/$*/judge-result MODES="$($*_MODES)"
+	$(MAKE) compare START=build/run/$*/judge-start RESULT=build/run/$*/judge-result $(call block_bands,$*) OUT=build/run/$*/bars
 
-# A no-edit reroute of the nets in NETS (one net a line), judged.
-noise-core: start-core
-	test -n "$(NETS)" || { echo "give NETS=FILE"; exit 2; }
-	rm -rf $(CORE_RUN)/noise
-	bin/anahuac-pwr recover -config blocks/core/anahuac.cfg -no_edits -nets $(NETS) -out $(CORE_RUN)/noise
-	$(MAKE) judge CONFIG=signoff/core.toml DB=$(CORE_RUN)/noise/result/result.odb OUT=$(CORE_RUN)/judge-noise MODES="$(CORE_MODES)"
-	$(MAKE) compare START=$(CORE_RUN)/judge-start RESULT=$(CORE_RUN)/judge-noise $(CORE_BANDS) OUT=$(CORE_RUN)/bars-noise
+replay-%:
+	rm -rf build/run/$*/replay
+	bin/anahuac-pwr replay -config $($*_TOOL_CONFIG) -changes build/run/$*/recover/changes.txt -out build/run/$*/replay
+	tests/e2e/same_layout.sh build/run/$*/recover/result/result.odb build/run/$*/replay/result/result.odb build/run/$*/replay-compare
 
-# From a clean clone: the stock flow checked against runs/core/frozen.sha256, the
-# judged start, the recovery, replay, the judged result and its bars, the no-edit
-# reroute of its nets, and DRC on both, each step timed (build/release/core).
-release-core:
-	scripts/release_core.sh
+# A no-edit reroute of the nets in NETS (one net a line; several files are
+# routed one pass each, in order), judged into build/run/BLOCK/NAME (default noise).
+noise-%: start-%
+	test -n "$(NETS)" || { echo "give NETS=FILE ..."; exit 2; }
+	rm -rf build/run/$*/$(or $(NAME),noise)
+	bin/anahuac-pwr recover -config $($*_TOOL_CONFIG) -no_edits $(foreach file,$(NETS),-nets $(file)) \
+		-out build/run/$*/$(or $(NAME),noise)
+	$(MAKE) judge CONFIG=$($*_SIGNOFF) DB=build/run/$*/$(or $(NAME),noise)/result/result.odb \
+		OUT=build/run/$*/judge-$(or $(NAME),noise) MODES="$($*_MODES)"
+	if [ -f $($*_NOISE)/bands.tsv ]; then $(MAKE) compare START=build/run/$*/judge-start \
+		RESULT=build/run/$*/judge-$(or $(NAME),noise) $(call block_bands,$*) OUT=build/run/$*/bars-$(or $(NAME),noise); fi
+
+# From a clean clone: the freeze check, the stock flow, the judged start, the
+# recovery, replay, the judged result and its bars, the no-edit reroute of its
+# nets, and DRC on both, each step timed (build/release/BLOCK).
+release-%:
+	$(call block_settings,$*) scripts/release.sh $*

@@ -345,7 +345,7 @@ Every block goes through the same steps, and each step's figures go into the blo
 
 For the ci block the whole chain is one make target, ``make ci-e2e`` (tests/e2e/ci_chain.sh): the stock flow, the judged start, a no-edit noise run of 120 random nets drawn with seed 23, spread.tcl's settings and band table written into a configuration from blocks/ci/anahuac.cfg.in, the recovery, the judged result and the bars. It writes under ``build/ci/e2e/``, takes about 18 minutes, and CI runs it. It is a shortened protocol, with no noise run on the dry run's nets, no replay and no no-edit reroute of the result's nets.
 
-The make targets that end in ``-core`` (``judge-start-core``, ``recover-core``, ``replay-core``, ``noise-core``, ``release-core``) exist for the core alone. On another block each step is run by the commands that its target stands for, which the steps below give. The ci block's names are:
+The make targets ``judge-start-BLOCK``, ``recover-BLOCK``, ``replay-BLOCK``, ``noise-BLOCK`` and ``release-BLOCK`` serve every full-size block whose settings the Makefile lists under "FULL-SIZE BLOCKS" (``BLOCK_TOOL_CONFIG``, ``BLOCK_SIGNOFF``, ``BLOCK_MODES``, ``BLOCK_NOISE``, ``BLOCK_GDS_FLOW``), and write under ``build/run/BLOCK/``. ``noise-BLOCK`` takes ``NETS`` (one file for each pass) and ``NAME``, and compares the judged run with the block's bands once they exist. On the ci block each step is run by the commands that its target stands for, which the steps below give. The ci block's names are:
 
 .. list-table::
    :header-rows: 1

@@ -1,13 +1,19 @@
 #!/usr/bin/env bash
-# Usage: scripts/release_core.sh   (make release-core)
+# Usage: scripts/release.sh BLOCK   (make release-BLOCK, which sets the variables below)
 # GATE, if set, is a command that takes a memory estimate in GB and a command,
 # and runs the command when that much memory is free (for a shared machine).
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-out=build/release/core
-modes="func blocks/core/sdc/func.sdc debug blocks/core/sdc/debug.sdc"
-bands="BANDS=runs/core/noise/bands.tsv FROZEN=runs/core/noise/bands.sha256"
+block=${1:?block name}
+for variable in TOOL_CONFIG SIGNOFF MODES NOISE GDS_FLOW; do
+    test -n "${!variable:-}" || { echo "release: $variable is not set for $block (run make release-$block)"; exit 2; }
+done
+out=build/release/$block
+start=build/start/$block/start.odb
+modes=$MODES
+bands="BANDS=$NOISE/bands.tsv FROZEN=$NOISE/bands.sha256"
+drc="GDS_FLOW=$GDS_FLOW GDS_CONFIG=$SIGNOFF"
 mkdir -p $out
 printf 'step\tseconds\tstatus\n' > $out/times.tsv
 failed=0
@@ -41,23 +47,23 @@ step() {
 }
 
 # START
-step needed freeze scripts/freeze.sh core --check
-step needed flow gate 14 make --no-print-directory start-core
-step checked judge_start gate 12 make --no-print-directory judge CONFIG=signoff/core.toml DB=build/start/core/start.odb \
+step needed freeze scripts/freeze.sh $block --check
+step needed flow gate 14 make --no-print-directory start-$block
+step checked judge_start gate 12 make --no-print-directory judge CONFIG=$SIGNOFF DB=$start \
     OUT=$out/judge-start MODES="$modes"
 test -s $out/judge-start/figures.tsv || { echo "release: the start was not judged"; exit 1; }
 
 # RECOVERY AND REPLAY
 rm -rf $out/recover $out/replay $out/noise
-step needed recover gate 28 bin/anahuac-pwr recover -config blocks/core/anahuac.cfg -out $out/recover
-step checked replay gate 28 bin/anahuac-pwr replay -config blocks/core/anahuac.cfg -changes $out/recover/changes.txt -out $out/replay
+step needed recover gate 28 bin/anahuac-pwr recover -config $TOOL_CONFIG -out $out/recover
+step checked replay gate 28 bin/anahuac-pwr replay -config $TOOL_CONFIG -changes $out/recover/changes.txt -out $out/replay
 step checked same_layout gate 6 tests/e2e/same_layout.sh $out/recover/result/result.odb $out/replay/result/result.odb $out/replay-compare
 
 # JUDGEMENT
-step checked judge_result gate 12 make --no-print-directory judge CONFIG=signoff/core.toml DB=$out/recover/result/result.odb \
+step checked judge_result gate 12 make --no-print-directory judge CONFIG=$SIGNOFF DB=$out/recover/result/result.odb \
     OUT=$out/judge-result MODES="$modes"
 step checked bars make --no-print-directory compare START=$out/judge-start RESULT=$out/judge-result $bands OUT=$out/bars
-step checked logic gate 8 signoff run signoff/core.toml --only frozen,equiv -D odb=$out/recover/result/result.odb \
+step checked logic gate 8 signoff run $SIGNOFF --only frozen,equiv -D odb=$out/recover/result/result.odb \
     --out $out/signoff-logic
 
 # NO-EDIT REROUTE OF THE RESULT'S NETS
@@ -71,8 +77,8 @@ foreach line [split [read \$channel] \n] {
 TCL
 sort -u -o $out/result_nets.txt $out/result_nets.txt
 if [ -s $out/result_nets.txt ]; then
-    step checked noise gate 28 bin/anahuac-pwr recover -config blocks/core/anahuac.cfg -no_edits -nets $out/result_nets.txt -out $out/noise
-    step checked judge_noise gate 12 make --no-print-directory judge CONFIG=signoff/core.toml DB=$out/noise/result/result.odb \
+    step checked noise gate 28 bin/anahuac-pwr recover -config $TOOL_CONFIG -no_edits -nets $out/result_nets.txt -out $out/noise
+    step checked judge_noise gate 12 make --no-print-directory judge CONFIG=$SIGNOFF DB=$out/noise/result/result.odb \
         OUT=$out/judge-noise MODES="$modes"
     # A no-edit run keeps the start's leakage, so only its leakage bar may fail.
     step checked bars_noise bash -c "make --no-print-directory compare START=$out/judge-start RESULT=$out/judge-noise \
@@ -83,8 +89,8 @@ else
 fi
 
 # DRC
-step checked drc_start gate 4 make --no-print-directory drc DB=build/start/core/start.odb OUT=$out/drc-start
-step checked drc_result gate 4 make --no-print-directory drc DB=$out/recover/result/result.odb OUT=$out/drc-result
+step checked drc_start gate 4 make --no-print-directory drc $drc DB=$start OUT=$out/drc-start
+step checked drc_result gate 4 make --no-print-directory drc $drc DB=$out/recover/result/result.odb OUT=$out/drc-result
 step checked drc_compare make --no-print-directory drc-compare START=$out/drc-start RESULT=$out/drc-result
 
 column -t $out/times.tsv
