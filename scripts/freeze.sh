@@ -8,14 +8,30 @@ mode=${2:-write}
 record=runs/$block/frozen.sha256
 
 # FROZEN INPUTS
-# Sources, constraints and flow settings of the block's start. Anything under
-# these folders counts, so a new file also breaks the freeze.
+# The sources, constraints and flow settings that the start's build reads, as
+# listed in blocks/*/frozen_BLOCK.list (paths or globs, the list itself among
+# them). A pattern that matches no file fails, and so does a new file that a
+# glob matches.
+manifest=$(ls blocks/*/frozen_$block.list 2>/dev/null | head -1)
+if [ -z "$manifest" ]; then
+    echo "freeze: no blocks/*/frozen_$block.list"
+    exit 1
+fi
 list_inputs() {
-    find blocks/$block/rtl blocks/$block/sdc blocks/$block/flow blocks/$block/flow.mk \
-        -type f ! -name '*.md' 2>/dev/null | LC_ALL=C sort
+    local pattern matched
+    while read -r pattern; do
+        [ -z "$pattern" ] && continue
+        matched=$(compgen -G "$pattern" || true)
+        if [ -z "$matched" ]; then
+            echo "freeze: $manifest names $pattern, which matches no file" >&2
+            return 1
+        fi
+        echo "$matched"
+    done < "$manifest" | LC_ALL=C sort -u
 }
 
-current=$(list_inputs | xargs -r sha256sum)
+inputs=$(list_inputs) || exit 1
+current=$(echo "$inputs" | xargs -r sha256sum)
 if [ -z "$current" ]; then
     echo "freeze: no inputs found for $block"
     exit 1
