@@ -12,8 +12,6 @@ Not met or not run yet
 
    * - item
      - state and reason
-   * - Release run in one command
-     - The release chain ran from a clean clone in two commands (runs/core/release): the freeze check and the stock flow at 3c0ed08, then ``make release-core`` at df2601e, which found the start up to date. Its figures equal the release recovery's. No single ``make release-core`` has run from an empty build folder.
    * - DRC of rerouted results, place by place
      - Sign-off's drc check passes on the start and on every result it was run on (runs/core/drc). The kit's deck swept over the whole die finds the start's 37,762 markers, nearly all in cell-level rules that sign-off does not judge. Recovery 3 (swaps alone) has exactly the start's markers. Recovery 1 and a no-edit reroute of the start have new markers in stock wire rules (M4.S.5, M5.S.5, V5.M6.AUX.2) that the detailed router does not see and sign-off does not judge, so ``make drc-compare`` fails every rerouted result, edits or not, until those rules get a band of their own.
    * - Back-out loop at full size

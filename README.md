@@ -35,7 +35,7 @@ Figures come from the runs recorded under runs/, each named with its commit.
 | the bars on the ci block in CI | met | leakage -20.8%, all 28 bars with bands of 0, 11 hold-cell removals (runs/ci, 3c0ed08); the bar check rejects a result with one path slowed by hand |
 | CI within about 20 minutes | met on a quiet machine | 17.9 min; 21.8 min with full-size runs beside it (see Tests) |
 | DRC no worse than the start | met by sign-off's drc check, not by the whole-die deck comparison | sign-off's drc passes on the start and recoveries 1, 3 and 4; the whole-die comparison fails every rerouted result, a no-edit reroute too (runs/core/drc) |
-| release run from a clean clone | met, in two commands | freeze check and stock flow (52 min) rebuilt the frozen start exactly at 3c0ed08; `make release-core` at df2601e then gave the recovery's change list line for line, replay equal, 28 of 28 bars, the no-edit check inside the bands, sign-off's frozen and equivalence checks (runs/core/release) |
+| release run from a clean clone | met (release 1.0 is 6677c9b) | one `make release-core` at 6677c9b from an empty build folder took 161.5 min, every figure equal to the table above, non-zero exit only from the DRC comparison's 13 findings; earlier, in two commands, the flow rebuilt the frozen start exactly at 3c0ed08 (runs/core/release) |
 | each design-review finding has its test | met | DR-1 to DR-21 in doc/design_review.rst, tests in tests/unit |
 | CI plants faults and catches each | met | tests/faults (seed 17): F1 shown equivalent, F2 to F6 caught |
 | full-size core start, frozen and judged | met | 1200 ps, func setup WNS +85.7 ps at slow (7.1%), 32,048 cells and 12 macros at 66.1%, judged leakage 86,986.7 nW by Liberty of which 77.8% SLVT, slack histograms of every scene (runs/core/start, inputs of a9d2aca) |

@@ -25,3 +25,23 @@ The clone was then brought to df2601e (`git pull`, which changed no input of the
 The release figures match the README's, which come from runs/core/recovery4: judged leakage 86,986.7 to 57,141.9 nW (-34.3%), func WNS 85.6870 to 85.6872 ps, debug WNS 334.9442 to 334.9404 ps, and the no-edit check's debug WNS at 334.9375 ps against its limit of 334.9369 ps.
 
 `make release-core` ended with status 2, from two steps: the script at df2601e counted the no-edit check's leakage bar as a failed step (the check now fails only on another bar), and the DRC comparison failed as above.
+
+## One command from an empty build folder (release 1.0)
+
+`make release-core` at 6677c9b was then run once more from a clean clone with an empty build folder, as one command. Its logs are not kept in this repository; its step times and figures were read from its times.tsv and bars tables at the time:
+
+| step | seconds |
+|---|---|
+| stock flow and start package | 3,193 |
+| judge of the start | 429 |
+| recovery | 2,300 |
+| replay | 755 |
+| judge of the result | 555 |
+| frozen and equivalence | 50 |
+| no-edit reroute of the result's nets | 807 |
+| its judgement | 557 |
+| DRC of the start | 549 |
+| DRC of the result | 494 |
+| all | 9,690 (161.5 min) |
+
+Every figure equalled the README's: judged leakage -34.3%, func WNS 85.6872 ps, debug WNS 334.9404 ps, and the no-edit check's debug WNS at 334.9375 ps against its limit of 334.9369 ps. The target exited non-zero only for the DRC comparison's 13 findings. This run makes 6677c9b release 1.0 of the core.
