@@ -63,6 +63,12 @@ noise-%: start-%
 	if [ -f $($*_NOISE)/bands.tsv ]; then $(MAKE) compare START=build/run/$*/judge-start \
 		RESULT=build/run/$*/judge-$(or $(NAME),noise) $(call block_bands,$*) OUT=build/run/$*/bars-$(or $(NAME),noise); fi
 
+# The noise runs of a new start: its dry proposal's nets, a random sample, and
+# a sample of that size in as many passes as a recovery, each judged, then
+# spread.tcl's settings and bands, and DRC count bands from their streams.
+noise-runs-%:
+	$(call block_settings,$*) scripts/noise/start_noise.sh $*
+
 # From a clean clone: the freeze check, the stock flow, the judged start, the
 # recovery, replay, the judged result and its bars, the no-edit reroute of its
 # nets, and DRC on both, each step timed (build/release/BLOCK).

@@ -1,0 +1,103 @@
+#!/usr/bin/env bash
+# Usage: scripts/noise/start_noise.sh BLOCK   (make noise-runs-BLOCK, which sets the variables below)
+# GATE, if set, is a command that takes a memory estimate in GB and a command,
+# and runs the command when that much memory is free (for a shared machine).
+set -uo pipefail
+cd "$(dirname "$0")/../.."
+
+block=${1:?block name}
+for variable in TOOL_CONFIG SIGNOFF MODES GDS_FLOW; do
+    test -n "${!variable:-}" || { echo "noise: $variable is not set for $block (run make noise-runs-$block)"; exit 2; }
+done
+run=build/run/$block
+start=build/start/$block/start.odb
+random_seed=${RANDOM_SEED:-29}
+passes_seed=${PASSES_SEED:-31}
+mkdir -p $run
+printf 'step\tseconds\tstatus\n' > $run/noise_times.tsv
+gate() {
+    local gigabytes=$1
+    shift
+    if [ -n "${GATE:-}" ]; then
+        $GATE $gigabytes "$@"
+    else
+        "$@"
+    fi
+}
+step() {
+    local name=$1
+    shift
+    local begin=$(date +%s)
+    "$@" > $run/$name.log 2>&1
+    local status=$?
+    printf '%s\t%d\t%d\n' $name $(( $(date +%s) - begin )) $status >> $run/noise_times.tsv
+    echo "noise: $name exit $status after $(( $(date +%s) - begin )) s"
+    if [ $status -ne 0 ]; then
+        tail -n 20 $run/$name.log
+        exit 1
+    fi
+}
+judge() {
+    gate 12 make --no-print-directory judge CONFIG=$SIGNOFF DB=$1 OUT=$2 MODES="$MODES"
+}
+sample() {
+    gate 6 env ODB=$start COUNT=$1 SEED=$2 OUT=$3 openroad -no_init -no_splash -exit scripts/noise/sample_nets.tcl
+}
+
+# START
+step start gate 14 make --no-print-directory start-$block
+test -s $run/judge-start/figures.tsv || step judge_start judge $start $run/judge-start
+
+# SAMPLES
+# The dry proposal's nets, a random sample of the same size, and a second
+# random sample of that size split into as many passes as a recovery's
+# reroute rounds, since each pass draws its own noise.
+rm -rf $run/dry
+step dry gate 28 bin/anahuac-pwr recover -config $TOOL_CONFIG -dry_run -out $run/dry
+count=$(grep -c . $run/dry/nets.txt)
+test "$count" -gt 0 || { echo "noise: the dry proposal reroutes no net"; exit 1; }
+rounds=$(tclsh <<TCL
+source lib/anahuac/config.tcl
+puts [dict get [anahuac::config::read $TOOL_CONFIG] max_reroute_rounds]
+TCL
+) || { echo "noise: cannot read max_reroute_rounds from $TOOL_CONFIG"; exit 1; }
+step sample_random sample $count $random_seed $run/random_nets.txt
+step sample_passes sample $count $passes_seed $run/passes_nets.txt
+split -n l/$rounds -d $run/passes_nets.txt $run/passes_nets.
+pass_lists=$(ls $run/passes_nets.[0-9]*)
+echo "noise: $count nets a sample, the third in $rounds passes"
+
+# NO-EDIT REROUTES
+for name in dry random passes; do
+    case $name in
+        dry) lists=$run/dry/nets.txt ;;
+        random) lists=$run/random_nets.txt ;;
+        passes) lists=$pass_lists ;;
+    esac
+    rm -rf $run/noise-$name
+    step noise_$name gate 28 bin/anahuac-pwr recover -config $TOOL_CONFIG -no_edits \
+        $(for list in $lists; do echo -nets $list; done) -out $run/noise-$name
+    step judge_noise_$name judge $run/noise-$name/result/result.odb $run/judge-noise-$name
+done
+
+# SPREAD
+# Noise allowances, guards and the band table by spread.tcl; the last pass's
+# slack table is the state that each run left.
+slacks=""
+for name in dry random passes; do
+    last=$(ls -d $run/noise-$name/round* | sort -V | tail -1)
+    slacks="$slacks $last/slack.tsv"
+done
+step spread make --no-print-directory spread START_JUDGE=$run/judge-start START_SLACK=$run/noise-dry/snapshot/floors.tsv \
+    NOISE_JUDGE="$run/judge-noise-dry $run/judge-noise-random $run/judge-noise-passes" NOISE_SLACK="$slacks" OUT=$run/spread
+
+# DRC
+drc="GDS_FLOW=$GDS_FLOW GDS_CONFIG=$SIGNOFF"
+step drc_start gate 4 make --no-print-directory drc $drc DB=$start OUT=$run/drc-start
+for name in dry random passes; do
+    step drc_noise_$name gate 4 make --no-print-directory drc $drc DB=$run/noise-$name/result/result.odb OUT=$run/drc-noise-$name
+done
+step drc_bands make --no-print-directory drc-bands START=$run/drc-start \
+    REROUTES="$run/drc-noise-dry $run/drc-noise-random $run/drc-noise-passes" OUT=$run/drc-bands
+
+column -t $run/noise_times.tsv
