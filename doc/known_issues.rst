@@ -14,8 +14,8 @@ Not met or not run yet
      - state and reason
    * - Release run in one command
      - The release chain ran from a clean clone in two commands (runs/core/release): the freeze check and the stock flow at 3c0ed08, then ``make release-core`` at df2601e, which found the start up to date. Its figures equal the release recovery's. No single ``make release-core`` has run from an empty build folder.
-   * - DRC of rerouted results, place by place
-     - Sign-off's drc check passes on the start and on every result it was run on (runs/core/drc). The kit's deck swept over the whole die finds the start's 37,762 markers, nearly all in cell-level rules that sign-off does not judge. Recovery 3 (swaps alone) has exactly the start's markers. Recovery 1 and a no-edit reroute of the start have new markers in stock wire rules (M4.S.5, M5.S.5, V5.M6.AUX.2) that the detailed router does not see and sign-off does not judge, so ``make drc-compare`` fails every rerouted result, edits or not, until those rules get a band of their own.
+   * - DRC bands of the core
+     - The DRC comparison judges sign-off's stock rules by count within a band from at least three streamed no-edit reroutes of the start, and every other rule by place. The core has one streamed no-edit reroute (runs/core/drc), so it has no band table, and ``make drc-compare`` stops on the core, as does the release chain's DRC comparison. No rule outside sign-off's stock list has a marker on the core's start, recoveries 1, 3 and 4 or that reroute, so each of them passes the comparison by place. Their stock counts moved by up to 18 markers (M4.S.5 in recovery 1) and 14 (V5.M6.AUX.2 in recovery 4), and whether that is inside the noise is open until the band is set.
    * - Back-out loop at full size
      - Not seen. The release recovery, a run with no reroute reserve and a run that also cut the noise allowance to 1 ps kept every round with no failure after the reroute (runs/core/loop), so no back-out pass has run on the core. Back-out passes have run on the test cases (unit tests) and on the ci block before the victim screen. The budget's lines for a pass and for a DRT-1231 retry are still estimates from the ECO's time.
    * - Full core below its planned size

@@ -585,7 +585,36 @@ As a check on the bands, we reroute every net of the result's ``route`` and ``ro
    make compare START=build/run/ci/judge-start RESULT=build/run/ci/judge-noise \
        BANDS=runs/ci/noise/bands.tsv FROZEN=runs/ci/noise/bands.sha256 OUT=build/run/ci/bars-noise
 
-11. The record
+11. DRC
+~~~~~~~
+
+The tool writes a database and no GDS, so the start, the result and each no-edit reroute of the start are streamed by the flow's own GDS step and swept with the kit's deck:
+
+.. code-block:: sh
+
+   make drc DB=build/start/core/start.odb OUT=build/run/core/drc-start
+   make drc DB=build/run/core/recover/result/result.odb OUT=build/run/core/drc-result
+
+``make drc`` runs ORFS's final report and GDS step on the database as a variant of the flow in ``build/flow/core`` (``GDS_FLOW``), then sign-off's drc check (``GDS_CONFIG``, default ``signoff/core.toml``), then the deck on every 10 um window of the die. It writes ``drc_markers.tsv`` and ``drc_counts.tsv`` for the whole die, and ``signoff_markers.tsv`` and ``signoff_windows.tsv`` for sign-off's own draw. On the core it took 8 to 10 minutes with a peak of about 2 GB, and it exits with sign-off's verdict.
+
+The stock rules (those on sign-off's list of rules that stock blocks break) are judged by count, within a band that is set once per start from at least three of its no-edit reroutes, routed in as many passes as a recovery. The noise runs of step 4 serve, with a third added where only two were made, and each is streamed with ``make drc`` into a folder of its own. The band table is made with them and frozen beside the timing bands:
+
+.. code-block:: sh
+
+   make drc-bands START=build/run/core/drc-start \
+       REROUTES="build/run/core/drc-noise1 build/run/core/drc-noise2 build/run/core/drc-noise3" \
+       OUT=runs/core/noise
+
+This writes ``drc_bands.tsv`` (``rule start low high band``, one row for every stock rule) and ``drc_bands.sha256``, and prints each rule that moved. The checksum file names the table by the path given in ``OUT``, so the command is run from the top of the checkout. It stops with fewer than three reroutes, a folder given twice, a folder that ``make drc`` did not finish, or no stock list from the installed sign-off. The result is then compared with the start:
+
+.. code-block:: sh
+
+   make drc-compare START=build/run/core/drc-start RESULT=build/run/core/drc-result \
+       BANDS=runs/core/noise/drc_bands.tsv FROZEN=runs/core/noise/drc_bands.sha256
+
+``drc_compare.tsv`` goes to ``RESULT`` (or to ``OUT`` when given), with a row for each rule (``scope rule judged start result new band low high verdict``). A stock rule passes when its count lies within its band of the start's, and any other rule fails on a marker at a place where the start has none. The comparison exits with 1 on a failed rule and with 2 when it cannot run, which includes a band table whose checksum differs, a stock rule with no band row, and a table made on another start. ``BANDS`` and ``FROZEN`` are required, and the comparison by place alone that ``make drc-compare START=... RESULT=...`` used to run is no longer offered. The core has no band table yet, so on the core this step fails until three no-edit reroutes of its start have been streamed.
+
+12. The record
 ~~~~~~~~~~~~~~
 
 Each recovery that decides something gets a folder ``runs/BLOCK/recoveryN/`` with the judge's ``figures.tsv`` and ``bars.tsv`` and a short README: the commit and configuration, a few paragraphs on cause and fix, some lines from the reports, a before-and-after table of the bars, the outcome counts and stage times, and whatever failed or went unchecked. ``runs/core/recovery3`` is an example.
@@ -939,6 +968,6 @@ Everything not met and every weakness found so far is in the Known issues docume
 
 - The core meets its bars by swaps alone so far. With reroutes, the first recovery missed both slow setup WNS bands and the second had both reroute rounds reverted, because a reroute moved the coupling of a near-critical path. No recorded full-size run has the victim screen yet.
 - The WNS bands come from two no-edit samples and are thin (0.386 ps in func and 0.007 ps in debug on the core), while single endpoints moved by up to 11.7 ps in the same runs.
-- The tool writes no GDS, so sign-off's DRC deck has not run on any result.
+- The core has no DRC band table. Only one no-edit reroute of its start has been streamed, and ``make drc-bands`` needs three, so ``make drc-compare`` cannot pass on the core yet.
 - The tool has no memory check. Extraction and the ECO's marker count on the core each take 19 to 26 GB.
 - No back-out pass or DRT-1231 retry has run at full size, so their lines of the time box are estimates.

@@ -1,63 +1,7 @@
-package require json
+package require sha256
 
-proc fail {message} {
-    puts stderr "drc-compare: $message"
-    exit 2
-}
-
-proc read_table {path header} {
-    if {![file readable $path]} {
-        fail "no table $path"
-    }
-    set channel [open $path]
-    set lines [split [string trimright [read $channel] \n] \n]
-    close $channel
-    if {[lindex $lines 0] ne [join $header \t]} {
-        fail "$path does not begin with the header '[join $header { }]'"
-    }
-    set rows {}
-    set number 1
-    foreach line [lrange $lines 1 end] {
-        incr number
-        set fields [split $line \t]
-        if {[llength $fields] != [llength $header]} {
-            fail "$path line $number has [llength $fields] fields, not [llength $header]"
-        }
-        lappend rows $fields
-    }
-    return $rows
-}
-
-# Places are compared as numbers, to 0.1 nm
-proc marker_table {folder name} {
-    set markers {}
-    foreach row [read_table $folder/$name {rule cell x1 y1 x2 y2}] {
-        set place [lrange $row 2 5]
-        if {![string is list $place] || [catch {lmap value $place {format %.4f $value}} place]} {
-            fail "$folder/$name has a marker place that is not four numbers: $row"
-        }
-        lappend markers [concat [lrange $row 0 1] $place]
-    }
-    return $markers
-}
-
-proc drc_status {folder} {
-    set path $folder/signoff/report.json
-    if {![file readable $path]} {
-        fail "no sign-off report $path"
-    }
-    set channel [open $path]
-    set report [json::json2dict [read $channel]]
-    close $channel
-    if {![dict exists $report checks drc status]} {
-        fail "$path holds no drc check"
-    }
-    set items [lmap item [dict get $report checks drc items] {dict get $item name}]
-    if {"deck" ni $items} {
-        fail "sign-off's drc check in $path did not run the deck"
-    }
-    return [dict get $report checks drc status]
-}
+set program drc-compare
+source [file join [file dirname [info script]] tables.tcl]
 
 # Markers of the result that the start does not have at the same place, by rule
 proc new_markers {start result} {
@@ -76,14 +20,6 @@ proc new_markers {start result} {
     return $new
 }
 
-proc count_rules {markers} {
-    set counts [dict create]
-    foreach marker $markers {
-        dict incr counts [lindex $marker 0]
-    }
-    return $counts
-}
-
 proc within {markers windows} {
     set kept {}
     foreach marker $markers {
@@ -99,51 +35,137 @@ proc within {markers windows} {
     return $kept
 }
 
-# A rule fails when the result has more markers, or any marker where the start has none.
-proc compare_rules {label start result} {
-    global rows faults
+# A stock rule passes while its count stays within its band of the start's,
+# where bands are given; any other rule fails on a marker at a new place.
+proc compare_rules {scope start result bands} {
+    global rows faults stock
     set start_counts [count_rules $start]
     set result_counts [count_rules $result]
     set new [new_markers $start $result]
-    foreach rule [lsort -unique [concat [dict keys $start_counts] [dict keys $result_counts]]] {
-        set before [expr {[dict exists $start_counts $rule] ? [dict get $start_counts $rule] : 0}]
-        set after [expr {[dict exists $result_counts $rule] ? [dict get $result_counts $rule] : 0}]
+    set rules [concat [dict keys $start_counts] [dict keys $result_counts]]
+    if {[dict size $bands]} {
+        lappend rules {*}$stock
+    }
+    foreach rule [lsort -unique $rules] {
+        set before [count_of $start_counts $rule]
+        set after [count_of $result_counts $rule]
         set added [expr {[dict exists $new $rule] ? [llength [dict get $new $rule]] : 0}]
-        lappend rows [list $label/$rule $before $after $added]
-        if {$after > $before} {
-            lappend faults "$label/$rule: $after markers against $before"
+        if {$rule in $stock} {
+            if {![dict size $bands]} {
+                lappend rows [list $scope $rule count $before $after $added - - - -]
+                continue
+            }
+            set band [dict get $bands $rule]
+            set low [expr {$before - $band}]
+            set high [expr {$before + $band}]
+            set verdict [expr {$after >= $low && $after <= $high ? "pass" : "fail"}]
+            lappend rows [list $scope $rule count $before $after $added $band $low $high $verdict]
+            if {$verdict eq "fail"} {
+                lappend faults "$scope/$rule: $after markers, outside $low to $high (start $before, band $band)"
+            }
+            continue
         }
-        if {$added > 0} {
+        set verdict [expr {$added ? "fail" : "pass"}]
+        lappend rows [list $scope $rule place $before $after $added - - - $verdict]
+        if {$added} {
             lassign [lindex [dict get $new $rule] 0] _ cell x1 y1 x2 y2
-            lappend faults "$label/$rule: $added markers at new places, the first in $cell at $x1 $y1 $x2 $y2 um"
+            lappend faults "$scope/$rule: $added markers at new places, the first in $cell at $x1 $y1 $x2 $y2 um"
         }
     }
 }
 
 # ARGUMENTS
-set start_folder ""
-set result_folder ""
-set out ""
+set usage "usage: compare.tcl -start FOLDER -result FOLDER -bands TABLE -frozen SHA256 -out TABLE ?-signoff ROOT?"
+if {[llength $argv] % 2} {
+    fail $usage
+}
+set options [dict create -signoff ""]
 foreach {option value} $argv {
-    switch -- $option {
-        -start {set start_folder $value}
-        -result {set result_folder $value}
-        -out {set out $value}
-        default {fail "unknown option $option"}
+    if {$option ni {-start -result -bands -frozen -out -signoff}} {
+        fail "unknown option $option; $usage"
+    }
+    if {[dict exists $options $option] && $option ne "-signoff"} {
+        fail "$option is given twice"
+    }
+    dict set options $option $value
+}
+foreach option {-start -result -bands -frozen -out} {
+    if {![dict exists $options $option] || [dict get $options $option] eq ""} {
+        fail "$option is missing; $usage"
     }
 }
-if {$start_folder eq "" || $result_folder eq "" || $out eq ""} {
-    fail "give -start, -result and -out"
+set start_folder [dict get $options -start]
+set result_folder [dict get $options -result]
+set out [dict get $options -out]
+file delete -force $out
+set stock [lsort [stock_rules [dict get $options -signoff]]]
+
+# FROZEN BANDS
+# The band table must be the one whose checksum was recorded when it was made.
+set bands_file [dict get $options -bands]
+set frozen_file [dict get $options -frozen]
+if {![file isfile $frozen_file] || ![file readable $frozen_file]} {
+    fail "no checksum file $frozen_file"
 }
-set rows [list [list rule start result new]]
-set faults {}
+if {![file isfile $bands_file] || ![file readable $bands_file]} {
+    fail "no band table $bands_file"
+}
+set channel [open $frozen_file]
+set listed ""
+foreach line [split [string trimright [read $channel] \n] \n] {
+    if {![regexp {^([0-9a-fA-F]{64}) [ *](.+)$} $line -> hash path]} {
+        fail "$frozen_file: cannot read line '$line'"
+    }
+    if {[file normalize $path] eq [file normalize $bands_file]} {
+        set listed [string tolower $hash]
+    }
+}
+close $channel
+if {$listed eq ""} {
+    fail "$bands_file is not listed in $frozen_file, so it is not a frozen band table"
+}
+set actual [sha2::sha256 -hex -file $bands_file]
+if {$actual ne $listed} {
+    fail "$bands_file has sha256 $actual and $frozen_file records $listed; the band table is not the frozen one"
+}
+
+set start [marker_table $start_folder drc_markers.tsv]
+set start_counts [count_rules $start]
+set bands [dict create]
+foreach row [read_table $bands_file {rule start low high band}] {
+    lassign $row rule before low high band
+    foreach value [list $before $low $high $band] {
+        if {![string is integer -strict $value] || $value < 0} {
+            fail "$bands_file: cannot read the row of $rule"
+        }
+    }
+    if {$rule ni $stock} {
+        fail "$bands_file bands $rule, which sign-off does not list as a stock rule"
+    }
+    if {[dict exists $bands $rule]} {
+        fail "$bands_file: $rule appears twice"
+    }
+    # A band belongs to the start that its reroutes were made from.
+    if {$before != [count_of $start_counts $rule]} {
+        fail "$bands_file was made on a start with $before $rule markers, and $start_folder has [count_of $start_counts $rule]"
+    }
+    dict set bands $rule $band
+}
+foreach rule $stock {
+    if {![dict exists $bands $rule]} {
+        fail "$bands_file has no band for the stock rule $rule"
+    }
+}
 
 # WHOLE DIE
-compare_rules die [marker_table $start_folder drc_markers.tsv] [marker_table $result_folder drc_markers.tsv]
+set rows [list [list scope rule judged start result new band low high verdict]]
+set faults {}
+compare_rules die $start [marker_table $result_folder drc_markers.tsv] $bands
 
 # SIGN-OFF'S WINDOWS
 # Sign-off draws its windows from each database's wiring, so only the windows
-# that both runs checked are compared.
+# that both runs checked are compared. Stock rules are judged on the whole die
+# alone, because a band is a count over the die.
 set start_windows [read_table $start_folder/signoff_windows.tsv {x1 y1 x2 y2}]
 set common {}
 foreach window [read_table $result_folder/signoff_windows.tsv {x1 y1 x2 y2}] {
@@ -155,12 +177,13 @@ if {[llength $common] == 0} {
     fail "the sign-off runs have no window in common"
 }
 compare_rules signoff [within [marker_table $start_folder signoff_markers.tsv] $common] \
-    [within [marker_table $result_folder signoff_markers.tsv] $common]
+    [within [marker_table $result_folder signoff_markers.tsv] $common] {}
 
 set start_status [drc_status $start_folder]
 set result_status [drc_status $result_folder]
-lappend rows [list signoff/check $start_status $result_status -]
-if {$result_status ne "pass" && $start_status eq "pass"} {
+set verdict [expr {$result_status ne "pass" && $start_status eq "pass" ? "fail" : "pass"}]
+lappend rows [list signoff check status $start_status $result_status - - - - $verdict]
+if {$verdict eq "fail"} {
     lappend faults "sign-off's drc check passed on the start and is $result_status on the result"
 }
 
@@ -171,12 +194,13 @@ foreach row $rows {
     puts $channel [join $row \t]
 }
 close $channel
+puts "drc-compare: [llength $stock] stock rules banded from $bands_file (sha256 $actual, listed in $frozen_file)"
 puts "drc-compare: sign-off checked [llength $common] windows of both runs; table in $out"
 if {[llength $faults] > 0} {
     foreach fault $faults {
-        puts stderr "NEW $fault"
+        puts stderr "FAIL $fault"
     }
-    puts stderr "drc-compare: FAIL, [llength $faults] findings of violations that the start does not have"
+    puts stderr "drc-compare: FAIL, [llength $faults] findings"
     exit 1
 }
-puts "drc-compare: PASS, no rule has more markers than in the start or a marker at a new place"
+puts "drc-compare: PASS, every stock rule within its band and no other rule with a marker at a new place"

@@ -24,7 +24,7 @@ Figures come from the runs recorded under runs/, each named with its commit.
 
 | requirement | state | figure and run |
 |---|---|---|
-| 20% less typical-corner standard-cell leakage on the full-size core, with setup, hold, electrical limits, area and DRC no worse | met, with reroutes | judged leakage (Liberty) 86,986.7 to 57,141.9 nW (-34.3%), all 28 judged bars inside the frozen bands, sign-off's timing, placement, routing, frozen, equivalence and drc checks pass; 3,526 swaps, 83 downsizes, 91 removals of which 5 are the flow's hold buffers, no back-out needed (runs/core/recovery4, recovery at 2ada4d9, judge at bf158a5); the kit's deck swept over the whole die finds markers at new places in stock wire rules that a no-edit reroute also makes (runs/core/drc) |
+| 20% less typical-corner standard-cell leakage on the full-size core, with setup, hold, electrical limits, area and DRC no worse | met, with reroutes | judged leakage (Liberty) 86,986.7 to 57,141.9 nW (-34.3%), all 28 judged bars inside the frozen bands, sign-off's timing, placement, routing, frozen, equivalence and drc checks pass; 3,526 swaps, 83 downsizes, 91 removals of which 5 are the flow's hold buffers, no back-out needed (runs/core/recovery4, recovery at 2ada4d9, judge at bf158a5); the kit's deck swept over the whole die finds no marker outside sign-off's stock rules, whose counts await a band (runs/core/drc) |
 | recovery under 180 minutes on the core | met | 42.9 min with two reroute rounds (2ada4d9), 37.1 min in the release chain (df2601e), 23.5 min for one round with no reroute reserve (ff1f142) |
 | back-out loop at full size | not met | no full-size run failed after a reroute: the release recovery, a run with no reroute reserve (28 of 28 bars, -36.2%) and a run that also cut the noise allowance to 1 ps (28 of 28 bars, -35.9%) all kept every round without a back-out pass (runs/core/loop, ff1f142); back-out passes have run only on the test cases and the ci block |
 | guards and bands from no-edit reroutes before tuning, one band for the tool, the judge and CI | met | two noise runs of the start: noise allowance 12 and 10 ps, guards 21 and 13 ps (runs/core/noise, 40256bc and 85cfdd2); frozen band table runs/core/noise/bands.tsv with its checksum (func WNS 0.3858 ps, debug 0.0073 ps, the rest 0), read by the tool through bands_table and refused by the judge if changed (bf158a5) |
@@ -34,7 +34,7 @@ Figures come from the runs recorded under runs/, each named with its commit.
 | coupling losses traced | met | both earlier WNS losses came from rerouted nets in the same gcell and layer as a path net (runs/core/trace) |
 | the bars on the ci block in CI | met | leakage -20.8%, all 28 bars with bands of 0, 11 hold-cell removals (runs/ci, 3c0ed08); the bar check rejects a result with one path slowed by hand |
 | CI within about 20 minutes | met on a quiet machine | 17.9 min; 21.8 min with full-size runs beside it (see Tests) |
-| DRC no worse than the start | met by sign-off's drc check, not by the whole-die deck comparison | sign-off's drc passes on the start and recoveries 1, 3 and 4; the whole-die comparison fails every rerouted result, a no-edit reroute too (runs/core/drc) |
+| DRC no worse than the start | met by sign-off's drc check; the whole-die comparison not yet judged | sign-off's drc passes on the start and recoveries 1, 3 and 4; the whole-die comparison judges sign-off's stock rules by count within a band from three no-edit reroutes and every other rule by place; no other rule has a marker on any sweep, and the core has one streamed no-edit reroute, so no band yet (runs/core/drc) |
 | release run from a clean clone | met, in two commands | freeze check and stock flow (52 min) rebuilt the frozen start exactly at 3c0ed08; `make release-core` at df2601e then gave the recovery's change list line for line, replay equal, 28 of 28 bars, the no-edit check inside the bands, sign-off's frozen and equivalence checks (runs/core/release) |
 | each design-review finding has its test | met | DR-1 to DR-21 in doc/design_review.rst, tests in tests/unit |
 | CI plants faults and catches each | met | tests/faults (seed 17): F1 shown equivalent, F2 to F6 caught |

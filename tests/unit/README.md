@@ -47,3 +47,4 @@ Tests that only read a recovery of pipe share one, kept under `build/tests/share
 | judge_electrical_pins | compare fails a result whose violating pins differ from the start's at equal counts, or moved to another corner; identical sets pass; a missing pin table exits 2 | compare before the change: "unknown option -start_pins" |
 | judge_frozen_bands | compare accepts the frozen band table and uses it, and refuses a table edited by 0.001 ps, one not listed in the checksum file, -bands without -frozen, and a table lacking any one of the eight banded bars | compare before the change: "unknown option -start_pins"; stand-in compares without each check: "edited", "not_listed", "lacks_setup_wns_func_slow" |
 | tool_liberty_leakage | the tool's start leakage and its split equal the Liberty sum over start.v within 0.001 nW, and every priced swap and resize gains its master's less its target's state-independent leakage | timing.tcl before the change: "the tool gives 861.0813 nW, the typical Liberty sums to 1097.5074 nW over 100 cells"; then with tie cells skipped as physical: "the tool gives 1097.5031 nW" |
+| drc_stock_bands | on marker tables that the test writes, with the installed sign-off's stock list: the band of a stock rule is its largest move over three no-edit reroutes, up or down (M4.S.5 10 to 12, 9, 11 gives 2; V5.M6.AUX.2 4 to 3, 4, 4 gives 1), and every stock rule has a row; stock markers all moved with counts inside their bands pass; one new M2.W.1 marker, or the one M2.W.1 marker moved, fails; a stock count one past either end of its band, or one marker of a stock rule that no run has, fails; fewer than three reroutes or one given twice stops drc-bands; an edited table, a table not listed in the checksum file, no checksum file, and a table with no row for M4.S.5 stop drc-compare; a sign-off with no ASAP7 module or with an empty list stops both | planted copies of scripts/gds (GDS_SCRIPTS): band check left out, "above: compare exits 0, not 1"; stock rules judged by place, "inside: compare exits 1, not 0"; band from upward moves only, "V5.M6.AUX.2 row is 'V5.M6.AUX.2 4 3 4 0'"; two reroutes accepted, "two_reroutes: bands exits 0, not 2"; checksum not compared, "edited: compare exits 0, not 2"; a missing row taken as a band of 0, "lacks: compare exits 1, not 2"; other rules judged by count, "new_place: compare exits 0, not 1"; the empty-list checks in stock_rules.py and tables.tcl both left out, "bands_empty_signoff: bands exits 0, not 2" |

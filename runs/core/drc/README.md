@@ -113,3 +113,26 @@ The window sweep took the rest, about 5 minutes each. The planted GDS below (drc
 ## Release recovery
 
 The release recovery (runs/core/recovery4, at 2ada4d9) went through the same `make drc` at 6188060. Sign-off's drc check passed (3 of 3 items). The whole-die sweep found 37,771 markers against the start's 37,762, with counts moved only in stock wire rules (V5.M6.AUX.2 3,821 to 3,835, V1.S.4 4,566 to 4,567, M4.S.3 30 to 29, M4.S.4 16 to 15, M5.S.5 70 to 66), and `make drc-compare` failed it on 13 findings at new places in M4.S.3, M4.S.4, M4.S.5 and V5.M6.AUX.2, the rules in which the no-edit reroute above also failed.
+
+## Stock rules judged by count
+
+The comparison has since changed (specification, Judging and bars). Rules on sign-off's list of rules that stock blocks break are judged by count within a band from at least three streamed no-edit reroutes of the start, and every other rule by place. Sign-off lists 48 such rules, and all 17 rules that the sweeps above found are among them. No sweep has a marker of any other rule, so every database above passes the comparison by place, and its verdict rests on the stock counts alone.
+
+The core has one streamed no-edit reroute, and the band maker refuses it:
+
+    $ tclsh scripts/gds/bands.tcl -start build/h-drc/start -reroute build/h-drc/noise-dry -out /tmp/drcb/drc_bands.tsv
+    drc-bands: 1 no-edit reroutes given, and a band needs at least three
+
+So no band exists yet, and `make drc-compare` stops on the core. The moves below are read from the sweeps' marker tables. Recovery 4 is the release recovery, whose marker table is the same as the release chain's result (runs/core/release).
+
+| rule | start | recovery 3 | recovery 1 | recovery 4 | dry noise run |
+|---|---|---|---|---|---|
+| M1.S.2 | 418 | 0 | -1 | 0 | 0 |
+| M4.S.3 | 30 | 0 | -2 | -1 | -5 |
+| M4.S.4 | 16 | 0 | -2 | -1 | -3 |
+| M4.S.5 | 1,120 | 0 | +18 | 0 | +4 |
+| M5.S.5 | 70 | 0 | +4 | -4 | -2 |
+| V1.S.4 | 4,566 | 0 | -3 | +1 | -2 |
+| V5.M6.AUX.2 | 3,821 | 0 | +16 | +14 | -4 |
+
+The other 10 rules with markers, and the 31 stock rules with none, did not move. Recovery 3 passes with any band. Recovery 1 needs bands of at least 18 on M4.S.5, 16 on V5.M6.AUX.2, 4 on M5.S.5, 3 on V1.S.4, 2 on M4.S.3 and M4.S.4 and 1 on M1.S.2. Recovery 4 needs 14 on V5.M6.AUX.2, 4 on M5.S.5 and 1 on M4.S.3, M4.S.4 and V1.S.4. The one dry noise run moved M4.S.3 by 5, M4.S.5 and V5.M6.AUX.2 by 4, M4.S.4 by 3 and M5.S.5 and V1.S.4 by 2, which sets no band. Two more no-edit reroutes of the start, routed in as many passes as a recovery and streamed with `make drc`, are needed before either recovery can be judged.
