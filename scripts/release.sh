@@ -91,7 +91,8 @@ fi
 # DRC
 step checked drc_start gate 4 make --no-print-directory drc $drc DB=$start OUT=$out/drc-start
 step checked drc_result gate 4 make --no-print-directory drc $drc DB=$out/recover/result/result.odb OUT=$out/drc-result
-step checked drc_compare make --no-print-directory drc-compare START=$out/drc-start RESULT=$out/drc-result
+step checked drc_compare make --no-print-directory drc-compare START=$out/drc-start RESULT=$out/drc-result \
+    BANDS=$NOISE/drc_bands.tsv FROZEN=$NOISE/drc_bands.sha256
 
 column -t $out/times.tsv
 exit $failed
