@@ -11,6 +11,7 @@ SHELL := /bin/bash
 -include blocks/ci/bench.mk
 -include scripts/judge/judge.mk
 -include scripts/gds/gds.mk
+-include blocks/l2/model.mk
 
 # CI ENTRY
 test:
