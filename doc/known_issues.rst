@@ -21,7 +21,7 @@ Not met or not run yet
    * - Full core below its planned size
      - core_top synthesizes to 30,011 cells and ends at 32,048 standard cells after the flow, against the 45,000 planned. The RTL was neither padded nor cut.
    * - Hold-cell removal on the core
-     - The release recovery removed 5 of the 88 hold buffers that the stock flow left, and 249 removal candidates lie on hold-limited paths (runs/core/recovery4). Most of the rest sit in front of RAM pins (memory_guard, macro_pin) or near victims. The tool's own move name ``remove_hold`` marks only removals whose chain's hold cost exceeds the room, so the five appear as ``remove`` in report.tsv.
+     - The release recovery removed 5 of the 88 hold buffers that the stock flow left, and 249 removal candidates lie on hold-limited paths (runs/core/recovery4). Most of the rest sat in front of RAM pins (memory_guard, macro_pin) or near victims. That run predates three changes of method: the report now names every hold cell ``remove_hold`` by the same timing rule as the hold table, a buffer at a macro pin may be removed within the pin's limits and the memory guard, and the memory guard is 18 ps instead of 10. No census or recovery of the core has run with them, so the split of the 249 by reason is the old one.
    * - Reduced core size and its end-to-end test
      - core_small synthesizes to 15,249 cells against the planned 5,000. Its end-to-end test left CI for ``make e2e-core-small``, which now runs a noise run before the recovery so that its configuration carries bands. It has not been run since, so its row stays in tests/pending.
    * - L2 slice and the core after a netlist drop
@@ -41,11 +41,15 @@ Weaknesses
    * - Nets that the router moves without an edit
      - The traces of the first two recoveries (runs/core/trace) found 44 and 21 nets rewired by detailed routing with no edit on them, among them the core clock's root net (2.11 to about 2.6 um of wire) and clock leaves. A route line understates what a round rewired, and a noise run of the route line's nets misses these nets. Clock nets are not victims, since a window around the clock network would cover most of the block.
    * - Windows cover many removals
-     - On the core the widened windows keep out 39% of the removals that had room (810 of 2,088 in a dry run) and every flop downsize, since a flop's resize reroutes its clock leaf. No hold endpoint is near-critical at the core's hold noise of 10 ps.
+     - On the core the widened windows keep out 39% of the removals that had room (810 of 2,088 in a dry run) and every flop downsize, since a flop's resize reroutes its clock leaf. The release recovery marked no hold endpoint near-critical, under the earlier rule of the hold noise allowance (10 ps). Hold endpoints are now near-critical below the hold guard (13 ps on the core), which may add victims, and no run of the core has measured how many.
    * - Port budgets that follow a register's clock
      - An input or output budget set with sign-off's ``at_mean_arrival`` takes its reference register at each read of the SDC. Swaps that load the clock tree can move that choice, which shifts every path from the port with no edit on it (runs/ci/slew_cause.md). Selection cannot see it in the session; verify puts the clock's edited registers in reach, and gives up every uncosted edit in reach at once.
    * - Back-out shortfall without the reserve
      - The back-out gives up edits until their predicted costs cover the shortfall, without the reroute reserve that the specification adds.
+   * - Memory guard at the slow corner
+     - The memory guard is derived from the typical-to-fast change of the kit's flop (18 ps) and covers fast hold. By the same assumption a real memory's clock-to-output at the slow corner is 23.4 ps later than the single view, and the guard, which is also applied to slow setup, does not cover that.
+   * - The judge's hold difference by hand
+     - spread.tcl reports the tool-less-judge difference of each scene as its largest move in either direction, and does not write ``hold_judge_difference_ps`` as a setting, so the value is read from spread.tsv and set by hand, and the ci block's end-to-end chain runs with the default (near-critical hold endpoints held to their start slack).
    * - Held-to values at the femtosecond
      - Start slacks are written to 1 fs, and held-to and band checks allow half of that. The 1,865 endpoints at single-view cells get a target equal to their start slack in selection, where incremental timing strays from a full update by up to about 1 fs.
    * - One set of extraction rules

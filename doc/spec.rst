@@ -76,6 +76,9 @@ The configuration is one Tcl file. It is evaluated in a safe interpreter in whic
    * - ``setup_guard_ps``, ``hold_guard_ps``
      - ``10``, ``5``
      - guards of the floors (see `Floors and guards`_)
+   * - ``hold_judge_difference_ps``
+     - empty
+     - how far the judge's fast hold slack of one endpoint of the start can read below the tool's, measured before tuning (see `Judging and bars`_). A near-critical hold endpoint is held to it (see `Near-critical endpoints`_). Empty, the default, holds every near-critical hold endpoint to its own start slack, which is safe while the difference is not measured. A value must be a number of at least 0
    * - ``reroute_reserve_ps``
      - ``5``
      - margin above the floor that selection keeps for reroute noise
@@ -92,8 +95,8 @@ The configuration is one Tcl file. It is evaluated in a safe interpreter in whic
      - ``1``
      - 0 turns off the exclusions of `Near-critical endpoints`_ (for experiments and tests)
    * - ``memory_guard_ps``
-     - ``10``
-     - added margin on paths to or from a single-view cell
+     - ``18``
+     - added margin on paths to or from a single-view cell, derived in `Memory guard`_
    * - ``spef_match_pct``
      - ``5``
      - largest difference of a net's total capacitance and resistance between the supplied SPEF and the tool's own extraction
@@ -139,6 +142,39 @@ A scene that breaks one of these fails on each endpoint that makes it break, and
 
 The guards and the noise spread come from no-edit reroutes of the start that are judged before the tool is tuned (see `Judging and bars`_). The guards are set at or above the worst endpoint spread plus the measured difference between the tool's timing and sign-off's.
 
+Memory guard
+~~~~~~~~~~~~
+
+The fakeram7 macros have one Liberty, characterized at the typical corner's 0.7 V and 25 C, which is read at every corner. Its timing is flat: 218 ps from ``clk`` to ``rd_out`` at any slew and load, and 50 ps of setup and hold on every input. What this single view misstates at the fast corner cannot be measured in the kit, so the guard rests on an assumption. We assume that the single view is right at typical, and that a real memory's clock-to-output delay and hold requirement change from the typical to the fast corner by as many picoseconds as those of the flow's flop.
+
+The flop is DFFHQNx1_ASAP7_75t_L, read from asap7sc7p5t_SEQ_LVT_TT_nldm_220123.lib and asap7sc7p5t_SEQ_LVT_FF_nldm_220123.lib. Clock-to-output is taken at 20 ps of ``CLK`` slew and 5.76 fF of load, and hold (``hold_rising`` of ``D``) at 20 ps of ``D`` slew and 20 ps of ``CLK`` slew.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - TT (ps)
+     - FF (ps)
+     - change (ps)
+   * - ``CLK`` to ``QN``, rising
+     - 61.962
+     - 46.023
+     - -15.939
+   * - ``CLK`` to ``QN``, falling
+     - 59.704
+     - 44.338
+     - -15.365
+   * - hold, ``D`` rising
+     - -0.085
+     - 1.786
+     - +1.872
+   * - hold, ``D`` falling
+     - 12.076
+     - 11.699
+     - -0.378
+
+A path launched by a memory then reaches its endpoint up to 15.939 ps earlier at the fast corner than the single view says, and its hold slack is that much lower. A path captured by a memory needs up to 1.872 ps more hold. An endpoint's guard cannot tell a path that starts at one memory and ends at another from the rest, so the guard covers both ends: 15.939 + 1.872 = 17.811 ps, rounded up to ``memory_guard_ps`` = 18 ps. It applies to every check in every slow and fast scene, as the margins above. By the same assumption the slow corner's clock-to-output is 23.415 ps above typical (85.377 ps rising in asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib), which the guard does not cover for setup at the slow corner.
+
 Near-critical endpoints
 -----------------------
 
@@ -147,14 +183,16 @@ The bars hold each scene's WNS to a band that the no-edit reroutes measured, and
 The rules apply in the banded scenes, setup at the slow corner and hold at the fast corner of every mode. An endpoint is near-critical when its start slack is
 
 - for setup, below the scene's start WNS plus ``setup_noise_ps``, or below ``setup_noise_ps`` when the start WNS is negative;
-- for hold, below ``hold_noise_ps``.
+- for hold, below ``hold_guard_ps``.
 
-Every other endpoint of the scene is held by its floor less the noise spread, which keeps it above the start WNS, so only near-critical endpoints can move a WNS, a TNS or a violation count past its band. A near-critical endpoint is held to its held-to value, with no noise allowance under it:
+The hold limit is the guard and not the noise allowance, because the guard also carries the amount by which the judge reads fast hold below the tool. An endpoint between the allowance and the guard could otherwise be taken to a judged violation by reroute noise alone. Every other endpoint of the scene is held by its floor less the noise spread, which keeps it above the start WNS, and for hold at or above the guard less the noise spread, which is at least ``hold_judge_difference_ps``. So only near-critical endpoints can move a WNS, a TNS or a violation count past its band. A near-critical endpoint is held to its held-to value, with no noise allowance under it:
 
 - setup: ``min(start slack, max(scene start WNS - setup WNS band, 0))``
-- hold: ``min(start slack, 0)``
+- hold: ``min(start slack, hold_judge_difference_ps)``, or the start slack when ``hold_judge_difference_ps`` is empty
 
-The band is the mode's ``setup_wns_band_ps``, and the noise allowance where no band is set, as in acceptance. An endpoint that fails at the start is thus held to its own start slack. A start failure is never a failure of a round by itself, and only a fall below the held-to value counts. A near-critical endpoint is never held under its floor less the noise spread either.
+The band is the mode's ``setup_wns_band_ps``, and the noise allowance where no band is set, as in acceptance. A near-critical hold endpoint that stays at or above ``hold_judge_difference_ps`` in the tool's timing stays at or above zero in the judge's. An endpoint that fails at the start is thus held to its own start slack. A start failure is never a failure of a round by itself, and only a fall below the held-to value counts. A near-critical endpoint is never held under its floor less the noise spread either, so acceptance takes the larger of the two, while ``nearcrit.tsv`` gives the held-to value of the rule above.
+
+For example, with ``hold_noise_ps`` 10, ``hold_guard_ps`` 13 and ``hold_judge_difference_ps`` 2.7, a fast hold endpoint that starts at 11 ps is near-critical, and a state that takes it below 2.7 ps fails. One that starts at 1.5 ps is held to 1.5 ps, and one that starts at 13 ps is not near-critical and is held at 3 ps by its floor less the noise spread.
 
 The victim nets are the signal nets of each near-critical endpoint's worst data path, and of every other data path to it whose slack is within the noise spread of the worst. Clock nets are not victims, because the clock network is protected from edits and a window around it would cover most of the block. Snapshot writes ``nearcrit.tsv``, ``victims.tsv`` and ``windows.tsv`` (see `Run folder`_).
 
@@ -191,11 +229,17 @@ Moves
    * - buffer or inverter-pair removal off the clock network
      - ``remove``
      - yes
-   * - hold-cell removal, a removal whose limit is fast-corner hold
+   * - hold-cell removal, the removal of a hold cell
      - ``remove``
      - yes
 
 A swap target must have the same size, site and pin shapes as the current master. Predictions are bounded in the direction of each check. Hold gets no credit for the delay that a heavier load adds to a driver, and setup pays for it.
+
+A hold cell is found by timing, not by name. It is a removal candidate (a buffer, a delay cell or an inverter pair) off the clock network whose paths are limited by fast-corner hold in some mode. For each mode, let ``H`` be the worst hold slack through the candidate's output pin in the mode's fast scene and ``S`` the worst setup slack through that pin in its slow scene, as the timer gives them for the start with the tool's own extraction. The candidate is a hold cell when, in at least one mode, a hold path passes through it and
+
+``H < 50 ps`` and ``10 H < S``
+
+where a mode with no setup path through the pin counts as ``S`` unbounded. Both inverters of a pair are hold cells when either is one, and a cell that ``clock_network`` protects never is one. The 50 ps bound is about the fast delay of the kit's largest hold buffer (HB4xp67_ASAP7_75t_L, 54.6 ps rising at 20 ps input slew and 5.76 fF in asap7sc7p5t_INVBUF_LVT_FF_nldm_220122.lib), so a hold cell sits on a path with less fast hold slack than about one hold buffer's delay. The rule is applied once, by the first proposal of a recovery or a dry run, to every removal candidate whatever its outcome, and a later round keeps the name. Its costs and its room are those of any removal.
 
 Protected objects
 -----------------
@@ -211,8 +255,6 @@ Each is a reason in the report, and none is ever edited:
      - cells that the timer traces from any clock source in any mode (tree buffers, the clock mux, clock gates)
    * - ``macro``
      - macros
-   * - ``macro_pin``
-     - buffers that drive or are loaded by a macro pin (removal only, since swaps and downsizes are allowed within the memory guard)
    * - ``port_buffer``
      - the buffer at each port
    * - ``dont_touch``
@@ -226,6 +268,13 @@ Each is a reason in the report, and none is ever edited:
 
 After each load the tool checks that every object that the SDC matched at the start still matches, so an edit can never drop a constraint in silence.
 
+A buffer, hold cell or inverter pair that drives a macro pin or is loaded by one is not protected. Its swap and downsize are treated as any other, and its removal is allowed when both of these hold:
+
+- The electrical prediction of `Selection`_ keeps the macro pin within its Liberty limits at every corner after the removal. A macro input pin that the merged net loads is checked for slew. A macro output pin that drives the merged net is checked for capacitance and for slew, the slew of the pin itself and of every load of the merged net. A removal that would take a macro pin past a limit is left alone with ``macro_pin``, and one that takes any other pin past a limit with ``electrical``.
+- The room rule of `Selection`_ holds with ``memory_guard_ps`` on every endpoint whose worst path starts or ends at a single-view cell, which covers the paths through a buffer at a single-view macro's pin. A removal without that room is left alone with ``memory_guard`` or ``no_slack``.
+
+A macro whose Liberty differs between the corners gets no memory guard, and its pins are held to their limits like any other.
+
 Selection
 ---------
 
@@ -237,7 +286,7 @@ An edit is on a path if it changes the cell, the load or the driver of any net t
 
 Slack is shared endpoint by endpoint. The room of an endpoint in a scene is its slack less its floor and less ``reroute_reserve_ps``, and less ``memory_guard_ps`` as well where its worst path starts or ends at a single-view cell. We walk the ranking and take a candidate only if its cost fits the room that is left at every endpoint that it is on. The room of each of those endpoints then falls by that cost. A candidate that does not fit is left alone with ``no_slack``, or with ``memory_guard`` where only the memory guard is short. Summing the costs at an endpoint overstates its loss when two edits sit on different paths to it, and that error is on the safe side.
 
-A candidate that Liberty predicts would make a new slew, capacitance or fanout violation at any corner is left alone with ``electrical`` before ranking.
+A candidate that Liberty predicts would make a new slew, capacitance or fanout violation at any corner is left alone with ``electrical`` before ranking. For a removal the prediction adds the output net's capacitance, less the buffer's input pin, to the load of the input net's driver. Its capacitance is then the present value plus that load, its fanout the present count plus the output net's loads less one, and the slew at each pin of the merged net the present value plus twice the driver's Liberty drive resistance times that load. Where the limit broken is a macro pin's, the reason is ``macro_pin`` instead (see `Protected objects`_).
 
 Vt swaps need no reroute, so they are confirmed in the session. Propose applies the chosen swaps with the change-list code, updates timing on the SPEF of the last reroute, and checks every endpoint against its floor plus the reserve, plus the memory guard where it applies, plus the predicted costs of the proposal's removals and resizes that are on it. While an endpoint falls short, its worst path gives up its most costly swap, which returns to the pool. Propose never writes the database, so the session's trials leave the checkpoint as it was.
 
@@ -408,7 +457,7 @@ Report
    * - ``instance``
      - instance name
    * - ``move``
-     - ``swap``, ``resize``, ``remove`` or ``remove_hold``
+     - ``swap``, ``resize``, ``remove``, or ``remove_hold`` for the removal of a hold cell by the rule of `Moves`_
    * - ``from``, ``to``
      - masters (``-`` for a removal's target)
    * - ``gain_nw``
@@ -435,6 +484,8 @@ The reasons for ``left_alone`` are the protected-object reasons above and these:
      - the predicted cost exceeds the slack share on some path in some scene
    * - ``memory_guard``
      - the path to or from a single-view cell has no room above the memory guard
+   * - ``macro_pin``
+     - the removal would take a macro pin past its Liberty slew or capacitance limit at some corner
    * - ``electrical``
      - the edit would make a new slew, capacitance or fanout violation
    * - ``backed_out_twice``
@@ -453,6 +504,13 @@ The reasons for ``left_alone`` are the protected-object reasons above and these:
      - the edit's cell lies in the gcell of a pin that stopped detailed routing with DRT-1231 on a net inside a victim's window
 
 ``summary.txt`` gives the leakage by Vt flavour before and after, WNS, TNS and violation counts of every scene before and after, the counts of each outcome and reason, and the runtime of each stage.
+
+Hold-cell table
+~~~~~~~~~~~~~~~
+
+``scripts/noise/hold_table.tcl`` reads a run's ``report.tsv`` and takes as hold cells exactly its ``remove_hold`` rows. It writes ``hold_cells.tsv`` (``instance master outcome round detail scene endpoint start_ps predicted_ps delivered_ps``) and ``summary.txt``. A hold cell that was not committed has one row, with the report's outcome and detail and ``-`` in the last five columns. A committed one has a row for each fast scene and each endpoint whose hold paths pass through it, with the endpoint's start slack, the start slack less the removal's predicted hold cost in that scene, and the delivered slack of the last committed state. The summary counts the removal candidates, the hold cells, and the hold cells by outcome, those left alone by reason.
+
+On a dry run of a start the table is a census of its hold cells by what limits each one's removal, and ``left_alone not_reached`` then counts those that the first proposal would remove. The folder of the last committed state is needed only when the run committed a hold cell. The script stops with status 2 when the report has no removal candidate, when it names no hold cell, or when a committed hold cell has no predicted hold cost.
 
 Budgets
 -------
@@ -576,6 +634,7 @@ Noise is measured before the tool is tuned. We reroute and re-extract the start 
 
 - ``setup_noise_ps`` and ``hold_noise_ps`` are the worst endpoint spread of each check in the tool's timing, rounded up to a picosecond.
 - ``setup_guard_ps`` and ``hold_guard_ps`` are at least the worst endpoint spread plus the largest difference between the tool's slack and the judge's for one endpoint of the start.
+- ``hold_judge_difference_ps`` is the largest amount by which the tool's fast hold slack of one endpoint of the start exceeds the judge's, over the fast scenes of every mode, rounded up to 0.1 ps (0 when the judge never reads lower). ``spread.tcl`` gives it as the ``tool_judge_difference`` rows of hold in the fast scenes. On the core it is 2.7 ps (runs/core/noise).
 - The band of each judged figure is its largest difference from the start over the runs, in the direction that worsens it. A run that improves a figure gives it no band. ``spread.tcl`` writes the bands to ``bands.tsv`` (``figure mode corner band unit``), which is frozen with its checksum in ``bands.sha256`` beside it.
 
 One band table serves the tool (``bands_table``), the judge and CI. The comparison of a result takes ``-bands`` and ``-frozen`` and refuses a table whose checksum is not the frozen one, or that lacks a banded bar.

@@ -253,7 +253,11 @@ The configuration is one Tcl file, evaluated in a safe interpreter in which only
    * - ``hold_guard_ps``
      - ``5``
      - ps
-     - hold floor of each endpoint: min(start slack, guard)
+     - hold floor of each endpoint: min(start slack, guard). A fast hold endpoint below it is near-critical
+   * - ``hold_judge_difference_ps``
+     - empty
+     - ps
+     - how far the judge reads fast hold below the tool, from the noise runs. A near-critical hold endpoint is held to min(start slack, this). Empty holds it to its start slack
    * - ``reroute_reserve_ps``
      - ``5``
      - ps
@@ -265,7 +269,7 @@ The configuration is one Tcl file, evaluated in a safe interpreter in which only
    * - ``hold_noise_ps``
      - ``3``
      - ps
-     - the same for hold, where an endpoint below it is near-critical
+     - the same for hold
    * - ``setup_wns_band_ps``
      - empty
      - ps
@@ -287,9 +291,9 @@ The configuration is one Tcl file, evaluated in a safe interpreter in which only
      - 0 or 1
      - 0 turns off the exclusions around near-critical paths (for experiments and tests). The held-to values and the back-out reach still apply
    * - ``memory_guard_ps``
-     - ``10``
+     - ``18``
      - ps
-     - added margin on paths that start or end at a single-view cell
+     - added margin on paths that start or end at a single-view cell, derived in the specification
    * - ``spef_match_pct``
      - ``5``
      - percent
@@ -325,7 +329,7 @@ The configuration is one Tcl file, evaluated in a safe interpreter in which only
 
 Each band key takes one number for every mode, or mode and number pairs that name every mode (``{func 0.386 debug 0}``). Empty leaves the noise allowance in its place. ``bands_table`` is how a block normally gets its bands. It must name a band of ``setup_wns`` and ``setup_tns`` at the slow corner and ``hold_tns`` at the fast corner for every mode, and giving it together with a band key is an input error. The judge reads the same table, so the tool and the judge hold each figure to one band.
 
-The core's configuration (``blocks/core/anahuac.cfg``) lists the 17 Liberty files of each corner, fill of all three flavours, and these settings, of which the first five come from its noise runs:
+The core's configuration (``blocks/core/anahuac.cfg``) lists the 17 Liberty files of each corner, fill of all three flavours, and these settings, of which the first six come from its noise runs:
 
 .. code-block:: tcl
 
@@ -333,7 +337,9 @@ The core's configuration (``blocks/core/anahuac.cfg``) lists the 17 Liberty file
    set hold_noise_ps 10
    set setup_guard_ps 21
    set hold_guard_ps 13
+   set hold_judge_difference_ps 2.7
    set bands_table runs/core/noise/bands.tsv
+   set memory_guard_ps 18
 
    set max_reroute_rounds 2
    set threads 12
@@ -477,6 +483,9 @@ It writes ``spread.tsv`` (the worst spread of every scene and check, naming the 
    * - ``setup_guard_ps``, ``hold_guard_ps``
      - at least the larger of the tool's and the judge's worst spread plus the largest difference between the tool's and the judge's start slack, rounded up (the "lowest guard" that spread prints)
      - 21, 13
+   * - ``hold_judge_difference_ps``
+     - the largest tool-less-judge start slack of hold in the fast scenes (``tool_judge_difference`` in ``spread.tsv``), rounded up to 0.1 ps. spread does not write it as a setting, so it is copied by hand
+     - 2.7
    * - bands (``bands.tsv``)
      - each banded figure's largest move from the start over the runs in the direction that worsens it. A run that improves a figure gives it no band
      - func WNS 0.3858 ps, debug WNS 0.0073 ps, TNS and hold counts 0
@@ -493,14 +502,16 @@ The record (``runs/core/noise/``) keeps ``spread.tsv``, ``bands.tsv``, ``bands.s
 6. The memory guard
 ~~~~~~~~~~~~~~~~~~~
 
-Cells whose Liberty gives the same timing at every corner are single-view cells (the fakeram macros). The tool finds them from the Liberty, not by name. Their slow and fast timing is only as right as that one view, and no run of ours can measure how far off it is, so ``memory_guard_ps`` is a margin we choose rather than one we measure. Selection keeps every endpoint whose path starts or ends at a single-view cell at its floor plus the reserve plus this guard, and leaves out what does not fit with ``memory_guard``.
+Cells whose Liberty gives the same timing at every corner are single-view cells (the fakeram macros). The tool finds them from the Liberty, not by name. Their slow and fast timing is only as right as that one view, and no run of ours can measure how far off it is. ``memory_guard_ps`` is therefore derived in the specification from an assumption: a real memory's clock-to-output and hold change from typical to fast as the kit's DFFHQNx1 does (15.939 ps and 1.872 ps), which gives 18 ps. Selection keeps every endpoint whose path starts or ends at a single-view cell at its floor plus the reserve plus this guard, and leaves out what does not fit with ``memory_guard``.
 
-On the core we kept the default of 10 ps. Before changing it we price it with dry runs: ``round1/selection.log`` counts the endpoints at single-view cells (``floors 8 tables, 32 endpoints at single-view cells`` on pipe), and ``report.tsv`` counts the candidates left alone for ``memory_guard`` (1,052 of the core's swap candidates in its third recovery). Buffers that drive or are loaded by a macro pin are never removed, whatever the guard.
+The core ran with 10 ps up to its release recovery. With 18 ps more of its candidates at the RAMs are left alone with ``memory_guard`` (1,052 swap candidates and 54 hold cells were at 10 ps). We price the guard with dry runs: ``round1/selection.log`` counts the endpoints at single-view cells (``floors 8 tables, 32 endpoints at single-view cells`` on pipe), and ``report.tsv`` counts the candidates left alone for ``memory_guard``.
+
+Buffers and hold cells that drive or are loaded by a macro pin can be removed. The removal must leave the macro pin within its Liberty slew and capacitance limits at every corner, by the same prediction as the ``electrical`` check, or it is left alone with ``macro_pin``. Its paths must also keep the room with the memory guard.
 
 7. Dont-touch and protected objects
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The tool never edits the clock network, macros, port buffers, dont_touch instances and nets from the database, the SDC or the configuration, or cells without timing arcs. It never removes buffers at macro pins or instances that an SDC names, and it never uses a ``dont_use`` master as a target. After every load it checks that each object that an SDC matched at the start still matches, so an edit cannot drop a constraint in silence.
+The tool never edits the clock network, macros, port buffers, dont_touch instances and nets from the database, the SDC or the configuration, or cells without timing arcs. It never removes instances that an SDC names, and it never uses a ``dont_use`` master as a target. After every load it checks that each object that an SDC matched at the start still matches, so an edit cannot drop a constraint in silence.
 
 We read the dry run's ``report.tsv`` to see what these rules protect on the block, and add to ``dont_touch`` whatever else must keep its cell and wire (glob patterns, matched against instance and net names with and without Verilog escapes). A candidate with a pin on a dont_touch net can still be swapped, because a swap keeps the wire. The default ``dont_use`` keeps the kit's fractional drives (the ``xp`` and ``x1p`` sizes), scan flops and clock gates out of the targets, and a block that must avoid other masters adds them there.
 
@@ -636,7 +647,7 @@ A reverted round reads ``reverted  not clean after 0 back-out passes, 0 resizes 
 report.tsv
 ~~~~~~~~~~
 
-``report.tsv`` has the columns ``instance move from to gain_nw cost_ps outcome round detail``. Each instance is a candidate once for each move that applies to it (``swap``, ``resize``, ``remove``, and ``remove_hold`` for a removal whose limit is fast-corner hold), and each candidate ends in exactly one outcome. ``gain_nw`` is the typical-corner leakage saving, and ``cost_ps`` the worst predicted slack loss over the scenes. Both are ``-`` for a candidate that was protected before it was priced. Macros, taps, fill, tie cells, decaps and other cells without timing arcs are not candidates at all, so they have no row.
+``report.tsv`` has the columns ``instance move from to gain_nw cost_ps outcome round detail``. Each instance is a candidate once for each move that applies to it (``swap``, ``resize``, ``remove``, and ``remove_hold`` for the removal of a hold cell), and each candidate ends in exactly one outcome. ``gain_nw`` is the typical-corner leakage saving, and ``cost_ps`` the worst predicted slack loss over the scenes. Both are ``-`` for a candidate that was protected before it was priced. Macros, taps, fill, tie cells, decaps and other cells without timing arcs are not candidates at all, so they have no row.
 
 .. list-table::
    :header-rows: 1
@@ -660,7 +671,7 @@ report.tsv
    * - ``clock_network``
      - the cell is on a clock network of some mode (tree buffers, the clock mux, clock gates)
    * - ``macro_pin``
-     - a buffer that drives or is loaded by a macro pin (removal only)
+     - the removal would take a macro pin past its Liberty slew or capacitance limit at some corner
    * - ``port_buffer``
      - the buffer or inverter at a port
    * - ``dont_touch``
@@ -700,7 +711,15 @@ To count the reasons:
 
    awk -F'\t' 'NR > 1 && $7 == "left_alone" {print $9}' report.tsv | sort | uniq -c | sort -rn
 
-A long ``no_slack`` list with much gain is normal where the SLVT cells sit on critical paths. Many ``backed_out`` rows that name one endpoint point to noise or a misprediction on its paths. ``scripts/noise/hold_table.tcl`` lists every ``remove_hold`` candidate with the fast hold slack of its endpoints at the start, as predicted and as delivered (``HOLD_CONFIG``, ``HOLD_RUN``, ``HOLD_RESULT`` as the folder of the last committed state, ``HOLD_OUT``).
+A long ``no_slack`` list with much gain is normal where the SLVT cells sit on critical paths. Many ``backed_out`` rows that name one endpoint point to noise or a misprediction on its paths. A hold cell is a removal candidate off the clock network whose worst fast hold slack, in some mode, is under 50 ps and under a tenth of its worst slow setup slack in the same mode, in the start's timing. The first proposal names these ``remove_hold`` and later rounds keep the name. ``scripts/noise/hold_table.tcl`` lists every ``remove_hold`` candidate with its outcome and reason, and for each one removed the fast hold slack of its endpoints at the start, as predicted and as delivered (``HOLD_CONFIG``, ``HOLD_RUN``, ``HOLD_RESULT`` as the folder of the last committed state, ``HOLD_OUT``). Run on a dry run, it needs no ``HOLD_RESULT`` and counts the start's hold cells by what limits each one's removal, which we record for a new start before we claim its hold-cell coverage:
+
+.. code-block:: sh
+
+   bin/anahuac-pwr recover -config build/cases/pipe/anahuac.cfg -dry_run -out build/try/dry
+   HOLD_CONFIG=build/cases/pipe/anahuac.cfg HOLD_RUN=build/try/dry HOLD_OUT=build/try/hold \
+       openroad -no_init -no_splash -exit scripts/noise/hold_table.tcl
+
+On pipe it prints ``removal candidates: 41, hold cells among them: 17``, with 4 ``not_reached`` (the proposal would remove them), 6 ``no_slack``, 4 ``memory_guard``, 2 ``dont_touch`` and 1 ``sdc_reference``.
 
 The change list
 ~~~~~~~~~~~~~~~
@@ -793,7 +812,7 @@ The limit of an endpoint is its floor less the noise allowance, or its held-to v
 Near-critical endpoints and the victim screen
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-An endpoint whose start slack is close to its scene's WNS can move a banded figure with no edit on its path, through the coupling of a rerouted neighbour. Snapshot marks these endpoints in the banded scenes (setup at slow, hold at fast) and keeps every reroute away from their paths:
+An endpoint whose start slack is close to its scene's WNS can move a banded figure with no edit on its path, through the coupling of a rerouted neighbour. Snapshot marks these endpoints in the banded scenes (setup at slow, hold at fast) and keeps every reroute away from their paths. A fast hold endpoint is near-critical below ``hold_guard_ps`` and is held to min(start slack, ``hold_judge_difference_ps``), so that the judge, which reads fast hold up to that much lower, still sees no new violation. On the core this marks the hold endpoints under 13 ps and holds them at 2.7 ps, where the earlier rule marked those under 10 ps and held them at 0:
 
 .. list-table::
    :header-rows: 1

@@ -227,16 +227,19 @@ proc anahuac::candidates::net_has_port {net} {
   return [expr {$net ne "NULL" && [llength [$net getBTerms]] > 0}]
 }
 
-proc anahuac::candidates::net_has_macro {net} {
+# Macro pins on a net, as the timer names them.
+proc anahuac::candidates::macro_pins {net} {
+  set result {}
   if {$net eq "NULL"} {
-    return 0
+    return $result
   }
   foreach iterm [$net getITerms] {
-    if {[[[$iterm getInst] getMaster] getType] eq "BLOCK"} {
-      return 1
+    set instance [$iterm getInst]
+    if {[[$instance getMaster] getType] eq "BLOCK"} {
+      lappend result [anahuac::session::plain [$instance getName]]/[[$iterm getMTerm] getName]
     }
   }
-  return 0
+  return $result
 }
 
 proc anahuac::candidates::matches_any {patterns name} {
@@ -371,7 +374,7 @@ proc anahuac::candidates::touches_dont_touch_net {config links} {
 # COLLECTION
 
 # One candidate for every instance and move that applies to it. Each is a dict with
-# instance move from to outcome detail inputs outputs partner memory.
+# instance move from to outcome detail inputs outputs partner memory macro_pins.
 proc anahuac::candidates::collect {config moves} {
   set block [ord::get_db_block]
   set clock_nets [anahuac::session::clock_nets]
@@ -390,7 +393,7 @@ proc anahuac::candidates::collect {config moves} {
     set plain [anahuac::session::plain $name]
     set base [dict create instance $name from $master_name to - outcome open detail "" \
       inputs [dict get $links inputs] outputs [dict get $links outputs] partner "" \
-      memory [dict exists $memory $plain]]
+      memory [dict exists $memory $plain] macro_pins {}]
     if {$reason in {physical macro}} {
       continue
     }
@@ -437,19 +440,21 @@ proc anahuac::candidates::collect {config moves} {
       if {$removal_reason eq "" && $dont_touch_net} {
         set removal_reason dont_touch
       }
+      # A removal at a macro pin is decided on the pin's limits after measurement.
+      set pins {}
       if {$removal_reason eq ""} {
         foreach {pin net} [concat [dict get $links inputs] [dict get $links outputs]] {
           if {$net eq ""} {
             set removal_reason physical
-          } elseif {[net_has_macro [$block findNet $net]]} {
-            set removal_reason macro_pin
+          } else {
+            lappend pins {*}[macro_pins [$block findNet $net]]
           }
         }
       }
       if {$removal_reason eq "" && [dict exists $sdc_instances $plain]} {
         set removal_reason sdc_reference
       }
-      dict set removable $name [list [dict replace $base move remove] $removal_reason \
+      dict set removable $name [list [dict replace $base move remove macro_pins $pins] $removal_reason \
         [get_property $cell is_inverter]]
     }
   }

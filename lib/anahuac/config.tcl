@@ -14,6 +14,7 @@ namespace eval anahuac::config {
     global_route_adjustment 0.25
     setup_guard_ps 10
     hold_guard_ps 5
+    hold_judge_difference_ps {}
     reroute_reserve_ps 5
     setup_noise_ps 4
     hold_noise_ps 3
@@ -22,7 +23,7 @@ namespace eval anahuac::config {
     hold_tns_band_ps {}
     bands_table {}
     victim_screen 1
-    memory_guard_ps 10
+    memory_guard_ps 18
     spef_match_pct 5
     max_reroute_rounds 2
     max_backout_passes 2
@@ -184,6 +185,10 @@ proc anahuac::config::validate {file config} {
         anahuac::fail "configuration $file: $name of mode $mode must be a number of at least 0, not '$band'"
       }
     }
+  }
+  set difference [dict get $config hold_judge_difference_ps]
+  if {$difference ne "" && (![string is double -strict $difference] || $difference < 0)} {
+    anahuac::fail "configuration $file: hold_judge_difference_ps must be empty or a number of at least 0, not '$difference'"
   }
   foreach name $counts {
     set value [dict get $config $name]

@@ -528,7 +528,11 @@ proc anahuac::select::measure_removals {config candidates keys} {
         dict set through $scene_key $lost
       }
     }
-    set electrical [removal_electrical $input_net $output_net $added]
+    set macro_pins {}
+    foreach member $members {
+      lappend macro_pins {*}[dict get $member macro_pins]
+    }
+    lassign [removal_electrical $input_net $output_net $added $macro_pins] electrical electrical_reason
     foreach member $members {
       dict set member gain_nw [expr {$member eq $first ? $gain : 0.0}]
       dict set member through $through
@@ -538,7 +542,7 @@ proc anahuac::select::measure_removals {config candidates keys} {
       dict set member driver_delta $side
       if {$electrical ne ""} {
         dict set member outcome left_alone
-        dict set member detail electrical
+        dict set member detail $electrical_reason
         dict set member electrical_note $electrical
       }
       lappend result $member
@@ -654,44 +658,54 @@ proc anahuac::select::fallback_rate {net_name} {
   return [expr {$worst * 2e15}]
 }
 
-proc anahuac::select::removal_electrical {input_net output_net added} {
+# The first limit that a removal is predicted to break at any corner, as {note reason}:
+# reason macro_pin when the pin is a macro's, electrical for any other pin, and an
+# empty note when every limit holds. A macro pin that drives the merged net is
+# checked for slew as well as for capacitance.
+proc anahuac::select::removal_electrical {input_net output_net added {macro_pins {}}} {
   set input [sta::find_net $input_net]
   set output [sta::find_net $output_net]
   if {$input eq "NULL" || $output eq "NULL"} {
-    return "unknown net"
+    return [list "unknown net" electrical]
   }
   foreach scene [anahuac::session::all_scenes] {
     set limits [electrical_limits $scene]
     foreach driver [sta::net_driver_pins $input] {
       set name [get_full_name $driver]
+      set reason [expr {[anahuac::session::plain $name] in $macro_pins ? "macro_pin" : "electrical"}]
       if {[dict exists $limits capacitance $name]} {
         lassign [dict get $limits capacitance $name] value limit
         set predicted [expr {$value + $added * 1e15}]
         if {$predicted > $limit} {
-          return "capacitance $name [format %.2f $predicted] over [format %.2f $limit] in $scene"
+          return [list "capacitance $name [format %.2f $predicted] over [format %.2f $limit] in $scene" $reason]
         }
       }
       if {[dict exists $limits fanout $name]} {
         lassign [dict get $limits fanout $name] value limit
         set predicted [expr {$value + [llength [sta::net_load_pins $output]] - 1}]
         if {$predicted > $limit} {
-          return "fanout $name $predicted over $limit in $scene"
+          return [list "fanout $name $predicted over $limit in $scene" $reason]
         }
       }
       set rate [fallback_rate $input_net]
       set slower [expr {$rate * max($added, 0.0)}]
-      foreach load [concat [sta::net_load_pins $input] [sta::net_load_pins $output]] {
-        set load_name [get_full_name $load]
-        if {[dict exists $limits slew $load_name]} {
-          lassign [dict get $limits slew $load_name] value limit
+      set pins [concat [sta::net_load_pins $input] [sta::net_load_pins $output]]
+      if {$reason eq "macro_pin"} {
+        lappend pins $driver
+      }
+      foreach pin $pins {
+        set pin_name [get_full_name $pin]
+        if {[dict exists $limits slew $pin_name]} {
+          lassign [dict get $limits slew $pin_name] value limit
           if {$value + $slower > $limit} {
-            return "slew $load_name [format %.2f [expr {$value + $slower}]] over [format %.2f $limit] in $scene"
+            set pin_reason [expr {[anahuac::session::plain $pin_name] in $macro_pins ? "macro_pin" : "electrical"}]
+            return [list "slew $pin_name [format %.2f [expr {$value + $slower}]] over [format %.2f $limit] in $scene" $pin_reason]
           }
         }
       }
     }
   }
-  return ""
+  return {"" ""}
 }
 
 # Every slew, capacitance and fanout check of a scene with its value and limit, kept for the
@@ -887,19 +901,28 @@ proc anahuac::select::worst_cost {candidate} {
   return $worst
 }
 
-# A hold cell is a buffer whose removal is limited by hold at the fast corner: with the
-# other removable buffers of its chain, it takes more fast hold delay than its path has
-# room for.
-proc anahuac::select::is_hold_cell {candidate chain_costs room cache_name} {
+# HOLD CELLS
+# A removal is a hold cell when, in some mode, the worst fast hold slack through
+# its output is under 50 ps and under a tenth of the worst slow setup slack
+# through it. A mode with no setup path through the cell leaves setup unbounded.
+proc anahuac::select::is_hold_cell {candidate cache_name} {
   upvar 1 $cache_name cache
+  set modes {}
+  foreach entry [anahuac::session::scenes] {
+    dict set modes [lindex $entry 1] 1
+  }
   foreach pin [output_pins $candidate] {
     set slacks [cached_pin_slacks cache $pin]
-    dict for {key cost} $chain_costs {
-      if {[lindex $key 1] ne "hold" || ![string match *_fast [lindex $key 0]] ||
-          ![dict exists $slacks $key] || ![dict exists $room $key]} {
+    foreach mode [dict keys $modes] {
+      if {![dict exists $slacks [list ${mode}_fast hold]]} {
         continue
       }
-      if {$cost > [dict get $slacks $key] - [dict get $room $key]} {
+      set hold [dict get $slacks [list ${mode}_fast hold]]
+      set setup ""
+      if {[dict exists $slacks [list ${mode}_slow setup]]} {
+        set setup [dict get $slacks [list ${mode}_slow setup]]
+      }
+      if {$hold < 50.0 && ($setup eq "" || 10.0 * $hold < $setup)} {
         return 1
       }
     }
@@ -907,61 +930,25 @@ proc anahuac::select::is_hold_cell {candidate chain_costs room cache_name} {
   return 0
 }
 
-# Summed hold costs of each chain of removable buffers, by scene and check, for every
-# member: dict instance -> dict key -> ps.
-proc anahuac::select::chain_costs {candidates} {
-  set by_input {}
-  set by_name {}
+# Names every removal that is a hold cell remove_hold, and both inverters of a pair
+# when either is one. Cells on the clock network are never hold cells.
+proc anahuac::select::name_hold_cells {candidates} {
+  sta::find_requireds
+  set cache {}
+  set held {}
   foreach candidate $candidates {
-    if {[dict get $candidate move] ne "remove" || [dict get $candidate outcome] ne "open"} {
-      continue
-    }
-    dict set by_name [dict get $candidate instance] $candidate
-    dict lappend by_input [lindex [dict get $candidate inputs] 1] [dict get $candidate instance]
-  }
-  set chain_of {}
-  set chains {}
-  dict for {name candidate} $by_name {
-    if {[dict exists $chain_of $name]} {
-      continue
-    }
-    set members {}
-    set queue [list $name]
-    while {[llength $queue]} {
-      set queue [lassign $queue current]
-      if {[dict exists $chain_of $current]} {
-        continue
-      }
-      dict set chain_of $current [llength $chains]
-      lappend members $current
-      set node [dict get $by_name $current]
-      set output [lindex [dict get $node outputs] 1]
-      if {[dict exists $by_input $output]} {
-        lappend queue {*}[dict get $by_input $output]
-      }
-      set input [lindex [dict get $node inputs] 1]
-      dict for {other other_candidate} $by_name {
-        if {[lindex [dict get $other_candidate outputs] 1] eq $input} {
-          lappend queue $other
-        }
-      }
-    }
-    lappend chains $members
-  }
-  set result {}
-  foreach members $chains {
-    set total {}
-    foreach name $members {
-      dict for {key cost} [dict get $by_name $name through] {
-        set sum [expr {[dict exists $total $key] ? [dict get $total $key] : 0.0}]
-        dict set total $key [expr {$sum + $cost}]
-      }
-    }
-    foreach name $members {
-      dict set result $name $total
+    if {[dict get $candidate move] eq "remove" && [dict get $candidate detail] ne "clock_network" &&
+        [is_hold_cell $candidate cache]} {
+      dict set held [dict get $candidate instance] 1
     }
   }
-  return $result
+  return [lmap candidate $candidates {
+    if {[dict get $candidate move] eq "remove" && ([dict exists $held [dict get $candidate instance]] ||
+        ([dict get $candidate partner] ne "" && [dict exists $held [dict get $candidate partner]]))} {
+      dict set candidate move remove_hold
+    }
+    set candidate
+  }]
 }
 
 # IN-SESSION EDITS
@@ -1515,6 +1502,13 @@ proc anahuac::select::propose {config floors_file pool_file moves outdir {screen
   # CANDIDATES
   set candidates [anahuac::candidates::collect $config $moves]
   set candidates [apply_pool $candidates $pool_file]
+
+  # HOLD CELLS
+  # Named on the start's timing, in the first propose; a later round keeps the
+  # move that its pool gives.
+  if {$pool_file eq "" && "remove" in $moves} {
+    set candidates [name_hold_cells $candidates]
+  }
   set open {}
   set closed {}
   foreach candidate $candidates {
@@ -1534,7 +1528,7 @@ proc anahuac::select::propose {config floors_file pool_file moves outdir {screen
   set resizes {}
   set removals {}
   foreach candidate $open {
-    set is_removal [expr {[dict get $candidate move] eq "remove"}]
+    set is_removal [expr {[dict get $candidate move] in {remove remove_hold}}]
     set probe $candidate
     set costs {}
     foreach key [dict keys $keys] {
@@ -1574,7 +1568,6 @@ proc anahuac::select::propose {config floors_file pool_file moves outdir {screen
   sta::find_requireds
   set cache {}
   set ranked {}
-  set chains [chain_costs $measured]
   foreach candidate $measured {
     dict set candidate cost_ps [format %.3f [worst_cost $candidate]]
     dict set candidate predicted [predicted_text $candidate]
@@ -1594,10 +1587,6 @@ proc anahuac::select::propose {config floors_file pool_file moves outdir {screen
       dict set candidate detail no_target
       lappend closed $candidate
       continue
-    }
-    if {[dict get $candidate move] eq "remove" &&
-        [is_hold_cell $candidate [dict get $chains [dict get $candidate instance]] $room cache]} {
-      dict set candidate move remove_hold
     }
     set charged {}
     set reason [fits $config $candidate $room charged cache]
@@ -1862,7 +1851,7 @@ proc anahuac::select::victim_screen {screen candidates log} {
         break
       }
     }
-    if {$reason eq "" && [dict get $candidate move] in {resize remove}} {
+    if {$reason eq "" && [dict get $candidate move] in {resize remove remove_hold}} {
       foreach name $nets {
         if {![dict exists $inside $name]} {
           set net [$block findNet $name]
@@ -2006,15 +1995,15 @@ proc anahuac::select::apply_pool {candidates pool_file} {
     if {$outcome in {open reverted backed_out} ||
         ($outcome eq "left_alone" && $detail in {no_slack memory_guard electrical not_reached superseded})} {
       set move [dict get $row move]
-      if {$move eq "remove_hold"} {
-        set move remove
-      }
-      dict set retry [dict get $row instance]/$move 1
+      set collected [expr {$move eq "remove_hold" ? "remove" : $move}]
+      dict set retry [dict get $row instance]/$collected $move
     }
   }
   set result {}
   foreach candidate $candidates {
-    if {[dict exists $retry [dict get $candidate instance]/[dict get $candidate move]]} {
+    set key [dict get $candidate instance]/[dict get $candidate move]
+    if {[dict exists $retry $key]} {
+      dict set candidate move [dict get $retry $key]
       lappend result $candidate
     }
   }

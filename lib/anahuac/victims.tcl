@@ -224,13 +224,17 @@ proc anahuac::victims::near_critical {config floors} {
       set limit [expr {max($wns, 0.0) + [dict get $config setup_noise_ps]}]
       set cap [expr {max($wns - [band $config setup_wns_band_ps $mode], 0.0)}]
     } else {
-      set limit [dict get $config hold_noise_ps]
-      set cap 0.0
+      # Below the hold guard, not the noise allowance, since the guard also
+      # carries the judge's lower reading of fast hold. With no measured
+      # difference an endpoint is held to its own start slack.
+      set limit [dict get $config hold_guard_ps]
+      set cap [dict get $config hold_judge_difference_ps]
     }
     dict for {endpoint entry} $endpoints {
       set slack [lindex $entry 0]
       if {$slack < $limit} {
-        dict set marked $endpoint [list $slack [expr {min($slack, $cap)}]]
+        set held [expr {$cap eq "" ? $slack : min($slack, $cap)}]
+        dict set marked $endpoint [list $slack $held]
       }
     }
     dict set result $key $marked

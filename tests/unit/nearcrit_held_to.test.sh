@@ -10,7 +10,10 @@ case=build/cases/floor
 # the worst, and a larger hold uncertainty on clk_a leaves r_a0/D 1.5 ps of
 # fast hold slack. In tight r_b1/D sets the WNS and r_a1/D sits 0.5 ps beyond
 # the spread, and r_b0/D 0.6 ps beyond the hold spread. In failing the WNS is
-# -2 ps at r_a1/D and r_b1/D has 2.5 ps, under the spread.
+# -2 ps at r_a1/D and r_b1/D has 2.5 ps, under the spread. Hold is near-critical
+# below the 3 ps hold guard, not the 1 ps hold spread, so r_a0/D at 1.5 ps is
+# near-critical and held to the 1 ps judge difference, and r_b0/D sits 0.6 ps
+# beyond the guard.
 cat >"$WORK/constraints.tcl" <<TCL
 set cfg [check::config $case/anahuac.cfg]
 check::load_timing \$cfg func $case/start.odb [dict get \$cfg spef]
@@ -38,7 +41,7 @@ check::note "ab5 to LVT costs r_a1/D [format %.3f \$loss] ps of slow setup slack
 TCL
 openroad_script constraints "$WORK/constraints.tcl"
 config_edit $case/anahuac.cfg "$WORK/modes.cfg" \
-    "dict set cfg modes [list func $WORK/func.sdc tight $WORK/tight.sdc failing $WORK/failing.sdc]; dict set cfg setup_noise_ps 3; dict set cfg hold_noise_ps 3; dict set cfg setup_wns_band_ps {func 0.4 tight 0 failing 0.4}"
+    "dict set cfg modes [list func $WORK/func.sdc tight $WORK/tight.sdc failing $WORK/failing.sdc]; dict set cfg setup_noise_ps 3; dict set cfg hold_noise_ps 1; dict set cfg hold_guard_ps 3; dict set cfg hold_judge_difference_ps 1; dict set cfg setup_wns_band_ps {func 0.4 tight 0 failing 0.4}"
 
 # NEAR-CRITICAL TABLE
 # A dry run takes the snapshot. Membership and held-to values are worked out
@@ -56,7 +59,7 @@ foreach row [check::tsv $WORK/dry/snapshot/floors.tsv {scene check endpoint star
 }
 
 set expected {}
-set shown {held_below_start 0 held_at_zero 0 hold 0 outside_near 0 negative_wns 0}
+set shown {held_below_start 0 held_at_zero 0 hold 0 hold_above_noise 0 outside_near 0 negative_wns 0}
 foreach mode {func tight failing} {
   foreach {corner check} {slow setup fast hold} {
     set key [list \${mode}_\$corner \$check]
@@ -69,8 +72,8 @@ foreach mode {func tight failing} {
         set limit [expr {\$wns < 0 ? \$spread : \$wns + \$spread}]
         set held [expr {min(\$slack, max(\$wns - [dict get \$bands \$mode], 0.0))}]
       } else {
-        set limit \$spread
-        set held [expr {min(\$slack, 0.0)}]
+        set limit [dict get \$cfg hold_guard_ps]
+        set held [expr {min(\$slack, [dict get \$cfg hold_judge_difference_ps])}]
       }
       if {\$slack < \$limit} {
         dict set expected [list {*}\$key \$endpoint] [list \$slack \$held]
@@ -85,6 +88,9 @@ foreach mode {func tight failing} {
         }
         if {\$check eq "hold"} {
           dict incr shown hold
+          if {\$slack >= \$spread} {
+            dict incr shown hold_above_noise
+          }
         }
       } elseif {\$slack < \$limit + 1.0} {
         dict incr shown outside_near

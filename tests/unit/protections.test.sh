@@ -19,9 +19,9 @@ set whole {
 }
 # Instances that may have no row, because no move applies to them.
 set optional {ram0 macro tie_hi physical tie_lo physical}
-# Single moves: removal of a buffer at a macro pin, and a swap whose only target is dont_use.
+# Single moves: a swap whose only target is dont_use. A removal at a macro pin
+# is no longer protected; it is decided on the pin's limits and the memory guard.
 set moves {
-  {ram_ab0 remove} macro_pin {ram_wb0 remove} macro_pin {ram_rb0 remove} macro_pin
   {u_ax2 swap} dont_use
 }
 

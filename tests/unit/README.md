@@ -20,7 +20,7 @@ Tests that only read a recovery of pipe share one, kept under `build/tests/share
 | acceptance_noise_allowance | an unedited endpoint under its floor by less than the noise allowance keeps the state clean, by more it fails | allowance removed: "r_w0/D under its floors by less than the noise allowance fails the state"; allowance doubled: "under its fast hold floor by 1 ps more than the allowance is accepted" |
 | sdc_reference_protected | a buffer whose pin the SDC names is never removed and is left alone for sdc_reference | on a copy whose report keeps protection reasons, removal protection turned off: the recovery stops at the SDC check, exit 2 |
 | check_errors | a netlist that differs by a master or a pin, a missing fast corner in Liberty or SPEF, an SDC naming a missing pin or another design, and a SPEF without a net each give status 1, a short error that names the culprit, and only error.txt and run.log | netlist comparison skipped: "master: check exits 0, not 1" |
-| protections | clock tree cells, clock gate, port buffers, dont_touch cells, tie cells, macro and macro pin buffers keep their master and place and are left alone with their reason; no physical cell moves | on a copy whose report keeps protection reasons, clock network protection removed: "ck_left remove is left_alone (macro_pin)"; dont_touch flag of the database ignored: recovery exit 2 |
+| protections | clock tree cells, clock gate, port buffers, dont_touch cells, tie cells and the macro keep their master and place and are left alone with their reason; no physical cell moves | on a copy whose report keeps protection reasons, clock network protection removed: "ck_left remove is left_alone (macro_pin)"; dont_touch flag of the database ignored: recovery exit 2 |
 | report_outcomes | report.tsv has its columns, one row and one outcome for each instance and move, a listed reason for every left_alone (no_target only on a swap or resize that names no target), a scene for every backed_out, a swap row for every cell with a slower flavour, and commits exactly the net edits of changes.txt | superseded written as "replaced": not a listed reason; first committed key not marked: "the change list makes remove rb2, but report.tsv commits no such edit" |
 | change_list_format | parse rejects a list with no start line, start not first, an unknown verb, a wrong field count, a line that is not a Tcl list, and an empty list; replay of such a list gives status 1 | start line not required: "list no_start gives ok"; lines with unknown verbs dropped: "list unknown_verb gives ok" |
 | config_errors | an unknown key, a missing key, a command, a missing file and a non-number give status 1; a command never runs; a used -out folder is refused and kept | unknown keys accepted: "unknown_key: check exits 0" |
@@ -37,7 +37,7 @@ Tests that only read a recovery of pipe share one, kept under `build/tests/share
 | batch_given_up | on floor, a batch of twelve chain swaps whose predicted costs are four times the measured ones takes r_a1/D under its target and needs two passes; confirm with a limit of one pass returns without error, gives up all twelve as no_slack, and leaves every master, every slack (our own timing) and every target as at the start; with r_b1/D asked for 5 ps more than it has, confirm stops with "no edit in reach" (default limit) or "still fall under their targets" (one pass), with or without the batch | the old ending of confirm: "confirm with a limit of one pass stops: edits still fail after 1 passes of giving up"; no check after the batch is given up: "no edit, one pass: confirm returns with r_b1/D under its target"; the batch not undone: "confirm with a limit of one pass stops: endpoints still fall under their targets once the whole batch is given up, such as r_a1/D in func_slow setup" |
 | batch_split | on floor, with r_a0/D held at 0 ps by a maximum delay so that both chains have room, propose costs each swap at a quarter of its measured loss and confirm at four times with one pass, so the first batch of 24 swaps does not settle; propose puts it back in its queue in halves (threshold lowered from 75 to 16 in a copy of select.tcl, since the case has too few candidates), selection.log gives the split, swaps of that batch are proposed, every candidate has one row and one outcome, and with the proposal every endpoint meets its target by our own timing | select.tcl before the split: "none of the 24 swaps of the batch that did not settle is proposed"; the halves dropped instead of queued: "candidates.tsv has no row for u_b0/swap of the first batch" |
 | batch_earlier_edits | on floor, an earlier batch that swaps ab5 to LVT at twenty times its measured cost, the costliest edit on r_a1/D's path, is confirmed and kept with r_a1/D's setup targets at both corners lowered by the swap's measured loss plus 1 ps; the other eleven chain swaps at four times their cost then take r_a1/D under; confirm with a limit of one pass returns, gives up exactly those eleven as no_slack, keeps ab5 as LVT and the only applied edit, and leaves every slack (our own timing) as the earlier batch left it within 1e-6 ps; with the default limit ab5 is kept as well | select.tcl before confirmation gave up only the batch's own edits: "confirm of the second batch gives up ab5 of the earlier batch: ab5 no_slack ab0 no_slack ..." (with that check and the count left out, "ab5 is BUFx2_ASAP7_75t_SL, it was BUFx2_ASAP7_75t_L", and with the master checks left out as well, "r_a1/D func_slow setup slack is 81.095856 ps, the earlier batch left 77.277077 ps") |
-| nearcrit_held_to | nearcrit.tsv lists exactly the near-critical endpoints of each banded scene with min(start slack, max(WNS less the band, 0)) for setup and min(start slack, 0) for hold, over three modes; a state that takes a near-critical endpoint under its held-to value but above its floor less the noise is not kept | feature absent: "the snapshot wrote no nearcrit.tsv"; with that part skipped, "state is accepted… failures.tsv does not name it" |
+| nearcrit_held_to | nearcrit.tsv lists exactly the near-critical endpoints of each banded scene with min(start slack, max(WNS less the band, 0)) for setup and, for hold endpoints below the hold guard, min(start slack, hold_judge_difference_ps), over three modes; a state that takes a near-critical endpoint under its held-to value but above its floor less the noise is not kept | feature absent: "the snapshot wrote no nearcrit.tsv"; with that part skipped, "state is accepted… failures.tsv does not name it"; hold marked below the noise allowance: "nearcrit.tsv does not list func_fast hold r_a0/D (start slack 1.501 ps)"; hold held to zero: "func_fast hold r_a0/D is held to 0.000 ps, the rule gives 1.000" |
 | victim_windows_geometry | the window rule of one gcell and two routing levels over 2,352 offsets, and the tool's wire and guide gcells against our own reading on 32 nets | planted copies of victims.tcl: three-level reach, "90 cells wrong"; two-gcell reach, "174 cells wrong"; a via on its bottom level only, "misses {4 6 0}" |
 | dr18_window_screen | on the victim case, a resize whose net passes one gcell and two levels from a victim is left alone with victim_window; forced in with victim_screen 0 and the victim disturbed, the failure names it in reach and the back-out gives it up | feature absent: "the snapshot wrote no victims.tsv"; forced part: "does not count e_drv in reach (edits: )" |
 | dr19_named_net | with ANAHUAC_TEST_DRT1231 naming a pin whose net lies in a victim's window, the edit in the blocked pin's gcell is left alone with blocked_pin, the named net is in no route line and keeps its wire, and other edits are committed | feature absent: "the f_drv resize ends 'committed -'" |
