@@ -47,3 +47,4 @@ Tests that only read a recovery of pipe share one, kept under `build/tests/share
 | judge_electrical_pins | compare fails a result whose violating pins differ from the start's at equal counts, or moved to another corner; identical sets pass; a missing pin table exits 2 | compare before the change: "unknown option -start_pins" |
 | judge_frozen_bands | compare accepts the frozen band table and uses it, and refuses a table edited by 0.001 ps, one not listed in the checksum file, -bands without -frozen, and a table lacking any one of the eight banded bars | compare before the change: "unknown option -start_pins"; stand-in compares without each check: "edited", "not_listed", "lacks_setup_wns_func_slow" |
 | tool_liberty_leakage | the tool's start leakage and its split equal the Liberty sum over start.v within 0.001 nW, and every priced swap and resize gains its master's less its target's state-independent leakage | timing.tcl before the change: "the tool gives 861.0813 nW, the typical Liberty sums to 1097.5074 nW over 100 cells"; then with tie cells skipped as physical: "the tool gives 1097.5031 nW" |
+| one_mode | pipe with its debug mode left out of the configuration, and func alone in MODES and in the sign-off configuration, runs through check, recover with committed reroute rounds, replay (same layout and netlist), make judge (sign-off fails the same items, the case's own, on start and result) and make compare with a band table of four rows (15 bars, all pass); every slack.tsv times func_slow and func_fast only, and every table with a scene or mode column, and every other output, names func alone; a second mode whose SDC is missing gives check and recover status 1 and an error that names it; judge-figures refuses a mode that sign-off did not time, and compare a band of another mode | a copy of session.tcl that adds a debug mode beside a single one: "round1/slack.tsv times scenes 'debug_fast debug_slow func_fast func_slow ', not func_fast and func_slow" (with that check left out, "a table names another mode: .../round2/slack.tsv: scene debug_slow"); the SDC file check removed from config.tcl: "check's error does not name the missing SDC of mode debug: reading the inputs failed: SDC ... of mode debug does not exist" |
