@@ -395,7 +395,7 @@ The start package is rewritten only when the flow's inputs change, so its databa
 
    make judge-start-core
 
-``make judge-start-core`` is ``make judge CONFIG=signoff/core.toml DB=build/start/core/start.odb OUT=build/run/core/judge-start MODES="func blocks/core/sdc/func.sdc debug blocks/core/sdc/debug.sdc"``. The judge runs ``signoff run --only timing,placement,routing`` into ``OUT/signoff/``, then ``scripts/judge/judge.tcl`` in fresh ``sta`` processes, which writes ``figures.tsv``, ``histogram.tsv``, ``electrical.tsv`` and ``scenes/MODE.CORNER.endpoints.tsv``. It exits with sign-off's verdict once the figures are written, and with 2 or more when sign-off could not run. Sign-off ends with ``SIGNOFF PARTIAL BLOCK (not signed off)`` and lists the checks that ``--only`` left out. That is expected, and the status is 0 when every check that ran passed. ``make judge-figures SIGNOFF=OUT/signoff OUT=... MODES=...`` runs the ``sta`` step alone on a sign-off folder that exists already. The ci block has no target of its own, so its start is judged with:
+``make judge-start-core`` is ``make judge CONFIG=signoff/core.toml DB=build/start/core/start.odb OUT=build/run/core/judge-start MODES="func blocks/core/sdc/func.sdc debug blocks/core/sdc/debug.sdc"``. The judge runs ``signoff run --only timing,placement,routing`` into ``OUT/signoff/``, then ``scripts/judge/judge.tcl`` in fresh ``sta`` processes, which writes ``figures.tsv``, ``histogram.tsv``, ``electrical.tsv`` and ``scenes/MODE.CORNER.endpoints.tsv``. Its recipe exits with sign-off's verdict once the figures are written, and with 2 or more when sign-off could not run, but make turns every failing recipe into its own status 2, so the two cases are told apart by the log: a failed verdict with the figures written ends with the line ``judge: figures written, but signoff run failed``, and ``OUT/signoff/report.json`` holds the verdict. Sign-off ends with ``SIGNOFF PARTIAL BLOCK (not signed off)`` and lists the checks that ``--only`` left out. That is expected, and the status is 0 when every check that ran passed. ``make judge-figures SIGNOFF=OUT/signoff OUT=... MODES=...`` runs the ``sta`` step alone on a sign-off folder that exists already. The ci block has no target of its own, so its start is judged with:
 
 .. code-block:: sh
 
