@@ -17,7 +17,7 @@ Not met or not run yet
    * - DRC of rerouted results, place by place
      - Sign-off's drc check passes on the start and on every result it was run on (runs/core/drc). The kit's deck swept over the whole die finds the start's 37,762 markers, nearly all in cell-level rules that sign-off does not judge. Recovery 3 (swaps alone) has exactly the start's markers. Recovery 1 and a no-edit reroute of the start have new markers in stock wire rules (M4.S.5, M5.S.5, V5.M6.AUX.2) that the detailed router does not see and sign-off does not judge, so ``make drc-compare`` fails every rerouted result, edits or not, until those rules get a band of their own.
    * - Back-out loop at full size
-     - Not seen. The release recovery, a run with no reroute reserve and a run that also cut the noise allowance to 1 ps kept every round with no failure after the reroute (runs/core/loop), so no back-out pass has run on the core. Back-out passes have run on the test cases (unit tests) and on the ci block before the victim screen. The budget's lines for a pass and for a DRT-1231 retry are still estimates from the ECO's time.
+     - Not seen. The release recovery, a run with no reroute reserve and a run that also cut the noise allowance to 1 ps kept every round with no failure after the reroute (runs/core/loop), so no back-out pass has run on the core. Back-out passes have run on the test cases (unit tests) and on the ci block before the victim screen. The budget's lines for a pass and for a DRT-1231 retry are still estimates from the ECO's time. A pass now puts the last committed wire back on the nets that it restores, which has run on the test cases only, so how many nets get their old wire back on the core is not known.
    * - Full core below its planned size
      - core_top synthesizes to 30,011 cells and ends at 32,048 standard cells after the flow, against the 45,000 planned. The RTL was neither padded nor cut.
    * - Hold-cell removal on the core
@@ -53,7 +53,7 @@ Weaknesses
    * - OpenSTA's leakage reading
      - The judged figure and the tool's gains are Liberty sums. OpenSTA's report_power, listed beside them, reads 0.896 of the Liberty figure on the core start (0.92 in SLVT, 0.79 in LVT, 0.95 in RVT) and gives logic that no port reaches a duty of zero. The tool's census skipped the 1,490 tie cells as physical until f8e709e, which is why its cell count was below the judge's; both now count 32,048 on the start.
    * - Memory of full-size stages
-     - Extracting the full core takes about 19 GB and an ECO's marker count about 26 GB (drt::check_drc over the block). Two such stages side by side on the 47 GB machine were killed by the kernel. The tool has no memory check; full-size runs are started so that their heavy stages do not overlap.
+     - Extracting the full core takes about 19 GB and an ECO's marker count about 26 GB (drt::check_drc over the block). Two such stages side by side on the 47 GB machine were killed by the kernel. The tool measures no memory. With ``stage_gate`` set it reserves the estimates of ``stage_gate_gb`` at the gate for its heavy stages (the verify and replay figures are allowances that no run has measured), and otherwise full-size runs are started so that their heavy stages do not overlap.
    * - Unconfirmed router markers
      - New markers are confirmed one by one with a box check (about 7 s each). Above 40 new markers all are kept unconfirmed, which can cause needless back-outs. A shape changed after detailed routing in the same process is not seen by drt::check_drc, which keeps its own copy of the design.
    * - Fill after a swap-only round

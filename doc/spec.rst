@@ -105,7 +105,13 @@ The configuration is one Tcl file. It is evaluated in a safe interpreter in whic
      - the driver's clock (see `Driver and time box`_)
    * - ``stage_timeout_min``
      - ``60``
-     - a stage that runs longer is killed and counts as failed
+     - a stage that runs longer is killed and counts as failed (a gated stage counts from the moment its process began)
+   * - ``stage_gate``
+     - empty
+     - command prefix of the memory gate that heavy stages run through, empty (the default) for none (see `Stage gate`_)
+   * - ``stage_gate_gb``
+     - ``{apply 26 extract 19 verify 4 replay 26}``
+     - the stages that go through the gate, each with its memory estimate in whole GB
    * - ``threads``
      - ``8``
      - threads for the router, extraction and timing
@@ -277,13 +283,34 @@ A state that is not clean goes through back-out passes. Each failure gives up ed
    * - router marker with no match among the start's
      - the edits whose nets cross the marker's box or whose cells lie under it
 
-A swap or resize is given up by the reverse ``swap`` or ``resize`` line, and a removal by a ``restore`` line at the cell's old place. A pass is an ECO of its own on the round's latest state, with its own ``round`` line in the change list and its own verify, and it writes ``roundN/backoutM/``. If any failure has no edit in reach, the round reverts at once.
+A swap or resize is given up by the reverse ``swap`` or ``resize`` line, and a removal by a ``restore`` line at the cell's old place. A pass is an ECO of its own on the round's latest state, with its own ``round`` line in the change list and its own verify, and it writes ``roundN/backoutM/``. It puts the wire of the last committed checkpoint back where it can (see `Wire of a back-out pass`_). If any failure has no edit in reach, the round reverts at once.
 
 A round that is still not clean after ``max_backout_passes`` passes, or when the clock allows no further pass, reverts to the last committed checkpoint and leaves nothing in the change list. Its swaps were clean in the session before the reroute, so they go to the closing swap round. Its other candidates return to the pool, and end as ``reverted`` unless a later round takes them. A backed-out candidate also returns to the pool, and one that is backed out in two rounds is left alone with ``backed_out_twice``. A clean state is committed, and it becomes the last committed checkpoint.
 
 Detailed routing on a routed ASAP7 block can stop with DRT-1231 (a pin without an access point) on nets that were not touched. This is an expected path and no failure. The process destroys the wires of the named nets too, routes once more and writes a ``route_retry`` line, so that replay and the noise runs reroute the same nets. The guide check then expects the changed nets plus the named ones. A second DRT-1231 stop in the same process is a stage failure.
 
 DRT-1231 cannot be provoked on demand, so for tests the environment variable ``ANAHUAC_TEST_DRT1231`` may list pins (``instance/pin``). The first detailed routing of each ECO process then routes as usual and stops as if DRT-1231 had named those pins.
+
+Wire of a back-out pass
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A pass that routed its restored nets afresh would draw new coupling on the very paths that failed, and the endpoint could fail again by a tenth of a picosecond with no edit near it. A pass therefore puts the wire of the last committed checkpoint back on every net whose connections it restores exactly, and the router routes only what then conflicts. The checkpoint is the state of the last committed round, or the start (round 0) when no round was committed before this one.
+
+The nets of a pass are those that any ECO reroutes: the signal nets of every resized or restored cell and of every cell that legalization moved, and the input net of every removal. After legalization each of them is compared with the net of the same name in the checkpoint. It connects as in the checkpoint when
+
+- the checkpoint's net exists and has wire,
+- both nets have the same pins, cell pins by instance and pin name and ports by name, and
+- every instance with a pin on the net has the same location and orientation as in the checkpoint, and a master whose shapes of that pin (layer and box in the master) are the same. A Vt swap keeps them, and a resize or a move in general does not.
+
+Such a net is rewired, unless its checkpoint wire carries a non-default rule or a mask colour, which are not copied. Every other net of the pass is routed afresh as before. The pass's ``rewire`` line lists the rewired nets (see `Change list`_).
+
+The route line destroys the wires of all the pass's nets and gives each of them new guides, as in a round, so the guide check of step 5 still expects exactly the pass's nets. Between global and detailed routing each rewired net gets a copy of its checkpoint wire: the checkpoint database is read as a second database, each wire is decoded there and encoded into the current block, path by path, with every point, extension, via, patch rectangle and pin connection, and with layers, vias and pins mapped by name. A block via that the current block lacks is copied into it. The copy must decode to the same operations, coordinates and names as the checkpoint's wire, or the stage fails. The copy writes no other net's wire, so right after it every net that is not rewired has the wire that it had before the copy, and the nets outside the pass have the wire of the round's latest state.
+
+Detailed routing then runs as in a round. It routes the nets that have no wire and repairs its own markers, and in doing so it may rip up and route again a copied wire that overlaps, or breaks a rule against, wire drawn since the checkpoint. After it (after its ``route_retry`` if DRT-1231 stopped it), every rewired net that the router's final marker report names gets fresh wire: its wire is destroyed and detailed routing runs once more along the guides that global routing gave it. This is the ``reroute`` line, written even when it names no net. A DRT-1231 stop in it is a stage failure.
+
+A rewired net is ``restored`` when the reroute did not name it and its final wire decodes the same as the checkpoint's, and ``rerouted`` otherwise. The pass writes ``rewire.tsv`` (``net outcome``, one row for each rewired net), and ``summary.txt`` gives for each pass the number of nets on its route line and the numbers restored and rerouted.
+
+The wire is the checkpoint's, but the state after the pass is a new one: the wire drawn around the restored nets since the checkpoint stays. The pass gets a new wiring id, its own extraction and its own verify under the annotation rule, and the SPEF of the checkpoint is never used for it. The victim rules are unchanged: a pass is not stopped by a screen, and in the back-out reach a rewired net counts as a rerouted net of the edit that restored it, whether its wire came back or not.
 
 Driver and time box
 -------------------
@@ -325,13 +352,26 @@ A checkpoint is a database, its SPEF for each corner and the change-list lines t
 
 A stage fails when its process crashes, exits with an error, prints an error that the stage does not expect, or runs past ``stage_timeout_min``. Any stage failure other than DRT-1231 ends the run from the last committed checkpoint. Finish then writes ``result/``, the change list and the report from that checkpoint, the candidates of the failed round end as ``reverted``, and ``summary.txt`` and ``error.txt`` name the stage and its error. The closing round is skipped, and the exit status is 2. A failure in check or snapshot writes no result, because nothing has been committed and the start is never written.
 
-The driver keeps a clock from the start of the command, and it starts work only if the work's budget still fits under ``runtime_limit_min``. A reroute round starts only if the elapsed time plus ``round_budget_min`` fits. A back-out pass starts only if the elapsed time plus the measured time of the round's own ECO and verify, plus ``closing_budget_min``, fits, since a pass reroutes the same block and costs about as much, and the closing round must still follow. When neither fits, the driver goes to the closing round. The stage budgets are those of `Budgets`_.
+The driver keeps a clock from the start of the command, less the time that stages waited at the stage gate (see `Stage gate`_), and it starts work only if the work's budget still fits under ``runtime_limit_min``. A reroute round starts only if the elapsed time plus ``round_budget_min`` fits. A back-out pass starts only if the elapsed time plus the measured time of the round's own ECO and verify, plus ``closing_budget_min``, fits, since a pass reroutes the same block and costs about as much, and the closing round must still follow. When neither fits, the driver goes to the closing round. The stage budgets are those of `Budgets`_.
 
 On the core the round bounds follow from this clock and the times that the first full-size recovery measured (runs/core/recovery1): check and snapshot 5 minutes, a propose 13, an ECO 17 and a verify 2, so a round takes 32 minutes and a back-out pass 19; the closing round with its verify and the finish take 11. ``round_budget_min`` of 90 covers a round with two passes and a DRT-1231 retry (32 + 38 + 17 = 87). Round 1 with two passes ends by minute 75, so round 2 can start. Two clean rounds end by minute 69, so the clock alone would let a third start; ``max_reroute_rounds`` of 2 stops there. With two passes in each round and no retry the recovery ends by 5 + 2 × 70 + 11 = 156 minutes. Retries and slower passes are absorbed by the clock: a pass that would end after minute 165 is not started, so the closing round starts by minute 165 and the latest end is about 176 minutes.
 
 The release recovery of the core (runs/core/recovery4) took 42.9 minutes: two clean rounds of about 19 and 15 minutes, each with one stop of the guide check that cost 8 seconds before the ECO ran again, and a closing round of 5 minutes. The victim screen leaves fewer resizes and removals to route, so the ECO took 10 minutes instead of 17.
 
 The clock only decides when work starts. A stage that overruns its budget is stopped by ``stage_timeout_min``, which is set at 60 minutes to cover the longest stage, an ECO of 17 minutes with its retry, with room for a slower machine.
+
+Stage gate
+~~~~~~~~~~
+
+On a shared machine the heavy stages can run through a memory gate: a command that takes a memory estimate in GB and a command, and runs the command once that much memory is free. ``stage_gate`` is the gate's command prefix, a Tcl list, and ``stage_gate_gb`` names the stages that go through it, each with its estimate in whole GB. A gated stage is started as ``{*}stage_gate GB openroad ...``. With ``stage_gate`` empty, or for a stage that ``stage_gate_gb`` does not name, the stage is started directly and has no wait.
+
+The first line that a stage process runs writes the time at which it began (milliseconds since the epoch) to ``NAME.began`` in its folder. The wait of a gated stage is that time less the time at which the driver launched the gate command, so the start-up of ``openroad`` counts as wait as well. A gated stage whose process never began waited until it ended.
+
+Every wait is taken out of the driver's clock. The clock is the wall time since the start of the command less the sum of the waits so far, and it gives the elapsed time that decides whether a round or a back-out pass starts, the time of the round's own ECO and verify that a pass is weighed with, and the runtime that is held to ``runtime_limit_min``. A stage's time is its wall time less its wait, and the ``stage_timeout_min`` of a gated stage runs from the moment its process began, so a wait never times a stage out. A gate that waits any time before each stage therefore leaves the rounds, the passes, the change list and the report as they are without it. The driver sets no limit on a wait.
+
+``run.log`` gives the wait of each gated stage on its line, and its last line the wall time and the total wait. ``summary.txt`` gives each stage's wait, and the wall time, the total wait and the gate-free time against ``runtime_limit_min``.
+
+The estimates are settings, not derived by the tool, and the defaults are the core's. Apply (a round's ECO or a back-out pass) takes 26 GB, the router's marker count over the block, which is the largest step of an ECO (its extraction takes about 19 GB). Extract, the extraction of check and snapshot, takes 19 GB. Replay runs the same detailed routing without the marker count or the extraction, and is given apply's figure. Verify's 4 GB is an allowance that no run has measured. A back-out pass also holds the committed checkpoint as a second database, which no run has measured either. The other stages run directly.
 
 Change list
 -----------
@@ -359,14 +399,20 @@ The change list is text with one operation a line, each line a Tcl list. It hold
      - INST and OUT_NET do not exist and every pin in LOADS is on IN_NET. The line recreates them at X Y (DBU) and moves LOADS back
    * - ``legalize INSTS``
      - every named instance exists (all other cells are locked while it runs)
+   * - ``rewire N SHA256 NETS``
+     - written by a back-out pass after its ``legalize`` line. N is the number of the last round before this one in the list, or 0 when there is none, and every net of NETS connects as in the state after round N (the start for 0) by the rule of `Wire of a back-out pass`_. SHA256 is the checksum of that state's wire of NETS, decoded with every object named, in the order of NETS. The following route line copies that wire onto NETS between global and detailed routing
    * - ``route NETS``
-     - destroys the wires of NETS, ends incremental global routing and runs detailed routing
+     - destroys the wires of NETS, ends incremental global routing, copies the wire of a preceding ``rewire`` line, and runs detailed routing
    * - ``route_retry NETS``
      - after a DRT-1231 stop, destroys the wires of NETS too and routes again
+   * - ``reroute NETS``
+     - in every round with a ``rewire`` line and in no other, after its route and any ``route_retry``. NETS are exactly the rewired nets that the last detailed routing's marker report names (empty when none). Destroys their wires and runs detailed routing again
    * - ``fill``
      - inserts fill
 
-Replay parses the whole list first and checks the start's checksum, then applies the lines in order, checking each condition against the state that the earlier lines left. At the first failing condition it stops and writes no database. Replay gives the same netlist, placement and wires as the recovery.
+Within a round the lines come in the order ``round``, swaps, ``eco_begin``, edits, ``legalize``, ``rewire``, ``route``, ``route_retry``, ``reroute``, ``fill``, where each line after the swaps is there only if the round reroutes, and ``rewire``, ``route_retry`` and ``reroute`` only when they apply. A list out of this order does not parse.
+
+Replay parses the whole list first and checks the start's checksum, then applies the lines in order, checking each condition against the state that the earlier lines left. Each round and each back-out pass runs in its own process, as in the recovery. Replay keeps the state after the last line of each round until it ends, and a ``rewire`` line reads its wire from the state after round N, the same state that the recovery committed. At the first failing condition it stops and writes no database. Replay gives the same netlist, placement and wires as the recovery.
 
 Run folder
 ----------
@@ -388,12 +434,14 @@ Run folder
      - the tool's own extraction of the start (``CORNER.spef``), ``floors.tsv``, ``nearcrit.tsv``, ``victims.tsv``, ``windows.tsv``, ``start_figures.tsv``, ``sdc_objects.txt``, ``markers.txt``
    * - ``roundN/``
      - ``proposal.txt``, ``apply.log``, ``state.odb``, ``CORNER.spef``, ``slack.tsv``, ``failures.tsv``, ``backoutM/``
+   * - ``roundN/backoutM/``
+     - the pass's files as a round's, and ``rewire.tsv`` (``net outcome``) and the router's marker report ``route_markers.rpt`` when it rewired nets
    * - ``closing/``
      - the closing swap round
    * - ``result/``
      - ``result.odb``, ``result.def``, ``result.v``, ``CORNER.spef``
 
-Internal tables are tab-separated with a header line. ``floors.tsv`` has ``scene check endpoint start_slack_ps floor_ps``. ``nearcrit.tsv`` has ``scene check endpoint start_slack_ps held_to_ps``. ``victims.tsv`` has ``scene check endpoint net`` for each victim net of each near-critical endpoint, and ``victim_caps.tsv`` has ``net corner total_ff`` from the tool's extraction of the start. ``windows.tsv`` has ``net level gx gy``, one row for each gcell that a victim's start wire occupies (routing level, gcell column and row), before widening. ``slack.tsv`` has ``scene check endpoint slack_ps floor_ps``. ``failures.tsv`` has ``kind scene object value_ps limit_ps edits``, where kind is ``endpoint``, ``slew``, ``capacitance``, ``fanout`` or ``marker`` and edits lists the change-list instances in reach.
+Every stage folder holds ``NAME.args``, ``NAME.log``, ``NAME.result`` and ``NAME.began`` of its process. Internal tables are tab-separated with a header line. ``floors.tsv`` has ``scene check endpoint start_slack_ps floor_ps``. ``nearcrit.tsv`` has ``scene check endpoint start_slack_ps held_to_ps``. ``victims.tsv`` has ``scene check endpoint net`` for each victim net of each near-critical endpoint, and ``victim_caps.tsv`` has ``net corner total_ff`` from the tool's extraction of the start. ``windows.tsv`` has ``net level gx gy``, one row for each gcell that a victim's start wire occupies (routing level, gcell column and row), before widening. ``slack.tsv`` has ``scene check endpoint slack_ps floor_ps``. ``failures.tsv`` has ``kind scene object value_ps limit_ps edits``, where kind is ``endpoint``, ``slew``, ``capacitance``, ``fanout`` or ``marker`` and edits lists the change-list instances in reach.
 
 Report
 ------
@@ -452,7 +500,7 @@ The reasons for ``left_alone`` are the protected-object reasons above and these:
    * - ``blocked_pin``
      - the edit's cell lies in the gcell of a pin that stopped detailed routing with DRT-1231 on a net inside a victim's window
 
-``summary.txt`` gives the leakage by Vt flavour before and after, WNS, TNS and violation counts of every scene before and after, the counts of each outcome and reason, and the runtime of each stage.
+``summary.txt`` gives the leakage by Vt flavour before and after, WNS, TNS and violation counts of every scene before and after, the counts of each outcome and reason, the nets that each back-out pass routed, restored and rerouted, the runtime and gate wait of each stage, and the wall time, total gate wait and gate-free time of the run against ``runtime_limit_min``.
 
 Budgets
 -------

@@ -317,7 +317,15 @@ The configuration is one Tcl file, evaluated in a safe interpreter in which only
    * - ``stage_timeout_min``
      - ``60``
      - min
-     - a stage that runs longer is killed and counts as failed (above 0)
+     - a stage that runs longer is killed and counts as failed (above 0). A stage that waited at the stage gate counts from the moment its process began
+   * - ``stage_gate``
+     - empty
+     - command
+     - memory gate that the stages of ``stage_gate_gb`` run through, as a Tcl list (``{memrun}``), empty for none
+   * - ``stage_gate_gb``
+     - ``{apply 26 extract 19 verify 4 replay 26}``
+     - GB
+     - stages that go through the gate, each with its memory estimate in whole GB
    * - ``threads``
      - ``8``
      - count
@@ -367,6 +375,8 @@ The make targets that end in ``-core`` (``judge-start-core``, ``recover-core``, 
      - ``signoff/ci.toml``
 
 Memory bounds the order of the full-size steps. On the core, extraction takes about 19 GB and an ECO's router marker count about 26 GB, so two full-size runs of the tool, or a run and a judgement, are never started side by side on one machine.
+
+On a shared machine the tool can wait for memory itself. ``stage_gate`` names a gate command that takes a figure in GB and a command, and runs the command once that much memory is free. The stages that ``stage_gate_gb`` lists then start through it with their estimates (an ECO 26 GB, extraction 19, verify 4 and each replay round 26 on the core), and the rest start directly. The time that a stage waits at the gate is kept off the driver's clock, so a recovery makes the same rounds and passes however long it waits. ``make release-core`` does this when ``GATE`` is set: it writes a copy of the core's configuration with ``set stage_gate {$GATE}`` into ``build/release/core/`` and runs the recovery, its replay and the no-edit reroute with it. The estimates of verify and replay are allowances that no run has measured.
 
 1. The start
 ~~~~~~~~~~~~
@@ -601,7 +611,7 @@ Reading the outputs
    * - ``run.log``
      - the driver's log, one line a stage with its folder, time and status
    * - ``summary.txt``
-     - leakage by flavour, the tool's figures of every scene, near-critical endpoints, rounds, outcome and reason counts, stage times
+     - leakage by flavour, the tool's figures of every scene, near-critical endpoints, rounds, the wire of the back-out passes, outcome and reason counts, stage times and gate waits, and the runtime
    * - ``report.tsv``
      - one row for each candidate
    * - ``changes.txt``
@@ -612,12 +622,14 @@ Reading the outputs
      - the tool's extraction of the start (``CORNER.spef``, ``state.odb``), ``floors.tsv``, ``start_figures.tsv``, ``nearcrit.tsv``, ``victims.tsv``, ``victim_caps.tsv``, ``windows.tsv``, ``sdc_objects.txt``, ``markers.txt``, ``spef_match.tsv``
    * - ``roundN/``
      - ``proposal.txt``, ``candidates.tsv``, ``selection.log``, ``apply.log``, ``applied.txt``, ``state.odb``, ``CORNER.spef``, ``markers.txt``, ``charged.tsv``, ``slack.tsv``, ``failures.tsv``, ``figures.tsv``, and ``screen.tsv`` and ``backoutM/`` where they apply
+   * - ``roundN/backoutM/``
+     - a back-out pass, with the files of a round's ECO and verify, and ``rewire.tsv`` (each net that took back its committed wire, ``restored`` or ``rerouted``) and the router's ``route_markers.rpt`` when it rewired nets
    * - ``closing/``
      - the closing swap round, with its own ``slack.tsv`` and ``failures.tsv``
    * - ``result/``
      - ``result.odb``, ``result.def``, ``result.v`` (without physical cells), ``CORNER.spef`` and the tool's ``figures.tsv``
 
-Internal tables are tab-separated with a header line. Each stage folder also keeps ``NAME.args``, ``NAME.log`` and ``NAME.result`` of its ``openroad`` process.
+Internal tables are tab-separated with a header line. Each stage folder also keeps ``NAME.args``, ``NAME.log``, ``NAME.result`` and ``NAME.began`` (the time at which the process began, in milliseconds) of its ``openroad`` process.
 
 summary.txt
 ~~~~~~~~~~~
@@ -631,7 +643,24 @@ The first line says whether the run finished and which state the result is (``Th
    2      committed  reroute: 3 edits kept, 2 backed out in 1 passes
    3      committed  closing: 3 edits kept, 0 backed out in 0 passes
 
-A reverted round reads ``reverted  not clean after 0 back-out passes, 0 resizes and removals not proposed again``, and a round whose ECO the victim screen stopped has a row ``screened``. The outcome and reason counts and the stage times close the file.
+A reverted round reads ``reverted  not clean after 0 back-out passes, 0 resizes and removals not proposed again``, and a round whose ECO the victim screen stopped has a row ``screened``.
+
+A back-out pass puts the wire of the last committed state back on the nets whose pins and cells it restores as they were there, and the router routes only the nets left without wire and those copies that now conflict with wire drawn since. When a run had back-out passes, a table gives for each pass the nets of its route line, how many of them took the committed wire and kept it (``restored``), and how many took it but were routed again because it conflicted (``rerouted``). The floor case of the marker test, where one removal made a new router marker and was backed out, reads:
+
+.. code-block:: text
+
+   round  pass  route_nets  restored  rerouted
+   1      1     2           2         0
+   total  -     2           2         0
+
+The outcome and reason counts follow. The stage table gives each stage's time and its wait at the stage gate, and the runtime table closes the file with the wall time, the total wait, and the gate-free time that the driver's clock counted against ``runtime_limit_min``:
+
+.. code-block:: text
+
+   wall  gate_wait  gate_free  limit
+   1.1   0.8        0.3        1.0
+
+That is pipe with ``runtime_limit_min 1``, ``round_budget_min 0.6`` and a gate that sleeps 10 seconds before each of its five gated stages. Its rounds and change list are those of the same run without the gate.
 
 report.tsv
 ~~~~~~~~~~
@@ -940,5 +969,5 @@ Everything not met and every weakness found so far is in the Known issues docume
 - The core meets its bars by swaps alone so far. With reroutes, the first recovery missed both slow setup WNS bands and the second had both reroute rounds reverted, because a reroute moved the coupling of a near-critical path. No recorded full-size run has the victim screen yet.
 - The WNS bands come from two no-edit samples and are thin (0.386 ps in func and 0.007 ps in debug on the core), while single endpoints moved by up to 11.7 ps in the same runs.
 - The tool writes no GDS, so sign-off's DRC deck has not run on any result.
-- The tool has no memory check. Extraction and the ECO's marker count on the core each take 19 to 26 GB.
+- The tool measures no memory. Extraction and the ECO's marker count on the core each take 19 to 26 GB, and a gate given as ``stage_gate`` only reserves the estimates of ``stage_gate_gb``.
 - No back-out pass or DRT-1231 retry has run at full size, so their lines of the time box are estimates.

@@ -2,7 +2,7 @@ namespace eval anahuac {}
 namespace eval anahuac::changes {
   variable arity {
     start 2 round 2 eco_begin 1 swap 4 resize 4 remove 5 restore 9
-    legalize 2 route 2 route_retry 2 fill 1
+    legalize 2 rewire 4 route 2 route_retry 2 reroute 2 fill 1
   }
   variable orients {R0 R90 R180 R270 MY MX MXR90 MYR90}
 
@@ -17,6 +17,17 @@ namespace eval anahuac::changes {
   variable moved {}
   variable restore_lines
   array set restore_lines {}
+
+  # Wire taken back from a committed checkpoint: dict round -> database,
+  # the nets waiting for the route line, the nets given that wire, and the
+  # rewired nets that the last detailed routing left markers on.
+  variable checkpoints {}
+  variable checkpoint_blocks {}
+  variable rewire_round ""
+  variable rewire_pending {}
+  variable rewired {}
+  variable conflicts {}
+  variable report_dir ""
 }
 
 # PARSE AND WRITE
@@ -78,6 +89,17 @@ proc anahuac::changes::check_syntax {line} {
         return "round needs a number"
       }
     }
+    rewire {
+      if {![string is integer -strict [lindex $line 1]] || [lindex $line 1] < 0} {
+        return "rewire needs the number of a committed round"
+      }
+      if {![regexp {^[0-9a-f]{64}$} [lindex $line 2]]} {
+        return "rewire needs a SHA256 checksum of the wire"
+      }
+      if {[llength [lindex $line 3]] == 0} {
+        return "rewire names no net"
+      }
+    }
     restore {
       lassign $line verb inst master in_net out_net x y orient loads
       if {![string is integer -strict $x] || ![string is integer -strict $y]} {
@@ -97,10 +119,12 @@ proc anahuac::changes::check_syntax {line} {
 }
 
 # Each round holds its swaps, then at most one rerouted part in the order
-# eco_begin, edits, legalize, route, route_retry, fill.
+# eco_begin, edits, legalize, rewire, route, route_retry, reroute, fill. A
+# round with a rewire line has exactly one reroute line, and no other has one.
 proc anahuac::changes::check_order {lines numbers} {
   set phase start
   set index 0
+  set rewire 0
   foreach line $lines number $numbers {
     incr index
     set verb [lindex $line 0]
@@ -110,9 +134,11 @@ proc anahuac::changes::check_order {lines numbers} {
       swaps {round swap eco_begin}
       eco_begin {resize remove restore legalize}
       edits {resize remove restore legalize}
-      legalize {route}
-      route {route_retry fill}
-      route_retry {fill}
+      legalize {rewire route}
+      rewire {route}
+      route {route_retry reroute fill}
+      route_retry {reroute fill}
+      reroute {fill}
       fill {round}
     } $phase]
     if {$index == 1} {
@@ -122,12 +148,26 @@ proc anahuac::changes::check_order {lines numbers} {
     if {$verb ni $allowed} {
       return "line $number: $verb cannot follow [expr {$phase eq "swaps" || $phase eq "edits" ? "an edit" : $phase}]"
     }
+    switch $verb {
+      rewire {set rewire 1}
+      reroute {
+        if {!$rewire} {
+          return "line $number: reroute in a round without a rewire line"
+        }
+        set rewire 0
+      }
+      fill {
+        if {$rewire} {
+          return "line $number: a round with a rewire line ends without its reroute line"
+        }
+      }
+    }
     set phase [dict get {
       round round swap swaps eco_begin eco_begin resize edits remove edits restore edits
-      legalize legalize route route route_retry route_retry fill fill
+      legalize legalize rewire rewire route route route_retry route_retry reroute reroute fill fill
     } $verb]
   }
-  if {$phase in {eco_begin edits legalize route route_retry}} {
+  if {$phase in {eco_begin edits legalize rewire route route_retry reroute}} {
     return "the last round ends before its fill line"
   }
   return ""
@@ -278,11 +318,17 @@ proc anahuac::changes::apply {line} {
     legalize {
       legalize [lindex $line 1]
     }
+    rewire {
+      rewire {*}[lrange $line 1 end]
+    }
     route {
       route [lindex $line 1]
     }
     route_retry {
       route_retry [lindex $line 1]
+    }
+    reroute {
+      reroute [lindex $line 1]
     }
     fill {
       fill
@@ -424,6 +470,9 @@ proc anahuac::changes::eco_begin {} {
   variable routed
   variable guides_before
   variable moved
+  variable rewire_pending
+  variable rewired
+  variable conflicts
 
   if {$eco_active} {
     anahuac::fail "eco_begin while an ECO is open" stage
@@ -440,6 +489,9 @@ proc anahuac::changes::eco_begin {} {
   set eco_active 1
   set routed 0
   set moved {}
+  set rewire_pending {}
+  set rewired {}
+  set conflicts {}
 }
 
 # Every other cell is locked, so the legalizer moves only the named ones.
@@ -552,6 +604,7 @@ proc anahuac::changes::route {names} {
 
 proc anahuac::changes::route_detailed {names} {
   variable routed
+  place_rewires
   detailed $names
   set routed 1
 }
@@ -659,9 +712,18 @@ proc anahuac::changes::detailed {names} {
   variable retry_nets
   variable retry_pins
   variable test_stop_used
+  variable rewired
 
+  # The router's own markers tell which rewired nets now conflict.
+  set report ""
+  set command {detailed_route -verbose 1}
+  if {[llength $rewired] > 0} {
+    set report [report_file route_markers.rpt]
+    file delete $report
+    lappend command -output_drc $report
+  }
   utl::teeStringBegin
-  set failed [catch {detailed_route -verbose 1} message options]
+  set failed [catch {{*}$command} message options]
   set log [utl::teeStringEnd]
   set pins {}
   if {!$failed} {
@@ -670,6 +732,9 @@ proc anahuac::changes::detailed {names} {
       if {[$net getTermCount] > 1 && [$net getWire] eq "NULL"} {
         anahuac::fail "net $name has no wire after detailed routing" stage
       }
+    }
+    if {$report ne ""} {
+      find_conflicts $report
     }
     if {$test_stop_used || ![info exists ::env(ANAHUAC_TEST_DRT1231)]
         || [string trim $::env(ANAHUAC_TEST_DRT1231)] eq ""} {
@@ -743,4 +808,380 @@ proc anahuac::changes::fill {} {
   filler_placement [dict get $config fill_cells]
   check_placement
   set routed 0
+}
+
+# WIRE OF A COMMITTED CHECKPOINT
+# A back-out pass puts the wire of the last committed checkpoint back on the
+# nets whose connections it restores exactly. The checkpoint is read as a
+# second database, and each wire is decoded there and encoded here, with
+# layers, vias and pins mapped by name.
+
+proc anahuac::changes::set_checkpoints {files} {
+  variable checkpoints
+  set checkpoints $files
+}
+
+proc anahuac::changes::report_file {name} {
+  variable report_dir
+  if {$report_dir eq ""} {
+    close [file tempfile path $name]
+    return $path
+  }
+  return [file join $report_dir $name]
+}
+
+proc anahuac::changes::checkpoint_block {round} {
+  variable checkpoints
+  variable checkpoint_blocks
+  if {[dict exists $checkpoint_blocks $round]} {
+    return [dict get $checkpoint_blocks $round]
+  }
+  if {![dict exists $checkpoints $round]} {
+    set known [expr {[dict size $checkpoints] ? "only that of round [join [dict keys $checkpoints] {, }]" : "none"}]
+    anahuac::fail "rewire takes wire from round $round, but the committed checkpoint before this round is $known" stage
+  }
+  set file [dict get $checkpoints $round]
+  if {![file isfile $file]} {
+    anahuac::fail "the database $file of committed round $round does not exist" stage
+  }
+  set database [odb::dbDatabase_create]
+  if {[catch {odb::read_db $database $file} message] || [$database getChip] eq "NULL"} {
+    anahuac::fail "the database $file of committed round $round cannot be read: $message" stage
+  }
+  set block [[$database getChip] getBlock]
+  dict set checkpoint_blocks $round $block
+  return $block
+}
+
+# Pins of a net with, for each cell pin, the cell's place and the pin's
+# shapes in its master, so that a swap to a cell of the same footprint
+# keeps the signature and a resize or a move changes it.
+proc anahuac::changes::connections {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set mterm [$iterm getMTerm]
+    set shapes {}
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        set layer [$box getTechLayer]
+        set name [expr {$layer eq "NULL" ? "via" : [$layer getName]}]
+        lappend shapes [list $name [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    lappend pins [list [$inst getName] [$mterm getName] [$inst getLocation] [$inst getOrient] [lsort $shapes]]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [list [$bterm getName]]
+  }
+  return [lsort $pins]
+}
+
+# The wire as text, one operation a line, with every object named, so that
+# two databases' wires compare by value. Junctions keep their positions, so
+# a copy matches only if it has the same shape of paths.
+proc anahuac::changes::wire_text {wire} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set lines {}
+  while {1} {
+    set op [$decoder next]
+    set id [$decoder getJunctionId]
+    switch $op {
+      0 {lappend lines [list path [[$decoder getLayer] getName] [$decoder getWireType]]}
+      1 {lappend lines [list junction [$decoder getJunctionValue] [$decoder getWireType]]}
+      2 {lappend lines [list short [[$decoder getLayer] getName] [$decoder getWireType] [$decoder getJunctionValue]]}
+      3 {lappend lines [list vwire [[$decoder getLayer] getName] [$decoder getWireType] [$decoder getJunctionValue]]}
+      4 {lappend lines [list point $id {*}[$decoder getPoint]]}
+      5 {lappend lines [list point_ext $id {*}[$decoder getPoint_ext]]}
+      6 {lappend lines [list via $id [[$decoder getVia] getName]]}
+      7 {lappend lines [list tech_via $id [[$decoder getTechVia] getName]]}
+      8 {lappend lines [list rect {*}[rect_of $wire $id]]}
+      9 {
+        set iterm [$decoder getITerm]
+        lappend lines [list iterm [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+      }
+      10 {lappend lines [list bterm [[$decoder getBTerm] getName]]}
+      11 {lappend lines [list rule]}
+      12 break
+      default {anahuac::fail "unknown wire operation $op" stage}
+    }
+    if {$op in {0 1 2 3 4 5 7} && [$decoder getColor] ne "NULL"} {
+      lappend lines [list color [$decoder getColor]]
+    }
+  }
+  return [join $lines \n]
+}
+
+# The decoder's rectangle comes back through reference arguments, which the
+# Tcl binding cannot pass, so its four offsets are read from the wire data.
+proc anahuac::changes::rect_of {wire id} {
+  return [list [$wire getData $id] [$wire getData [expr {$id + 1}]] [$wire getData [expr {$id + 2}]] \
+    [$wire getData [expr {$id + 3}]]]
+}
+
+# Whether a checkpoint wire can be copied: a non-default rule or a mask
+# colour has no mapping here, and such a net is routed afresh.
+proc anahuac::changes::copyable {wire} {
+  foreach line [split [wire_text $wire] \n] {
+    if {[lindex $line 0] in {rule color}} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Nets of NAMES whose connections equal those in the checkpoint of ROUND
+# and whose wire there can be copied.
+proc anahuac::changes::rewire_candidates {round names} {
+  set source [checkpoint_block $round]
+  set result {}
+  foreach name $names {
+    set net [[block] findNet $name]
+    set old [$source findNet $name]
+    if {$net eq "NULL" || $old eq "NULL" || [$net isSpecial] || [$old getWire] eq "NULL"} {
+      continue
+    }
+    if {[connections $net] eq [connections $old] && [copyable [$old getWire]]} {
+      lappend result $name
+    }
+  }
+  return [lsort $result]
+}
+
+proc anahuac::changes::wire_digest {block names} {
+  set text ""
+  foreach name $names {
+    set net [$block findNet $name]
+    append text $name\n
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      append text [wire_text [$net getWire]]\n
+    }
+  }
+  return [lindex [exec sha256sum << $text] 0]
+}
+
+proc anahuac::changes::rewire {round digest names} {
+  variable eco_active
+  variable rewire_round
+  variable rewire_pending
+
+  if {!$eco_active} {
+    anahuac::fail "rewire outside an ECO" stage
+  }
+  set source [checkpoint_block $round]
+  foreach name $names {
+    set net [find_net $name]
+    set old [$source findNet $name]
+    if {$old eq "NULL" || [$old getWire] eq "NULL"} {
+      anahuac::fail "rewire $name: the net has no wire in the checkpoint of round $round" stage
+    }
+    if {[connections $net] ne [connections $old]} {
+      anahuac::fail "rewire $name: its pins or the places of its cells differ from the checkpoint of round $round" stage
+    }
+  }
+  set found [wire_digest $source $names]
+  if {$found ne $digest} {
+    anahuac::fail "rewire: the checkpoint of round $round gives these nets wire $found, the list expects $digest" stage
+  }
+  set rewire_round $round
+  set rewire_pending $names
+}
+
+# Runs between global and detailed routing: the route line has destroyed
+# the listed wires and given every listed net new guides, which a rewired net
+# keeps for a later reroute.
+proc anahuac::changes::place_rewires {} {
+  variable rewire_round
+  variable rewire_pending
+  variable rewired
+
+  if {[llength $rewire_pending] == 0} {
+    return
+  }
+  set source [checkpoint_block $rewire_round]
+  foreach name $rewire_pending {
+    set net [find_net $name]
+    set old [$source findNet $name]
+    copy_wire [$old getWire] $net
+    if {[wire_text [$net getWire]] ne [wire_text [$old getWire]]} {
+      anahuac::fail "rewire $name: the copied wire differs from the checkpoint's" stage
+    }
+  }
+  set rewired $rewire_pending
+  set rewire_pending {}
+  puts "rewire: [llength $rewired] nets take the wire of round $rewire_round"
+}
+
+proc anahuac::changes::copy_wire {source net} {
+  set block [block]
+  set tech [[ord::get_db] getTech]
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  set wire [odb::dbWire_create $net]
+  set decoder [odb::dbWireDecoder]
+  set encoder [odb::dbWireEncoder]
+  $decoder begin $source
+  $encoder begin $wire
+  set name [$net getName]
+  while {[set op [$decoder next]] != 12} {
+    switch $op {
+      0 {
+        $encoder newPath [find_layer $tech [$decoder getLayer]] [$decoder getWireType]
+      }
+      1 {
+        set junction [$decoder getJunctionValue]
+        set type [$decoder getWireType]
+        switch [$decoder peek] {
+          5 {
+            $decoder next
+            $encoder newPathExt $junction [lindex [$decoder getPoint_ext] 2] $type
+          }
+          4 {
+            $decoder next
+            $encoder newPath $junction $type
+          }
+          default {
+            anahuac::fail "rewire $name: a junction without a point" stage
+          }
+        }
+      }
+      2 {
+        $encoder newPathShort [$decoder getJunctionValue] [find_layer $tech [$decoder getLayer]] [$decoder getWireType]
+      }
+      3 {
+        $encoder newPathVirtualWire [$decoder getJunctionValue] [find_layer $tech [$decoder getLayer]] \
+          [$decoder getWireType]
+      }
+      4 {
+        $encoder addPoint {*}[$decoder getPoint]
+      }
+      5 {
+        $encoder addPoint {*}[$decoder getPoint_ext]
+      }
+      6 {
+        set via [$decoder getVia]
+        set copy [$block findVia [$via getName]]
+        if {$copy eq "NULL"} {
+          set copy [odb::dbVia_copy $block $via]
+        }
+        $encoder addVia $copy
+      }
+      7 {
+        set via [$tech findVia [[$decoder getTechVia] getName]]
+        if {$via eq "NULL"} {
+          anahuac::fail "rewire $name: via [[$decoder getTechVia] getName] is not in the technology" stage
+        }
+        $encoder addTechVia $via
+      }
+      8 {
+        $encoder addRect {*}[rect_of $source [$decoder getJunctionId]]
+      }
+      9 {
+        set iterm [$decoder getITerm]
+        set pin [[find_inst [[$iterm getInst] getName]] findITerm [[$iterm getMTerm] getName]]
+        $encoder addITerm $pin
+      }
+      10 {
+        $encoder addBTerm [[$block findBTerm [[$decoder getBTerm] getName]]]
+      }
+      default {
+        anahuac::fail "rewire $name: wire operation $op cannot be copied" stage
+      }
+    }
+  }
+  $encoder end
+}
+
+proc anahuac::changes::find_layer {tech layer} {
+  set found [$tech findLayer [$layer getName]]
+  if {$found eq "NULL"} {
+    anahuac::fail "layer [$layer getName] is not in the technology" stage
+  }
+  return $found
+}
+
+proc anahuac::changes::find_conflicts {report} {
+  variable rewired
+  variable conflicts
+  set named {}
+  if {[file exists $report]} {
+    set channel [open $report]
+    foreach line [split [read $channel] \n] {
+      if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+        foreach source $sources {
+          if {[regexp {^net:(.+)$} $source -> net]} {
+            dict set named $net 1
+          }
+        }
+      }
+    }
+    close $channel
+  }
+  set conflicts {}
+  foreach name $rewired {
+    if {[dict exists $named $name] || [dict exists $named [string map {\\ {}} $name]]} {
+      lappend conflicts $name
+    }
+  }
+  set conflicts [lsort $conflicts]
+}
+
+# Rewired nets that the last detailed routing left markers on.
+proc anahuac::changes::conflict_nets {} {
+  variable conflicts
+  return $conflicts
+}
+
+# Gives the conflicting rewired nets fresh wire along the guides of their
+# route line.
+proc anahuac::changes::reroute {names} {
+  variable rewired
+  variable conflicts
+  variable routed
+
+  if {!$routed || [llength $rewired] == 0} {
+    anahuac::fail "reroute without a rewire and a route before it" stage
+  }
+  if {[lsort $names] ne $conflicts} {
+    anahuac::fail "reroute names {$names}, but detailed routing left markers on the rewired nets {$conflicts}" stage
+  }
+  foreach name $names {
+    set wire [[find_net $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  if {[llength $names] > 0} {
+    set kept $rewired
+    set rewired {}
+    detailed $names
+    set rewired $kept
+    if {[retry_nets] ne {}} {
+      anahuac::fail "detailed routing stopped on pins without access while rerouting rewired nets, nets [retry_nets]" stage
+    }
+  }
+}
+
+# Each rewired net with its outcome: restored when it was not rerouted and
+# its wire still equals the checkpoint's, rerouted otherwise.
+proc anahuac::changes::rewire_outcomes {} {
+  variable rewired
+  variable rewire_round
+  variable conflicts
+  if {[llength $rewired] == 0} {
+    return {}
+  }
+  set source [checkpoint_block $rewire_round]
+  set rows {}
+  foreach name $rewired {
+    set net [find_net $name]
+    set old [$source findNet $name]
+    set same [expr {$name ni $conflicts && [$net getWire] ne "NULL"
+      && [wire_text [$net getWire]] eq [wire_text [$old getWire]]}]
+    lappend rows [list $name [expr {$same ? "restored" : "rerouted"}]]
+  }
+  return $rows
 }

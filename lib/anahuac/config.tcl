@@ -30,6 +30,8 @@ namespace eval anahuac::config {
     round_budget_min 90
     closing_budget_min 15
     stage_timeout_min 60
+    stage_gate {}
+    stage_gate_gb {apply 26 extract 19 verify 4 replay 26}
     threads 8
   }
 
@@ -201,6 +203,23 @@ proc anahuac::config::validate {file config} {
   }
   if {[dict get $config stage_timeout_min] <= 0} {
     anahuac::fail "configuration $file: stage_timeout_min must be above 0"
+  }
+
+  # STAGE GATE
+  if {[catch {llength [dict get $config stage_gate]}]} {
+    anahuac::fail "configuration $file: stage_gate must be a command prefix written as a Tcl list"
+  }
+  set estimates [dict get $config stage_gate_gb]
+  if {[catch {dict size $estimates}] || [llength $estimates] % 2} {
+    anahuac::fail "configuration $file: stage_gate_gb must be stage and GB pairs, not '$estimates'"
+  }
+  dict for {stage gigabytes} $estimates {
+    if {$stage ni {check extract snapshot propose apply verify closing finish replay}} {
+      anahuac::fail "configuration $file: stage_gate_gb names '$stage', which is not a stage"
+    }
+    if {![string is integer -strict $gigabytes] || $gigabytes < 1} {
+      anahuac::fail "configuration $file: stage_gate_gb of $stage must be a whole number of GB of at least 1, not '$gigabytes'"
+    }
   }
 
   foreach name {modes liberty spef} {

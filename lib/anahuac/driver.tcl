@@ -5,14 +5,17 @@ namespace eval anahuac::driver {
   variable cfg
   variable log
   variable started
+  variable waited 0
   variable times {}
   variable done
   variable timed_out
+  variable timers
   variable candidates {}
   variable rounds {}
   variable failure {}
   variable committed {}
   variable checkpoint {}
+  variable rewires {}
 }
 
 proc anahuac::driver::usage {} {
@@ -61,6 +64,7 @@ proc anahuac::driver::main {lib_dir words} {
   variable lib $lib_dir
   variable dir
   variable log
+  variable waited
   variable started [clock milliseconds]
 
   set command [lindex $words 0]
@@ -107,7 +111,12 @@ proc anahuac::driver::main {lib_dir words} {
     puts stderr "anahuac-pwr: $message"
     set status 2
   }
-  note "exit $status after [format %.1f [elapsed_minutes]] min"
+  if {$waited > 0} {
+    note [format "exit %d after %.1f min, %.1f min of it at the stage gate" $status [wall_minutes] \
+      [expr {$waited / 60000.0}]]
+  } else {
+    note "exit $status after [format %.1f [wall_minutes]] min"
+  }
   close $log
   return $status
 }
@@ -133,7 +142,15 @@ proc anahuac::driver::read_text {file} {
   return $text
 }
 
+# The driver's clock leaves out every wait at the stage gate, so that the
+# machine's load never changes which work starts.
 proc anahuac::driver::elapsed_minutes {} {
+  variable started
+  variable waited
+  return [expr {([clock milliseconds] - $started - $waited) / 60000.0}]
+}
+
+proc anahuac::driver::wall_minutes {} {
   variable started
   return [expr {([clock milliseconds] - $started) / 60000.0}]
 }
@@ -189,15 +206,20 @@ proc anahuac::driver::run_stage {name folder arguments {phase run}} {
   variable times
   variable done
   variable timed_out
+  variable waited
 
   file mkdir $folder
   dict set arguments cfg $cfg
   write_text $folder/$name.args $arguments
-  file delete $folder/error.txt $folder/$name.result
+  file delete $folder/error.txt $folder/$name.result $folder/$name.began
 
   set ::env(ANAHUAC_STAGE) $name
   set ::env(ANAHUAC_STAGE_DIR) [file normalize $folder]
   set command [list openroad -no_init -no_splash -threads [dict get $cfg threads] -exit $lib/stage.tcl]
+  set gated [expr {[llength [dict get $cfg stage_gate]] > 0 && [dict exists [dict get $cfg stage_gate_gb] $name]}]
+  if {$gated} {
+    set command [list {*}[dict get $cfg stage_gate] [dict get $cfg stage_gate_gb $name] {*}$command]
+  }
   set begin [clock milliseconds]
   set channel [open |[list {*}$command < /dev/null 2>@1] r]
   set out [open $folder/$name.log w]
@@ -207,14 +229,30 @@ proc anahuac::driver::run_stage {name folder arguments {phase run}} {
   set timed_out($channel) 0
   fileevent $channel readable [list anahuac::driver::pump $channel $out]
   set limit [expr {round([dict get $cfg stage_timeout_min] * 60000)}]
-  set timer [after $limit [list anahuac::driver::time_out $channel $process]]
+  set began_file [expr {$gated ? "$folder/$name.began" : ""}]
+  set timer [after $limit [list anahuac::driver::time_out $channel $process $began_file $limit]]
   vwait anahuac::driver::done($channel)
-  after cancel $timer
+  after cancel [timer_of $channel $timer]
   close $out
   lassign $done($channel) failed code
   set late $timed_out($channel)
   unset done($channel) timed_out($channel)
-  set seconds [expr {([clock milliseconds] - $begin) / 1000.0}]
+  set end [clock milliseconds]
+
+  # GATE WAIT
+  # A gated stage writes the time at which its process began, so the time
+  # before that was spent at the gate.
+  set wait 0
+  if {$gated} {
+    set began [began_of $folder/$name.began]
+    if {$began eq ""} {
+      set wait [expr {$end - $begin}]
+    } else {
+      set wait [expr {max(0, min($began, $end) - $begin)}]
+    }
+  }
+  set waited [expr {$waited + $wait}]
+  set seconds [expr {($end - $begin - $wait) / 1000.0}]
 
   # STATUS
   set message ""
@@ -248,8 +286,12 @@ proc anahuac::driver::run_stage {name folder arguments {phase run}} {
     }
   }
   set state [expr {$message eq "" ? "ok" : ($kind eq "input" ? "bad input" : "failed")}]
-  lappend times [list $name $folder $seconds $state]
-  note [format "%-10s %-28s %8.1f s  %s" $name $folder $seconds $state]
+  lappend times [list $name $folder $seconds $state [expr {$wait / 1000.0}]]
+  if {$gated} {
+    note [format "%-10s %-28s %8.1f s  %s, %.1f s at the gate" $name $folder $seconds $state [expr {$wait / 1000.0}]]
+  } else {
+    note [format "%-10s %-28s %8.1f s  %s" $name $folder $seconds $state]
+  }
   if {$message eq ""} {
     return [read_text $folder/$name.result]
   }
@@ -274,17 +316,74 @@ proc anahuac::driver::pump {channel out} {
   }
 }
 
-proc anahuac::driver::time_out {channel process} {
+# A gated stage's time limit runs from the moment its process began, never
+# from its launch, so a wait at the gate cannot time it out.
+proc anahuac::driver::time_out {channel process began_file limit} {
   variable timed_out
+  variable timers
+  if {$began_file ne ""} {
+    set began [began_of $began_file]
+    set now [clock milliseconds]
+    if {$began eq "" || $now - $began < $limit} {
+      set rest [expr {$began eq "" ? $limit : $limit - ($now - $began)}]
+      set timers($channel) [after $rest [list anahuac::driver::time_out $channel $process $began_file $limit]]
+      return
+    }
+  }
   set timed_out($channel) 1
-  catch {exec kill -TERM $process}
-  after 20000 [list anahuac::driver::kill_late $channel $process]
+  set tree [process_tree $process]
+  catch {exec kill -TERM {*}$tree}
+  after 20000 [list anahuac::driver::kill_late $channel $tree]
 }
 
-proc anahuac::driver::kill_late {channel process} {
+# A gate may run the stage as its child rather than in its own place, so a
+# stage is stopped with every process below the one that the driver started.
+proc anahuac::driver::process_tree {process} {
+  set children {}
+  if {![catch {exec ps -e -o pid=,ppid=} table]} {
+    foreach {pid parent} $table {
+      dict lappend children $parent $pid
+    }
+  }
+  set tree $process
+  for {set index 0} {$index < [llength $tree]} {incr index} {
+    set pid [lindex $tree $index]
+    if {[dict exists $children $pid]} {
+      lappend tree {*}[dict get $children $pid]
+    }
+  }
+  return $tree
+}
+
+proc anahuac::driver::timer_of {channel timer} {
+  variable timers
+  if {[info exists timers($channel)]} {
+    set timer $timers($channel)
+    unset timers($channel)
+  }
+  return $timer
+}
+
+proc anahuac::driver::began_of {file} {
+  if {![file exists $file]} {
+    return ""
+  }
+  set value [string trim [read_text $file]]
+  if {![string is wide -strict $value]} {
+    return ""
+  }
+  return $value
+}
+
+proc anahuac::driver::kill_late {channel tree} {
   variable done
-  if {![info exists done($channel)] && [file exists /proc/$process]} {
-    catch {exec kill -KILL $process}
+  if {[info exists done($channel)]} {
+    return
+  }
+  foreach process $tree {
+    if {[file exists /proc/$process]} {
+      catch {exec kill -KILL $process}
+    }
   }
 }
 
@@ -626,7 +725,7 @@ proc anahuac::driver::eco_round {round} {
     if {[dict get $cfg victim_screen]} {
       set mode [expr {$restarts < 2 ? "stop" : "accept"}]
     }
-    set begin [clock milliseconds]
+    set begin [elapsed_minutes]
     guarded $keys $round {
       set result [run_stage apply $folder [dict merge [state_arguments $base] [screen_arguments $mode] \
         [list lines [linsert $proposal 0 [list round $round]]]]]
@@ -707,7 +806,7 @@ proc anahuac::driver::closing_round {round} {
     set pool $folder/pool.tsv
     write_pool $pool {swap}
   }
-  set begin [clock milliseconds]
+  set begin [elapsed_minutes]
   set result [run_stage closing $folder [dict merge [state_arguments $base] [screen_arguments] \
     [list floors $dir/snapshot/floors.tsv pool $pool round $round]]]
   merge_candidates $folder/candidates.tsv $round
@@ -736,6 +835,7 @@ proc anahuac::driver::settle {round folder keys begin kind} {
   variable checkpoint
   variable candidates
   variable rounds
+  variable rewires
 
   set round_lines [anahuac::changes::read_lines $folder/applied.txt]
   set edits $round_lines
@@ -744,7 +844,7 @@ proc anahuac::driver::settle {round folder keys begin kind} {
   guarded $keys $round {
     set result [run_stage verify $folder [verify_arguments $folder]]
   }
-  set pass_minutes [expr {([clock milliseconds] - $begin) / 60000.0}]
+  set pass_minutes [expr {[elapsed_minutes] - $begin}]
 
   # BACK-OUT PASSES
   set current $folder
@@ -781,10 +881,13 @@ proc anahuac::driver::settle {round folder keys begin kind} {
       lappend given_up $instance
     }
     set pass_folder $folder/backout$pass
+    set source [list [dict get $checkpoint round] [dict get $checkpoint folder]/state.odb]
     guarded $keys $round {
-      run_stage apply $pass_folder [dict merge [state_arguments $current] \
+      set applied [run_stage apply $pass_folder [dict merge [state_arguments $current] \
         [list lines [linsert $backout_lines 0 [list round $round]] \
-          context [list lines $round_lines restores $restores]]]
+          context [list lines $round_lines restores $restores] checkpoint $source]]]
+      lappend rewires [list $round $pass [dict get $applied route_nets] [dict get $applied restored] \
+        [dict get $applied rerouted]]
       lappend round_lines {*}[anahuac::changes::read_lines $pass_folder/applied.txt]
       anahuac::changes::write $pass_folder/edits.txt $round_lines
       set result [run_stage verify $pass_folder [verify_arguments $pass_folder]]
@@ -876,14 +979,27 @@ proc anahuac::driver::replay {options} {
   }
   lappend segments $segment
 
+  # A back-out pass takes wire from the state after the last round before
+  # its own, as the recovery did from its last committed checkpoint.
   set state [dict get $cfg database]
   set index 0
   set written {}
+  set ends [dict create 0 $state]
+  set before [list 0 $state]
+  set current ""
   foreach segment $segments {
     incr index
     set folder $dir/replay/segment$index
     set last [expr {$index == [llength $segments]}]
-    if {[catch {run_stage replay $folder [list state $state lines $segment last $last] input} message options_]} {
+    set round [lindex $segment 1 1]
+    if {$round ne $current} {
+      if {$current ne ""} {
+        set before [list $current [dict get $ends $current]]
+      }
+      set current $round
+    }
+    if {[catch {run_stage replay $folder [list state $state lines $segment last $last checkpoint $before] input} \
+        message options_]} {
       foreach file $written {
         file delete $file
       }
@@ -891,6 +1007,7 @@ proc anahuac::driver::replay {options} {
     }
     set state $folder/state.odb
     lappend written $state
+    dict set ends $round $state
   }
   file mkdir $dir/result
   foreach name {result.odb result.def result.v} {
@@ -907,11 +1024,14 @@ proc anahuac::driver::replay {options} {
 
 proc anahuac::driver::write_report {noise} {
   variable dir
+  variable cfg
+  variable waited
   variable candidates
   variable failure
   variable times
   variable rounds
   variable checkpoint
+  variable rewires
 
   dict for {key entry} $candidates {
     if {[dict get $entry outcome] in {open proposed}} {
@@ -919,10 +1039,13 @@ proc anahuac::driver::write_report {noise} {
     }
   }
   anahuac::report::write_tsv $dir/report.tsv [dict values $candidates]
+  set wall [wall_minutes]
   set start_figures $dir/snapshot/start_figures.tsv
   set result_figures [dict get $checkpoint figures]
   anahuac::report::write_summary $dir/summary.txt [dict create \
-    noise $noise failure $failure rounds $rounds times $times \
+    noise $noise failure $failure rounds $rounds times $times rewires $rewires \
+    runtime [list wall $wall wait [expr {$waited / 60000.0}] counted [expr {$wall - $waited / 60000.0}] \
+      limit [dict get $cfg runtime_limit_min]] \
     start_figures $start_figures result_figures $result_figures snapshot $dir/snapshot \
     checkpoint [dict get $checkpoint folder] candidates [dict values $candidates]]
 }

@@ -9,6 +9,11 @@ namespace eval anahuac::eco {
   variable context {}
   variable stopped {}
   variable accepted 0
+
+  # The committed round whose wire a back-out pass puts back, empty in a
+  # round, and each rewired net's outcome.
+  variable rewire_from ""
+  variable rewire_rows {}
 }
 
 # One round in one process: the incremental global router marks a net only
@@ -18,12 +23,16 @@ proc anahuac::eco::round {cfg state_odb spefs edit_lines outdir} {
   variable screen
   variable stopped
   variable accepted
+  variable rewire_from
+  variable rewire_rows
   read_db $state_odb
   anahuac::changes::setup $cfg
   set block [ord::get_db_block]
   set stopped {}
   set accepted 0
   set charges {}
+  set rewire_rows {}
+  set anahuac::changes::report_dir $outdir
 
   set header {}
   set swaps {}
@@ -98,6 +107,20 @@ proc anahuac::eco::round {cfg state_odb spefs edit_lines outdir} {
         lappend existing $name
       }
     }
+
+    # REWIRE
+    set rewire_nets {}
+    if {$rewire_from ne ""} {
+      set rewire_nets [anahuac::changes::rewire_candidates $rewire_from $existing]
+    }
+    if {[llength $rewire_nets] > 0} {
+      set digest [anahuac::changes::wire_digest [anahuac::changes::checkpoint_block $rewire_from] $rewire_nets]
+      set line [list rewire $rewire_from $digest $rewire_nets]
+      anahuac::changes::apply $line
+      lappend applied $line
+      puts "rewire: [llength $rewire_nets] of [llength $existing] nets connect as in round $rewire_from"
+    }
+
     # The route line runs in two halves here, so that the new guides are
     # screened before detailed routing.
     set line [list route $existing]
@@ -134,6 +157,14 @@ proc anahuac::eco::round {cfg state_odb spefs edit_lines outdir} {
       lappend applied $line
     }
 
+    if {[llength $rewire_nets] > 0} {
+      set line [list reroute [anahuac::changes::conflict_nets]]
+      puts "reroute: [llength [lindex $line 1]] rewired nets conflict with wire drawn since"
+      timed reroute {anahuac::changes::apply $line}
+      lappend applied $line
+      set rewire_rows [anahuac::changes::rewire_outcomes]
+    }
+
     timed fill {anahuac::changes::apply fill}
     lappend applied fill
     anahuac::extract::set_wiring_id [anahuac::extract::new_wiring_id]
@@ -144,6 +175,9 @@ proc anahuac::eco::round {cfg state_odb spefs edit_lines outdir} {
   anahuac::changes::write $outdir/applied.txt $applied
   write_restores $outdir/restore.txt $edits
   anahuac::timing::write_tsv $outdir/charged.tsv {net edit} $charges
+  if {[llength $rewire_rows] > 0} {
+    anahuac::timing::write_tsv $outdir/rewire.tsv {net outcome} $rewire_rows
+  }
 
   if {$rerouted} {
     timed markers {anahuac::extract::markers $outdir/markers.txt $anahuac::eco::start_markers}

@@ -147,6 +147,19 @@ proc anahuac::report::write_summary {file info} {
   }
   append text [table $rows]
 
+  # BACK-OUT WIRE
+  if {[dict exists $info rewires] && [llength [dict get $info rewires]] > 0} {
+    append text "\nBack-out passes: nets that took the wire of the last committed checkpoint\n"
+    set rows [list {round pass route_nets restored rerouted}]
+    set totals {0 0 0}
+    foreach entry [dict get $info rewires] {
+      lappend rows $entry
+      set totals [lmap total $totals value [lrange $entry 2 4] {expr {$total + $value}}]
+    }
+    lappend rows [list total - {*}$totals]
+    append text [table $rows]
+  }
+
   # OUTCOMES
   set counts {}
   set reasons {}
@@ -171,15 +184,29 @@ proc anahuac::report::write_summary {file info} {
 
   # STAGE TIMES
   append text "\nStage times\n"
-  set rows [list {stage folder seconds status}]
+  set rows [list {stage folder seconds gate_wait_s status}]
   set total 0.0
+  set waits 0.0
   foreach time [dict get $info times] {
-    lassign $time stage folder seconds status
-    lappend rows [list $stage $folder [format %.1f $seconds] $status]
+    lassign $time stage folder seconds status wait
+    if {$wait eq ""} {
+      set wait 0
+    }
+    lappend rows [list $stage $folder [format %.1f $seconds] [format %.1f $wait] $status]
     set total [expr {$total + $seconds}]
+    set waits [expr {$waits + $wait}]
   }
-  lappend rows [list total - [format %.1f $total] -]
+  lappend rows [list total - [format %.1f $total] [format %.1f $waits] -]
   append text [table $rows]
+
+  # RUNTIME
+  if {[dict exists $info runtime]} {
+    set runtime [dict get $info runtime]
+    append text "\nRuntime (min)\n"
+    append text [table [list {wall gate_wait gate_free limit} \
+      [list [format %.1f [dict get $runtime wall]] [format %.1f [dict get $runtime wait]] \
+        [format %.1f [dict get $runtime counted]] [dict get $runtime limit]]]]
+  }
 
   set channel [open $file w]
   puts -nonewline $channel $text

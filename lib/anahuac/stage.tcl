@@ -1,3 +1,8 @@
+# The driver counts the time before this line as a wait at the stage gate.
+set anahuac_began [open $::env(ANAHUAC_STAGE_DIR)/$::env(ANAHUAC_STAGE).began w]
+puts $anahuac_began [clock milliseconds]
+close $anahuac_began
+
 set anahuac_lib [file dirname [file normalize [info script]]]
 foreach name {config changes extract eco check session timing candidates victims select verify} {
   if {[file exists $anahuac_lib/$name.tcl]} {
@@ -195,6 +200,11 @@ proc anahuac::stage::apply {cfg dir arguments} {
   if {[dict exists $arguments context]} {
     set anahuac::eco::context [dict get $arguments context]
   }
+  if {[dict exists $arguments checkpoint]} {
+    lassign [dict get $arguments checkpoint] round file
+    anahuac::changes::set_checkpoints [list $round $file]
+    set anahuac::eco::rewire_from $round
+  }
   set applied [anahuac::eco::round $cfg [dict get $arguments state] [dict get $arguments spefs] \
     [dict get $arguments lines] $dir]
   if {[llength $anahuac::eco::stopped] > 0} {
@@ -222,8 +232,27 @@ proc anahuac::stage::apply {cfg dir arguments} {
       anahuac::fail "[llength $opens] nets are open after routing: [lrange $opens 0 9]" stage
     }
   }
+  set restored 0
+  set rerouted 0
+  foreach row $anahuac::eco::rewire_rows {
+    if {[lindex $row 1] eq "restored"} {
+      incr restored
+    } else {
+      incr rerouted
+    }
+  }
   return [list applied [llength $applied] retry $retry markers [anahuac::extract::marker_count $dir/markers.txt] \
-    stopped 0 accepted $anahuac::eco::accepted]
+    stopped 0 accepted $anahuac::eco::accepted restored $restored rerouted $rerouted \
+    route_nets [llength [route_line_nets $applied]]]
+}
+
+proc anahuac::stage::route_line_nets {lines} {
+  foreach line $lines {
+    if {[lindex $line 0] eq "route"} {
+      return [lindex $line 1]
+    }
+  }
+  return {}
 }
 
 proc anahuac::stage::verify {cfg dir arguments} {
@@ -299,6 +328,10 @@ proc anahuac::stage::finish {cfg dir arguments} {
 # A change-list failure is bad input: the list does not fit the start.
 proc anahuac::stage::replay {cfg dir arguments} {
   read_db [dict get $arguments state]
+  set anahuac::changes::report_dir $dir
+  if {[dict exists $arguments checkpoint]} {
+    anahuac::changes::set_checkpoints [dict get $arguments checkpoint]
+  }
   foreach {number line} [dict get $arguments lines] {
     if {[catch {anahuac::changes::apply $line} message options]} {
       if {[lindex [dict get $options -errorcode] 0] eq "ANAHUAC"} {
