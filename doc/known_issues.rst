@@ -15,7 +15,7 @@ Not met or not run yet
    * - DRC bands of the core
      - The DRC comparison judges sign-off's stock rules by count within a band from at least three streamed no-edit reroutes of the start, and every other rule by place. The core has one streamed no-edit reroute (runs/core/drc), so it has no band table, and ``make drc-compare`` stops on the core, as does the release chain's DRC comparison. No rule outside sign-off's stock list has a marker on the core's start, recoveries 1, 3 and 4 or that reroute, so each of them passes the comparison by place. Their stock counts moved by up to 18 markers (M4.S.5 in recovery 1) and 14 (V5.M6.AUX.2 in recovery 4), and whether that is inside the noise is open until the band is set.
    * - Back-out loop at full size
-     - Not seen. The release recovery, a run with no reroute reserve and a run that also cut the noise allowance to 1 ps kept every round with no failure after the reroute (runs/core/loop), so no back-out pass has run on the core. Back-out passes have run on the test cases (unit tests) and on the ci block before the victim screen. The budget's lines for a pass and for a DRT-1231 retry are still estimates from the ECO's time.
+     - Not seen. The release recovery, a run with no reroute reserve and a run that also cut the noise allowance to 1 ps kept every round with no failure after the reroute (runs/core/loop), so no back-out pass has run on the core. Back-out passes have run on the test cases (unit tests) and on the ci block before the victim screen. The budget's lines for a pass and for a DRT-1231 retry are still estimates from the ECO's time. A pass now puts the last committed wire back on the nets that it restores, which has run on the test cases only, so how many nets get their old wire back on the core is not known.
    * - Full core below its planned size
      - core_top synthesizes to 30,011 cells and ends at 32,048 standard cells after the flow, against the 45,000 planned. The RTL was neither padded nor cut.
    * - Hold-cell removal on the core
@@ -55,7 +55,7 @@ Weaknesses
    * - OpenSTA's leakage reading
      - The judged figure and the tool's gains are Liberty sums. OpenSTA's report_power, listed beside them, reads 0.896 of the Liberty figure on the core start (0.92 in SLVT, 0.79 in LVT, 0.95 in RVT) and gives logic that no port reaches a duty of zero. The tool's census skipped the 1,490 tie cells as physical until f8e709e, which is why its cell count was below the judge's; both now count 32,048 on the start.
    * - Memory of full-size stages
-     - Extracting the full core takes about 19 GB and an ECO's marker count about 26 GB (drt::check_drc over the block). Two such stages side by side on the 47 GB machine were killed by the kernel. The tool has no memory check; full-size runs are started so that their heavy stages do not overlap.
+     - Extracting the full core takes about 19 GB and an ECO's marker count about 26 GB (drt::check_drc over the block). Two such stages side by side on the 47 GB machine were killed by the kernel. The tool measures no memory. With ``stage_gate`` set it reserves the estimates of ``stage_gate_gb`` at the gate for its heavy stages (the verify and replay figures are allowances that no run has measured), and otherwise full-size runs are started so that their heavy stages do not overlap.
    * - Unconfirmed router markers
      - New markers are confirmed one by one with a box check (about 7 s each). Above 40 new markers all are kept unconfirmed, which can cause needless back-outs. A shape changed after detailed routing in the same process is not seen by drt::check_drc, which keeps its own copy of the design.
    * - Fill after a swap-only round

@@ -54,9 +54,17 @@ step checked judge_start gate 12 make --no-print-directory judge CONFIG=$SIGNOFF
 test -s $out/judge-start/figures.tsv || { echo "release: the start was not judged"; exit 1; }
 
 # RECOVERY AND REPLAY
+# With a gate the tool runs each heavy stage through it, so that the waits
+# stay off its clock, and the configuration gets the gate as stage_gate.
 rm -rf $out/recover $out/replay $out/noise
-step needed recover gate 28 bin/anahuac-pwr recover -config $TOOL_CONFIG -out $out/recover
-step checked replay gate 28 bin/anahuac-pwr replay -config $TOOL_CONFIG -changes $out/recover/changes.txt -out $out/replay
+config=$TOOL_CONFIG
+if [ -n "${GATE:-}" ]; then
+    config=$out/anahuac.cfg
+    cp $TOOL_CONFIG $config
+    printf 'set stage_gate {%s}\n' "$GATE" >> $config
+fi
+step needed recover bin/anahuac-pwr recover -config $config -out $out/recover
+step checked replay bin/anahuac-pwr replay -config $config -changes $out/recover/changes.txt -out $out/replay
 step checked same_layout gate 6 tests/e2e/same_layout.sh $out/recover/result/result.odb $out/replay/result/result.odb $out/replay-compare
 
 # JUDGEMENT
@@ -77,7 +85,7 @@ foreach line [split [read \$channel] \n] {
 TCL
 sort -u -o $out/result_nets.txt $out/result_nets.txt
 if [ -s $out/result_nets.txt ]; then
-    step checked noise gate 28 bin/anahuac-pwr recover -config $TOOL_CONFIG -no_edits -nets $out/result_nets.txt -out $out/noise
+    step checked noise bin/anahuac-pwr recover -config $config -no_edits -nets $out/result_nets.txt -out $out/noise
     step checked judge_noise gate 12 make --no-print-directory judge CONFIG=$SIGNOFF DB=$out/noise/result/result.odb \
         OUT=$out/judge-noise MODES="$modes"
     # A no-edit run keeps the start's leakage, so only its leakage bar may fail.
