@@ -48,12 +48,20 @@ sample() {
 step start gate 14 make --no-print-directory start-$block
 test -s $run/judge-start/figures.tsv || step judge_start judge $start $run/judge-start
 
+# With a gate the tool runs each heavy stage through it (stage_gate).
+config=$TOOL_CONFIG
+if [ -n "${GATE:-}" ]; then
+    config=$run/anahuac.cfg
+    cp $TOOL_CONFIG $config
+    printf 'set stage_gate {%s}\n' "$GATE" >> $config
+fi
+
 # SAMPLES
 # The dry proposal's nets, a random sample of the same size, and a second
 # random sample of that size split into as many passes as a recovery's
 # reroute rounds, since each pass draws its own noise.
 rm -rf $run/dry
-step dry gate 28 bin/anahuac-pwr recover -config $TOOL_CONFIG -dry_run -out $run/dry
+step dry bin/anahuac-pwr recover -config $config -dry_run -out $run/dry
 count=$(grep -c . $run/dry/nets.txt)
 test "$count" -gt 0 || { echo "noise: the dry proposal reroutes no net"; exit 1; }
 rounds=$(tclsh <<TCL
@@ -75,7 +83,7 @@ for name in dry random passes; do
         passes) lists=$pass_lists ;;
     esac
     rm -rf $run/noise-$name
-    step noise_$name gate 28 bin/anahuac-pwr recover -config $TOOL_CONFIG -no_edits \
+    step noise_$name bin/anahuac-pwr recover -config $config -no_edits \
         $(for list in $lists; do echo -nets $list; done) -out $run/noise-$name
     step judge_noise_$name judge $run/noise-$name/result/result.odb $run/judge-noise-$name
 done
