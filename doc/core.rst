@@ -279,3 +279,149 @@ Testbench
      - ``dbg_sel`` = 1 with ``clk_core`` stopped; the program completes on ``dbg_clk``
 
 The clock periods come from ``+period_ns`` (core), ``+bus_period_ns`` (default 1.7) and ``+debug_period_ns`` (default 4.0).
+
+Netlist drop
+------------
+
+The drop is a revision of the core's RTL that adds a branch target buffer (BTB) to fetch. In release 1 every taken branch and every JAL is redirected from decode, which costs a bubble, and every JALR is redirected from execute, which costs two. With the BTB, fetch follows a hit in the same cycle, and decode and execute still check every prediction and correct it. The change moves logic on the next-PC path, which is among the core clock's critical paths: the BTB lookup feeds the fetch mux that addresses the instruction cache macros, decode checks the fetched target before its own redirect, and execute checks the JALR target before its redirect. Clocks, modes, ports, SDCs, flow settings and the 12 RAMs are those of release 1.
+
+Branch target buffer
+~~~~~~~~~~~~~~~~~~~~
+
+The BTB has 16 direct-mapped entries in flops, selected by PC bits 5 to 2. ``BTB_ENTRIES`` sets the count (a power of two of at least 2, or 0 for none) and defaults to 16 in both ``core_top`` and ``core_pipeline``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - bits
+     - contents
+   * - valid
+     - 1
+     - cleared by a core reset, and by an update whose target cannot be held
+   * - tag
+     - 6
+     - the 6 PC bits just above the index (bits 11 to 6)
+   * - target
+     - 12
+     - target bits 13 to 2; bits 31 to 14 are taken from the fetch PC
+   * - taken
+     - 1
+     - 1 for JAL and JALR, and for a branch the direction that its history counter predicts after the update
+
+A fetch hits when the entry is valid and its tag matches, and it is redirected to the entry's target when the taken bit is also set. Because the tag is partial, two transfers whose PCs differ by a multiple of 4 KB share an entry and a tag. Such a hit is an ordinary misprediction.
+
+Execute updates the table when an instruction leaves it. A taken branch, JAL or JALR allocates its entry. An instruction that hit at fetch always rewrites its entry, so a branch that has stopped being taken loses its taken bit once its counter turns, and an instruction that is no transfer clears the entry that it hit. A target outside the 16 KB region of its own PC, or a JALR target that is not word aligned, clears the entry. Near targets (a loop, a local call and its return) are therefore predicted, and far calls and their returns are left to decode and execute as in release 1. The update is registered and written in the next cycle, so that the branch compare and the JALR adder do not reach the table's write enables.
+
+Checks and corrections
+~~~~~~~~~~~~~~~~~~~~~~
+
+While an instruction waits in decode, ``fetch_pc`` holds the address that fetch went to after it, so decode compares its own next PC with ``fetch_pc`` and keeps no copy of the predicted target. A redirected branch counts as predicted taken in decode even if its history counter disagrees.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instruction fetched with a BTB redirect
+     - check
+     - when wrong
+   * - JAL, or a branch
+     - decode compares PC plus immediate with ``fetch_pc``
+     - decode redirects to the decoded target (one bubble)
+   * - JALR
+     - execute compares rs1 plus immediate, bit 0 cleared, with the target that fetch used
+     - execute redirects to the computed target (two bubbles)
+   * - any other instruction
+     - decode
+     - decode redirects to PC + 4 (one bubble)
+   * - a branch that resolves not taken
+     - execute, as in release 1
+     - execute redirects to PC + 4 (two bubbles)
+
+A fetch with no redirect is predicted as in release 1. Both target compares test whether a + b equals the target from the carries that the sum needs at each bit, without a carry chain, because an adder followed by a 32-bit compare would lengthen the redirect paths.
+
+Size and speed
+~~~~~~~~~~~~~~
+
+We ran ORFS synthesis alone on both file lists with the release-1 settings.
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - standard cells
+     - flops
+     - cell area (um²)
+   * - release 1
+     - 30,011
+     - 2,999
+     - 6,167
+   * - drop, 16 entries
+     - 32,329
+     - 3,348
+     - 6,469
+   * - drop, 32 entries, earlier version
+     - 34,590
+     - 3,669
+     - 6,741
+
+The counts leave out the 12 macros. Our first version had 32 entries and grew the core by 15%, so we halved the table, which leaves a growth of 7.7%. The bench programs are small, and a 32-entry build of the final RTL made the same corrections in the drop's program, with the same result. The stock flow has not been run on the drop, so its timing is not known yet.
+
+The bench reports the cycles from the core reset to the halt (``FIGURE cycles``) at the default periods. The release-1 program takes 5,512 cycles on release 1 and 5,406 on the drop. The drop's program takes 6,963 on the drop and 7,234 on release 1, where we ran it with the release-1 bench and ``+image=drop``.
+
+Bench of the drop
+~~~~~~~~~~~~~~~~~
+
+``make bench-core-drop`` builds ``core_tb`` from the drop's file list with ``btb_monitor`` bound into ``core_pipeline``, and runs the release-1 runs and then the drop's program. ``+image=drop`` loads ``program_drop.hex`` and ``expected_drop.hex`` in place of the release-1 images. ``make_program_drop.tcl`` writes both images, and the build compares them with the committed ones. Its program is the release-1 program followed by these tests, each of which stores a result that the generator computes:
+
+- a loop of 40 passes with a branch that alternates and a forward JAL;
+- a branch that is taken in its first 12 passes and falls through in the next 12;
+- 16 indirect calls through one JALR, to one function for eight calls and then to two functions in turn, with returns that always go back to the same place;
+- a branch and a JAL paired with a branch and an ``addi`` 8 KB away, so that each hits the other's entry with the wrong target. The steps of this loop do not commute, so any pass down a wrong path changes its result.
+
+``btb_monitor`` is a model of the table. It takes the table's updates as the design writes them and checks every cycle that the design's hit, taken bit and target for ``fetch_pc`` are the model's. At the halt it prints its counts as ``FIGURE btb_*`` lines. Every run must have fetch redirects from the BTB. With ``+btb_cases`` a run must also have a decode correction of a BTB redirect, a JALR corrected in execute, a JALR whose BTB target was right, and a BTB branch that fell through, and ``+test=core_reset`` must find live entries when the core reset comes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it adds
+   * - the release-1 runs
+     - the release-1 program and its checks on the drop, with the model check
+   * - ``+test=program +image=drop +btb_cases``
+     - the tests above and every count
+   * - the same with ``+seed=2``
+     - another stall pattern
+   * - ``+test=core_reset +image=drop +btb_cases``
+     - a core reset in the copy loop with two live entries, after which the table is empty and the program completes
+   * - ``+test=bus_reset +image=drop +btb_cases``
+     - a bus reset in the copy loop; the entries stay and the program restarts from its handler and completes
+   * - ``+test=debug +image=drop +btb_cases``
+     - the drop's program on ``dbg_clk``
+
+We checked that the bench fails on three faulty drops. A BTB that ignores its tag fails every run at the model check (``BTB at 00000448 predicts taken 1, model 0``). A decode that keeps every BTB target fails the drop's program on the aliased result (``word at 0000134c is 000007bc, expected 00000a29``). An execute that keeps every predicted JALR target fails at the count of JALR corrections.
+
+Files
+~~~~~
+
+The release-1 files stay as they are, so the release-1 core and its start build from them alone. The drop's files replace release-1 files of the same name.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - release 1
+     - drop
+   * - RTL
+     - ``blocks/core/rtl/*.sv``
+     - ``blocks/core/rtl_drop/core_pipeline.sv`` and ``core_top.sv``, with every other file from ``blocks/core/rtl``
+   * - flow settings
+     - ``blocks/core/flow/config.mk``
+     - ``blocks/core/flow_drop/config.mk``, which includes the release-1 settings and sets ``VERILOG_FILES`` and ``DESIGN_NICKNAME`` (``core_drop``)
+   * - SDC, hooks
+     - ``blocks/core/sdc``, ``blocks/core/flow``
+     - the same files
+   * - bench
+     - ``bench.mk``, ``core_tb.sv``, ``make_program.tcl`` and its images
+     - ``bench_drop.mk``, ``core_tb.sv`` with ``btb_monitor.sv``, ``make_program_drop.tcl`` and its images
+
+``run_flow.sh`` copies only ``rtl``, ``sdc`` and ``flow`` into its run folder and fingerprints only those, so a flow run of the drop must also copy and fingerprint ``rtl_drop`` and ``flow_drop``.

@@ -24,8 +24,10 @@ Not met or not run yet
      - The release recovery removed 5 of the 88 hold buffers that the stock flow left, and 249 removal candidates lie on hold-limited paths (runs/core/recovery4). Most of the rest sit in front of RAM pins (memory_guard, macro_pin) or near victims. The tool's own move name ``remove_hold`` marks only removals whose chain's hold cost exceeds the room, so the five appear as ``remove`` in report.tsv.
    * - Reduced core size and its end-to-end test
      - core_small synthesizes to 15,249 cells against the planned 5,000. Its end-to-end test left CI for ``make e2e-core-small``, which now runs a noise run before the recovery so that its configuration carries bands. It has not been run since, so its row stays in tests/pending.
-   * - L2 slice and the core after a netlist drop
+   * - L2 slice
      - Second release. Not started.
+   * - Core after the netlist drop
+     - The drop's RTL, flow settings and bench are written (core.rst, Netlist drop), and ORFS synthesis alone gives 32,329 cells against release 1's 30,011. The stock flow has not been run on it, and ``run_flow.sh`` does not yet copy the drop's folders.
 
 Weaknesses
 ----------

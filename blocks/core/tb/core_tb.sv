@@ -17,6 +17,7 @@ module core_tb;
   // CLOCKS AND RESETS
   realtime core_period, bus_period, debug_period;
   string   test;
+  string   image;          // suffix of the program and expected images
   int      seed;
   bit      core_clock_running;
 
@@ -89,7 +90,10 @@ module core_tb;
   bit           hold_response;      // keeps the current response back
   int           junk_cycles;        // a response no transfer asked for
 
-  initial $readmemh("blocks/core/tb/program.hex", memory);
+  initial begin
+    if ($value$plusargs("image=%s", image)) image = {"_", image};
+    $readmemh({"blocks/core/tb/program", image, ".hex"}, memory);
+  end
 
   function automatic logic address_fails(input logic [31:0] address);
     return address[31] || (address[31:30] == 2'b00 && address[31:4] == ERROR_LINE[31:4] && !held_write);
@@ -296,7 +300,7 @@ module core_tb;
 
   task automatic initial_expected();
     expected = '{default: '0};
-    $readmemh("blocks/core/tb/expected.hex", expected);
+    $readmemh({"blocks/core/tb/expected", image, ".hex"}, expected);
     expected_traps = {32'd2, 32'd5, 32'd5, 32'd5};
     if (test == "bus_reset") expected_traps.push_front(32'd5);
   endtask
