@@ -22,8 +22,10 @@ Not met or not run yet
      - The release recovery removed 5 of the 88 hold buffers that the stock flow left, and 249 removal candidates lie on hold-limited paths (runs/core/recovery4). Most of the rest sat in front of RAM pins (memory_guard, macro_pin) or near victims. That run predates three changes of method: the report now names every hold cell ``remove_hold`` by the same timing rule as the hold table, a buffer at a macro pin may be removed within the pin's limits and the memory guard, and the memory guard is 18 ps instead of 10. No census or recovery of the core has run with them, so the split of the 249 by reason is the old one.
    * - Reduced core size and its end-to-end test
      - core_small synthesizes to 15,249 cells against the planned 5,000. Its end-to-end test left CI for ``make e2e-core-small``, which now runs a noise run before the recovery so that its configuration carries bands. It has not been run since, so its row stays in tests/pending.
-   * - L2 slice and the core after a netlist drop
+   * - L2 slice
      - Second release. Not started.
+   * - Core after the netlist drop
+     - The drop's RTL, flow settings and bench are written (core.rst, Netlist drop), and ORFS synthesis alone gives 32,329 cells against release 1's 30,011. The stock flow has not been run on it, and ``run_flow.sh`` does not yet copy the drop's folders.
 
 Weaknesses
 ----------
