@@ -8,6 +8,7 @@ SHELL := /bin/bash
 -include blocks/core/flow.mk
 -include blocks/core/bench.mk
 -include blocks/core/bench_drop.mk
+-include blocks/core/flow_drop.mk
 -include blocks/ci/flow.mk
 -include blocks/ci/bench.mk
 -include scripts/judge/judge.mk
