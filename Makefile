@@ -36,6 +36,12 @@ core_MODES = func blocks/core/sdc/func.sdc debug blocks/core/sdc/debug.sdc
 core_NOISE = runs/core/noise
 core_GDS_FLOW = build/flow/core
 
+core_drop_TOOL_CONFIG = blocks/core/anahuac_drop.cfg
+core_drop_SIGNOFF = signoff/core_drop.toml
+core_drop_MODES = $(core_MODES)
+core_drop_NOISE = runs/core_drop/noise
+core_drop_GDS_FLOW = build/flow/core_drop
+
 block_settings = TOOL_CONFIG=$($(1)_TOOL_CONFIG) SIGNOFF=$($(1)_SIGNOFF) MODES="$($(1)_MODES)" \
 	NOISE=$($(1)_NOISE) GDS_FLOW=$($(1)_GDS_FLOW)
 block_bands = BANDS=$($(1)_NOISE)/bands.tsv FROZEN=$($(1)_NOISE)/bands.sha256

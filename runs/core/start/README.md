@@ -96,7 +96,7 @@ make judge-figures SIGNOFF=build/run/core/judge-start/signoff OUT=FOLDER \
     MODES="func blocks/core/sdc/func.sdc debug blocks/core/sdc/debug.sdc" JUDGE_JOBS=2
 ```
 
-That judge takes standard-cell leakage from the typical Liberty, as the sum over instances of each master's leakage_power groups that have no when condition (the VDD group, since ASAP7 gives the VSS group 0), and it lists every violating pin. Every figure other than leakage came out as in the first judgement, and so did histogram.tsv. The start was built from the inputs committed in a9d2aca, which runs/core/frozen.sha256 records. Since the core after the netlist drop shares blocks/core, the record lists exactly the files that this start's build, record and judgement read (blocks/core/frozen_core.list). When that list was written, blocks/core/flow/config_small.mk, which only the reduced core reads, left the record and the list itself joined it; every other checksum is the one recorded at a9d2aca.
+That judge takes standard-cell leakage from the typical Liberty, as the sum over instances of each master's leakage_power groups that have no when condition (the VDD group, since ASAP7 gives the VSS group 0), and it lists every violating pin. Every figure other than leakage came out as in the first judgement, and so did histogram.tsv. The start was built from the inputs committed in a9d2aca, which runs/core/frozen.sha256 records. Since the core after the netlist drop shares blocks/core, the record lists exactly the files that this start's build, record and judgement read (blocks/core/frozen_core.list). When that list was written, blocks/core/flow/config_small.mk, which only the reduced core reads, left the record and the list itself joined it; every other checksum is the one recorded at a9d2aca. The sign-off configuration and design description that judge the start (signoff/core.toml, signoff/core.limits.toml, designs/core.json) joined the record then; since a9d2aca they gained only the frozen check against the start (68b393c) and the GDS path that the DRC steps set (080de33), neither of which the start's judgement reads.
 
 | standard-cell leakage at typical (nW) | Liberty | share | OpenSTA report_power |
 |---|---|---|---|
