@@ -1,6 +1,6 @@
 # Unit tests
 
-Each `*.test.sh` is a script that exits 0 when it passes and prints `FAIL: reason` as its last such line when it fails. `tests/run.sh` builds the cases of `tests/cases/` first, runs the tests side by side with a time-out (`-j`, `-t`, a pattern selects by name), and writes each log to `build/tests/NAME.log` and its files to `build/tests/NAME/`. The tests share `common.sh` and `common.tcl`, which time a state with plain OpenSTA, trace a net's wires through its shapes, and read the tool's tables, so that a test never judges the tool with the tool's own code.
+Each `*.test.sh` is a script that exits 0 when it passes and prints `FAIL: reason` as its last such line when it fails. `tests/run.sh` builds the cases of `tests/cases/` first, runs the tests side by side with a time-out (`-j`, `-t`, a pattern selects by name), and writes each log to `build/tests/NAME.log` and its files to `build/tests/NAME/`. The tests share `common.sh` and `common.tcl`, which time a state with plain OpenSTA, trace a net's wires through its shapes, and read the tool's tables, so that a test never judges the tool with the tool's own code. backout_rewire and backout_rewire_replay share the recovery of `rewire_case.sh`.
 
 The cases are small routed ASAP7 blocks built by `tests/cases/build_case.tcl`. pipe (101 cells and a fakeram7_64x21, two modes) holds a clock tree with a clock gate, port buffers, a swap chain, repeaters, hold buffers, an inverter pair, dont_touch cells from the database and the configuration, a buffer that the SDC names and buffers at macro pins. pipe_reroute is the same netlist on another die, macro place and pin layers. floor (30 cells) has two clock domains, each a register pair with a chain of SLVT buffers. branch (42 cells) has a BUFx2 with four INVx4 branches, one of them to a port, a repeater that carries twelve register inputs and a plain repeater.
 
@@ -49,3 +49,6 @@ Tests that only read a recovery of pipe share one, kept under `build/tests/share
 | tool_liberty_leakage | the tool's start leakage and its split equal the Liberty sum over start.v within 0.001 nW, and every priced swap and resize gains its master's less its target's state-independent leakage | timing.tcl before the change: "the tool gives 861.0813 nW, the typical Liberty sums to 1097.5074 nW over 100 cells"; then with tie cells skipped as physical: "the tool gives 1097.5031 nW" |
 | drc_stock_bands | on marker tables that the test writes, with the installed sign-off's stock list: the band of a stock rule is its largest move over three no-edit reroutes, up or down (M4.S.5 10 to 12, 9, 11 gives 2; V5.M6.AUX.2 4 to 3, 4, 4 gives 1), and every stock rule has a row; stock markers all moved with counts inside their bands pass; one new M2.W.1 marker, or the one M2.W.1 marker moved, fails; a stock count one past either end of its band, or one marker of a stock rule that no run has, fails; fewer than three reroutes or one given twice stops drc-bands; an edited table, a table not listed in the checksum file, no checksum file, and a table with no row for M4.S.5 stop drc-compare; a sign-off with no ASAP7 module or with an empty list stops both | planted copies of scripts/gds (GDS_SCRIPTS): band check left out, "above: compare exits 0, not 1"; stock rules judged by place, "inside: compare exits 1, not 0"; band from upward moves only, "V5.M6.AUX.2 row is 'V5.M6.AUX.2 4 3 4 0'"; two reroutes accepted, "two_reroutes: bands exits 0, not 2"; checksum not compared, "edited: compare exits 0, not 2"; a missing row taken as a band of 0, "lacks: compare exits 1, not 2"; other rules judged by count, "new_place: compare exits 0, not 1"; the empty-list checks in stock_rules.py and tables.tcl both left out, "bands_empty_signoff: bands exits 0, not 2" |
 | one_mode | pipe with its debug mode left out of the configuration, and func alone in MODES and in the sign-off configuration, runs through check, recover with committed reroute rounds, replay (same layout and netlist), make judge (sign-off fails the same items, the case's own, on start and result) and make compare with a band table of four rows (15 bars, all pass); every slack.tsv times func_slow and func_fast only, and every table with a scene or mode column, and every other output, names func alone; a second mode whose SDC is missing gives check and recover status 1 and an error that names it; judge-figures refuses a mode that sign-off did not time, and compare a band of another mode | a copy of session.tcl that adds a debug mode beside a single one: "round1/slack.tsv times scenes 'debug_fast debug_slow func_fast func_slow ', not func_fast and func_slow" (with that check left out, "a table names another mode: .../round2/slack.tsv: scene debug_slow"); the SDC file check removed from config.tcl: "check's error does not name the missing SDC of mode debug: reading the inputs failed: SDC ... of mode debug does not exist" |
+| backout_rewire | on victim with the screen off and a hook that lays M3 beside v2, a pass of round 1 backs out a resize and a pass of round 2 a resize and a removal; each pass routes exactly the signal nets of its edits and moves, its rewire line takes wire from the last round before it (0, then 1) and names exactly the nets whose pins, cell places, orientations and pin shapes equal that state's, its reroute line names exactly the rewired nets of the router's marker report, rewire.tsv marks a net restored exactly when it was not rerouted and its DEF wire equals that state's, nets outside the pass keep the wire of the state before it, and summary.txt's back-out row agrees | feature absent: "the change list has no rewire line"; wire of every pass taken from the start database in a copy of driver.tcl: "round 2 pass 1 rewires {e_long eq0 w3}, the nets that connect as in the checkpoint are {e_long eq0 w1 w3}" |
+| backout_rewire_replay | replay of that recovery's list gives the same layout (tests/e2e/same_layout.sh) and netlist; a rewire line with a spoiled checksum, with round 0 or its own round in place of 1, or with an extra net that connects otherwise at the start, a reroute line left out, and a reroute of a net that no marker names each give status 1 and only error.txt and run.log | feature absent: "the change list has fewer than two rewire lines" |
+| stage_gate_wait | floor with the screen off, runtime_limit_min 1, round_budget_min 0.6 and stage_timeout_min 0.25, run with no gate and through a gate of the test's own that holds extract and verify 5 s and apply 20 s: the change list, report.tsv and rounds are the same, with round 2 started at a wall time past 0.4 min; each gated stage gets its own estimate, summary.txt and run.log give its wait as its hold plus start-up, the total wait as the sum and the gate-free time as the wall time less it; check refuses an unknown stage, 0 GB and 2.5 GB in stage_gate_gb and takes a valid table | feature absent: "recover through the gate exits 1" (unknown key stage_gate); copies of driver.tcl with the waits counted on the clock: "the change lists differ with the gate"; with the time limit run from the launch: "recover through the gate exits 2" |
