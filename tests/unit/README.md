@@ -1,6 +1,6 @@
 # Unit tests
 
-Each `*.test.sh` is a script that exits 0 when it passes and prints `FAIL: reason` as its last such line when it fails. `tests/run.sh` builds the cases of `tests/cases/` first, runs the tests side by side with a time-out (`-j`, `-t`, a pattern selects by name), and writes each log to `build/tests/NAME.log` and its files to `build/tests/NAME/`. The tests share `common.sh` and `common.tcl`, which time a state with plain OpenSTA, trace a net's wires through its shapes, and read the tool's tables, so that a test never judges the tool with the tool's own code.
+Each `*.test.sh` is a script that exits 0 when it passes and prints `FAIL: reason` as its last such line when it fails. `tests/run.sh` builds the cases of `tests/cases/` first, runs the tests side by side with a time-out (`-j`, `-t`, a pattern selects by name), and writes each log to `build/tests/NAME.log` and its files to `build/tests/NAME/`. The tests share `common.sh` and `common.tcl`, which time a state with plain OpenSTA, trace a net's wires through its shapes, and read the tool's tables, so that a test never judges the tool with the tool's own code. backout_rewire and backout_rewire_replay share the recovery of `rewire_case.sh`.
 
 The cases are small routed ASAP7 blocks built by `tests/cases/build_case.tcl`. pipe (101 cells and a fakeram7_64x21, two modes) holds a clock tree with a clock gate, port buffers, a swap chain, repeaters, hold buffers, an inverter pair, dont_touch cells from the database and the configuration, a buffer that the SDC names and buffers at macro pins. pipe_reroute is the same netlist on another die, macro place and pin layers. floor (30 cells) has two clock domains, each a register pair with a chain of SLVT buffers. branch (42 cells) has a BUFx2 with four INVx4 branches, one of them to a port, a repeater that carries twelve register inputs and a plain repeater.
 
@@ -54,3 +54,6 @@ Tests that only read a recovery of pipe share one, kept under `build/tests/share
 | hold_cell_rule | on pipe with func, debug and a third mode with no setup check through rb1, every removal candidate of a dry run is remove_hold exactly when, in some mode, our own worst fast hold slack H through its output is under 50 ps and 10 H is under the worst slow setup slack (none counting as unbounded), or its inverter partner is one, never on the clock network; cases named by one mode alone, by an unbounded setup and a setup-limited H under 50 ps occur; a recovery names every removal as the dry run does in its report and in each round's candidate table, with hold cells still candidates after round 1; hold_table.tcl on the dry run without HOLD_RESULT lists each remove_hold row once with the report's outcome and detail, and its summary's counts equal the report's | tool before the change: "cfg_dt_buf is named remove in the dry run's report, the rule gives remove_hold (modes that name it: debug)"; hold_table.tcl before the change on a dry run: "hold_table: give HOLD_RESULT", status 2 |
 | noise_passes | on branch, a noise run with -nets given twice makes two rounds, round 1 routing exactly the first list and round 2 the second although the first sorts after it, each with a verified state, and the result carries round 2's wiring id; -nets once gives one round and one route line | tool before the change: "two net lists give 1 round lines in changes.txt, not 2" |
 | drc_band_edges | on marker tables that the test writes, with the installed sign-off's stock list: make drc-bands gives M4.S.5 10 9 12 2 and V5.M6.AUX.2 4 3 5 1, make drc-compare passes counts of exactly start less band and start plus band (8 and 12, 3 and 5), and one past them fails; a result with two M2.W.1 markers on the start's one box fails with one new; compare refuses, status 2 with its reason, a table with a duplicate row, a band of -1, 2.5 or two, a wrong header, a row for M2.W.1 and a row whose start count is 11, each listed with its own checksum | scripts/gds before the change has no stock list, no bands.tcl and no drc-bands target ("the installed sign-off gives no stock rule list"; make: "No rule to make target 'drc-bands'"); its compare.tcl stops on -bands ("unknown option -bands"), and its make drc-compare ignores the bands and fails both edge results by place (exit 1, 4 findings on the lower edge); the two-markers case fails there as well, because that comparison already counted markers per box, so it cannot fail on the code before the change |
+| backout_rewire | on victim with the screen off and a hook that lays M3 beside v2, a pass of round 1 backs out a resize and a pass of round 2 a resize and a removal; each pass routes exactly the signal nets of its edits and moves, its rewire line takes wire from the last round before it (0, then 1) and names exactly the nets whose pins, cell places, orientations and pin shapes equal that state's, its reroute line names exactly the rewired nets of the router's marker report, rewire.tsv marks a net restored exactly when it was not rerouted and its DEF wire equals that state's, nets outside the pass keep the wire of the state before it, and summary.txt's back-out row agrees | feature absent: "the change list has no rewire line"; wire of every pass taken from the start database in a copy of driver.tcl: "round 2 pass 1 rewires {e_long eq0 w3}, the nets that connect as in the checkpoint are {e_long eq0 w1 w3}" |
+| backout_rewire_replay | replay of that recovery's list gives the same layout (tests/e2e/same_layout.sh) and netlist; a rewire line with a spoiled checksum, with round 0 or its own round in place of 1, or with an extra net that connects otherwise at the start, a reroute line left out, and a reroute of a net that no marker names each give status 1 and only error.txt and run.log | feature absent: "the change list has fewer than two rewire lines" |
+| stage_gate_wait | floor with the screen off, runtime_limit_min 1, round_budget_min 0.6 and stage_timeout_min 0.25, run with no gate and through a gate of the test's own that holds extract and verify 5 s and apply 20 s: the change list, report.tsv and rounds are the same, with round 2 started at a wall time past 0.4 min; each gated stage gets its own estimate, summary.txt and run.log give its wait as its hold plus start-up, the total wait as the sum and the gate-free time as the wall time less it; check refuses an unknown stage, 0 GB and 2.5 GB in stage_gate_gb and takes a valid table | feature absent: "recover through the gate exits 1" (unknown key stage_gate); copies of driver.tcl with the waits counted on the clock: "the change lists differ with the gate"; with the time limit run from the launch: "recover through the gate exits 2" |
