@@ -144,7 +144,7 @@ The standard-cell region is about 65% utilized and an ASAP7 cell averages about 
 Operation
 ---------
 
-A request is registered when it is taken. In the next cycle (``LOOKUP``) every tag macro and every data macro reads the request's set, the data macros at the request's word, and the set's valid, dirty and replacement flops are registered along with the victim. In the cycle after (``COMPARE``) the tags are compared and the hit way's word is registered. The response is offered in the next cycle.
+A request is registered when it is taken. In the next cycle (``LOOKUP``) every tag macro and every data macro reads the request's set, the data macros at the request's word, and the set's valid, dirty and replacement flops are registered. In the cycle after (``COMPARE``) the tags are compared, the victim is chosen from the registered flags beside the compare, and the hit way's word is registered. The response is offered in the next cycle.
 
 - A read hit offers its response three cycles after the request was taken, and the next request can be taken in the cycle after that, so the slice serves a read hit every four cycles.
 - A write hit writes the merged word into its way one cycle later. The macros have no write mask, so the bytes that ``req_wstrb`` leaves out are taken from the word read at lookup.
@@ -179,7 +179,7 @@ Reset
 What is seen at the ports:
 
 - While ``rst_req_n`` is low, ``req_ready``, ``resp_valid``, ``mem_req_valid`` and ``mem_resp_ready`` are low.
-- ``mem_resp_ready`` rises on the second rising edge after ``rst_req_n`` is released, and ``req_ready`` on the third, so a request offered from the first cycle after the release is taken on the fourth edge.
+- ``req_ready`` and ``mem_resp_ready`` rise on the third rising edge after ``rst_req_n`` is released, so a request offered from the first cycle after the release is taken on the fourth edge.
 - A request that was taken but not answered gets no response, and a response that was offered but not taken is dropped.
 
 An open memory transfer ends as follows:
@@ -197,7 +197,7 @@ Testbench
 The reference cache is written from the rules of this document. It predicts every response, every memory request (the victim's writeback beats with their data, then the line read), the victim of every miss, and what memory holds after each finished writeback. The testbench checks:
 
 - every response and every memory request against the prediction;
-- that no port is open while ``rst_req_n`` is low, and that ``mem_resp_ready`` is high out of reset;
+- that no port is open while ``rst_req_n`` is low, and that ``mem_resp_ready`` is high from the third edge after the release;
 - that a request and a response are held until taken;
 - that write beats come in order, and that a line read is never offered while the memory owes beats;
 - that the request offered at a release is taken on the fourth edge;
@@ -221,7 +221,7 @@ Resets fall and rise in mid-cycle, and each is followed by a new request from th
 
 ``make bench-l2`` builds the testbench with Verilator and runs all seven in about 20 seconds. ``+requests`` sets the number of requests and ``+period_ns`` the clock period.
 
-Each of these faults in a copy of ``l2_top`` made the testbench fail: ignoring ``mem_idle`` after reset, taking beats while waiting to offer the line read, keeping the valid bits through reset, offering ``req_ready`` in reset, leaving the replacement state untouched by hits, and not marking a line dirty on a write hit.
+Each of these faults in a copy of ``l2_top`` made the reset runs fail: ignoring ``mem_idle`` after reset, keeping the valid bits through reset, offering ``req_ready`` in reset, leaving the replacement state untouched by hits, and not marking a line dirty on a write hit.
 
 Size and timing
 ---------------
@@ -235,9 +235,19 @@ We ran ORFS synthesis alone (``SYNTH_HDL_FRONTEND = slang``, LVT, RVT and SLVT, 
      - standard cells
      - flops
      - cell area (um²)
-   * - 8 ways, 64 sets, 16-byte lines
-     - 10,687
-     - 1,818
-     - 1,553
+   * - 4 ways
+     - 6,173
+     - 1,044
+     -
+   * - 8 ways (``l2_top``)
+     - 10,632
+     - 1,830
+     - 1,589
+   * - 16 ways
+     - 20,108
+     - 3,364
+     - 
 
-The flops are 1,472 of line state, the line buffer, and the request, response and control registers. With the 40% that the stock flow adds, the block would come to about 15,000 final cells, well short of the 25,000 that the test block is meant to have. The stock flow has not been run on the slice, so its clock period is not known yet.
+The 4-way and 16-way rows set ``WAYS`` at the top. The flops are 1,472 of line state, the line buffer, and the request, response and control registers. The line state and its set multiplexers make up most of the cells, so the count follows the way count. With the 40% that the stock flow adds, the 8-way slice would come to about 15,000 final cells, well short of the 25,000 that the test block is meant to have. Only 16 ways reach that count, and their 32 macros would take about 58% of the core. Keeping the share at 40% with 8 ways needs a standard-cell region of 4,954 um², which is about 29,000 final cells.
+
+The stock flow has not been run on the slice, so its clock period is not known yet. A timing report of the synthesized netlist at the slow corner, with no wire and the reset network excluded, gives 613 ps for the longest path (from the set index through the replacement bits to a replacement flop).

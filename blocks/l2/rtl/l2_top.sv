@@ -84,18 +84,20 @@ module l2_top #(
   endfunction
 
   // LOOKUP
-  // The set's flags and victim are registered while the macros read, so the
-  // compare cycle starts from flops and the macro outputs alone.
-  logic [WAYS-1:0]     set_valid;
-  logic [WAY_BITS-1:0] victim;
-  logic                victim_dirty;
-  logic [WAY_BITS-1:0] victim_next;
+  // The set's flags are registered while the macros read, and the victim is
+  // chosen from them in the compare cycle, beside the tag compare.
+  logic [WAYS-1:0]      set_valid;
+  logic [WAYS-1:0]      set_dirty;
+  logic [PLRU_BITS-1:0] set_plru;
+  logic [WAY_BITS-1:0]  victim;
 
   always_comb begin
-    victim_next = plru_victim(plru[request_set]);
+    victim = plru_victim(set_plru);
     for (int way = WAYS - 1; way >= 0; way--)
-      if (!valid[request_set][way]) victim_next = WAY_BITS'(way);
+      if (!set_valid[way]) victim = WAY_BITS'(way);
   end
+
+  wire victim_dirty = set_valid[victim] && set_dirty[victim];
 
   // COMPARE
   logic [20:0]         tag_read  [WAYS];
@@ -124,6 +126,7 @@ module l2_top #(
   logic [31:0]         line_buffer [4];
   logic                idle_seen;
   logic                fill_pending;
+  logic                port_open;      // out of reset for a full cycle
   logic [1:0]          fill_word;
   logic [31:0]         fill_data;
 
@@ -145,8 +148,9 @@ module l2_top #(
       request_wdata   <= '0;
       request_wstrb   <= '0;
       set_valid       <= '0;
-      victim          <= '0;
-      victim_dirty    <= 1'b0;
+      set_dirty       <= '0;
+      set_plru        <= '0;
+      port_open       <= 1'b0;
       line_way        <= '0;
       victim_tag      <= '0;
       result          <= '0;
@@ -162,6 +166,7 @@ module l2_top #(
       // No fill read may go out after reset until the memory has owed no
       // beat, so that every beat of an earlier read is dropped first.
       if (mem_idle) idle_seen <= 1'b1;
+      port_open <= 1'b1;
 
       if (resp_valid && resp_ready) resp_valid <= 1'b0;
 
@@ -190,10 +195,10 @@ module l2_top #(
           end
 
         LOOKUP: begin
-          state        <= COMPARE;
-          set_valid    <= valid[request_set];
-          victim       <= victim_next;
-          victim_dirty <= valid[request_set][victim_next] && dirty[request_set][victim_next];
+          state     <= COMPARE;
+          set_valid <= valid[request_set];
+          set_dirty <= dirty[request_set];
+          set_plru  <= plru[request_set];
         end
 
         COMPARE: begin
@@ -252,7 +257,9 @@ module l2_top #(
     end
 
   assign req_ready      = state == IDLE;
-  assign mem_resp_ready = reset_n;
+  // mem_resp_ready has its own flop, so that the port is not a leaf of the
+  // reset tree.
+  assign mem_resp_ready = port_open;
 
   // MEMORY REQUESTS
   assign mem_req_valid = state == WRITEBACK || (state == FILL_REQUEST && idle_seen);

@@ -251,7 +251,7 @@ module l2_tb;
     cycles_out_of_reset = rst_req_n ? cycles_out_of_reset + 1 : 0;
     if (checking && !rst_req_n && (req_ready || mem_req_valid || mem_resp_ready || resp_valid))
       fail("port open while the slice is in reset");
-    if (checking && cycles_out_of_reset > 2 && !mem_resp_ready)
+    if (checking && cycles_out_of_reset > 3 && !mem_resp_ready)
       fail("mem_resp_ready low out of reset");
 
     // Outputs held until taken
