@@ -20,6 +20,8 @@ Not met or not run yet
      - core_top synthesizes to 30,011 cells and ends at 32,048 standard cells after the flow, against the 45,000 planned. The RTL was neither padded nor cut.
    * - Hold-cell removal on the core
      - The release recovery removed 5 of the 88 hold buffers that the stock flow left, and 249 removal candidates lie on hold-limited paths (runs/core/recovery4). Most of the rest sat in front of RAM pins (memory_guard, macro_pin) or near victims. That run predates three changes of method: the report now names every hold cell ``remove_hold`` by the same timing rule as the hold table, a buffer at a macro pin may be removed within the pin's limits and the memory guard, and the memory guard is 18 ps instead of 10. No census or recovery of the core has run with them, so the split of the 249 by reason is the old one.
+   * - CI block's end-to-end chain
+     - The chain fails its leakage bar and keeps no reroute round. On a fresh build at f4701a7 the recovery gave -17.1% (10,949.3 to 9,078.4 nW, bar 20%), with every other bar passing. Since the memory guard rose from 10 ps to the derived 18 ps, the 125 hold cells in front of the block's RAM are kept (memory_guard), and the other removal candidates fall to port buffers, electrical limits and victim windows, so only Vt swaps remain and they need no reroute. At 3c0ed08 the same chain passed at -20.8% with 11 hold-cell removals. The CI block is not changed to make room for the guard, since that would tune the test block to the tool. The row stays in tests/pending, and reroute and back-out in CI are exercised only by the unit tests on the test cases.
    * - Reduced core size and its end-to-end test
      - core_small synthesizes to 15,249 cells against the planned 5,000. Its end-to-end test left CI for ``make e2e-core-small``, which now runs a noise run before the recovery so that its configuration carries bands. It has not been run since, so its row stays in tests/pending.
    * - L2 slice
