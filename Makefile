@@ -14,6 +14,8 @@ SHELL := /bin/bash
 -include scripts/judge/judge.mk
 -include scripts/gds/gds.mk
 -include blocks/l2/model.mk
+-include blocks/l2/flow.mk
+-include blocks/l2/bench.mk
 
 # CI ENTRY
 test:
@@ -42,6 +44,12 @@ core_drop_MODES = $(core_MODES)
 core_drop_NOISE = runs/core_drop/noise
 core_drop_GDS_FLOW = build/flow/core_drop
 
+l2_TOOL_CONFIG = blocks/l2/anahuac.cfg
+l2_SIGNOFF = signoff/l2.toml
+l2_MODES = func blocks/l2/sdc/func.sdc
+l2_NOISE = runs/l2/noise
+l2_GDS_FLOW = build/flow/l2
+
 block_settings = TOOL_CONFIG=$($(1)_TOOL_CONFIG) SIGNOFF=$($(1)_SIGNOFF) MODES="$($(1)_MODES)" \
 	NOISE=$($(1)_NOISE) GDS_FLOW=$($(1)_GDS_FLOW)
 block_bands = BANDS=$($(1)_NOISE)/bands.tsv FROZEN=$($(1)_NOISE)/bands.sha256
@@ -49,15 +57,26 @@ block_bands = BANDS=$($(1)_NOISE)/bands.tsv FROZEN=$($(1)_NOISE)/bands.sha256
 judge-start-%: start-%
 	$(MAKE) judge CONFIG=$($*_SIGNOFF) DB=build/start/$*/start.odb OUT=build/run/$*/judge-start MODES="$($*_MODES)"
 
+# With GATE set (scripts/memory_gate.sh, say), the tool runs its heavy stages
+# through it from a copy of the block's configuration.
+tool_config = $(if $(GATE),build/run/$(1)/gated.cfg,$($(1)_TOOL_CONFIG))
+define gated_config
+	mkdir -p build/run/$(1)
+	$(if $(GATE),cp $($(1)_TOOL_CONFIG) build/run/$(1)/gated.cfg && \
+		printf 'set stage_gate {%s}\n' "$(GATE)" >> build/run/$(1)/gated.cfg)
+endef
+
 recover-%: start-%
 	rm -rf build/run/$*/recover
-	bin/anahuac-pwr recover -config $($*_TOOL_CONFIG) -out build/run/$*/recover
+	$(call gated_config,$*)
+	bin/anahuac-pwr recover -config $(call tool_config,$*) -out build/run/$*/recover
 	$(MAKE) judge CONFIG=$($*_SIGNOFF) DB=build/run/$*/recover/result/result.odb OUT=build/run/$*/judge-result MODES="$($*_MODES)"
 	$(MAKE) compare START=build/run/$*/judge-start RESULT=build/run/$*/judge-result $(call block_bands,$*) OUT=build/run/$*/bars
 
 replay-%:
 	rm -rf build/run/$*/replay
-	bin/anahuac-pwr replay -config $($*_TOOL_CONFIG) -changes build/run/$*/recover/changes.txt -out build/run/$*/replay
+	$(call gated_config,$*)
+	bin/anahuac-pwr replay -config $(call tool_config,$*) -changes build/run/$*/recover/changes.txt -out build/run/$*/replay
 	tests/e2e/same_layout.sh build/run/$*/recover/result/result.odb build/run/$*/replay/result/result.odb build/run/$*/replay-compare
 
 # A no-edit reroute of the nets in NETS (one net a line; several files are
@@ -65,7 +84,8 @@ replay-%:
 noise-%: start-%
 	test -n "$(NETS)" || { echo "give NETS=FILE ..."; exit 2; }
 	rm -rf build/run/$*/$(or $(NAME),noise)
-	bin/anahuac-pwr recover -config $($*_TOOL_CONFIG) -no_edits $(foreach file,$(NETS),-nets $(file)) \
+	$(call gated_config,$*)
+	bin/anahuac-pwr recover -config $(call tool_config,$*) -no_edits $(foreach file,$(NETS),-nets $(file)) \
 		-out build/run/$*/$(or $(NAME),noise)
 	$(MAKE) judge CONFIG=$($*_SIGNOFF) DB=build/run/$*/$(or $(NAME),noise)/result/result.odb \
 		OUT=build/run/$*/judge-$(or $(NAME),noise) MODES="$($*_MODES)"
