@@ -1,0 +1,3 @@
+# PERIODS (ps)
+# clk_req is set near the limit of the stock flow.
+set req_period 800
