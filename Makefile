@@ -40,7 +40,7 @@ core_GDS_FLOW = build/flow/core
 
 core_drop_TOOL_CONFIG = blocks/core/anahuac_drop.cfg
 core_drop_SIGNOFF = signoff/core_drop.toml
-core_drop_MODES = $(core_MODES)
+core_drop_MODES = func blocks/core/sdc_drop/func.sdc debug blocks/core/sdc_drop/debug.sdc
 core_drop_NOISE = runs/core_drop/noise
 core_drop_GDS_FLOW = build/flow/core_drop
 

@@ -1,4 +1,4 @@
-include = "signoff/core.limits.toml"
+include = "signoff/core_drop.limits.toml"
 design = "designs/core_drop.json"
 cells = 45000
 
@@ -15,11 +15,11 @@ gds = "$gds"
 
 [[mode]]
 name = "func"
-sdc = ["blocks/core/sdc/func.sdc"]
+sdc = ["blocks/core/sdc_drop/func.sdc"]
 
 [[mode]]
 name = "debug"
-sdc = ["blocks/core/sdc/debug.sdc"]
+sdc = ["blocks/core/sdc_drop/debug.sdc"]
 
 [[macro]]
 name = "fakeram7_256x32"

@@ -5,7 +5,7 @@
 
 flow-core_drop:
 	scripts/flow/run_flow.sh blocks/core core_drop blocks/core/flow_drop/config.mk 8 \
-		blocks/core/rtl_drop blocks/core/flow_drop
+		blocks/core/rtl_drop blocks/core/flow_drop blocks/core/sdc_drop
 
 start-core_drop: flow-core_drop
 	$(call core_start,core_drop,8)
