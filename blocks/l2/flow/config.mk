@@ -60,8 +60,12 @@ export POST_CTS_TCL = $(core_flow)/post_cts.tcl
 export SETUP_SLACK_MARGIN = 100
 export HOLD_SLACK_MARGIN = 10
 export RECOVER_POWER = 100
-export SLEW_MARGIN = 10
-export CAP_MARGIN = 10
+
+# With 10% as in the core, the RAM read nets of the first start read up to
+# 0.336 ns of slew at SS after extraction, 17% above what the repair aimed at,
+# so design repair keeps 20% clear of the limits here.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 
 # REPORTS
 export SKIP_REPORT_METRICS = 1

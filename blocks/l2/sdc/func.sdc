@@ -4,7 +4,7 @@ source blocks/l2/sdc/periods.sdc
 create_clock -name clk_req -period $req_period [get_ports clk_req]
 
 set request_inputs [get_ports {req_valid req_write req_addr* req_wdata* req_wstrb* resp_ready}]
-set request_outputs [get_ports {req_ready resp_*}]
+set request_outputs [get_ports {req_ready resp_valid resp_rdata*}]
 set memory_inputs [get_ports {mem_req_ready mem_resp_valid mem_resp_rdata* mem_idle}]
 set memory_outputs [get_ports {mem_req_valid mem_req_write mem_req_addr* mem_req_beat* mem_req_wdata* mem_resp_ready}]
 
