@@ -23,7 +23,7 @@ The core's recipe (runs/core/start), with these differences:
 
 ## Figures
 
-Judged by `make judge CONFIG=signoff/l2.toml DB=build/start/l2/start.odb OUT=build/run/l2/judge-start MODES="func blocks/l2/sdc/func.sdc"` (the first step of `make noise-runs-l2`), on the inputs of 7b067ad with the SDC fix and slew margin that runs/l2/period.md gives for run 5. figures.tsv and histogram.tsv beside this note are that judgement's.
+Judged by `make judge CONFIG=signoff/l2.toml DB=build/start/l2/start.odb OUT=build/run/l2/judge-start MODES="func blocks/l2/sdc/func.sdc"` (the first step of `make noise-runs-l2`), on the inputs that 69e861c commits (run 5 of runs/l2/period.md). figures.tsv and histogram.tsv beside this note are that judgement's.
 
 | figure | value |
 |---|---|
