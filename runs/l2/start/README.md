@@ -76,3 +76,16 @@ Elapsed on 8 threads, on a machine shared with two core runs and the drop's flow
 | detailed routing | 565 |
 | fill and final report | 82 |
 | total | 1,903 |
+
+## Hold cells by what limits their removal
+
+The flow left 53 hold buffers (`hold*`). scripts/noise/hold_table.tcl on the dry proposal of `make noise-runs-l2` (build/run/l2/dry, default guards, memory guard 18 ps) counts 42 of them as hold cells by the tool's rule (worst fast hold slack under 50 ps and under a tenth of the worst slow setup slack, in some mode); the other 11 have more hold slack than that. hold_cells.tsv beside this note lists each one.
+
+| reason | hold cells |
+|---|---|
+| memory_guard (its paths at a RAM would keep less than the floor, the reserve and the memory guard) | 34 |
+| no_slack | 6 |
+| port_buffer | 2 |
+| removed by the first proposal | 0 |
+
+So the L2 exercises the memory guard and the macro-pin rule on hold cells, and removes none of them at the start's margins: the flow's hold margin of 10 ps leaves the RAM input pins with less hold slack than the 18 ps guard.
