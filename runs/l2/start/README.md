@@ -88,4 +88,4 @@ The flow left 53 hold buffers (`hold*`). scripts/noise/hold_table.tcl on the dry
 | port_buffer | 2 |
 | removed by the first proposal | 0 |
 
-So the L2 exercises the memory guard and the macro-pin rule on hold cells, and removes none of them at the start's margins: the flow's hold margin of 10 ps leaves the RAM input pins with less hold slack than the 18 ps guard.
+So at the start's margins the memory guard keeps every hold cell that it limits, since the flow's hold margin of 10 ps leaves the RAM input pins with less hold slack than the 18 ps guard, and the first proposal removes none. No hold cell was left alone for the macro-pin rule, so that rule is not exercised here.
