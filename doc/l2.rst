@@ -139,7 +139,14 @@ The flops of the line state come to 64 x (8 + 8 + 7) = 1,472.
      - 16
      - 3,303
 
-The standard-cell region is about 65% utilized and an ASAP7 cell averages about 0.11 um² after the flow. At the target of 25,000 final cells the region is 25,000 x 0.11 / 0.65 = 4,231 um², and the macros take 3,303 / (3,303 + 4,231) = 44% of the core. That is above the limit of about 40%. At the size that the RTL actually reaches (about 15,000 final cells, see Size and timing) the region is 2,540 um² and the share is 57%. Four ways would keep the share at 28% with 25,000 cells, but would halve the capacity and the line state and move the cell count further from its target. The share and the cell count must be settled together, and both are open.
+The stock flow's start (runs/l2/start) has 13,669 standard cells of 1,856 um² on a core of 10,498 um², so the macros take 30.5% of the core and the cells and macros together 48.2%. The core is sized by the macros rather than by a utilization (see Floorplan), because each of the sixteen pin edges needs a channel for the logic that meets it.
+
+Two targets of the test block are missed. The first is the size, 13,669 cells against about 25,000. A way brings one tag and one data macro (413 um²) and about 1,700 final cells of line state and set multiplexers, and the line is already the smallest that fills a data macro, so cells and macros grow together with the ways or the sets. Sixteen ways would reach about 25,000 cells, with 32 macros. The second is the utilization, 48% against about 65%. At 65% the core would be about 7,800 um², some 88 um on a side, and the sixteen macros with a channel at each pin edge need 77.4 x 114.4 um before any room for the logic between the tiers. We keep 8 ways, a usual L2 associativity, and both misses stand in the known issues.
+
+Floorplan
+---------
+
+The flow places the macros with a script of the block's own (``blocks/l2/flow/macro_place.tcl``). Each way's data macro stands with its tag macro above it (bottom tier) or below it (top tier). Two ways stand back to back, the left one in R0 and the right one in MY, so that every macro's pins (left edge, M4) face a 12 um channel. A tier holds two such pairs, which makes it 12 + 2 x (2 x 8.36 + 4 + 12) = 77.4 um wide and 42 + 4 + 11.2 = 57.2 um tall. The core is 78 x 135 um, so 20 um lie between the tiers for the control logic. Pins stay off the top and bottom edges. The clock is 800 ps, set by the rule of the test blocks (runs/l2/period.md), and both ports leave 40% of the cycle to the slice (``blocks/l2/sdc/func.sdc``).
 
 Operation
 ---------
@@ -248,6 +255,6 @@ We ran ORFS synthesis alone (``SYNTH_HDL_FRONTEND = slang``, LVT, RVT and SLVT, 
      - 3,364
      - 
 
-The 4-way and 16-way rows set ``WAYS`` at the top. The flops are 1,472 of line state, the line buffer, and the request, response and control registers. The line state and its set multiplexers make up most of the cells, so the count follows the way count. With the 40% that the stock flow adds, the 8-way slice would come to about 15,000 final cells, well short of the 25,000 that the test block is meant to have. Only 16 ways reach that count, and their 32 macros would take about 58% of the core. Keeping the share at 40% with 8 ways needs a standard-cell region of 4,954 um², which is about 29,000 final cells.
+The 4-way and 16-way rows set ``WAYS`` at the top. The flops are 1,472 of line state, the line buffer, and the request, response and control registers. The line state and its set multiplexers make up most of the cells, so the count follows the way count. The stock flow took the 8-way slice from 10,632 to 13,669 cells (runs/l2/start).
 
-The stock flow has not been run on the slice, so its clock period is not known yet. A timing report of the synthesized netlist at the slow corner, with no wire and the reset network excluded, gives 613 ps for the longest path (from the set index through the replacement bits to a replacement flop).
+A timing report of the synthesized netlist at the slow corner, with no wire and the reset network excluded, gives 613 ps for the longest path (from the set index through the replacement bits to a replacement flop). After the flow the start's slow setup WNS is 52.45 ps at 800 ps.
