@@ -24,10 +24,12 @@ Not met or not run yet
      - The chain fails its leakage bar and keeps no reroute round. On a fresh build at f4701a7 the recovery gave -17.1% (10,949.3 to 9,078.4 nW, bar 20%), with every other bar passing. Since the memory guard rose from 10 ps to the derived 18 ps, the 125 hold cells in front of the block's RAM are kept (memory_guard), and the other removal candidates fall to port buffers, electrical limits and victim windows, so only Vt swaps remain and they need no reroute. At 3c0ed08 the same chain passed at -20.8% with 11 hold-cell removals. The CI block is not changed to make room for the guard, since that would tune the test block to the tool. The row stays in tests/pending, and reroute and back-out in CI are exercised only by the unit tests on the test cases.
    * - Reduced core size and its end-to-end test
      - core_small synthesizes to 15,249 cells against the planned 5,000. Its end-to-end test left CI for ``make e2e-core-small``, which now runs a noise run before the recovery so that its configuration carries bands. It has not been run since, so its row stays in tests/pending.
-   * - L2 slice
-     - Second release. Not started.
+   * - L2 slice below its planned size and utilization
+     - l2_top synthesizes to 10,632 cells and ends at 13,669 standard cells after the flow (runs/l2/start, inputs of 69e861c), against about 25,000, and its cells and macros take 48.2% of the core against about 65%. The cell count follows the way count, because a way brings its own macros and its own line state, so 8 ways give half the count and 16 ways would give it with 32 macros. The core is sized by the 16 macros with a channel at each pin edge, which a 65% core of about 88 um a side cannot hold (doc/l2.rst, Sizes). The RTL was neither padded nor cut.
+   * - L2 hold-cell removal
+     - The start's 42 hold cells by the tool's rule are all kept by its first proposal: 34 for the memory guard, 6 for slack and 2 as port buffers (runs/l2/start). The flow's hold margin of 10 ps leaves the RAM inputs below the 18 ps guard. No hold cell is left alone for the macro-pin rule, so the L2 does not exercise that rule.
    * - Core after the netlist drop
-     - The drop's RTL, flow settings and bench are written (core.rst, Netlist drop), and ORFS synthesis alone gives 32,329 cells against release 1's 30,011. The stock flow has not been run on it, and ``run_flow.sh`` does not yet copy the drop's folders.
+     - The drop's first start, at the release-1 period of 1200 ps, left 57.0 ps of func slow WNS (4.75%), under the period rule, so its period was set again to 1240 ps in SDC files of its own (runs/core_drop/period.md). Its start, noise runs, bands and recovery are not yet recorded.
 
 Weaknesses
 ----------
