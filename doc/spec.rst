@@ -566,45 +566,53 @@ Budgets
 Runtime
 ~~~~~~~
 
-The aim is one recovery with its reroutes in under 180 minutes on the core. The first budget priced a block of about 45,000 cells and 12 macros with 8 threads; the first full-size recovery (runs/core/recovery1, 32,048 cells and 12 macros, 12 threads, on a machine shared with other runs) measured each stage:
+The aim is one recovery with its reroutes in under 180 minutes on the core. The first budget priced a block of about 45,000 cells and 12 macros with 8 threads. The first full-size recovery (runs/core/recovery1, 32,048 cells and 12 macros, 12 threads) measured every stage but a back-out pass, and the run with the victim screen off (runs/core/backout), whose two rounds each failed after the reroute, measured the passes. Both ran on machines shared with other runs, and the second's times are gate-free.
 
 .. list-table::
    :header-rows: 1
 
    * - stage
      - first budget (min)
-     - measured (min)
+     - recovery1 (min)
+     - back-out run (min)
      - made of
    * - check and snapshot
      - 12
      - 5.1
+     - 4.4
      - load, extract the start, time the scenes
    * - propose
      - 8
      - 13.4 and 13.1
+     - 9.1 and 10.7
      - load, rank, confirm the edits in the session in batches
    * - ECO of a round
      - 35
      - 16.9 and 16.4
-     - apply and legalize under 1, detailed routing 13, marker count 3, extraction under 1
+     - 7.3 and 7.3
+     - apply and legalize, detailed routing, marker count, extraction
    * - DRT-1231 retry
      - 25
+     - not seen
      - not seen
      - only when it happens
    * - verify
      - 6
      - 2.0
+     - 1.5 and 1.3
      - load under the annotation rule, time every scene
    * - back-out pass
      - 30
      - not seen
-     - the pass's ECO, which routes over the whole block like a round's, and its verify
+     - 10.2, 8.3 and 8.1
+     - the pass's ECO (8.2, 7.0 and 6.6), which routes over the whole block like a round's, and its verify (2.0, 1.3 and 1.5)
    * - closing round and finish
      - 15
      - 10.7
+     - 9.1
      - confirm swaps in the session, time, write the outputs
 
-Propose takes longer than priced, because confirming a batch of a thousand edits in the session can take up to 40 passes, and the ECO takes half the price, because the detailed router's passes over the block on this size take 13 minutes. Two clean rounds took 79.5 minutes. With the measured times, two rounds that each need two back-out passes take 5 + 2 × (32 + 38) + 11 = 156 minutes, and a DRT-1231 retry in each would bring that to 190, which the clock of `Driver and time box`_ cuts short by skipping passes.
+A back-out pass costs about what the round's own ECO and verify cost, as the clock of `Driver and time box`_ assumes. The back-out run took 77.4 gate-free minutes for two rounds, three passes and the closing round. With its times, two rounds that each need two back-out passes take 4.4 + 2 × (10.7 + 7.3 + 1.5 + 2 × 10.2) + 9.1 = 93 minutes, and a DRT-1231 retry in each would add about 15 more.
 
 Pricing only the reroutes leaves out the loads of the fresh processes, check and snapshot, the proposes, the closing round and the retry (DR-8). Doing the apply, the routing and the extraction in one process, and letting the clock gate the second round and each pass, closes the budget. ``summary.txt`` gives every stage's time.
 
