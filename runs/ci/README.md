@@ -71,3 +71,23 @@ The judge's sign-off run passed its timing, placement and routing groups on the 
 ## Not checked
 
 No replay, frozen or equivalence check and no DRC were run. The gate-level, coverage and mutant checks of sign-off were not run on the CI block.
+
+## With the derived memory guard (f4701a7)
+
+CI failed at f4701a7 (exit 2 after 1,008 s), and `make ci-e2e` on a fresh build of the same commit failed the same way: 27 of 28 bars pass, the leakage bar fails, and the chain's own check finds no reroute round.
+
+    compare: fails leakage_nw func typical 10949.2982 9078.3733 - 8759.4386 fail
+    ci: the recovery kept no reroute round (see build/ci/e2e/recover/summary.txt)
+
+| part | seconds |
+|---|---|
+| flow | 472 |
+| judge of the start | 78 |
+| noise run | 186 |
+| judge of the noise run | 77 |
+| recovery | 221 |
+| judge of the result | 78 |
+
+Round 1 kept 217 swaps after one back-out pass had given up 16 (bus_data[10]/D in debug at the slow corner, 496.393 against 496.455 ps), and the closing round 7. No removal was made, so no net was rerouted. Of the 194 hold-cell candidates, 125 were left alone for the memory guard, 34 for victim windows, 32 as port buffers and 3 for electrical limits, and the other removal candidates fell to port buffers (50), electrical limits (37), the clock network (30) and victim windows (19). At 3c0ed08, with a 10 ps guard, 11 hold cells in front of the RAM were removed and the chain reached -20.8%. The guard is now derived (18 ps) and the flow leaves the RAM inputs about 10 to 25 ps of hold slack, so those hold cells stay, and Vt swaps alone give -17.1%.
+
+The CI block is left as it is, since widening its hold margin to make room for the guard would tune the test block to the tool. tests/pending lists e2e/ci, and the known issues give the reason.
