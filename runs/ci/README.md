@@ -88,6 +88,6 @@ CI failed at f4701a7 (exit 2 after 1,008 s), and `make ci-e2e` on a fresh build 
 | recovery | 221 |
 | judge of the result | 78 |
 
-Round 1 kept 217 swaps after one back-out pass had given up 16 (bus_data[10]/D in debug at the slow corner, 496.393 against 496.455 ps), and the closing round 7. No removal was made, so no net was rerouted. Of the 194 hold-cell candidates, 125 were left alone for the memory guard, 34 for victim windows, 32 as port buffers and 3 for electrical limits, and the other removal candidates fell to port buffers (50), electrical limits (37), the clock network (30) and victim windows (19). At 3c0ed08, with a 10 ps guard, 11 hold cells in front of the RAM were removed and the chain reached -20.8%. The guard is now derived (18 ps) and the flow leaves the RAM inputs about 10 to 25 ps of hold slack, so those hold cells stay, and Vt swaps alone give -17.1%.
+Round 1 kept 217 swaps after one back-out pass had given up 16 (bus_data[10]/D in debug at the slow corner, 496.393 against 496.455 ps), and the closing round 7. No removal was made, so no net was rerouted. Of the 194 hold-cell candidates, 125 were left alone for the memory guard, 34 for victim windows, 32 as port buffers and 3 for electrical limits, and the other removal candidates fell to port buffers (50), electrical limits (37), the clock network (30) and victim windows (19). At 3c0ed08, with a 10 ps guard, 11 hold cells in front of the RAM were removed and the chain reached -20.8%. The guard is now derived (18 ps), which the hold slack that the flow's 10 ps margin leaves at the RAM inputs does not cover, so those hold cells stay, and Vt swaps alone give -17.1%.
 
 The CI block is left as it is, since widening its hold margin to make room for the guard would tune the test block to the tool. tests/pending lists e2e/ci, and the known issues give the reason.
