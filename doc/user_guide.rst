@@ -355,57 +355,83 @@ The core's configuration (``blocks/core/anahuac.cfg``) lists the 17 Liberty file
 Bringing up a new block
 -----------------------
 
-Every block goes through the same steps, and each step's figures go into the block's folder under ``runs/`` before the next step starts. The guards and bands are fixed from no-edit runs before the tool is tuned on the block, and are never changed afterwards. We give the core's commands as the example. A block ``BLOCK`` keeps its sources in ``blocks/BLOCK/`` (``rtl/``, ``sdc/``, ``flow/``, ``flow.mk``), its sign-off configuration in ``signoff/BLOCK.toml``, and its records in ``runs/BLOCK/``.
+Every block goes through the same steps, and each step's figures go into the block's folder under ``runs/`` before the next step starts. The guards and bands are fixed from no-edit runs before the tool is tuned on the block, and are never changed afterwards. We give the L2 slice's commands as the example, a block with one mode (func). A block ``BLOCK`` keeps its sources in ``blocks/BLOCK/``, its sign-off configuration in ``signoff/BLOCK.toml`` (with its limits in ``signoff/BLOCK.limits.toml``), its design description in ``designs/BLOCK.json``, and its records in ``runs/BLOCK/``. For the flow and the tool the L2's folder holds:
+
+- ``rtl/``, and ``sdc/`` with ``func.sdc`` and the ``periods.sdc`` that it sources
+- ``flow/config.mk`` and ``flow/macro_place.tcl``, the stock flow's settings and the RAM placement
+- ``flow.mk`` and ``bench.mk``, the make targets of the stock flow and the bench, which the Makefile includes by name
+- ``anahuac.cfg``, the tool's configuration (step 3)
+- ``frozen_l2.list``, the inputs that the start's checksums cover (step 1)
+
+The stock flow's target comes from the block's ``flow.mk`` (``make start-l2``). Every later target takes the block's settings from the Makefile's table under "FULL-SIZE BLOCKS", and the L2's are these five lines:
+
+.. code-block:: make
+
+   l2_TOOL_CONFIG = blocks/l2/anahuac.cfg
+   l2_SIGNOFF = signoff/l2.toml
+   l2_MODES = func blocks/l2/sdc/func.sdc
+   l2_NOISE = runs/l2/noise
+   l2_GDS_FLOW = build/flow/l2
+
+A block with one mode needs no code of its own beyond them, because the tool takes its modes from the configuration and the judge takes them from ``MODES``. Where a block has more modes, ``MODES`` lists each mode with its SDC (``func blocks/core/sdc/func.sdc debug blocks/core/sdc/debug.sdc`` on the core), and nothing else changes. The targets ``judge-start-BLOCK``, ``noise-runs-BLOCK``, ``noise-BLOCK``, ``recover-BLOCK``, ``replay-BLOCK`` and ``release-BLOCK`` then serve the block. They write under ``build/run/BLOCK/``, and ``release-BLOCK`` under ``build/release/BLOCK/``.
 
 For the ci block the whole chain is one make target, ``make ci-e2e`` (tests/e2e/ci_chain.sh): the stock flow, the judged start, a no-edit noise run of 120 random nets drawn with seed 23, spread.tcl's settings and band table written into a configuration from blocks/ci/anahuac.cfg.in, the recovery, the judged result and the bars. It writes under ``build/ci/e2e/``, takes about 18 minutes, and CI runs it. It is a shortened protocol, with no noise run on the dry run's nets, no replay and no no-edit reroute of the result's nets.
 
-The make targets ``judge-start-BLOCK``, ``recover-BLOCK``, ``replay-BLOCK``, ``noise-BLOCK`` and ``release-BLOCK`` serve every full-size block whose settings the Makefile lists under "FULL-SIZE BLOCKS" (``BLOCK_TOOL_CONFIG``, ``BLOCK_SIGNOFF``, ``BLOCK_MODES``, ``BLOCK_NOISE``, ``BLOCK_GDS_FLOW``), and write under ``build/run/BLOCK/``. ``noise-BLOCK`` takes ``NETS`` (one file for each pass) and ``NAME``, and compares the judged run with the block's bands once they exist. On the ci block each step is run by the commands that its target stands for, which the steps below give. The ci block's names are:
+The ci block has no settings in the Makefile's table, so on the ci block each step is run by the commands that the L2's target stands for, which the steps below give. The two blocks' names are:
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - core
+     - l2
      - ci
    * - stock flow and start package
-     - ``make start-core``, ``build/start/core/``
+     - ``make start-l2``, ``build/start/l2/``
      - ``make start-ci``, ``build/ci/start/``
    * - modes (``MODES``)
-     - ``func blocks/core/sdc/func.sdc debug blocks/core/sdc/debug.sdc``
+     - ``func blocks/l2/sdc/func.sdc``
      - ``func blocks/ci/sdc/func.sdc debug blocks/ci/sdc/debug.sdc``
    * - configuration
-     - ``blocks/core/anahuac.cfg``
+     - ``blocks/l2/anahuac.cfg``
      - ``blocks/ci/anahuac.cfg``, written from ``blocks/ci/anahuac.cfg.in`` (step 3)
    * - sign-off configuration
-     - ``signoff/core.toml``
+     - ``signoff/l2.toml``
      - ``signoff/ci.toml``
 
-Memory bounds the order of the full-size steps. On the core, extraction takes about 19 GB and an ECO's router marker count about 26 GB, so two full-size runs of the tool, or a run and a judgement, are never started side by side on one machine.
+Memory bounds the order of the full-size steps. On the core, extraction takes about 19 GB and an ECO's router marker count about 26 GB, so two full-size runs of the tool, or a run and a judgement, are never started side by side on one machine without a gate. The L2's memory has not been measured, and its configuration keeps the default estimates of ``stage_gate_gb``, which are the core's.
 
-On a shared machine the tool can wait for memory itself. ``stage_gate`` names a gate command that takes a figure in GB and a command, and runs the command once that much memory is free. The stages that ``stage_gate_gb`` lists then start through it with their estimates (an ECO 26 GB, extraction 19, verify 4 and each replay round 26 on the core), and the rest start directly. The time that a stage waits at the gate is kept off the driver's clock, so a recovery makes the same rounds and passes however long it waits. ``make release-core`` does this when ``GATE`` is set: it writes a copy of the core's configuration with ``set stage_gate {$GATE}`` into ``build/release/core/`` and runs the recovery, its replay and the no-edit reroute with it. The estimates of verify and replay are allowances that no run has measured.
+On a shared machine the tool can wait for memory itself. ``stage_gate`` names a gate command that takes a figure in GB and a command, and runs the command once that much memory is free. The stages that ``stage_gate_gb`` lists then start through it with their estimates (an ECO 26 GB, extraction 19, verify 4 and each replay round 26 on the core), and the rest start directly. The time that a stage waits at the gate is kept off the driver's clock, so a recovery makes the same rounds and passes however long it waits. The estimates of verify and replay are allowances that no run has measured.
+
+The make targets set this up when ``GATE`` is given. ``recover-BLOCK``, ``replay-BLOCK`` and ``noise-BLOCK`` then run the tool from a copy of the block's configuration, ``build/run/BLOCK/gated.cfg``, with ``set stage_gate {$GATE}`` added. ``noise-runs-BLOCK`` and ``release-BLOCK`` write such a copy as ``anahuac.cfg`` into their own folders, and send their other heavy steps, such as the stock flow, each judgement and each DRC run, through the same gate with estimates of their own. ``scripts/memory_gate.sh`` is the gate that we use:
+
+.. code-block:: sh
+
+   make recover-l2 GATE=scripts/memory_gate.sh
+
+It keeps a ledger of reservations under ``/tmp/anahuac-memory-gate``, shared by every gated process on the machine, and admits a command once the reservations and its own estimate fit under a limit of the machine's total memory less 4 GB. While other reservations are held, the free memory must also cover the estimate, because ungated programs hold memory that the ledger never sees. A reservation ends with its process. ``MEMORY_GATE_GB`` sets another limit and ``MEMORY_GATE_DIR`` another ledger. An estimate above the limit is cut to the limit, so that command waits until it can run alone.
 
 1. The start
 ~~~~~~~~~~~~
 
-The start is the stock flow's final database with its own repair and power recovery on, at both corners, with all three Vt flavours allowed. Its package holds the database, written again before extraction, its netlist, and one SPEF for each corner role from OpenRCX with the platform's rules (``blocks/core/flow/write_start.tcl``). ASAP7 has one rule set, so the three files are one extraction under three names.
+The start is the stock flow's final database with its own repair and power recovery on, at both corners, with all three Vt flavours allowed. Its package holds the database, written again before extraction, its netlist, and one SPEF for each corner role from OpenRCX with the platform's rules (``blocks/core/flow/write_start.tcl``, which the L2 shares with the core). ASAP7 has one rule set, so the three files are one extraction under three names.
 
 .. code-block:: sh
 
-   make start-core            # flow-core, then build/start/core/{start.odb,start.v,slow,typical,fast.spef}
-   scripts/freeze.sh core     # runs/core/frozen.sha256
+   make start-l2            # flow-l2 into build/flow/l2, then build/start/l2/{start.odb,start.v,slow,typical,fast.spef}
+   scripts/freeze.sh l2     # runs/l2/frozen.sha256
 
-On the ci block ``make start-ci`` runs the stock flow into ``build/ci/flow/`` and writes the package into ``build/ci/start/`` in about 7 minutes. It prints nothing when it writes a new package, and ``ci: start package is up to date`` when it keeps the old one. A block whose ``frozen.sha256`` is committed already, as the core's and the ci block's are, is checked with ``scripts/freeze.sh BLOCK --check`` rather than written again.
+The L2's flow runs the core's hooks (``set_rc.tcl``, the clock-tree, slack-report and global-route hooks and the final report) beside its own files, and took about 32 minutes on 8 threads on a machine shared with other runs. The flow is skipped when none of its inputs has changed. The start package is rewritten only when the flow's inputs or ``write_start.tcl`` change, so its database keeps the checksum that every change list names, and ``l2: start package is up to date`` is printed when the old one is kept. On the ci block ``make start-ci`` runs the stock flow into ``build/ci/flow/`` and writes the package into ``build/ci/start/`` in about 7 minutes. It prints nothing when it writes a new package, and ``ci: start package is up to date`` when it keeps the old one.
 
-The start package is rewritten only when the flow's inputs change, so its database keeps the checksum that every change list names. ``scripts/freeze.sh BLOCK`` records the checksums of every file under ``rtl/``, ``sdc/``, ``flow/`` and ``flow.mk``. We run ``scripts/freeze.sh BLOCK --check`` before each later step. When it fails, the start must be rebuilt, judged and recorded again, and the noise runs and bands made again, because they belong to that start.
+``scripts/freeze.sh BLOCK`` records the checksums of every file that ``blocks/*/frozen_BLOCK.list`` names (paths or globs, the list itself among them). The L2's list names its RTL, SDC, flow settings, RAM placement and ``flow.mk``, the core's hooks, ``write_start.tcl`` and ``flow.mk`` that its flow runs, ``scripts/flow/run_flow.sh``, ``signoff/l2.toml`` with its limits, and ``designs/l2.json``. A pattern that matches no file fails. A block whose ``frozen.sha256`` is committed already, as the L2's, the core's and the ci block's are, is checked with ``scripts/freeze.sh BLOCK --check`` rather than written again. We run the check before each later step. When it fails, the start must be rebuilt, judged and recorded again, and the noise runs and bands made again, because they belong to that start.
 
 2. Judging the start
 ~~~~~~~~~~~~~~~~~~~~
 
 .. code-block:: sh
 
-   make judge-start-core
+   make judge-start-l2
 
-``make judge-start-core`` is ``make judge CONFIG=signoff/core.toml DB=build/start/core/start.odb OUT=build/run/core/judge-start MODES="func blocks/core/sdc/func.sdc debug blocks/core/sdc/debug.sdc"``. The judge runs ``signoff run --only timing,placement,routing`` into ``OUT/signoff/``, then ``scripts/judge/judge.tcl`` in fresh ``sta`` processes, which writes ``figures.tsv``, ``histogram.tsv``, ``electrical.tsv`` and ``scenes/MODE.CORNER.endpoints.tsv``. Its recipe exits with sign-off's verdict once the figures are written, and with 2 or more when sign-off could not run, but make turns every failing recipe into its own status 2, so the two cases are told apart by the log: a failed verdict with the figures written ends with the line ``judge: figures written, but signoff run failed``, and ``OUT/signoff/report.json`` holds the verdict. Sign-off ends with ``SIGNOFF PARTIAL BLOCK (not signed off)`` and lists the checks that ``--only`` left out. That is expected, and the status is 0 when every check that ran passed. ``make judge-figures SIGNOFF=OUT/signoff OUT=... MODES=...`` runs the ``sta`` step alone on a sign-off folder that exists already. The ci block has no target of its own, so its start is judged with:
+``make judge-start-l2`` runs ``make start-l2`` and then ``make judge CONFIG=signoff/l2.toml DB=build/start/l2/start.odb OUT=build/run/l2/judge-start MODES="func blocks/l2/sdc/func.sdc"``. The judge runs ``signoff run --only timing,placement,routing`` into ``OUT/signoff/``, then ``scripts/judge/judge.tcl`` in fresh ``sta`` processes, which writes ``figures.tsv``, ``histogram.tsv``, ``electrical.tsv`` and ``scenes/MODE.CORNER.endpoints.tsv``. Its recipe exits with sign-off's verdict once the figures are written, and with 2 or more when sign-off could not run, but make turns every failing recipe into its own status 2, so the two cases are told apart by the log. A failed verdict with the figures written ends with the line ``judge: figures written, but signoff run failed``, and ``OUT/signoff/report.json`` holds the verdict. Sign-off ends with ``SIGNOFF PARTIAL BLOCK (not signed off)`` and lists the checks that ``--only`` left out. That is expected, and the status is 0 when every check that ran passed. ``make judge-figures SIGNOFF=OUT/signoff OUT=... MODES=...`` runs the ``sta`` step alone on a sign-off folder that exists already. The ci block has no target of its own, so its start is judged with:
 
 .. code-block:: sh
 
@@ -415,16 +441,16 @@ The start package is rewritten only when the flow's inputs change, so its databa
 
 This takes about a minute and a quarter.
 
-The record (``runs/core/start/``) keeps ``figures.tsv``, ``histogram.tsv``, the leakage by flavour and the slack of every scene, with the commit of the inputs that ``frozen.sha256`` records.
+The record (``runs/l2/start/``) keeps ``figures.tsv``, ``histogram.tsv``, the leakage by flavour and the slack of every scene, with the commit of the inputs that ``frozen.sha256`` records. The L2's start, at a clk_req period of 800 ps, has a func setup WNS of 52.4501 ps at the slow corner, 13,669 standard cells and 16 RAMs.
 
 3. The first configuration
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-We write ``blocks/BLOCK/anahuac.cfg`` with the inputs, the cell settings and the routing layers of the flow, and leave the guards, the noise allowance and the bands at their defaults. The noise runs are made with this configuration, before any setting is tuned. ``anahuac-pwr check`` must pass on it:
+We write ``blocks/BLOCK/anahuac.cfg`` with the inputs, the cell settings and the routing layers of the flow, and leave the guards, the noise allowance and the bands at their defaults. The L2's configuration keeps an empty group for them until its noise runs are judged. The noise runs are made with this configuration, before any setting is tuned. ``anahuac-pwr check`` must pass on it:
 
 .. code-block:: sh
 
-   bin/anahuac-pwr check -config blocks/core/anahuac.cfg -out build/run/core/check
+   bin/anahuac-pwr check -config blocks/l2/anahuac.cfg -out build/run/l2/check
 
 The ci block keeps a template instead, ``blocks/ci/anahuac.cfg.in``, in which ``@START@`` stands for the start package's folder and ``@SETTINGS@`` for the guards and bands. ``tests/e2e/settings.tcl`` fills it, and with no noise figures it leaves the defaults in place:
 
@@ -439,47 +465,81 @@ On ci the check takes about 30 seconds and reports ``6553 instances, 10226 pins`
 4. Noise runs
 ~~~~~~~~~~~~~
 
-A reroute moves the coupling of nets that were never edited, so we measure how far a reroute with no edit moves the timing. We make at least two runs: one on the nets that a dry proposal would reroute, and one on a random sample of at least as many signal nets off the clock network, drawn with a recorded seed. The dry run's list leaves out the nets of the cells that legalization moves, so it is short on a block whose proposal is mostly swaps. On ci it holds 2 nets (``232 edits proposed, 2 nets to reroute``) and the recovery later rerouted 12, so there the sample is drawn several times larger, 120 nets with seed 23 as in ``make ci-e2e``.
+A reroute moves the coupling of nets that were never edited, so we measure how far a reroute with no edit moves the timing. We make three no-edit runs of the start, and judge each as a result:
+
+- dry, on the nets that a dry proposal would reroute
+- random, on a random sample of as many signal nets off the clock network, drawn with a recorded seed
+- passes, on a second random sample of that size, split into as many passes as ``max_reroute_rounds``, because each pass of a recovery draws its own noise
+
+The dry run's list leaves out the nets of the cells that legalization moves, so it is short on a block whose proposal is mostly swaps. On ci it holds 2 nets (``232 edits proposed, 2 nets to reroute``) and the recovery later rerouted 12, so there the sample is drawn several times larger, 120 nets with seed 23 as in ``make ci-e2e``.
+
+``make noise-runs-l2`` (scripts/noise/start_noise.sh) makes all three, and the bands of step 5 and the DRC bands of step 11 from them. It runs the steps below in turn under ``build/run/l2/``, keeps each step's log as ``STEP.log``, records its time and status in ``noise_times.tsv``, and stops at the first step that fails. With ``GATE=scripts/memory_gate.sh`` its heavy steps wait for memory.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - writes
+   * - stock flow (``make start-l2``), and the judged start unless ``judge-start/figures.tsv`` exists
+     - ``judge-start/``
+   * - dry proposal
+     - ``dry/``
+   * - two samples of the dry run's size, with seeds 29 and 31 (``RANDOM_SEED``, ``PASSES_SEED``)
+     - ``random_nets.txt``, ``passes_nets.txt`` and its passes ``passes_nets.00``, ``passes_nets.01``, ...
+   * - the three no-edit runs, each judged
+     - ``noise-dry/``, ``noise-random/``, ``noise-passes/``, and ``judge-noise-NAME/`` for each
+   * - ``make spread`` (step 5)
+     - ``spread/``
+   * - ``make drc`` of the start and the three runs, then ``make drc-bands`` (step 11)
+     - ``drc-start/``, ``drc-noise-NAME/``, ``drc-bands/``
+
+The L2's noise figures are not known yet. On the core each no-edit run took 19 to 23 minutes of tool time, and its dry proposal about 12. The commands that ``make noise-runs-l2`` runs for the samples and runs are these, with 2 passes from the L2's ``max_reroute_rounds``:
 
 .. code-block:: sh
 
-   bin/anahuac-pwr recover -config blocks/core/anahuac.cfg -dry_run -out build/run/core/dry
-   ODB=build/start/core/start.odb COUNT=$(wc -l < build/run/core/dry/nets.txt) SEED=29 \
-       OUT=build/run/core/random_nets.txt \
+   bin/anahuac-pwr recover -config blocks/l2/anahuac.cfg -dry_run -out build/run/l2/dry
+   count=$(grep -c . build/run/l2/dry/nets.txt)
+   ODB=build/start/l2/start.odb COUNT=$count SEED=29 OUT=build/run/l2/random_nets.txt \
        openroad -no_init -no_splash -exit scripts/noise/sample_nets.tcl
+   ODB=build/start/l2/start.odb COUNT=$count SEED=31 OUT=build/run/l2/passes_nets.txt \
+       openroad -no_init -no_splash -exit scripts/noise/sample_nets.tcl
+   split -n l/2 -d build/run/l2/passes_nets.txt build/run/l2/passes_nets.
 
-   bin/anahuac-pwr recover -config blocks/core/anahuac.cfg -no_edits \
-       -nets build/run/core/dry/nets.txt -out build/run/core/noise-dry
-   bin/anahuac-pwr recover -config blocks/core/anahuac.cfg -no_edits \
-       -nets build/run/core/random_nets.txt -out build/run/core/noise-random
+   bin/anahuac-pwr recover -config blocks/l2/anahuac.cfg -no_edits \
+       -nets build/run/l2/dry/nets.txt -out build/run/l2/noise-dry
+   bin/anahuac-pwr recover -config blocks/l2/anahuac.cfg -no_edits \
+       -nets build/run/l2/random_nets.txt -out build/run/l2/noise-random
+   bin/anahuac-pwr recover -config blocks/l2/anahuac.cfg -no_edits \
+       -nets build/run/l2/passes_nets.00 -nets build/run/l2/passes_nets.01 -out build/run/l2/noise-passes
 
 ``sample_nets.tcl`` leaves out special nets, nets that the clock-tree builder marked, nets that reach a clock pin and nets with no cell pin. It sorts the names before the draw, so the same database and seed give the same list, and it prints the draw (``sample_nets: 7 of 124 nets, seed 29`` on pipe). Each noise run's ``result/`` is then judged like any result:
 
 .. code-block:: sh
 
-   CORE_MODES="func blocks/core/sdc/func.sdc debug blocks/core/sdc/debug.sdc"
-   make judge CONFIG=signoff/core.toml DB=build/run/core/noise-dry/result/result.odb \
-       OUT=build/run/core/judge-noise-dry MODES="$CORE_MODES"
-   make judge CONFIG=signoff/core.toml DB=build/run/core/noise-random/result/result.odb \
-       OUT=build/run/core/judge-noise-random MODES="$CORE_MODES"
+   L2_MODES="func blocks/l2/sdc/func.sdc"
+   for run in dry random passes; do
+       make judge CONFIG=signoff/l2.toml DB=build/run/l2/noise-$run/result/result.odb \
+           OUT=build/run/l2/judge-noise-$run MODES="$L2_MODES"
+   done
 
-``make noise-core NETS=FILE`` runs and judges one noise run in one step, but it empties ``build/run/core/noise`` each time, so for the two runs of the start we give each its own folder.
+``make noise-l2 NETS=FILES NAME=NAME`` runs and judges one no-edit run in one step, with a pass for each file, into ``build/run/l2/NAME`` and ``build/run/l2/judge-NAME``, and once the block's bands exist it compares the run into ``build/run/l2/bars-NAME``. The run's folder is emptied first, and ``NAME`` defaults to ``noise``.
 
 5. Noise allowance, guards and the frozen band table
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make spread`` compares the judged start and noise runs endpoint by endpoint, in the tool's timing (the start's ``floors.tsv`` from any snapshot of the start, and each run's ``round1/slack.tsv``) and in the judge's:
+``make spread`` compares the judged start and noise runs endpoint by endpoint, in the tool's timing and in the judge's. The tool's start slack is the ``floors.tsv`` of any snapshot of the start, and a run's slack is the ``slack.tsv`` of its last round folder, since the passes run has one round for each pass. ``make noise-runs-l2`` runs it into ``build/run/l2/spread``:
 
 .. code-block:: sh
 
-   make spread START_JUDGE=build/run/core/judge-start \
-       START_SLACK=build/run/core/dry/snapshot/floors.tsv \
-       NOISE_JUDGE="build/run/core/judge-noise-dry build/run/core/judge-noise-random" \
-       NOISE_SLACK="build/run/core/noise-dry/round1/slack.tsv build/run/core/noise-random/round1/slack.tsv" \
-       OUT=runs/core/noise
-   sha256sum runs/core/noise/bands.tsv > runs/core/noise/bands.sha256
+   make spread START_JUDGE=build/run/l2/judge-start \
+       START_SLACK=build/run/l2/noise-dry/snapshot/floors.tsv \
+       NOISE_JUDGE="build/run/l2/judge-noise-dry build/run/l2/judge-noise-random build/run/l2/judge-noise-passes" \
+       NOISE_SLACK="build/run/l2/noise-dry/round1/slack.tsv build/run/l2/noise-random/round1/slack.tsv build/run/l2/noise-passes/round2/slack.tsv" \
+       OUT=build/run/l2/spread
 
 It writes ``spread.tsv`` (the worst spread of every scene and check, naming the endpoint and run behind it) and ``bands.tsv``, and prints the settings. It stops when more than 1% of one scene's endpoints do not match by name, because a naming mismatch would read as no spread. An endpoint's spread is its largest move in either direction, printed with its sign, so a negative worst spread is an endpoint that gained slack, and it still sets the allowance (``hold tool spread -0.890 ps`` on ci gives ``hold_noise_ps 1``).
+
+The settings come from the spread as the table gives. Its last column is the core's, from its two noise runs, because the L2's are not known yet.
 
 .. list-table::
    :header-rows: 1
@@ -500,6 +560,14 @@ It writes ``spread.tsv`` (the worst spread of every scene and check, naming the 
      - each banded figure's largest move from the start over the runs in the direction that worsens it. A run that improves a figure gives it no band
      - func WNS 0.3858 ps, debug WNS 0.0073 ps, TNS and hold counts 0
 
+The band table is then copied into the block's noise folder (``l2_NOISE``) and frozen there with its checksum:
+
+.. code-block:: sh
+
+   mkdir -p runs/l2/noise
+   cp build/run/l2/spread/spread.tsv build/run/l2/spread/bands.tsv runs/l2/noise/
+   sha256sum runs/l2/noise/bands.tsv > runs/l2/noise/bands.sha256
+
 The checksum file is written from the top of the checkout, because ``make compare`` looks the table up in it by path and refuses a table that is not listed or whose checksum differs. ``make spread START_FIGURES=... NOISE_FIGURES=... OUT=...`` gives the bands alone from figures tables, and on the core it gives the committed table again with the same checksum. The settings go into the configuration with a comment that names the figures behind them, and ``bands_table`` names the table. On the ci block ``settings.tcl`` writes both from the two tables:
 
 .. code-block:: sh
@@ -507,7 +575,7 @@ The checksum file is written from the top of the checkout, because ``make compar
    tclsh tests/e2e/settings.tcl -template blocks/ci/anahuac.cfg.in -start build/ci/start \
        -out blocks/ci/anahuac.cfg -spread runs/ci/noise/spread.tsv -bands runs/ci/noise/bands.tsv
 
-The record (``runs/core/noise/``) keeps ``spread.tsv``, ``bands.tsv``, ``bands.sha256``, each run's net count, seed, commit and time, and what the runs decided.
+The record (``runs/l2/noise/``) keeps ``spread.tsv``, ``bands.tsv``, ``bands.sha256``, the DRC band table of step 11, each run's net count, seed, commit and time, and what the runs decided.
 
 6. The memory guard
 ~~~~~~~~~~~~~~~~~~~
@@ -515,6 +583,27 @@ The record (``runs/core/noise/``) keeps ``spread.tsv``, ``bands.tsv``, ``bands.s
 Cells whose Liberty gives the same timing at every corner are single-view cells (the fakeram macros). The tool finds them from the Liberty, not by name. Their slow and fast timing is only as right as that one view, and no run of ours can measure how far off it is. ``memory_guard_ps`` is therefore derived in the specification from an assumption: a real memory's clock-to-output and hold change from typical to fast as the kit's DFFHQNx1 does (15.939 ps and 1.872 ps), which gives 18 ps. Selection keeps every endpoint whose path starts or ends at a single-view cell at its floor plus the reserve plus this guard, and leaves out what does not fit with ``memory_guard``.
 
 The core ran with 10 ps up to its release recovery. With 18 ps more of its candidates at the RAMs are left alone with ``memory_guard`` (1,052 swap candidates and 54 hold cells were at 10 ps). We price the guard with dry runs: ``round1/selection.log`` counts the endpoints at single-view cells (``floors 8 tables, 32 endpoints at single-view cells`` on pipe), and ``report.tsv`` counts the candidates left alone for ``memory_guard``.
+
+Most of the L2's hold buffers sit in front of RAM pins, so before any coverage is claimed we count the start's hold cells by what limits each one's removal. ``scripts/noise/hold_table.tcl`` makes this census from the dry run when it is given no ``HOLD_RESULT``:
+
+.. code-block:: sh
+
+   HOLD_CONFIG=blocks/l2/anahuac.cfg HOLD_RUN=build/run/l2/dry HOLD_OUT=build/run/l2/hold_census \
+       openroad -no_init -no_splash -exit scripts/noise/hold_table.tcl
+
+It writes ``hold_cells.tsv`` and ``summary.txt``, and ``runs/l2/start/hold_cells.tsv`` keeps the table. Of the flow's 53 hold buffers, 42 are hold cells by the tool's rule, and the first proposal removes none of them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - reason left alone
+     - L2 hold cells
+   * - ``memory_guard``
+     - 34
+   * - ``no_slack``
+     - 6
+   * - ``port_buffer``
+     - 2
 
 Buffers and hold cells that drive or are loaded by a macro pin can be removed. The removal must leave the macro pin within its Liberty slew and capacitance limits at every corner, by the same prediction as the ``electrical`` check, or it is left alone with ``macro_pin``. Its paths must also keep the room with the memory guard.
 
@@ -530,21 +619,21 @@ We read the dry run's ``report.tsv`` to see what these rules protect on the bloc
 
 .. code-block:: sh
 
-   make recover-core
+   make recover-l2
 
-After ``make judge-start-core``, this empties ``build/run/core/recover``, runs ``bin/anahuac-pwr recover`` into it, judges ``result/result.odb`` into ``build/run/core/judge-result``, and compares it with the judged start against the frozen bands:
-
-.. code-block:: sh
-
-   make compare START=build/run/core/judge-start RESULT=build/run/core/judge-result \
-       BANDS=runs/core/noise/bands.tsv FROZEN=runs/core/noise/bands.sha256 OUT=build/run/core/bars
-
-``bars.tsv`` (``bar mode corner start result band limit verdict``) holds the leakage bar (at most 0.80 of the start at typical), hold violations and TNS at the fast corner and setup WNS and TNS at the slow corner of each mode within their bands, the slew, capacitance and fanout pins that violate in the result but not in the start (at every mode and corner, compared pin by pin), and standard-cell area. The core has 28 bars. ``compare`` prints ``compare: N of 28 bars pass`` and a line for each failing bar, and exits with 1 when a bar fails and 2 when it cannot run. Sign-off's logic checks of the result run separately, with an output folder of their own:
+After ``make judge-start-l2``, this empties ``build/run/l2/recover``, runs ``bin/anahuac-pwr recover`` into it, judges ``result/result.odb`` into ``build/run/l2/judge-result``, and compares it with the judged start against the frozen bands:
 
 .. code-block:: sh
 
-   signoff run signoff/core.toml --only frozen,equiv \
-       -D odb=build/run/core/recover/result/result.odb --out build/run/core/frozen-result
+   make compare START=build/run/l2/judge-start RESULT=build/run/l2/judge-result \
+       BANDS=runs/l2/noise/bands.tsv FROZEN=runs/l2/noise/bands.sha256 OUT=build/run/l2/bars
+
+``bars.tsv`` (``bar mode corner start result band limit verdict``) holds the leakage bar (at most 0.80 of the start at typical), hold violations and TNS at the fast corner and setup WNS and TNS at the slow corner of each mode within their bands, the slew, capacitance and fanout pins that violate in the result but not in the start (at every mode and corner, compared pin by pin), and standard-cell area. The leakage and area bars are counted once, and each mode adds 4 timing bars and 9 pin bars (3 kinds at 3 corners), which gives 2 + 13 per mode. The L2 has 15 bars, and the core 28. ``compare`` prints ``compare: N of 15 bars pass`` on the L2 and a line for each failing bar, and exits with 1 when a bar fails and 2 when it cannot run. Sign-off's logic checks of the result run separately, with an output folder of their own:
+
+.. code-block:: sh
+
+   signoff run signoff/l2.toml --only frozen,equiv \
+       -D odb=build/run/l2/recover/result/result.odb --out build/run/l2/frozen-result
 
 On the ci block the same three steps, and the logic checks, are:
 
@@ -558,16 +647,16 @@ On the ci block the same three steps, and the logic checks, are:
    signoff run signoff/ci.toml --only frozen,equiv \
        -D odb=build/run/ci/recover/result/result.odb --out build/run/ci/frozen-result
 
-The ci recovery takes about 4 minutes and its judgement a little over one, and the block has 28 bars as well. A full recovery of the core is budgeted at under three hours. Only the judge's figures count against the bars. The tool's own figures in ``summary.txt`` show where the run went, but they come from another timer and another extraction.
+The ci recovery takes about 4 minutes and its judgement a little over one, and with two modes the block has 28 bars, as the core has. A full recovery of the core is budgeted at under three hours. Only the judge's figures count against the bars. The tool's own figures in ``summary.txt`` show where the run went, but they come from another timer and another extraction.
 
 9. Replay
 ~~~~~~~~~
 
 .. code-block:: sh
 
-   make replay-core
+   make replay-l2
 
-This replays ``changes.txt`` into ``build/run/core/replay`` and compares the two databases with ``tests/e2e/same_layout.sh``, which must find the same netlist, placement and wires. ``make release-core`` runs the start's judgement, the recovery and the replay in turn. On the ci block:
+This replays ``changes.txt`` into ``build/run/l2/replay`` and compares the two databases with ``tests/e2e/same_layout.sh``, which must find the same netlist, placement and wires. On the ci block:
 
 .. code-block:: sh
 
@@ -576,6 +665,8 @@ This replays ``changes.txt`` into ``build/run/core/replay`` and compares the two
    tests/e2e/same_layout.sh build/run/ci/recover/result/result.odb \
        build/run/ci/replay/result/result.odb build/run/ci/replay-compare
 
+``make release-l2`` (scripts/release.sh) runs the whole chain into ``build/release/l2/`` from a clean checkout: the freeze check, the stock flow, the judged start, the recovery, its replay and layout comparison, the judged result with its bars and logic checks, the no-edit reroute of the result's nets (step 10) with its judgement and bars, and DRC of the start and the result against the frozen DRC bands (step 11). Each step's time and status go into ``times.tsv``. A step whose output the later steps need stops the chain, and any other failed step is recorded while the chain goes on.
+
 10. The no-edit reroute of the result's nets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -583,8 +674,8 @@ As a check on the bands, we reroute every net of the result's ``route`` and ``ro
 
 .. code-block:: sh
 
-   tclsh <<'EOF' > build/run/core/result_nets.txt
-   set channel [open build/run/core/recover/changes.txt]
+   tclsh <<'EOF' > build/run/l2/result_nets.txt
+   set channel [open build/run/l2/recover/changes.txt]
    while {[gets $channel line] >= 0} {
        if {[lindex $line 0] in {route route_retry}} {
            foreach net [lindex $line 1] { set nets($net) 1 }
@@ -593,9 +684,9 @@ As a check on the bands, we reroute every net of the result's ``route`` and ``ro
    close $channel
    foreach net [lsort [array names nets]] { puts [list $net] }
    EOF
-   make noise-core NETS=build/run/core/result_nets.txt
+   make noise-l2 NETS=build/run/l2/result_nets.txt
 
-``make noise-core`` judges the run into ``build/run/core/judge-noise`` and compares it into ``build/run/core/bars-noise``. Its leakage bar fails by construction, since nothing was edited. Every other bar must pass. A figure that this run moves beyond its band means the band was too narrow, and that is recorded as a failure. The band is not widened after the fact. A result with no ``route`` line (a recovery by swaps alone) has no such run. On the ci block the net list is written the same way into ``build/run/ci/result_nets.txt``, and the run that ``make noise-core`` stands for is:
+``make noise-l2`` judges the run into ``build/run/l2/judge-noise`` and compares it into ``build/run/l2/bars-noise``. Its leakage bar fails by construction, since nothing was edited. Every other bar must pass. A figure that this run moves beyond its band means the band was too narrow, and that is recorded as a failure. The band is not widened after the fact. A result with no ``route`` line (a recovery by swaps alone) has no such run. On the ci block the net list is written the same way into ``build/run/ci/result_nets.txt``, and the run that ``make noise-l2`` stands for is:
 
 .. code-block:: sh
 
@@ -613,25 +704,26 @@ The tool writes a database and no GDS, so the start, the result and each no-edit
 
 .. code-block:: sh
 
-   make drc DB=build/start/core/start.odb OUT=build/run/core/drc-start
-   make drc DB=build/run/core/recover/result/result.odb OUT=build/run/core/drc-result
+   L2_DRC="GDS_FLOW=build/flow/l2 GDS_CONFIG=signoff/l2.toml"
+   make drc $L2_DRC DB=build/start/l2/start.odb OUT=build/run/l2/drc-start
+   make drc $L2_DRC DB=build/run/l2/recover/result/result.odb OUT=build/run/l2/drc-result
 
-``make drc`` runs ORFS's final report and GDS step on the database as a variant of the flow in ``build/flow/core`` (``GDS_FLOW``), then sign-off's drc check (``GDS_CONFIG``, default ``signoff/core.toml``), then the deck on every 10 um window of the die. It writes ``drc_markers.tsv`` and ``drc_counts.tsv`` for the whole die, and ``signoff_markers.tsv`` and ``signoff_windows.tsv`` for sign-off's own draw. On the core it took 8 to 10 minutes with a peak of about 2 GB, and it exits with sign-off's verdict.
+``make drc`` runs ORFS's final report and GDS step on the database as a variant of the flow in ``GDS_FLOW``, then sign-off's drc check (``GDS_CONFIG``), then the deck on every 10 um window of the die. Both default to the core's (``build/flow/core`` and ``signoff/core.toml``), so another block must give them. It writes ``drc_markers.tsv`` and ``drc_counts.tsv`` for the whole die, and ``signoff_markers.tsv`` and ``signoff_windows.tsv`` for sign-off's own draw. On the core it took 8 to 10 minutes with a peak of about 2 GB, and it exits with sign-off's verdict.
 
-The stock rules (those on sign-off's list of rules that stock blocks break) are judged by count, within a band that is set once per start from at least three of its no-edit reroutes, routed in as many passes as a recovery. The noise runs of step 4 serve, with a third added where only two were made, and each is streamed with ``make drc`` into a folder of its own. The band table is made with them and frozen beside the timing bands:
+The stock rules (those on sign-off's list of rules that stock blocks break) are judged by count, within a band that is set once per start from at least three of its no-edit reroutes, routed in as many passes as a recovery. The three runs of step 4 serve, and ``make noise-runs-l2`` streams each of them and the start with ``make drc`` into a folder of its own and makes the band table in ``build/run/l2/drc-bands``. The frozen table is made from the same folders into the block's noise folder, beside the timing bands:
 
 .. code-block:: sh
 
-   make drc-bands START=build/run/core/drc-start \
-       REROUTES="build/run/core/drc-noise1 build/run/core/drc-noise2 build/run/core/drc-noise3" \
-       OUT=runs/core/noise
+   make drc-bands START=build/run/l2/drc-start \
+       REROUTES="build/run/l2/drc-noise-dry build/run/l2/drc-noise-random build/run/l2/drc-noise-passes" \
+       OUT=runs/l2/noise
 
 This writes ``drc_bands.tsv`` (``rule start low high band``, one row for every stock rule) and ``drc_bands.sha256``, and prints each rule that moved. The checksum file names the table by the path given in ``OUT``, so the command is run from the top of the checkout. It stops with fewer than three reroutes, a folder given twice, a folder that ``make drc`` did not finish, or no stock list from the installed sign-off. The result is then compared with the start:
 
 .. code-block:: sh
 
-   make drc-compare START=build/run/core/drc-start RESULT=build/run/core/drc-result \
-       BANDS=runs/core/noise/drc_bands.tsv FROZEN=runs/core/noise/drc_bands.sha256
+   make drc-compare START=build/run/l2/drc-start RESULT=build/run/l2/drc-result \
+       BANDS=runs/l2/noise/drc_bands.tsv FROZEN=runs/l2/noise/drc_bands.sha256
 
 ``drc_compare.tsv`` goes to ``RESULT`` (or to ``OUT`` when given), with a row for each rule (``scope rule judged start result new band low high verdict``). A stock rule passes when its count lies within its band of the start's, and any other rule fails on a marker at a place where the start has none. The comparison exits with 1 on a failed rule and with 2 when it cannot run, which includes a band table whose checksum differs, a stock rule with no band row, and a table made on another start. ``BANDS`` and ``FROZEN`` are required, and the comparison by place alone that ``make drc-compare START=... RESULT=...`` used to run is no longer offered. The core has no band table yet, so on the core this step fails until three no-edit reroutes of its start have been streamed.
 
