@@ -493,7 +493,7 @@ The dry run's list leaves out the nets of the cells that legalization moves, so 
    * - ``make drc`` of the start and the three runs, then ``make drc-bands`` (step 11)
      - ``drc-start/``, ``drc-noise-NAME/``, ``drc-bands/``
 
-The L2's noise figures are not known yet. On the core each no-edit run took 19 to 23 minutes of tool time, and its dry proposal about 12. The commands that ``make noise-runs-l2`` runs for the samples and runs are these, with 2 passes from the L2's ``max_reroute_rounds``:
+On the L2 the dry proposal took 6.7 minutes and gave 305 nets, and the no-edit runs took 8.3, 29.8 and 16.8 minutes on a shared machine, of which 0, 22.3 and 6.8 at the memory gate; on the core each took 19 to 23 minutes of tool time, and its dry proposal about 12. The commands that ``make noise-runs-l2`` runs for the samples and runs are these, with 2 passes from the L2's ``max_reroute_rounds``:
 
 .. code-block:: sh
 
@@ -539,25 +539,30 @@ The L2's noise figures are not known yet. On the core each no-edit run took 19 t
 
 It writes ``spread.tsv`` (the worst spread of every scene and check, naming the endpoint and run behind it) and ``bands.tsv``, and prints the settings. It stops when more than 1% of one scene's endpoints do not match by name, because a naming mismatch would read as no spread. An endpoint's spread is its largest move in either direction, printed with its sign, so a negative worst spread is an endpoint that gained slack, and it still sets the allowance (``hold tool spread -0.890 ps`` on ci gives ``hold_noise_ps 1``).
 
-The settings come from the spread as the table gives. Its last column is the core's, from its two noise runs, because the L2's are not known yet.
+The settings come from the spread as the table gives, with the L2's from its three noise runs and the core's from its two.
 
 .. list-table::
    :header-rows: 1
 
    * - setting
      - from
+     - l2
      - core
    * - ``setup_noise_ps``, ``hold_noise_ps``
      - the worst endpoint spread of each check in the tool's timing, rounded up to a picosecond
+     - 13, 8
      - 12, 10
    * - ``setup_guard_ps``, ``hold_guard_ps``
      - at least the larger of the tool's and the judge's worst spread plus the largest difference between the tool's and the judge's start slack, rounded up (the "lowest guard" that spread prints)
+     - 13, 8
      - 21, 13
    * - ``hold_judge_difference_ps``
-     - the largest tool-less-judge start slack of hold in the fast scenes (``tool_judge_difference`` in ``spread.tsv``), rounded up to 0.1 ps. spread does not write it as a setting, so it is copied by hand
+     - the largest tool-less-judge start slack of hold in the fast scenes (``tool_judge_difference`` in ``spread.tsv``), rounded up to 0.1 ps, and 0 where the judge never reads lower. spread does not write it as a setting, so it is copied by hand
+     - 0
      - 2.7
    * - bands (``bands.tsv``)
      - each banded figure's largest move from the start over the runs in the direction that worsens it. A run that improves a figure gives it no band
+     - all 0 (every run raised func WNS)
      - func WNS 0.3858 ps, debug WNS 0.0073 ps, TNS and hold counts 0
 
 The band table is then copied into the block's noise folder (``l2_NOISE``) and frozen there with its checksum:
