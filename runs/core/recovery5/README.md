@@ -21,7 +21,7 @@ Leakage by flavour went from 67,705.0 to 48,535.4 nW in SLVT, from 16,450.5 to 1
 |---|---|---|
 | frozen and equivalence | `signoff run signoff/core.toml --only frozen,equiv -D odb=build/run/core/recover/result/result.odb` | both pass (43 s) |
 | replay | `make replay-core GATE=scripts/memory_gate.sh` | same netlist, placement and wires (882 s) |
-| no-edit reroute of the result's nets | `make noise-core NETS=build/run/core/result_nets.txt` | see below |
+| no-edit reroute of the result's nets | `make noise-core NETS=build/run/core/result_nets.txt GATE=scripts/memory_gate.sh` | the 194 nets of the route lines, rerouted on the start with no edit (17.4 min, 3.5 at the gate): every bar but leakage passes, which fails by construction (bars_noise.tsv); func WNS 85.6875 ps, debug 334.9432 ps, which used 0.0010 of its 0.0073 ps band |
 | DRC | not run | the core still has no DRC band table |
 
 ## What the tool did
