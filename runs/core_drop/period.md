@@ -5,7 +5,7 @@ The rule is the release-1 core's: the start's slow-corner WNS in func must be po
 | run | core clock | bus and debug clocks | func setup WNS, slow | share of the period | outcome |
 |---|---|---|---|---|---|
 | 1 | 1200 ps | 2400 and 4800 ps | 57.0073 ps (judged; the flow's final report read 57.0) | 4.75% | under the window, so the period is set again |
-| 2 | 1240 ps | 2480 and 4960 ps | see start/ | | |
+| 2 | 1240 ps | 2480 and 4960 ps | 85.5370 ps (judged; the flow read 85.5) | 6.9% | the start (start/) |
 
 Run 1 is the stock flow on the drop's RTL with every release-1 setting (`make start-core_drop` on f4701a7's sources). It was judged (`make judge-start-core_drop`, debug WNS 325.1674 ps, hold WNS 10.1010 ps at fast, 36,105 standard cells) and a dry proposal was run on it before the WNS was read against the rule; that start was then dropped, with its noise runs, before any of them finished. The drop lengthens the paths that set the WNS, so 57 ps was left where the release-1 RTL left 85.7 ps. The release-1 record (runs/core/period.md) shows 50 ps more of period bringing 67 ps more of WNS, so 40 ps more was chosen to land near the middle of the window.
 
