@@ -15,21 +15,23 @@ Not met or not run yet
    * - DRC bands of the core
      - The DRC comparison judges sign-off's stock rules by count within a band from at least three streamed no-edit reroutes of the start, and every other rule by place. The core has one streamed no-edit reroute (runs/core/drc), so it has no band table, and ``make drc-compare`` stops on the core, as does the release chain's DRC comparison. No rule outside sign-off's stock list has a marker on the core's start, recoveries 1, 3 and 4 or that reroute, so each of them passes the comparison by place. Their stock counts moved by up to 18 markers (M4.S.5 in recovery 1) and 14 (V5.M6.AUX.2 in recovery 4), and whether that is inside the noise is open until the band is set.
    * - Back-out loop at full size
-     - Not seen. The release recovery, a run with no reroute reserve and a run that also cut the noise allowance to 1 ps kept every round with no failure after the reroute (runs/core/loop), so no back-out pass has run on the core. Back-out passes have run on the test cases (unit tests) and on the ci block before the victim screen. The budget's lines for a pass and for a DRT-1231 retry are still estimates from the ECO's time. A pass now puts the last committed wire back on the nets that it restores, which has run on the test cases only, so how many nets get their old wire back on the core is not known.
+     - Run once, and its round failed. With the victim screen off (runs/core/backout), both reroute rounds failed on instruction_cache.held_data[3]/D in debug at the slow corner, whose band is 0.0073 ps. Each back-out pass put the checkpoint's wire back on most nets that it restored (119 of 158 over three passes) and took the endpoint to within 6 fs of its limit, and both rounds were reverted with nothing left in reach, for -18.1% (27 of 28 bars). The remaining loss lies in the wire of nets that no edit of the round owns. With the screen on, no full-size run has needed a pass. A DRT-1231 retry has not been seen at full size, so its budget line is still an estimate.
    * - Full core below its planned size
      - core_top synthesizes to 30,011 cells and ends at 32,048 standard cells after the flow, against the 45,000 planned. The RTL was neither padded nor cut.
    * - Hold-cell removal on the core
-     - The release recovery removed 5 of the 88 hold buffers that the stock flow left, and 249 removal candidates lie on hold-limited paths (runs/core/recovery4). Most of the rest sat in front of RAM pins (memory_guard, macro_pin) or near victims. That run predates three changes of method: the report now names every hold cell ``remove_hold`` by the same timing rule as the hold table, a buffer at a macro pin may be removed within the pin's limits and the memory guard, and the memory guard is 18 ps instead of 10. No census or recovery of the core has run with them, so the split of the 249 by reason is the old one.
+     - The release recovery removed 5 of the 88 hold buffers that the stock flow left (runs/core/recovery4). With the changed tool (memory guard 18 ps, macro-pin rule, one hold-cell rule) recovery 5 removed none of the 244 hold cells by the rule: 108 were left alone for the memory guard, 52 for slack, 42 for electrical limits, 39 for victim windows, 2 as victim nets and 1 superseded (runs/core/recovery5).
    * - CI block's end-to-end chain
      - The chain fails its leakage bar and keeps no reroute round. On a fresh build at f4701a7 the recovery gave -17.1% (10,949.3 to 9,078.4 nW, bar 20%), with every other bar passing. Since the memory guard rose from 10 ps to the derived 18 ps, the 125 hold cells in front of the block's RAM are kept (memory_guard), and the other removal candidates fall to port buffers, electrical limits and victim windows, so only Vt swaps remain and they need no reroute. At 3c0ed08 the same chain passed at -20.8% with 11 hold-cell removals. The CI block is not changed to make room for the guard, since that would tune the test block to the tool. The row stays in tests/pending, and reroute and back-out in CI are exercised only by the unit tests on the test cases.
    * - Reduced core size and its end-to-end test
      - core_small synthesizes to 15,249 cells against the planned 5,000. Its end-to-end test left CI for ``make e2e-core-small``, which now runs a noise run before the recovery so that its configuration carries bands. It has not been run since, so its row stays in tests/pending.
    * - L2 slice below its planned size and utilization
      - l2_top synthesizes to 10,632 cells and ends at 13,669 standard cells after the flow (runs/l2/start, inputs of 69e861c), against about 25,000, and its cells and macros take 48.2% of the core against about 65%. The cell count follows the way count, because a way brings its own macros and its own line state, so 8 ways give half the count and 16 ways would give it with 32 macros. The core is sized by the 16 macros with a channel at each pin edge, which a 65% core of about 88 um a side cannot hold (doc/l2.rst, Sizes). The RTL was neither padded nor cut.
+   * - L2 leakage bar
+     - The first recovery (runs/l2/recovery1) saved 13.2% against the 20% bar, with the other 14 bars passing. Two causes hold back most of the rest. The frozen WNS band is 0 and the setup noise allowance 13 ps, so 50 setup endpoints are near-critical, and the windows of their 221 victim nets cover most of the logic between the RAM tiers, which left 999 buffer removals worth 13.1 uW alone. Nearly every path starts or ends at a RAM, so the 18 ps memory guard held back swaps worth 9.6 uW, although it is derived from a hold effect at the fast corner and the SDC already derates the RAMs' single view by 10%. Two more attempts are allowed, and neither has run. The next ones to try are a memory guard that counts the SDC's derate of the single view and applies to the checks that its derivation covers, and victim windows scaled to the coupling that the L2's own noise runs measured. Each would be a change of the method, run again on the core.
    * - L2 hold-cell removal
      - The start's 42 hold cells by the tool's rule are all kept by its first proposal: 34 for the memory guard, 6 for slack and 2 as port buffers (runs/l2/start). The flow's hold margin of 10 ps leaves the RAM inputs below the 18 ps guard. No hold cell is left alone for the macro-pin rule, so the L2 does not exercise that rule.
    * - Core after the netlist drop
-     - The drop's first start, at the release-1 period of 1200 ps, left 57.0 ps of func slow WNS (4.75%), under the period rule, so its period was set again to 1240 ps in SDC files of its own (runs/core_drop/period.md). Its start, noise runs, bands and recovery are not yet recorded.
+     - The drop's first start, at the release-1 period of 1200 ps, left 57.0 ps of func slow WNS (4.75%), under the period rule, so its period was set again to 1240 ps in SDC files of its own (runs/core_drop/period.md). That start is judged and recorded (runs/core_drop/start), but its noise runs were stopped after the dry proposal, so it has no bands and no recovery yet.
 
 Weaknesses
 ----------
@@ -40,6 +42,10 @@ Weaknesses
 
    * - item
      - reason
+   * - Memory gate
+     - scripts/memory_gate.sh admits a command when its estimate and the reservations fit under the limit, and asks for that much free memory only while other reservations are held, so an ungated program (a stock flow, a judge started by hand) can still crowd out the first gated stage. Its estimates are the core's, and the L2's and the drop's have not been measured.
+   * - Machine replacement
+     - Builds live outside the checkout, and a replaced machine lost every start, run and helper build of one session. The starts were rebuilt from their frozen inputs (the core's judged identically to its record), and of the runs that were not yet recorded the back-out run was made again, while the core's further streamed no-edit reroutes for its DRC bands were not.
    * - Thin WNS bands
      - The bands come from two no-edit reroutes (runs/core/noise): 0.3858 ps for func WNS and 0.0073 ps for debug, while single endpoints moved by up to 11.7 ps in the same runs. The victim screen keeps reroutes away from the near-critical paths, which held both bands in the release recovery, but a reroute that moves a near-critical path by other means (the router's repairs, the clock tree) still fails the bar.
    * - Nets that the router moves without an edit

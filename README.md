@@ -2,7 +2,7 @@
 
 anahuac-pwr recovers standard-cell leakage on routed, extracted ASAP7 blocks. It runs inside OpenROAD, swaps cells to a slower Vt, downsizes cells, and removes buffers and hold cells that the routed wire has made needless. It then reroutes its edits, extracts the block again, times both modes at the slow and fast corners, and backs out what broke. Its target is at least 20% less typical-corner standard-cell leakage on a 45,000-cell core with caches and 12 SRAMs, with setup, hold, electrical limits, area and DRC no worse than the stock flow left them, in under 180 minutes.
 
-The specification is doc/spec.rst, the user guide doc/user_guide.rst, the review table doc/design_review.rst and the known issues doc/known_issues.rst. The test block is described in doc/core.rst.
+The specification is doc/spec.rst, the user guide doc/user_guide.rst, the review table doc/design_review.rst and the known issues doc/known_issues.rst. The test blocks are described in doc/core.rst (the core and its netlist drop) and doc/l2.rst (the L2 slice).
 
 ## Use
 
@@ -12,7 +12,7 @@ The specification is doc/spec.rst, the user guide doc/user_guide.rst, the review
     bin/anahuac-pwr recover -config blocks/core/anahuac.cfg -dry_run -out build/run/dry
     bin/anahuac-pwr recover -config blocks/core/anahuac.cfg -no_edits -nets build/run/dry/nets.txt -out build/run/noise
 
-The last two make a dry proposal and a no-edit noise reroute of its nets (doc/user_guide.rst, Noise runs). `make recover-core` runs the full-size recovery and judges it against the frozen bands (build/run/core), `make drc DB=X.odb OUT=DIR` streams a database to GDS by the flow's own method and runs sign-off's DRC deck on it, and `make release-core` runs the whole release chain of the core from a clean clone (build/release/core). `make ci-e2e` is the ci block's chain that CI runs.
+The last two make a dry proposal and a no-edit noise reroute of its nets (doc/user_guide.rst, Noise runs). For each full-size block (core, core_drop, l2), `make start-BLOCK` builds its start with the stock flow, `make noise-runs-BLOCK` makes its judged no-edit reroutes and band tables, `make recover-BLOCK` runs the recovery and judges it against the frozen bands (build/run/BLOCK), and `make release-BLOCK` runs the whole release chain from a clean clone (build/release/BLOCK). With `GATE=scripts/memory_gate.sh` their heavy steps wait for memory. `make drc DB=X.odb OUT=DIR` streams a database to GDS by the flow's own method and runs sign-off's DRC deck on it. `make ci-e2e` is the ci block's chain that CI runs.
 
 ## Tests
 
@@ -20,26 +20,48 @@ The last two make a dry proposal and a no-edit noise reroute of its nets (doc/us
 
 ## Status
 
-Figures come from the runs recorded under runs/, each named with its commit.
+Figures come from the runs recorded under runs/, each named with its commit. Release 1.0 is 6677c9b. Release 2.0 is not yet made.
+
+### Core (release 1)
 
 | requirement | state | figure and run |
 |---|---|---|
-| 20% less typical-corner standard-cell leakage on the full-size core, with setup, hold, electrical limits, area and DRC no worse | met, with reroutes | judged leakage (Liberty) 86,986.7 to 57,141.9 nW (-34.3%), all 28 judged bars inside the frozen bands, sign-off's timing, placement, routing, frozen, equivalence and drc checks pass; 3,526 swaps, 83 downsizes, 91 removals of which 5 are the flow's hold buffers, no back-out needed (runs/core/recovery4, recovery at 2ada4d9, judge at bf158a5); the kit's deck swept over the whole die finds no marker outside sign-off's stock rules, whose counts await a band (runs/core/drc) |
-| recovery under 180 minutes on the core | met | 42.9 min with two reroute rounds (2ada4d9), 37.1 min in the release chain (df2601e), 23.5 min for one round with no reroute reserve (ff1f142) |
-| back-out loop at full size | not met | no full-size run failed after a reroute: the release recovery, a run with no reroute reserve (28 of 28 bars, -36.2%) and a run that also cut the noise allowance to 1 ps (28 of 28 bars, -35.9%) all kept every round without a back-out pass (runs/core/loop, ff1f142); back-out passes have run only on the test cases and the ci block |
-| guards and bands from no-edit reroutes before tuning, one band for the tool, the judge and CI | met | two noise runs of the start: noise allowance 12 and 10 ps, guards 21 and 13 ps (runs/core/noise, 40256bc and 85cfdd2); frozen band table runs/core/noise/bands.tsv with its checksum (func WNS 0.3858 ps, debug 0.0073 ps, the rest 0), read by the tool through bands_table and refused by the judge if changed (bf158a5) |
-| no-edit reroute of the result's nets inside the bands | met | 217 nets; debug WNS used 0.0067 of its 0.0073 ps band (runs/core/recovery4) |
-| replay gives the same layout | met | the release recovery's 3,711-line change list (runs/core/recovery4), the three earlier recoveries, unit test replay_equal |
-| hold-cell removal with prediction against delivery | met | 249 hold cells by timing, 5 removed; delivered fast hold slack 0.68 to 3.21 ps better than predicted, worst 32.3 ps (runs/core/recovery4/hold_cells.tsv) |
-| coupling losses traced | met | both earlier WNS losses came from rerouted nets in the same gcell and layer as a path net (runs/core/trace) |
-| the bars on the ci block in CI | met | leakage -20.8%, all 28 bars with bands of 0, 11 hold-cell removals (runs/ci, 3c0ed08); the bar check rejects a result with one path slowed by hand |
-| CI within about 20 minutes | met on a quiet machine | 17.9 min; 21.8 min with full-size runs beside it (see Tests) |
-| DRC no worse than the start | met by sign-off's drc check; the whole-die comparison not yet judged | sign-off's drc passes on the start and recoveries 1, 3 and 4; the whole-die comparison judges sign-off's stock rules by count within a band from three no-edit reroutes and every other rule by place; no other rule has a marker on any sweep, and the core has one streamed no-edit reroute, so no band yet (runs/core/drc) |
-| release run from a clean clone | met (release 1.0 is 6677c9b) | one `make release-core` at 6677c9b from an empty build folder took 161.5 min, every figure equal to the table above, non-zero exit only from the DRC comparison's 13 findings; earlier, in two commands, the flow rebuilt the frozen start exactly at 3c0ed08 (runs/core/release) |
-| each design-review finding has its test | met | DR-1 to DR-21 in doc/design_review.rst, tests in tests/unit |
-| CI plants faults and catches each | met | tests/faults (seed 17): F1 shown equivalent, F2 to F6 caught |
-| full-size core start, frozen and judged | met | 1200 ps, func setup WNS +85.7 ps at slow (7.1%), 32,048 cells and 12 macros at 66.1%, judged leakage 86,986.7 nW by Liberty of which 77.8% SLVT, slack histograms of every scene (runs/core/start, inputs of a9d2aca) |
+| 20% less typical-corner standard-cell leakage, with setup, hold, electrical limits and area no worse | met, with the release tool and with the changed tool | release: 86,986.7 to 57,141.9 nW (-34.3%), 28 of 28 bars (runs/core/recovery4, recovery at 2ada4d9, judge at bf158a5); changed tool (near-critical hold, macro-pin removals, derived 18 ps memory guard, back-out rewiring, gate waits off the clock): 86,986.7 to 64,049.4 nW (-26.4%), 28 of 28 bars, frozen and equivalence pass, replay equal, no-edit reroute of its 194 nets inside every band (runs/core/recovery5, tool of f4701a7) |
+| recovery under 180 minutes | met | 48.5 gate-free minutes (56.5 wall) with the changed tool (runs/core/recovery5); 37.1 min in the release chain (df2601e) |
+| back-out loop at full size | run; its bar not met in that run | with the victim screen off, both rounds failed on one debug endpoint; each back-out pass put the checkpoint's wire back on 119 of the 158 nets it touched and took the endpoint to within 6 fs of its 0.0073 ps band, and both rounds were reverted (-18.1%, 27 of 28 bars); a pass costs 6.6 to 8.2 min of ECO and 1.3 to 2.0 of verify, now the specification's budget (runs/core/backout, f4701a7) |
+| guards and bands from no-edit reroutes before tuning | met | two noise runs of the start (runs/core/noise, 40256bc and 85cfdd2); frozen band table runs/core/noise/bands.tsv |
+| replay gives the same layout | met | recovery 5 (882 s) and the release recovery (runs/core/recovery4) |
+| hold-cell removal with prediction against delivery | partly | release: 5 of 249 hold cells removed, delivered slack better than predicted (runs/core/recovery4); changed tool: none of 244 removed, 108 held by the memory guard (runs/core/recovery5) |
+| DRC no worse than the start | not judged | sign-off's drc passes on the start and recoveries 1, 3 and 4; the core has one streamed no-edit reroute, so no DRC band table yet (runs/core/drc) |
+| release run from a clean clone | met for release 1.0 | one `make release-core` at 6677c9b took 161.5 min (runs/core/release) |
+| start, frozen and judged | met | 1200 ps, func WNS +85.7 ps (7.1%), 32,048 cells, rebuilt exactly on a new machine (runs/core/start, inputs of a9d2aca) |
 | core of about 45,000 cells | not met | 32,048 cells; the RTL was neither padded nor cut |
-| L2 slice, core after a netlist drop | not started | second release |
+
+### Core after the netlist drop
+
+| requirement | state | figure and run |
+|---|---|---|
+| start, frozen and judged | met | branch target buffer in fetch; 1240 ps after 1200 ps left 4.75%; func WNS +85.5 ps (6.9%), 35,408 cells, leakage 95,980.7 nW (76.4% SLVT), 287 hold cells counted by reason (runs/core_drop/start and period.md, inputs of ad92a7f) |
+| noise runs, bands and recovery | not run | the noise runs stopped after the dry proposal |
+
+### L2 slice
+
+| requirement | state | figure and run |
+|---|---|---|
+| the block: RTL, bench against a reference model, one SDC, stock flow at its period | met | 8 ways, 64 sets, 16-byte lines, 16 RAMs; bench passes 7 runs with resets at every open-transfer point (`make bench-l2`); 800 ps, func WNS +52.45 ps (6.6%) (runs/l2/period.md, runs/l2/start, inputs of 69e861c) |
+| about 25,000 cells at about 65% utilization | not met | 13,669 cells; cells and RAMs take 48.2% of a core sized by the RAMs' channels (doc/l2.rst, Sizes) |
+| hold cells counted by what limits their removal | met | 42 by the rule: 34 memory guard, 6 no slack, 2 port buffers (runs/l2/start) |
+| three judged no-edit reroutes, settings, bands and DRC bands frozen | met | 305 nets each, the third in two passes; setup 13 ps, hold 8 ps, every timing band 0; DRC bands of 48 stock rules (runs/l2/noise, eccecb4 and 9211ae2) |
+| 20% less leakage with every other bar | not met (first attempt) | -13.2%, 14 of 15 bars pass; victim windows over the logic between the RAM tiers and the memory guard hold back most of the rest (runs/l2/recovery1) |
+| recovery under 180 minutes | met | 17.5 min (runs/l2/recovery1) |
+
+### Tool and CI
+
+| requirement | state | figure and run |
+|---|---|---|
+| the bars on the ci block in CI | not met since the memory guard rose to 18 ps | -17.1% and no reroute round at f4701a7; every other bar passes; listed in tests/pending (runs/ci) |
+| CI within about 20 minutes | met on a quiet machine | 17.9 min at e22a7cf; 16.8 min (1,008 s) for the CI run at f4701a7 |
+| each design-review finding has its test | met | DR-1 to DR-28 in doc/design_review.rst, tests in tests/unit |
+| CI plants faults and catches each | met | tests/faults (seed 17): F1 shown equivalent, F2 to F6 caught |
 
 Everything not met, and every weakness found so far, is in doc/known_issues.rst.
