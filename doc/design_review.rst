@@ -121,34 +121,34 @@ Each row is a case on which the plan gave a wrong or illegal result, with its fi
      - V5.M6.AUX.2 has 3,821 markers on the core start, 3,817 after the one streamed no-edit reroute and 3,835 on the released result. A band from that one reroute is 0, so the released result fails though a no-edit reroute moves the rule by as much. A stock wire rule with no marker on a small start would be judged by place and fail on its first router-noise marker.
      - serious
      - The stock rules are sign-off's own list of rules that stock blocks break, read at run time. They are judged by count within a band from at least three no-edit reroutes of the start, each streamed and swept like a result; every other rule is judged by place.
-     - ``drc_stock_bands``, ``drc_band_edges``; the DRC band tables of each start
+     - ``drc_stock_bands``, ``drc_band_edges``; runs/l2/noise/drc_bands.tsv; the core's and the drop's tables are not yet made
    * - DR-23
      - With bands from two samples, a third no-edit reroute exceeds a band with probability near 0.3 for symmetric noise, so five WNS figures over three starts all pass only about 18% of the time. The core's no-edit check used 0.0067 of its 0.0073 ps debug band.
      - serious
      - Each new start's bands come from at least three no-edit reroutes, the third of a recovery's size in as many passes (``-nets`` given once for each pass). The result's no-edit check is one more sample, and a move outside the band is reported as a thin band without passing or failing the result.
-     - ``noise_passes``; the noise records of the L2 slice and the core after the drop
+     - ``noise_passes``; runs/l2/noise (three runs, the third in two passes); the drop's noise runs are not yet made
    * - DR-24
      - Three blocks' recoveries, replays and no-edit runs gated one at a time take about three hours after the flows, and about six with back-out passes. A gate inside the driver would count its waits on the 180-minute clock, skip rounds, and make the result depend on the machine's load.
      - serious
      - One release target per block, each from a clean checkout and inside six hours by itself. The driver runs heavy stages through ``stage_gate`` and takes every wait off its clock.
-     - ``stage_gate_wait``; the release record of each block
+     - ``stage_gate_wait``; runs/core/recovery5 and runs/core/backout (8.0 and 16.8 minutes at the gate, kept off the clock); the release records of the second release are not yet made
    * - DR-25
      - Removing place6341 in the second core recovery ran a new M3 wire 90 nm from a victim for 28.6 um. Backing the removal out and routing both nets afresh draws new noise in the same gcells, so the endpoint can fail again by 0.1 ps with no edit near it.
      - medium
      - A back-out pass puts the committed checkpoint's wire back on every net whose connections it restores (``rewire``), and the router routes only what then conflicts (``reroute``).
-     - ``backout_rewire``, ``backout_rewire_replay``; the full-size run with the victim screen off
+     - ``backout_rewire``, ``backout_rewire_replay``; runs/core/backout (119 of 158 nets got the checkpoint's wire back)
    * - DR-26
      - An L2 RAM-pin hold endpoint starts at 11 ps, above the core's 10 ps hold allowance, so it is not near-critical. Reroute noise can take it 10 ps down in the tool, and the judge reads fast hold up to 2.7 ps below the tool, so the judge sees a new violation against a band of 0.
      - medium
      - Each new start's allowances, guards and bands come from its own no-edit reroutes. A hold endpoint is near-critical below the hold guard and is held to the smaller of its start slack and the measured tool-to-judge difference (``hold_judge_difference_ps``), which replaces DR-20's zero.
-     - ``hold_nearcrit_guard``, ``nearcrit_held_to``; the L2 recovery's hold bars
+     - ``hold_nearcrit_guard``, ``nearcrit_held_to``; runs/l2/recovery1 (hold violations and TNS 0 with 2 near-critical hold endpoints)
    * - DR-27
      - Buffers at a macro pin were never removed: on the core 85 of 249 hold cells were refused as ``macro_pin`` and 54 for the memory guard, and on the L2 nearly every hold cell sits at a RAM pin. The fakeram Liberty has one condition and a flat 50 ps setup and hold, so the single view's error at the fast corner cannot be measured, and the guard was a round number.
      - medium
      - A removal at a macro pin is allowed when the pin's slew and capacitance stay within Liberty's limits and its slack with the memory guard stays above the floor. The guard is derived from the flops' change of clock-to-Q and hold from typical to fast (18 ps). One timing rule names hold cells in the report and the hold table, which also counts a start's hold cells by what limits each.
-     - ``macro_pin_hold_removal``, ``hold_cell_rule``; the L2 hold-cell table
+     - ``macro_pin_hold_removal``, ``hold_cell_rule``; runs/l2/start/hold_cells.tsv (no hold cell there is left alone for the macro-pin rule, so the L2 does not exercise it)
    * - DR-28
      - Request A misses and the fill read of line X goes out; reset asserts; after reset, request B misses on Y and takes the memory's late response for X as Y's data. A rule that checks the echoed address still took a stale fill of the same line, and after two resets old data from before a writeback.
      - medium
      - The memory port has ``mem_idle``. After a reset the slice offers no fill read until it has seen the memory idle, and drops every beat meanwhile; it keeps no state across reset. Model-checked (``make model``) before the port's RTL was written.
-     - ``make model``; the L2 bench's resets between a fill read and its response and between writeback beats
+     - ``make model`` (rumur is not installed on this machine, and no run of the model is recorded); the L2 bench's resets between a fill read and its response and between writeback beats (``make bench-l2``)
