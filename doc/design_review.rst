@@ -151,4 +151,4 @@ Each row is a case on which the plan gave a wrong or illegal result, with its fi
      - Request A misses and the fill read of line X goes out; reset asserts; after reset, request B misses on Y and takes the memory's late response for X as Y's data. A rule that checks the echoed address still took a stale fill of the same line, and after two resets old data from before a writeback.
      - medium
      - The memory port has ``mem_idle``. After a reset the slice offers no fill read until it has seen the memory idle, and drops every beat meanwhile; it keeps no state across reset. Model-checked (``make model``) before the port's RTL was written.
-     - ``make model`` (rumur is not installed on this machine, and no run of the model is recorded); the L2 bench's resets between a fill read and its response and between writeback beats (``make bench-l2``)
+     - ``make model`` (runs/l2/model.md, with a failing run on a copy without the mem_idle guard); the L2 bench's resets between a fill read and its response and between writeback beats (``make bench-l2``)
