@@ -43,8 +43,8 @@ hold_cells.tsv (scripts/noise/hold_table.tcl with HOLD_RESULT set to the closing
 
 ## Checks of the result
 
-See the table below; runs that had not finished when this record was written are marked so.
-
 | check | outcome |
 |---|---|
 | frozen and equivalence (`signoff run signoff/l2.toml --only frozen,equiv`) | pass (25 s) |
+| replay (`make replay-l2`) | same netlist, placement and wires (588 s) |
+| DRC (`make drc` of the result, then `make drc-compare` against the frozen runs/l2/noise/drc_bands.tsv) | pass: every stock rule within its band, and no other rule with a marker at a new place in the 36 windows that sign-off checked in both runs (drc_compare.tsv) |
