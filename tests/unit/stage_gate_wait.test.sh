@@ -117,7 +117,8 @@ check::note "summary.txt: wall \$wall min, gate wait \$wait min, gate-free \$fre
 check::expect {abs(\$wall - \$measured) <= 0.1} "summary.txt gives a wall time of \$wall min, the command took [format %.2f \$measured] min"
 check::expect {\$wait >= \$expected / 60.0 - 0.06 && \$wait <= \$expected / 60.0 + 0.2} "summary.txt gives a total wait of \$wait min, the gate slept [format %.2f [expr {\$expected / 60.0}]] min"
 check::expect {\$free < \$wall} "the gate-free time \$free min is not below the wall time \$wall min"
-check::expect {abs(\$wall - \$wait - \$free) <= 0.1} "the gate-free time \$free min is not the wall time \$wall min less the wait \$wait min"
+# The three figures are printed to 0.1 min, each rounded by up to 0.05.
+check::expect {abs(\$wall - \$wait - \$free) <= 0.15 + 1e-9} "the gate-free time \$free min is not the wall time \$wall min less the wait \$wait min"
 check::expect {[dict get \$runtime limit] == $limit} "summary.txt holds the gate-free time to [dict get \$runtime limit] min, the limit is $limit"
 
 # run.log gives each gated stage's wait and, last, the wall time and total wait.
