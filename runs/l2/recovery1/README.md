@@ -47,4 +47,5 @@ hold_cells.tsv (scripts/noise/hold_table.tcl with HOLD_RESULT set to the closing
 |---|---|
 | frozen and equivalence (`signoff run signoff/l2.toml --only frozen,equiv`) | pass (25 s) |
 | replay (`make replay-l2`) | same netlist, placement and wires (588 s) |
+| no-edit reroute of the result's nets (`make noise-l2 NETS=build/run/l2/result_nets.txt`) | the 44 nets of the route lines rerouted on the start with no edit (5.7 min): every bar but leakage passes, which fails by construction; func WNS 52.6193 ps, above the start (bars_noise.tsv) |
 | DRC (`make drc` of the result, then `make drc-compare` against the frozen runs/l2/noise/drc_bands.tsv) | pass: every stock rule within its band, and no other rule with a marker at a new place in the 36 windows that sign-off checked in both runs (drc_compare.tsv) |
