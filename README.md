@@ -16,7 +16,7 @@ The last two make a dry proposal and a no-edit noise reroute of its nets (doc/us
 
 ## Tests
 
-`make test` is the test command. It runs the unit tests on small routed cases in tests/cases, the planted faults of tests/faults, and the ci block end to end (its stock flow, a judged no-edit noise run of a seeded random sample, the band table and settings written from it, a recovery with one reroute round, the judged result and every bar), and ends with a line `N passed, N failed`. `.ci/run` installs what it needs and calls it. From a fresh clone with an empty HOME it took 17.9 minutes on a quiet machine (the ci block's flow 470 s, noise run 167 s, recovery 301 s, three judgements about 64 s each, the unit tests and faults beside the flow; working tree on e22a7cf) and 21.8 minutes at 6188060 while two full-size core runs shared the machine (flow 728 s, noise run 181 s, recovery 248 s, 50 passed, 0 failed). The reduced core's end-to-end test runs outside CI as `make e2e-core-small`.
+`make test` is the test command. It runs the unit tests on small routed cases in tests/cases, the planted faults of tests/faults, and the ci block end to end (its stock flow, a judged no-edit noise run of a seeded random sample, the band table and settings written from it, a recovery with one reroute round, the judged result and every bar), and ends with a line `N passed, N failed`. `.ci/run` installs what it needs and calls it. From a fresh clone with an empty HOME it took 17.9 minutes on a quiet machine (the ci block's flow 470 s, noise run 167 s, recovery 301 s, three judgements about 64 s each, the unit tests and faults beside the flow; working tree on e22a7cf) and 21.8 minutes at 6188060 while two full-size core runs shared the machine (flow 728 s, noise run 181 s, recovery 248 s, 50 passed, 0 failed). At 42163f9, `.ci/run` in a fresh clone with an empty HOME printed `59 passed, 1 failed` and passed, the one failure being the ci block's chain, which tests/pending lists (its leakage bar and reroute round, see doc/known_issues.rst); the suite took 1,057 s (flow 480 s, noise run 189 s, recovery 216 s) and the planted faults 423 s beside it. The reduced core's end-to-end test runs outside CI as `make e2e-core-small`.
 
 ## Status
 
@@ -60,7 +60,7 @@ Figures come from the runs recorded under runs/, each named with its commit. Rel
 | requirement | state | figure and run |
 |---|---|---|
 | the bars on the ci block in CI | not met since the memory guard rose to 18 ps | -17.1% and no reroute round at f4701a7; every other bar passes; listed in tests/pending (runs/ci) |
-| CI within about 20 minutes | met on a quiet machine | 17.9 min at e22a7cf; 16.8 min (1,008 s) for the CI run at f4701a7 |
+| CI within about 20 minutes | met on a quiet machine | 17.9 min at e22a7cf; the suite 17.6 min (1,057 s) in a fresh clone at 42163f9 |
 | each design-review finding has its test | met | DR-1 to DR-28 in doc/design_review.rst, tests in tests/unit |
 | CI plants faults and catches each | met | tests/faults (seed 17): F1 shown equivalent, F2 to F6 caught |
 
