@@ -96,7 +96,10 @@ The configuration is one Tcl file. It is evaluated in a safe interpreter in whic
      - 0 turns off the exclusions of `Near-critical endpoints`_ (for experiments and tests)
    * - ``memory_guard_ps``
      - ``18``
-     - added margin on paths to or from a single-view cell, derived in `Memory guard`_
+     - added margin on paths to or from a single-view cell: one number for every corner, check and side, or the eight keys of `Memory guard`_ (``slow_setup_launch 16.7 ...``), each a number of at least 0
+   * - ``setup_coupling_ps``
+     - empty
+     - the no-edit spread of setup slack at endpoints that no rerouted net's path reaches, measured as in `Judging and bars`_. It takes the place of ``setup_noise_ps`` in the near-critical setup limit and the victim path search (see `Near-critical endpoints`_). Empty, the default, leaves ``setup_noise_ps`` there. A value must be a number of at least 0 and no more than ``setup_noise_ps``
    * - ``spef_match_pct``
      - ``5``
      - largest difference of a net's total capacitance and resistance between the supplied SPEF and the tool's own extraction
@@ -138,7 +141,7 @@ Every endpoint has a floor for each check in each slow and fast scene, fixed at 
 
 The zero in the setup floor keeps a negative start WNS from lowering the floor of passing endpoints, which would let them all fall to the worst one and ruin TNS.
 
-Selection keeps every endpoint's predicted slack at or above its floor plus ``reroute_reserve_ps``, and plus ``memory_guard_ps`` where the path starts or ends at a single-view cell. After a reroute a state is accepted when every near-critical endpoint is at or above its held-to value (see `Near-critical endpoints`_) and every other endpoint at or above its floor less the frozen noise spread (``setup_noise_ps`` or ``hold_noise_ps``), each scene's WNS, TNS and violation count are within the bars' frozen bands of the start, no slew, capacitance or fanout violation is new at any corner, and every router marker matches one of the start's. The reserve keeps edited paths clear of ordinary noise, and the allowance keeps an unedited endpoint that the reroute moved by a fraction of a picosecond from reverting a round. In the tool's timing of each scene:
+Selection keeps every endpoint's predicted slack at or above its floor plus ``reroute_reserve_ps``, and plus the memory guard of its corner, check and side where a path to it starts or ends at a single-view cell (see `Memory guard`_). After a reroute a state is accepted when every near-critical endpoint is at or above its held-to value (see `Near-critical endpoints`_) and every other endpoint at or above its floor less the frozen noise spread (``setup_noise_ps`` or ``hold_noise_ps``), each scene's WNS, TNS and violation count are within the bars' frozen bands of the start, no slew, capacitance or fanout violation is new at any corner, and every router marker matches one of the start's. The reserve keeps edited paths clear of ordinary noise, and the allowance keeps an unedited endpoint that the reroute moved by a fraction of a picosecond from reverting a round. In the tool's timing of each scene:
 
 - the violation count may not grow;
 - the WNS may fall below the start's by at most the noise allowance, and for setup at the slow corner by at most ``setup_wns_band_ps`` where that is narrower;
@@ -151,9 +154,9 @@ The guards and the noise spread come from no-edit reroutes of the start that are
 Memory guard
 ~~~~~~~~~~~~
 
-The fakeram7 macros have one Liberty, characterized at the typical corner's 0.7 V and 25 C, which is read at every corner. Its timing is flat: 218 ps from ``clk`` to ``rd_out`` at any slew and load, and 50 ps of setup and hold on every input. What this single view misstates at the fast corner cannot be measured in the kit, so the guard rests on an assumption. We assume that the single view is right at typical, and that a real memory's clock-to-output delay and hold requirement change from the typical to the fast corner by as many picoseconds as those of the flow's flop.
+The fakeram7 macros have one Liberty, characterized at the typical corner's 0.7 V and 25 C, which is read at every corner. Its timing is flat: 218 ps from ``clk`` to ``rd_out`` at any slew and load, and 50 ps of setup and hold on every input. What this single view misstates at the slow and fast corners cannot be measured in the kit, so the guard rests on an assumption. We assume that the single view is right at typical, and that a real memory's clock-to-output delay and its setup and hold requirements change from typical to each corner by as many picoseconds as those of the flow's flop.
 
-The flop is DFFHQNx1_ASAP7_75t_L, read from asap7sc7p5t_SEQ_LVT_TT_nldm_220123.lib and asap7sc7p5t_SEQ_LVT_FF_nldm_220123.lib. Clock-to-output is taken at 20 ps of ``CLK`` slew and 5.76 fF of load, and hold (``hold_rising`` of ``D``) at 20 ps of ``D`` slew and 20 ps of ``CLK`` slew.
+The flop is DFFHQNx1_ASAP7_75t_L, read from the LVT sequential Liberty of each corner (asap7sc7p5t_SEQ_LVT_TT_nldm_220123.lib and its FF and SS files). Clock-to-output is taken at 20 ps of ``CLK`` slew and 5.76 fF of load, and the constraints of ``D`` at 20 ps of ``D`` slew and 20 ps of ``CLK`` slew. Both points lie on the tables' grids. ``scripts/spec/flop_figures.py`` prints the table below from the installed Liberty.
 
 .. list-table::
    :header-rows: 1
@@ -161,25 +164,81 @@ The flop is DFFHQNx1_ASAP7_75t_L, read from asap7sc7p5t_SEQ_LVT_TT_nldm_220123.l
    * - figure
      - TT (ps)
      - FF (ps)
-     - change (ps)
+     - SS (ps)
+     - FF - TT (ps)
+     - SS - TT (ps)
    * - ``CLK`` to ``QN``, rising
      - 61.962
      - 46.023
+     - 88.158
      - -15.939
+     - +26.196
    * - ``CLK`` to ``QN``, falling
      - 59.704
      - 44.338
+     - 85.582
      - -15.365
+     - +25.879
+   * - setup, ``D`` rising
+     - 7.028
+     - 4.165
+     - 12.226
+     - -2.863
+     - +5.198
+   * - setup, ``D`` falling
+     - 1.465
+     - 0.908
+     - 1.692
+     - -0.558
+     - +0.227
    * - hold, ``D`` rising
      - -0.085
      - 1.786
+     - -1.118
      - +1.872
+     - -1.033
    * - hold, ``D`` falling
      - 12.076
      - 11.699
+     - 18.026
      - -0.378
+     - +5.949
 
-A path launched by a memory then reaches its endpoint up to 15.939 ps earlier at the fast corner than the single view says, and its hold slack is that much lower. A path captured by a memory needs up to 1.872 ps more hold. An endpoint's guard cannot tell a path that starts at one memory and ends at another from the rest, so the guard covers both ends: 15.939 + 1.872 = 17.811 ps, rounded up to ``memory_guard_ps`` = 18 ps. It applies to every check in every slow and fast scene, as the margins above. By the same assumption the slow corner's clock-to-output is 23.415 ps above typical (85.377 ps rising in asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib), which the guard does not cover for setup at the slow corner.
+The blocks' SDC already widens the single view. It derates every cell and net by 5% early and late, and the fakeram7 cells' delays by 10% in place of that (``set_timing_derate -cell_delay`` on ``*/fakeram7_*``, 0.90 early and 1.10 late). A cell-delay derate leaves timing checks alone, so the memories' 50 ps of setup and hold are read as they stand. The guard is the amount by which the timer's reading of the single view, with these derates, falls on the unsafe side of its reading of the assumed real memory, which would take the 5% of every other cell:
+
+- A path launched by a memory loses hold slack when the memory is faster than the timer reads it. At the fast corner the timer reads 0.90 x 218 = 196.200 ps, and the assumed memory would read 0.95 x (218 - 15.939) = 191.958 ps, so the guard is 4.242 ps. At the slow corner the memory is slower and hold needs no guard.
+- A path launched by a memory loses setup slack when the memory is slower than the timer reads it. At the slow corner the timer reads 1.10 x 218 = 239.800 ps and the assumed memory 1.05 x (218 + 26.196) = 256.406 ps, so the guard is 16.606 ps. At the fast corner setup needs no guard.
+- A path captured by a memory loses the constraint's change where it grows: hold by 1.872 ps at the fast corner and 5.949 ps at the slow corner, and setup by 5.198 ps at the slow corner. At the fast corner setup shrinks and needs no guard.
+
+Each figure is rounded up to 0.1 ps, which gives the eight values of ``memory_guard_ps``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - key
+     - ps
+     - key
+     - ps
+   * - ``slow_setup_launch``
+     - 16.7
+     - ``fast_setup_launch``
+     - 0
+   * - ``slow_setup_capture``
+     - 5.2
+     - ``fast_setup_capture``
+     - 0
+   * - ``slow_hold_launch``
+     - 0
+     - ``fast_hold_launch``
+     - 4.3
+   * - ``slow_hold_capture``
+     - 6.0
+     - ``fast_hold_capture``
+     - 1.9
+
+An endpoint is on the launch side when a path to it starts at a single-view cell, and on the capture side when it is an input pin of one. Its guard in a scene and check is the launch value where it is on the launch side plus the capture value where it is on the capture side, at the scene's corner, so a path from one memory to another carries both. A candidate is on the launch side when its instance lies in the fanout of a single-view cell's outputs up to the registers, and on the capture side when it lies in the fanin of a single-view cell's inputs. Its guard at each of its pins and scenes is found the same way. A single number for ``memory_guard_ps`` gives that guard on every check, corner and side, which was the rule before the derates were counted.
+
+The values hold only for an SDC that derates the single view as the blocks' does. A block whose SDC differs derives its own by the rule above. The guard does not cover the clock network inside a real memory, which the single view has no arc for.
 
 Near-critical endpoints
 -----------------------
@@ -188,10 +247,12 @@ The bars hold each scene's WNS to a band that the no-edit reroutes measured, and
 
 The rules apply in the banded scenes, setup at the slow corner and hold at the fast corner of every mode. An endpoint is near-critical when its start slack is
 
-- for setup, below the scene's start WNS plus ``setup_noise_ps``, or below ``setup_noise_ps`` when the start WNS is negative;
+- for setup, below the scene's start WNS plus ``setup_coupling_ps``, or below ``setup_coupling_ps`` when the start WNS is negative (``setup_noise_ps`` in both places when ``setup_coupling_ps`` is empty);
 - for hold, below ``hold_guard_ps``.
 
-The hold limit is the guard and not the noise allowance, because the guard also carries the amount by which the judge reads fast hold below the tool. An endpoint between the allowance and the guard could otherwise be taken to a judged violation by reroute noise alone. Every other endpoint of the scene is held by its floor less the noise spread, which keeps it above the start WNS, and for hold at or above the guard less the noise spread, which is at least ``hold_judge_difference_ps``. So only near-critical endpoints can move a WNS, a TNS or a violation count past its band. A near-critical endpoint is held to its held-to value, with no noise allowance under it:
+The hold limit is the guard and not the noise allowance, because the guard also carries the amount by which the judge reads fast hold below the tool. An endpoint between the allowance and the guard could otherwise be taken to a judged violation by reroute noise alone. Every other endpoint of the scene is held by its floor less the noise spread, which keeps it above the start WNS, and for hold at or above the guard less the noise spread, which is at least ``hold_judge_difference_ps``. So only near-critical endpoints can move a WNS, a TNS or a violation count past its band.
+
+The setup limit is the coupling spread where it is measured. The noise runs move an endpoint in two ways. A rerouted net on one of its paths changes that path's own wire, and on the L2 this moved one endpoint by 12.4 ps. Coupling from rerouted neighbours moves an endpoint whose paths keep their wire, and there the L2's runs moved no endpoint by more than 3.3 ps (runs/l2/noise). The victim rules below keep every edit and every rerouted net off the paths of a near-critical endpoint, so only coupling can move it, and the coupling spread is the margin that it needs. An endpoint above the coupling limit but within ``setup_noise_ps`` of the WNS is no longer near-critical. Its floor is its start slack, so selection gives no edit on its paths any room, and the nets of its paths are rerouted only for an edit with no predicted cost there or as nets that the router names. If it then falls past the WNS band, its scene fails on it and the edits on its worst path are in reach. A fall that no edit is in reach of reverts the round. A near-critical endpoint is held to its held-to value, with no noise allowance under it:
 
 - setup: ``min(start slack, max(scene start WNS - setup WNS band, 0))``
 - hold: ``min(start slack, hold_judge_difference_ps)``, or the start slack when ``hold_judge_difference_ps`` is empty
@@ -200,7 +261,7 @@ The band is the mode's ``setup_wns_band_ps``, and the noise allowance where no b
 
 For example, with ``hold_noise_ps`` 10, ``hold_guard_ps`` 13 and ``hold_judge_difference_ps`` 2.7, a fast hold endpoint that starts at 11 ps is near-critical, and a state that takes it below 2.7 ps fails. One that starts at 1.5 ps is held to 1.5 ps, and one that starts at 13 ps is not near-critical and is held at 3 ps by its floor less the noise spread.
 
-The victim nets are the signal nets of each near-critical endpoint's worst data path, and of every other data path to it whose slack is within the noise spread of the worst. Clock nets are not victims, because the clock network is protected from edits and a window around it would cover most of the block. Snapshot writes ``nearcrit.tsv``, ``victims.tsv`` and ``windows.tsv`` (see `Run folder`_).
+The victim nets are the signal nets of each near-critical endpoint's worst data path, and of every other data path to it whose slack is within the noise spread of the worst (``setup_coupling_ps`` for setup where it is set, since only coupling can then make another path the worst). Clock nets are not victims, because the clock network is protected from edits and a window around it would cover most of the block. Snapshot writes ``nearcrit.tsv``, ``victims.tsv`` and ``windows.tsv`` (see `Run folder`_).
 
 Victims are kept out of every edit's reach:
 
@@ -277,7 +338,7 @@ After each load the tool checks that every object that the SDC matched at the st
 A buffer, hold cell or inverter pair that drives a macro pin or is loaded by one is not protected. Its swap and downsize are treated as any other, and its removal is allowed when both of these hold:
 
 - The electrical prediction of `Selection`_ keeps the macro pin within its Liberty limits at every corner after the removal. A macro input pin that the merged net loads is checked for slew. A macro output pin that drives the merged net is checked for capacitance and for slew, the slew of the pin itself and of every load of the merged net. A removal that would take a macro pin past a limit is left alone with ``macro_pin``, and one that takes any other pin past a limit with ``electrical``.
-- The room rule of `Selection`_ holds with ``memory_guard_ps`` on every endpoint whose worst path starts or ends at a single-view cell, which covers the paths through a buffer at a single-view macro's pin. A removal without that room is left alone with ``memory_guard`` or ``no_slack``.
+- The room rule of `Selection`_ holds with the memory guard on every endpoint that a path from or to a single-view cell reaches, which covers the paths through a buffer at a single-view macro's pin. A removal without that room is left alone with ``memory_guard`` or ``no_slack``.
 
 A macro whose Liberty differs between the corners gets no memory guard, and its pins are held to their limits like any other.
 
@@ -290,7 +351,7 @@ Candidates are ranked by gain over cost, in nW per ps. Candidates with no cost i
 
 An edit is on a path if it changes the cell, the load or the driver of any net that the path crosses. A downsize is therefore on every path through its input net, because that net's driver sees a smaller load, and a removal is on every path through both nets that it merges. Three INVx4 loads of one BUFx2 downsized to INVx2 shed 4.1 fF, which speeds the driver up by about 5 ps at the fast corner and takes 5 ps of hold from a fourth branch that holds no edit (DR-3 in the design review table).
 
-Slack is shared endpoint by endpoint. The room of an endpoint in a scene is its slack less its floor and less ``reroute_reserve_ps``, and less ``memory_guard_ps`` as well where its worst path starts or ends at a single-view cell. We walk the ranking and take a candidate only if its cost fits the room that is left at every endpoint that it is on. The room of each of those endpoints then falls by that cost. A candidate that does not fit is left alone with ``no_slack``, or with ``memory_guard`` where only the memory guard is short. Summing the costs at an endpoint overstates its loss when two edits sit on different paths to it, and that error is on the safe side.
+Slack is shared endpoint by endpoint. The room of an endpoint in a scene is its slack less its floor and less ``reroute_reserve_ps``, and less its memory guard as well where a path to it starts or ends at a single-view cell (see `Memory guard`_). We walk the ranking and take a candidate only if its cost fits the room that is left at every endpoint that it is on. The room of each of those endpoints then falls by that cost. A candidate that does not fit is left alone with ``no_slack``, or with ``memory_guard`` where only the memory guard is short. Summing the costs at an endpoint overstates its loss when two edits sit on different paths to it, and that error is on the safe side.
 
 A candidate that Liberty predicts would make a new slew, capacitance or fanout violation at any corner is left alone with ``electrical`` before ranking. For a removal the prediction adds the output net's capacitance, less the buffer's input pin, to the load of the input net's driver. Its capacitance is then the present value plus that load, its fanout the present count plus the output net's loads less one, and the slew at each pin of the merged net the present value plus twice the driver's Liberty drive resistance times that load. Where the limit broken is a macro pin's, the reason is ``macro_pin`` instead (see `Protected objects`_).
 
@@ -690,6 +751,7 @@ Noise is measured before the tool is tuned. We reroute and re-extract the start 
 
 - ``setup_noise_ps`` and ``hold_noise_ps`` are the worst endpoint spread of each check in the tool's timing, rounded up to a picosecond.
 - ``setup_guard_ps`` and ``hold_guard_ps`` are at least the worst endpoint spread plus the largest difference between the tool's slack and the judge's for one endpoint of the start.
+- ``setup_coupling_ps`` is the worst setup spread, over the slow and fast scenes of every mode in the tool's timing, of the endpoints that no rerouted net reaches, rounded up to a picosecond. An endpoint is reached in a run when a net of that run's lists lies on one of its data paths whose start slack is within ``setup_noise_ps`` of its worst, and the paths are searched as the victim paths are (see `Near-critical endpoints`_). ``scripts/noise/coupling.tcl`` measures it on the start with each run's slack table and net lists, and writes ``coupling.tsv`` (``run scene check endpoint start_slack_ps slack_ps move_ps reached``) and the setting.
 - ``hold_judge_difference_ps`` is the largest amount by which the tool's fast hold slack of one endpoint of the start exceeds the judge's, over the fast scenes of every mode, rounded up to 0.1 ps (0 when the judge never reads lower). ``spread.tcl`` gives it as the ``tool_judge_difference`` rows of hold in the fast scenes. On the core it is 2.7 ps (runs/core/noise).
 - The band of each judged figure is its largest difference from the start over the runs, in the direction that worsens it. A run that improves a figure gives it no band. ``spread.tcl`` writes the bands to ``bands.tsv`` (``figure mode corner band unit``), which is frozen with its checksum in ``bands.sha256`` beside it.
 

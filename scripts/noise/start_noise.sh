@@ -76,17 +76,26 @@ pass_lists=$(ls $run/passes_nets.[0-9]*)
 echo "noise: $count nets a sample, the third in $rounds passes"
 
 # NO-EDIT REROUTES
-for name in dry random passes; do
-    case $name in
-        dry) lists=$run/dry/nets.txt ;;
-        random) lists=$run/random_nets.txt ;;
-        passes) lists=$pass_lists ;;
-    esac
+# The three runs are independent and go side by side; each heavy stage still
+# passes the memory gate when one is given.
+chain() {
+    local name=$1 lists=$2
     rm -rf $run/noise-$name
     step noise_$name bin/anahuac-pwr recover -config $config -no_edits \
         $(for list in $lists; do echo -nets $list; done) -out $run/noise-$name
     step judge_noise_$name judge $run/noise-$name/result/result.odb $run/judge-noise-$name
+}
+chain dry $run/dry/nets.txt &
+dry_job=$!
+chain random $run/random_nets.txt &
+random_job=$!
+chain passes "$pass_lists" &
+passes_job=$!
+failed=0
+for job in $dry_job $random_job $passes_job; do
+    wait $job || failed=1
 done
+test $failed -eq 0 || { echo "noise: a no-edit reroute or its judgement failed"; exit 1; }
 
 # SPREAD
 # Noise allowances, guards and the band table by spread.tcl; the last pass's
@@ -101,10 +110,17 @@ step spread make --no-print-directory spread START_JUDGE=$run/judge-start START_
 
 # DRC
 drc="GDS_FLOW=$GDS_FLOW GDS_CONFIG=$SIGNOFF"
-step drc_start gate 4 make --no-print-directory drc $drc DB=$start OUT=$run/drc-start
+step drc_start gate 4 make --no-print-directory drc $drc DB=$start OUT=$run/drc-start &
+jobs_drc=$!
 for name in dry random passes; do
-    step drc_noise_$name gate 4 make --no-print-directory drc $drc DB=$run/noise-$name/result/result.odb OUT=$run/drc-noise-$name
+    step drc_noise_$name gate 4 make --no-print-directory drc $drc DB=$run/noise-$name/result/result.odb OUT=$run/drc-noise-$name &
+    jobs_drc="$jobs_drc $!"
 done
+failed=0
+for job in $jobs_drc; do
+    wait $job || failed=1
+done
+test $failed -eq 0 || { echo "noise: a DRC run failed"; exit 1; }
 step drc_bands make --no-print-directory drc-bands START=$run/drc-start \
     REROUTES="$run/drc-noise-dry $run/drc-noise-random $run/drc-noise-passes" OUT=$run/drc-bands
 
