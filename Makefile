@@ -3,7 +3,7 @@ export FLOW_HOME
 SHELL := /bin/bash
 .DEFAULT_GOAL := test
 
-.PHONY: test test-unit e2e-core-small
+.PHONY: test test-unit e2e-core-small coupling
 
 -include blocks/core/flow.mk
 -include blocks/core/bench.mk
@@ -91,6 +91,15 @@ noise-%: start-%
 		OUT=build/run/$*/judge-$(or $(NAME),noise) MODES="$($*_MODES)"
 	if [ -f $($*_NOISE)/bands.tsv ]; then $(MAKE) compare START=build/run/$*/judge-start \
 		RESULT=build/run/$*/judge-$(or $(NAME),noise) $(call block_bands,$*) OUT=build/run/$*/bars-$(or $(NAME),noise); fi
+
+# Coupling spread of the no-edit runs of a start. RUNS gives each run as a
+# Tcl list {NAME SLACK_TABLE NET_LIST ...}.
+coupling:
+	@test -n "$(CONFIG)" -a -n "$(FLOORS)" -a -n "$(RUNS)" -a -n "$(OUT)" || \
+		{ echo "coupling: give CONFIG, FLOORS, RUNS and OUT" >&2; exit 2; }
+	mkdir -p $(OUT)
+	COUPLING_CONFIG=$(CONFIG) COUPLING_FLOORS=$(FLOORS) COUPLING_RUNS='$(RUNS)' COUPLING_OUT=$(OUT) \
+		COUPLING_THREADS=$(THREADS) openroad -no_init -no_splash -exit scripts/noise/coupling.tcl
 
 # The noise runs of a new start: its dry proposal's nets, a random sample, and
 # a sample of that size in as many passes as a recovery, each judged, then
