@@ -1,17 +1,3 @@
-# Coupling spread of the start's no-edit reroutes (setup_coupling_ps).
-#
-#   COUPLING_CONFIG=blocks/l2/anahuac.cfg \
-#   COUPLING_FLOORS=build/run/l2/noise-dry/snapshot/floors.tsv \
-#   COUPLING_RUNS="{dry build/run/l2/noise-dry/round1/slack.tsv build/run/l2/dry/nets.txt} ..." \
-#   COUPLING_OUT=build/run/l2/coupling \
-#   openroad -no_init -no_splash -exit scripts/noise/coupling.tcl
-#
-# Each run is a Tcl list of its name, the slack.tsv of its last round and
-# every net list that it routed. COUPLING_THREADS replaces the configuration's
-# thread count, and COUPLING_UNMATCHED_PCT (default 1) is the share of a
-# scene's endpoints that a run's table may lack or add. Paths are searched on
-# the configuration's database and SPEF, which are the start's.
-
 proc fail {message} {
   puts stderr "coupling: $message"
   exit 1
@@ -24,7 +10,7 @@ proc setting {name {default ""}} {
   if {$default ne ""} {
     return $default
   }
-  fail "$name is not set"
+  fail "$name is not set (make coupling gives CONFIG, FLOORS, RUNS and OUT)"
 }
 
 # Library errors carry their own message, which is all the caller needs.
