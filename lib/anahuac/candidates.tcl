@@ -253,8 +253,8 @@ proc anahuac::candidates::matches_any {patterns name} {
 
 # PROTECTIONS
 
-# Instances in the fanin or fanout of a single-view cell, up to the registers around it.
-proc anahuac::candidates::memory_instances {} {
+# Output and input pins of the single-view cells: {drivers loads}.
+proc anahuac::candidates::single_view_pins {} {
   set drivers {}
   set loads {}
   foreach db_instance [[ord::get_db_block] getInsts] {
@@ -273,46 +273,68 @@ proc anahuac::candidates::memory_instances {} {
     }
     $iterator finish
   }
-  set result {}
+  return [list $drivers $loads]
+}
+
+# Instances up to the registers around the single-view cells: dict launch (in the
+# fanout of their outputs) and capture (in the fanin of their inputs), each name -> 1.
+proc anahuac::candidates::memory_instances {} {
+  lassign [single_view_pins] drivers loads
+  set result [dict create launch {} capture {}]
   if {[llength $drivers]} {
     foreach instance [sta::find_fanout_insts $drivers 1 0 0 0 0 0] {
-      dict set result [get_full_name $instance] 1
+      dict set result launch [get_full_name $instance] 1
     }
   }
   if {[llength $loads]} {
     foreach instance [sta::find_fanin_insts $loads 1 0 0 0 0 0] {
-      dict set result [get_full_name $instance] 1
+      dict set result capture [get_full_name $instance] 1
     }
   }
   return $result
 }
 
-# Endpoints whose paths start or end at a single-view cell.
+# Endpoints at the single-view cells: dict launch (reached by a path from one of
+# their outputs) and capture (their own input pins), each name -> 1.
 proc anahuac::candidates::memory_endpoints {} {
-  set drivers {}
-  set result {}
-  foreach db_instance [[ord::get_db_block] getInsts] {
-    if {![anahuac::session::is_single_view [[$db_instance getMaster] getName]]} {
-      continue
-    }
-    set instance [sta::find_instance [$db_instance getName]]
-    set iterator [$instance pin_iterator]
-    while {[$iterator has_next]} {
-      set pin [$iterator next]
-      if {[$pin is_driver]} {
-        lappend drivers $pin
-      } elseif {[$pin is_load]} {
-        dict set result [get_full_name $pin] 1
-      }
-    }
-    $iterator finish
+  lassign [single_view_pins] drivers loads
+  set result [dict create launch {} capture {}]
+  foreach pin $loads {
+    dict set result capture [get_full_name $pin] 1
   }
   if {[llength $drivers]} {
     foreach pin [sta::find_fanout_pins $drivers 1 1 0 0 0 0] {
-      dict set result [get_full_name $pin] 1
+      dict set result launch [get_full_name $pin] 1
     }
   }
   return $result
+}
+
+# The sides of the single-view cells that a name lies on, from memory_instances
+# or memory_endpoints.
+proc anahuac::candidates::memory_sides {memory name} {
+  set sides {}
+  foreach side {launch capture} {
+    if {[dict exists $memory $side $name]} {
+      lappend sides $side
+    }
+  }
+  return $sides
+}
+
+proc anahuac::candidates::scene_corner {scene} {
+  foreach entry [anahuac::session::scenes] {
+    if {[lindex $entry 0] eq $scene} {
+      return [lindex $entry 2]
+    }
+  }
+  anahuac::fail "unknown scene $scene" stage
+}
+
+# Memory guard in ps of a {scene check} key on the given sides.
+proc anahuac::candidates::memory_guard {config key sides} {
+  lassign $key scene check
+  return [anahuac::config::memory_guard $config [scene_corner $scene] $check $sides]
 }
 
 # The reason that protects an instance from every move, or "".
@@ -374,7 +396,8 @@ proc anahuac::candidates::touches_dont_touch_net {config links} {
 # COLLECTION
 
 # One candidate for every instance and move that applies to it. Each is a dict with
-# instance move from to outcome detail inputs outputs partner memory macro_pins.
+# instance move from to outcome detail inputs outputs partner memory macro_pins, where
+# memory lists the sides of the single-view cells that the instance lies on.
 proc anahuac::candidates::collect {config moves} {
   set block [ord::get_db_block]
   set clock_nets [anahuac::session::clock_nets]
@@ -393,7 +416,7 @@ proc anahuac::candidates::collect {config moves} {
     set plain [anahuac::session::plain $name]
     set base [dict create instance $name from $master_name to - outcome open detail "" \
       inputs [dict get $links inputs] outputs [dict get $links outputs] partner "" \
-      memory [dict exists $memory $plain] macro_pins {}]
+      memory [memory_sides $memory $plain] macro_pins {}]
     if {$reason in {physical macro}} {
       continue
     }

@@ -24,6 +24,7 @@ namespace eval anahuac::config {
     bands_table {}
     victim_screen 1
     memory_guard_ps 18
+    setup_coupling_ps {}
     spef_match_pct 5
     max_reroute_rounds 2
     max_backout_passes 2
@@ -38,12 +39,16 @@ namespace eval anahuac::config {
 
   variable numbers {
     global_route_adjustment setup_guard_ps hold_guard_ps reroute_reserve_ps
-    setup_noise_ps hold_noise_ps memory_guard_ps spef_match_pct
+    setup_noise_ps hold_noise_ps spef_match_pct
     runtime_limit_min round_budget_min closing_budget_min stage_timeout_min
   }
   variable counts {max_reroute_rounds max_backout_passes threads}
   variable flags {victim_screen}
   variable bands {setup_wns_band_ps setup_tns_band_ps hold_tns_band_ps}
+  variable memory_keys {
+    slow_setup_launch slow_setup_capture slow_hold_launch slow_hold_capture
+    fast_setup_launch fast_setup_capture fast_hold_launch fast_hold_capture
+  }
 }
 
 # Raise a failure that stage.tcl and the driver turn into an exit status.
@@ -192,6 +197,13 @@ proc anahuac::config::validate {file config} {
   if {$difference ne "" && (![string is double -strict $difference] || $difference < 0)} {
     anahuac::fail "configuration $file: hold_judge_difference_ps must be empty or a number of at least 0, not '$difference'"
   }
+  set coupling [dict get $config setup_coupling_ps]
+  if {$coupling ne "" && (![string is double -strict $coupling] || $coupling < 0 ||
+      $coupling > [dict get $config setup_noise_ps])} {
+    anahuac::fail "configuration $file: setup_coupling_ps must be empty or a number of at least 0\
+      and at most setup_noise_ps ([dict get $config setup_noise_ps]), not '$coupling'"
+  }
+  validate_memory_guard $file [dict get $config memory_guard_ps]
   foreach name $counts {
     set value [dict get $config $name]
     if {![string is integer -strict $value] || $value < 0} {
@@ -281,6 +293,51 @@ proc anahuac::config::validate {file config} {
       }
     }
   }
+}
+
+# MEMORY GUARD
+# One number for every corner, check and side, or exactly the eight keys.
+proc anahuac::config::validate_memory_guard {file value} {
+  variable memory_keys
+  if {[string is double -strict $value]} {
+    if {$value < 0} {
+      anahuac::fail "configuration $file: memory_guard_ps must be a number of at least 0, not '$value'"
+    }
+    return
+  }
+  if {[catch {dict size $value} size] || $size == 0 || [llength $value] != 2 * $size} {
+    anahuac::fail "configuration $file: memory_guard_ps must be a number of at least 0 or key and number\
+      pairs of the eight keys [join $memory_keys {, }], not '$value'"
+  }
+  dict for {key guard} $value {
+    if {$key ni $memory_keys} {
+      anahuac::fail "configuration $file: memory_guard_ps names '$key', which is not one of\
+        [join $memory_keys {, }]"
+    }
+    if {![string is double -strict $guard] || $guard < 0} {
+      anahuac::fail "configuration $file: memory_guard_ps of $key must be a number of at least 0, not '$guard'"
+    }
+  }
+  foreach key $memory_keys {
+    if {![dict exists $value $key]} {
+      anahuac::fail "configuration $file: memory_guard_ps has no $key"
+    }
+  }
+}
+
+# Memory guard in ps at a corner (slow, fast) and check (setup, hold) for the
+# sides (launch, capture) that an endpoint or a cell lies on. A single number
+# counts once, even on a path from one memory to another.
+proc anahuac::config::memory_guard {config corner check sides} {
+  set value [dict get $config memory_guard_ps]
+  if {[string is double -strict $value]} {
+    return [expr {[llength $sides] ? double($value) : 0.0}]
+  }
+  set guard 0.0
+  foreach side $sides {
+    set guard [expr {$guard + [dict get $value ${corner}_${check}_$side]}]
+  }
+  return $guard
 }
 
 # Every input file, checked before any process starts.

@@ -741,12 +741,16 @@ proc anahuac::select::electrical_limits {scene} {
 # MARGINS
 
 # Slack each endpoint must keep in this propose: its floor plus the reserve (and the memory
-# guard on paths at single-view cells), or its present slack where that is lower already.
+# guard of its scene, check and sides at single-view cells), or its present slack where
+# that is lower already.
 proc anahuac::select::targets {config floors start memory_endpoints} {
   set reserve [dict get $config reroute_reserve_ps]
-  set guard [dict get $config memory_guard_ps]
   set result {}
   dict for {key endpoints} $floors {
+    set guards {}
+    foreach sides {launch capture {launch capture}} {
+      dict set guards $sides [anahuac::candidates::memory_guard $config $key $sides]
+    }
     set present {}
     if {[dict exists $start $key]} {
       set present [dict get $start $key]
@@ -754,8 +758,9 @@ proc anahuac::select::targets {config floors start memory_endpoints} {
     dict for {endpoint entry} $endpoints {
       set floor [lindex $entry 1]
       set target [expr {$floor + $reserve}]
-      if {[dict exists $memory_endpoints $endpoint]} {
-        set target [expr {$target + $guard}]
+      set sides [anahuac::candidates::memory_sides $memory_endpoints $endpoint]
+      if {[llength $sides]} {
+        set target [expr {$target + [dict get $guards $sides]}]
       }
       if {[dict exists $present $endpoint]} {
         set target [expr {min($target, [dict get $present $endpoint])}]
@@ -764,6 +769,21 @@ proc anahuac::select::targets {config floors start memory_endpoints} {
     }
   }
   return $result
+}
+
+proc anahuac::select::memory_guard_text {config} {
+  set value [dict get $config memory_guard_ps]
+  if {[string is double -strict $value]} {
+    return "$value ps on every corner, check and side"
+  }
+  set parts {}
+  foreach corner {slow fast} {
+    foreach check {setup hold} {
+      lappend parts "$corner $check [dict get $value ${corner}_${check}_launch]\
+        launch [dict get $value ${corner}_${check}_capture] capture"
+    }
+  }
+  return "[join $parts {, }] (ps)"
 }
 
 # The floor that an endpoint with room above it has: max(start WNS, 0) plus the setup
@@ -825,13 +845,17 @@ proc anahuac::select::cached_pin_slacks {cache_name pin} {
 proc anahuac::select::fits {config candidate room charged_name cache_name} {
   upvar 1 $charged_name charged $cache_name cache
   set reserve [dict get $config reroute_reserve_ps]
-  set guard [expr {[dict get $candidate memory] ? [dict get $config memory_guard_ps] : 0.0}]
+  set guards {}
+  dict for {key cost} [dict get $candidate through] {
+    dict set guards $key [anahuac::candidates::memory_guard $config $key [dict get $candidate memory]]
+  }
   set verdict ""
   foreach {kind pins} [list through [output_pins $candidate] driver [driver_pins $candidate]] {
     foreach pin $pins {
       set name [get_full_name $pin]
       set slacks [cached_pin_slacks cache $pin]
       dict for {key cost} [dict get $candidate through] {
+        set guard [dict get $guards $key]
         # paths through a driver's output cross the instance or only its input net
         if {$kind eq "driver"} {
           set cost [expr {max($cost, [dict get $candidate side $key])}]
@@ -1497,7 +1521,11 @@ proc anahuac::select::propose {config floors_file pool_file moves outdir {screen
   set start_electrical [anahuac::timing::all_electrical]
   set memory_endpoints [anahuac::candidates::memory_endpoints]
   set targets [targets $config $floors $start $memory_endpoints]
-  puts $log "floors [dict size $floors] tables, [llength [dict keys $memory_endpoints]] endpoints at single-view cells"
+  set launch [dict keys [dict get $memory_endpoints launch]]
+  set capture [dict keys [dict get $memory_endpoints capture]]
+  puts $log "floors [dict size $floors] tables, [llength [lsort -unique [concat $launch $capture]]]\
+    endpoints at single-view cells, [llength $launch] on the launch side and [llength $capture] on the capture side"
+  puts $log "memory guard [memory_guard_text $config]"
 
   # CANDIDATES
   set candidates [anahuac::candidates::collect $config $moves]

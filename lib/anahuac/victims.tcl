@@ -201,6 +201,16 @@ proc anahuac::victims::band {config key mode} {
   return [dict get $value $mode]
 }
 
+# The setup margin over the WNS that marks an endpoint near-critical and widens
+# its victim path search: the coupling spread where it is measured.
+proc anahuac::victims::setup_margin {config} {
+  set coupling [dict get $config setup_coupling_ps]
+  if {$coupling eq ""} {
+    return [dict get $config setup_noise_ps]
+  }
+  return $coupling
+}
+
 # dict {scene check} -> dict endpoint -> {start_slack held_to}
 proc anahuac::victims::near_critical {config floors} {
   set result {}
@@ -221,7 +231,7 @@ proc anahuac::victims::near_critical {config floors} {
     }
     set marked {}
     if {$check eq "setup"} {
-      set limit [expr {max($wns, 0.0) + [dict get $config setup_noise_ps]}]
+      set limit [expr {max($wns, 0.0) + [setup_margin $config]}]
       set cap [expr {max($wns - [band $config setup_wns_band_ps $mode], 0.0)}]
     } else {
       # Below the hold guard, not the noise allowance, since the guard also
@@ -302,6 +312,12 @@ proc anahuac::victims::write_snapshot {config dir} {
   set floors [anahuac::timing::read_floors $dir/floors.tsv]
   set marked [near_critical $config $floors]
   set clock_nets [anahuac::session::clock_nets]
+  if {[dict get $config setup_coupling_ps] eq ""} {
+    puts "near-critical setup margin: setup_noise_ps [setup_margin $config] ps"
+  } else {
+    puts "near-critical setup margin: setup_coupling_ps [setup_margin $config] ps\
+      (setup_noise_ps [dict get $config setup_noise_ps] ps stays the acceptance allowance)"
+  }
 
   set nearcrit_rows {}
   set victim_rows {}
@@ -310,7 +326,7 @@ proc anahuac::victims::write_snapshot {config dir} {
   set capped {}
   dict for {key endpoints} $marked {
     lassign $key scene check
-    set noise [dict get $config [expr {$check eq "setup" ? "setup_noise_ps" : "hold_noise_ps"}]]
+    set noise [expr {$check eq "setup" ? [setup_margin $config] : [dict get $config hold_noise_ps]}]
     dict set counts $scene.$check [dict size $endpoints]
     foreach endpoint [lsort [dict keys $endpoints]] {
       lassign [dict get $endpoints $endpoint] slack held_to
