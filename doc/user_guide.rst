@@ -265,7 +265,7 @@ The configuration is one Tcl file, evaluated in a safe interpreter in which only
    * - ``setup_noise_ps``
      - ``4``
      - ps
-     - how far an endpoint may fall under its setup floor after a reroute, and the margin over the scene's WNS that makes a setup endpoint near-critical
+     - how far an endpoint may fall under its setup floor after a reroute, and the margin over the scene's WNS that makes a setup endpoint near-critical while ``setup_coupling_ps`` is empty
    * - ``hold_noise_ps``
      - ``3``
      - ps
@@ -293,7 +293,11 @@ The configuration is one Tcl file, evaluated in a safe interpreter in which only
    * - ``memory_guard_ps``
      - ``18``
      - ps
-     - added margin on paths that start or end at a single-view cell, derived in the specification
+     - added margin on paths that start or end at a single-view cell, derived in the specification. One number gives the same guard on every corner, check and side. The eight keys of `6. The memory guard`_ give it by corner, check and side
+   * - ``setup_coupling_ps``
+     - empty
+     - ps
+     - the no-edit spread of setup slack at endpoints whose paths no rerouted net crosses. When set, it takes the place of ``setup_noise_ps`` as the margin over the WNS that makes a setup endpoint near-critical and as the width of its victim path search, while acceptance still allows ``setup_noise_ps``. It must lie between 0 and ``setup_noise_ps``
    * - ``spef_match_pct``
      - ``5``
      - percent
@@ -585,9 +589,25 @@ The record (``runs/l2/noise/``) keeps ``spread.tsv``, ``bands.tsv``, ``bands.sha
 6. The memory guard
 ~~~~~~~~~~~~~~~~~~~
 
-Cells whose Liberty gives the same timing at every corner are single-view cells (the fakeram macros). The tool finds them from the Liberty, not by name. Their slow and fast timing is only as right as that one view, and no run of ours can measure how far off it is. ``memory_guard_ps`` is therefore derived in the specification from an assumption: a real memory's clock-to-output and hold change from typical to fast as the kit's DFFHQNx1 does (15.939 ps and 1.872 ps), which gives 18 ps. Selection keeps every endpoint whose path starts or ends at a single-view cell at its floor plus the reserve plus this guard, and leaves out what does not fit with ``memory_guard``.
+Cells whose Liberty gives the same timing at every corner are single-view cells (the fakeram macros). The tool finds them from the Liberty, not by name. Their slow and fast timing is only as right as that one view, and no run of ours can measure how far off it is. The specification therefore derives the memory guard from an assumption. A real memory's clock-to-output, setup and hold are taken to change from typical to each corner as the kit's DFFHQNx1 does, and the 10% derate that the blocks' SDC puts on the single view is counted against that. The guard then differs by corner, check and side. A path launched by a memory needs 16.7 ps at slow setup and 4.3 ps at fast hold, and a path captured by one needs 5.2 ps at slow setup and 6.0 and 1.9 ps of hold at the slow and fast corners. The eight values are given as a dict, with every key present:
 
-The core ran with 10 ps up to its release recovery. With 18 ps more of its candidates at the RAMs are left alone with ``memory_guard`` (1,052 swap candidates and 54 hold cells were at 10 ps). We price the guard with dry runs: ``round1/selection.log`` counts the endpoints at single-view cells (``floors 8 tables, 32 endpoints at single-view cells`` on pipe), and ``report.tsv`` counts the candidates left alone for ``memory_guard``.
+.. code-block:: tcl
+
+   set memory_guard_ps {
+       slow_setup_launch 16.7 slow_setup_capture 5.2 slow_hold_launch 0 slow_hold_capture 6.0
+       fast_setup_launch 0 fast_setup_capture 0 fast_hold_launch 4.3 fast_hold_capture 1.9
+   }
+
+An endpoint is on the launch side when a path to it starts at a single-view cell, and on the capture side when it is an input pin of one. A candidate is on the launch side when it lies in the fanout of a single-view cell's outputs, and on the capture side when it lies in the fanin of its inputs. In each scene and check the guard is the launch value on the launch side plus the capture value on the capture side, at the scene's corner, so a path from one memory to another carries both. Selection keeps every such endpoint at its floor plus the reserve plus this guard, and leaves out what does not fit with ``memory_guard``. One number in place of the dict is the earlier rule: that guard on every corner, check and side, counted once where a path has a memory at both ends. A block whose SDC derates the single view otherwise derives its own values by the specification's rule.
+
+The core ran with 10 ps up to its release recovery. With 18 ps more of its candidates at the RAMs are left alone with ``memory_guard`` (1,052 swap candidates and 54 hold cells were at 10 ps). We price the guard with dry runs. ``round1/selection.log`` counts the endpoints at single-view cells by side and gives the guard that was used. On pipe with the eight values it reads:
+
+.. code-block:: text
+
+   floors 8 tables, 32 endpoints at single-view cells, 2 on the launch side and 30 on the capture side
+   memory guard slow setup 16.7 launch 5.2 capture, slow hold 0 launch 6.0 capture, fast setup 0 launch 0 capture, fast hold 4.3 launch 1.9 capture (ps)
+
+``report.tsv`` counts the candidates left alone for ``memory_guard``. The capture side counts every input pin of a memory, its clock pin too, although only pins with a constrained path have a floor.
 
 Most of the L2's hold buffers sit in front of RAM pins, so before any coverage is claimed we count the start's hold cells by what limits each one's removal. ``scripts/noise/hold_table.tcl`` makes this census from the dry run when it is given no ``HOLD_RESULT``:
 
