@@ -57,3 +57,7 @@ Tests that only read a recovery of pipe share one, kept under `build/tests/share
 | backout_rewire | on victim with the screen off and a hook that lays M3 beside v2, a pass of round 1 backs out a resize and a pass of round 2 a resize and a removal; each pass routes exactly the signal nets of its edits and moves, its rewire line takes wire from the last round before it (0, then 1) and names exactly the nets whose pins, cell places, orientations and pin shapes equal that state's, its reroute line names exactly the rewired nets of the router's marker report, rewire.tsv marks a net restored exactly when it was not rerouted and its DEF wire equals that state's, nets outside the pass keep the wire of the state before it, and summary.txt's back-out row agrees | feature absent: "the change list has no rewire line"; wire of every pass taken from the start database in a copy of driver.tcl: "round 2 pass 1 rewires {e_long eq0 w3}, the nets that connect as in the checkpoint are {e_long eq0 w1 w3}" |
 | backout_rewire_replay | replay of that recovery's list gives the same layout (tests/e2e/same_layout.sh) and netlist; a rewire line with a spoiled checksum, with round 0 or its own round in place of 1, or with an extra net that connects otherwise at the start, a reroute line left out, and a reroute of a net that no marker names each give status 1 and only error.txt and run.log | feature absent: "the change list has fewer than two rewire lines" |
 | stage_gate_wait | floor with the screen off, runtime_limit_min 1, round_budget_min 0.6 and stage_timeout_min 0.25, run with no gate and through a gate of the test's own that holds extract and verify 5 s and apply 20 s: the change list, report.tsv and rounds are the same, with round 2 started at a wall time past 0.4 min; each gated stage gets its own estimate, summary.txt and run.log give its wait as its hold plus start-up, the total wait as the sum and the gate-free time as the wall time less it; check refuses an unknown stage, 0 GB and 2.5 GB in stage_gate_gb and takes a valid table | feature absent: "recover through the gate exits 1" (unknown key stage_gate); copies of driver.tcl with the waits counted on the clock: "the change lists differ with the gate"; with the time limit run from the launch: "recover through the gate exits 2" |
+| memory_guard_sides | on pipe with one mode whose hold uncertainty at r_m0/CLK and ram0/clk puts ram_rb0 (on a path that the RAM launches) and ram_ab0 (on a path that it captures at addr_in[0]) at 45 ps of fast hold slack, dry runs with a 34 ps guard: one number leaves both alone for memory_guard and a guard of 0 proposes both; eight keys of 34 ps give the same outcomes as the one number; fast_hold_launch alone leaves ram_rb0 alone and proposes ram_ab0, fast_hold_capture alone does the reverse, and 34 ps on every key but fast hold and slow hold launch proposes both; our own timing of the tool's extraction gives each 35 ps of fast hold room, and ram_ab0's slow hold room and the setup room of both lie well above the guard | tool before the change: "eight: the dry run exits 1: configuration .../eight.cfg: memory_guard_ps must be a number of at least 0, not 'slow_setup_launch 34 ...'" (the one-number runs pass there); stand-in copies of the change with the sides swapped: "launch: ram_rb0 is 'remove left_alone not_reached', not left alone for memory_guard"; with the corners swapped: "capture: ram_ab0 is 'remove left_alone not_reached', not left alone for memory_guard"; with setup and hold swapped: "launch: ram_rb0 is 'remove left_alone not_reached', ..."; with the largest key on every check: "launch: ram_ab0 is 'remove left_alone memory_guard', though its guard leaves it room" |
+| memory_guard_config_errors | check takes the eight keys of the specification's table and a setup_coupling_ps equal to setup_noise_ps; a guard with a key missing, an unknown key, a negative value or a word, a negative single number, and a setup_coupling_ps that is negative, above setup_noise_ps or a word each give status 1, only error.txt and run.log, and an error that names the setting; recover refuses the missing key in the same way and writes no database | tool before the change: "keyed: check exits 1, not 0: configuration .../keyed.cfg: memory_guard_ps must be a number of at least 0, not 'slow_setup_launch 16.7 ...'"; a stand-in of the change without the missing-key and upper-limit checks: "missing_key: check exits 0, not 1" |
+| setup_coupling_nearcrit | on floor with three modes (a WNS of 25 ps, 30 ps and -2 ps), setup_noise_ps 10 and setup_coupling_ps 3, the setup rows of nearcrit.tsv are exactly the endpoints under max(WNS, 0) + 3 ps by floors.tsv, with their held-to values, and victims.tsv gives each exactly the nets of its paths within 3 ps of its worst by our own timing, so r_a1/D's second path, about 8 ps above its worst, is left out; without the setting both follow the 10 ps limit | tool before the change: "coupled: the dry run exits 1: configuration .../coupled.cfg: unknown key setup_coupling_ps" (the part without the setting passes there); stand-in copies of the change with the noise spread kept in the limit: "coupled: nearcrit.tsv lists func_slow setup r_b1/D, which is not near-critical below the 3 ps limit"; with it kept in the victim search: "coupled: victims of func_slow r_a1/D within 3 ps of the worst path: victims.tsv lacks {} and adds {aq0}" |
+| coupling_spread | scripts/noise/coupling.tcl on the start of a noise run of pipe, with two runs of hand-made slack tables and net lists (a0, and s3 and r1 in two lists): coupling.tsv has one setup row for each run, slow and fast scene and endpoint, with the start slack of floors.tsv, the run's slack, their difference and the reached flag of our own search of the paths within setup_noise_ps of the worst (a0 reaches r_s1/D at the fast corner of func, and at the slow corner lies only on a path 30 ps above its worst); the setting is 4 ps, from the largest move that no listed net reaches (3.4 ps), while reached moves and a hold move of up to 9 ps do not count; a missing slack table and one with a renamed endpoint stop the script with no table | before the change: "there is no scripts/noise/coupling.tcl"; stand-in scripts given as COUPLING_SCRIPT that reach by any path: "a func_slow r_a0/D: coupling.tsv gives reached 1, our own path search 0"; that pool the lists of both runs: "a func_slow r_r1/D: coupling.tsv gives reached 1, our own path search 0"; that round to the nearest picosecond: "coupling.tcl gives setup_coupling_ps 3, the table gives 4" |
