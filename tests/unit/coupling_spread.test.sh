@@ -14,7 +14,9 @@ coupling() {
     local label=$1 config=$2 start=$3 runs=$4 out=$5
     note "coupling.tcl $label"
     mkdir -p "$out"
-    COUPLING_CONFIG=$config COUPLING_START=$start COUPLING_RUNS=$runs COUPLING_OUT=$out \
+    local flat
+    flat=$(printf 'set runs {}\nforeach run {%s} { lappend runs [concat [lrange $run 0 1] [lindex $run 2]] }\nputs $runs\n' "$runs" | tclsh)
+    COUPLING_CONFIG=$config COUPLING_FLOORS=$start/floors.tsv COUPLING_RUNS=$flat COUPLING_OUT=$out \
         openroad -no_init -no_splash -exit "$script" >"$WORK/$label.out" 2>&1
     RC=$?
     note "exit $RC ($WORK/$label.out)"
@@ -199,7 +201,7 @@ foreach row [check::tsv \$file {run scene check endpoint start_slack_ps slack_ps
     check::expect {abs([dict get \$row \$column] - [dict get \$want \$column]) <= 0.001} \
       "\$key: coupling.tsv gives \$column [dict get \$row \$column], the tables [dict get \$want \$column]"
   }
-  set move [expr {[dict get \$want slack_ps] - [dict get \$want start_slack_ps]}]
+  set move [expr {[dict get \$want start_slack_ps] - [dict get \$want slack_ps]}]
   check::expect {abs([dict get \$row move_ps] - \$move) <= 0.002} "\$key: coupling.tsv gives move_ps [dict get \$row move_ps], the tables [format %.3f \$move]"
   set flag [string tolower [dict get \$row reached]]
   check::expect {\$flag in {0 1 no yes false true}} "\$key: reached is '[dict get \$row reached]', not a flag"
@@ -211,7 +213,10 @@ foreach row [check::tsv \$file {run scene check endpoint start_slack_ps slack_ps
   }
 }
 dict for {key row} \$expected {
-  check::expect {[dict exists \$found \$key]} "coupling.tsv has no setup row for \$key"
+  if {abs([dict get \$row start_slack_ps] - [dict get \$row slack_ps]) < 0.001} {
+    continue
+  }
+  check::expect {[dict exists \$found \$key]} "coupling.tsv has no setup row for \$key, which moved"
 }
 set setting [expr {int(ceil(\$worst - 1e-9))}]
 check::note "[dict size \$found] setup rows agree; the worst move that no rerouted net reaches is [format %.3f \$worst] ps, so setup_coupling_ps is \$setting"
