@@ -67,7 +67,7 @@ Weaknesses
    * - OpenSTA's leakage reading
      - The judged figure and the tool's gains are Liberty sums. OpenSTA's report_power, listed beside them, reads 0.896 of the Liberty figure on the core start (0.92 in SLVT, 0.79 in LVT, 0.95 in RVT) and gives logic that no port reaches a duty of zero. The tool's census skipped the 1,490 tie cells as physical until f8e709e, which is why its cell count was below the judge's; both now count 32,048 on the start.
    * - Memory of full-size stages
-     - Extracting the full core takes about 19 GB and an ECO's marker count about 26 GB (drt::check_drc over the block). Two such stages side by side on the 47 GB machine were killed by the kernel. The tool measures no memory. With ``stage_gate`` set it reserves the estimates of ``stage_gate_gb`` at the gate for its heavy stages (the verify and replay figures are allowances that no run has measured), and otherwise full-size runs are started so that their heavy stages do not overlap.
+     - Extracting the full core takes about 25 GB (24.9 GB resident when the kernel killed two that a 19 GB estimate had let start together with a third) and an ECO's marker count about 26 GB (drt::check_drc over the block), and the drop's extraction up to 27.1 GB. Two such stages side by side on the 47 GB machine are killed by the kernel. The tool measures no memory. With ``stage_gate`` set it reserves the estimates of ``stage_gate_gb`` at the gate for its heavy stages (the verify and replay figures are allowances that no run has measured), and otherwise full-size runs are started so that their heavy stages do not overlap.
    * - Unconfirmed router markers
      - New markers are confirmed one by one with a box check (about 7 s each). Above 40 new markers all are kept unconfirmed, which can cause needless back-outs. A shape changed after detailed routing in the same process is not seen by drt::check_drc, which keeps its own copy of the design.
    * - Fill after a swap-only round

@@ -116,7 +116,7 @@ The configuration is one Tcl file. It is evaluated in a safe interpreter in whic
      - empty
      - command prefix of the memory gate that heavy stages run through, empty (the default) for none (see `Stage gate`_)
    * - ``stage_gate_gb``
-     - ``{apply 26 extract 19 verify 4 replay 26}``
+     - ``{apply 28 extract 26 verify 4 replay 28}``
      - the stages that go through the gate, each with its memory estimate in whole GB
    * - ``threads``
      - ``8``
@@ -481,7 +481,7 @@ Every wait is taken out of the driver's clock. The clock is the wall time since 
 
 ``run.log`` gives the wait of each gated stage on its line, and its last line the wall time and the total wait. ``summary.txt`` gives each stage's wait, and the wall time, the total wait and the gate-free time against ``runtime_limit_min``.
 
-The estimates are settings, not derived by the tool, and the defaults are the core's. Apply (a round's ECO or a back-out pass) takes 26 GB, the router's marker count over the block, which is the largest step of an ECO (its extraction takes about 19 GB). Extract, the extraction of check and snapshot, takes 19 GB. Replay runs the same detailed routing without the marker count or the extraction, and is given apply's figure. Verify's 4 GB is an allowance that no run has measured. A back-out pass also holds the committed checkpoint as a second database, which no run has measured either. The other stages run directly.
+The estimates are settings, not derived by the tool, and the defaults are the core's. The kernel's reports of two killed extractions of the core's start gave 24.9 GB of resident memory each, and of the drop's 24.9 and 27.1 GB, where an earlier estimate of 19 GB had let three start together. Extract, the extraction of check and snapshot, is given 26 GB. Apply (a round's ECO or a back-out pass) holds the router's marker count over the block, about 26 GB, and its own extraction, and is given 28 GB. Replay runs the same detailed routing without the marker count or the extraction, and is given apply's figure. Verify's 4 GB is an allowance that no run has measured. A back-out pass also holds the committed checkpoint as a second database, which no run has measured either. The other stages run directly.
 
 Change list
 -----------

@@ -331,7 +331,7 @@ The configuration is one Tcl file, evaluated in a safe interpreter in which only
      - command
      - memory gate that the stages of ``stage_gate_gb`` run through, as a Tcl list (``{memrun}``), empty for none
    * - ``stage_gate_gb``
-     - ``{apply 26 extract 19 verify 4 replay 26}``
+     - ``{apply 28 extract 26 verify 4 replay 28}``
      - GB
      - stages that go through the gate, each with its memory estimate in whole GB
    * - ``threads``
@@ -402,9 +402,9 @@ The ci block has no settings in the Makefile's table, so on the ci block each st
      - ``signoff/l2.toml``
      - ``signoff/ci.toml``
 
-Memory bounds the order of the full-size steps. On the core, extraction takes about 19 GB and an ECO's router marker count about 26 GB, so two full-size runs of the tool, or a run and a judgement, are never started side by side on one machine without a gate. The L2's memory has not been measured, and its configuration keeps the default estimates of ``stage_gate_gb``, which are the core's.
+Memory bounds the order of the full-size steps. On the core, extraction takes about 25 GB and an ECO's router marker count about 26 GB, so two full-size runs of the tool, or a run and a judgement, are never started side by side on one machine without a gate. The L2's memory has not been measured, and its configuration keeps the default estimates of ``stage_gate_gb``, which are the core's.
 
-On a shared machine the tool can wait for memory itself. ``stage_gate`` names a gate command that takes a figure in GB and a command, and runs the command once that much memory is free. The stages that ``stage_gate_gb`` lists then start through it with their estimates (an ECO 26 GB, extraction 19, verify 4 and each replay round 26 on the core), and the rest start directly. The time that a stage waits at the gate is kept off the driver's clock, so a recovery makes the same rounds and passes however long it waits. The estimates of verify and replay are allowances that no run has measured.
+On a shared machine the tool can wait for memory itself. ``stage_gate`` names a gate command that takes a figure in GB and a command, and runs the command once that much memory is free. The stages that ``stage_gate_gb`` lists then start through it with their estimates (an ECO 28 GB, extraction 26, verify 4 and each replay round 28 on the core), and the rest start directly. The time that a stage waits at the gate is kept off the driver's clock, so a recovery makes the same rounds and passes however long it waits. The estimates of verify and replay are allowances that no run has measured.
 
 The make targets set this up when ``GATE`` is given. ``recover-BLOCK``, ``replay-BLOCK`` and ``noise-BLOCK`` then run the tool from a copy of the block's configuration, ``build/run/BLOCK/gated.cfg``, with ``set stage_gate {$GATE}`` added. ``noise-runs-BLOCK`` and ``release-BLOCK`` write such a copy as ``anahuac.cfg`` into their own folders, and send their other heavy steps, such as the stock flow, each judgement and each DRC run, through the same gate with estimates of their own. ``scripts/memory_gate.sh`` is the gate that we use:
 
@@ -1134,5 +1134,5 @@ Everything not met and every weakness found so far is in the Known issues docume
 - The core meets its bars by swaps alone so far. With reroutes, the first recovery missed both slow setup WNS bands and the second had both reroute rounds reverted, because a reroute moved the coupling of a near-critical path. No recorded full-size run has the victim screen yet.
 - The WNS bands come from two no-edit samples and are thin (0.386 ps in func and 0.007 ps in debug on the core), while single endpoints moved by up to 11.7 ps in the same runs.
 - The core has no DRC band table. Only one no-edit reroute of its start has been streamed, and ``make drc-bands`` needs three, so ``make drc-compare`` cannot pass on the core yet.
-- The tool measures no memory. Extraction and the ECO's marker count on the core each take 19 to 26 GB, and a gate given as ``stage_gate`` only reserves the estimates of ``stage_gate_gb``.
+- The tool measures no memory. Extraction and the ECO's marker count on the core each take 25 to 26 GB, and a gate given as ``stage_gate`` only reserves the estimates of ``stage_gate_gb``.
 - No back-out pass or DRT-1231 retry has run at full size, so their lines of the time box are estimates.

@@ -33,7 +33,7 @@ namespace eval anahuac::config {
     closing_budget_min 15
     stage_timeout_min 60
     stage_gate {}
-    stage_gate_gb {apply 26 extract 19 verify 4 replay 26}
+    stage_gate_gb {apply 28 extract 26 verify 4 replay 28}
     threads 8
   }
 
