@@ -100,6 +100,9 @@ The configuration is one Tcl file. It is evaluated in a safe interpreter in whic
    * - ``setup_coupling_ps``
      - empty
      - the no-edit spread of setup slack at endpoints that no rerouted net's path reaches, measured as in `Judging and bars`_. It takes the place of ``setup_noise_ps`` in the near-critical setup limit and the victim path search (see `Near-critical endpoints`_). Empty, the default, leaves ``setup_noise_ps`` there. A value must be a number of at least 0 and no more than ``setup_noise_ps``
+   * - ``hold_coupling_ps``
+     - empty
+     - the same spread of hold slack. Where it and ``hold_judge_difference_ps`` are both set, the near-critical hold limit is their sum, if that is below ``hold_guard_ps``, and the hold victim path search uses it in place of ``hold_noise_ps``. Empty, the default, leaves the guard and ``hold_noise_ps`` there. A value must be a number of at least 0 and no more than ``hold_noise_ps``
    * - ``spef_match_pct``
      - ``5``
      - largest difference of a net's total capacitance and resistance between the supplied SPEF and the tool's own extraction
@@ -248,11 +251,15 @@ The bars hold each scene's WNS to a band that the no-edit reroutes measured, and
 The rules apply in the banded scenes, setup at the slow corner and hold at the fast corner of every mode. An endpoint is near-critical when its start slack is
 
 - for setup, below the scene's start WNS plus ``setup_coupling_ps``, or below ``setup_coupling_ps`` when the start WNS is negative (``setup_noise_ps`` in both places when ``setup_coupling_ps`` is empty);
-- for hold, below ``hold_guard_ps``.
+- for hold, below ``hold_guard_ps``, or below ``hold_coupling_ps`` plus ``hold_judge_difference_ps`` where both are set and the sum is lower.
 
 The hold limit is the guard and not the noise allowance, because the guard also carries the amount by which the judge reads fast hold below the tool. An endpoint between the allowance and the guard could otherwise be taken to a judged violation by reroute noise alone. Every other endpoint of the scene is held by its floor less the noise spread, which keeps it above the start WNS, and for hold at or above the guard less the noise spread, which is at least ``hold_judge_difference_ps``. So only near-critical endpoints can move a WNS, a TNS or a violation count past its band.
 
-The setup limit is the coupling spread where it is measured. The noise runs move an endpoint in two ways. A rerouted net on one of its paths changes that path's own wire, and on the L2 this moved one endpoint by 12.4 ps. Coupling from rerouted neighbours moves an endpoint whose paths keep their wire, and there the L2's runs moved no endpoint by more than 3.3 ps (runs/l2/noise). The victim rules below keep every edit and every rerouted net off the paths of a near-critical endpoint, so only coupling can move it, and the coupling spread is the margin that it needs. An endpoint above the coupling limit but within ``setup_noise_ps`` of the WNS is no longer near-critical. Its floor is its start slack, so selection gives no edit on its paths any room, and the nets of its paths are rerouted only for an edit with no predicted cost there or as nets that the router names. If it then falls past the WNS band, its scene fails on it and the edits on its worst path are in reach. A fall that no edit is in reach of reverts the round. A near-critical endpoint is held to its held-to value, with no noise allowance under it:
+The setup limit is the coupling spread where it is measured. The noise runs move an endpoint in two ways. A rerouted net on one of its paths changes that path's own wire, and on the L2 this moved one endpoint by 12.4 ps. Coupling from rerouted neighbours moves an endpoint whose paths keep their wire, and there the L2's runs moved no endpoint by more than 3.3 ps (runs/l2/noise). The victim rules below keep every edit and every rerouted net off the paths of a near-critical endpoint, so only coupling can move it, and the coupling spread is the margin that it needs. An endpoint above the coupling limit but within ``setup_noise_ps`` of the WNS is no longer near-critical. Its floor is its start slack, so selection gives no edit on its paths any room, and the nets of its paths are rerouted only for an edit with no predicted cost there or as nets that the router names. If it then falls past the WNS band, its scene fails on it and the edits on its worst path are in reach. A fall that no edit is in reach of reverts the round.
+
+The hold limit follows the same reasoning. The guard is the full spread plus the judge's lower reading, and with the victim rules only coupling can move a near-critical endpoint, so an endpoint below the coupling spread plus ``hold_judge_difference_ps`` is the one that coupling alone could take to a judged violation. A hold endpoint above that limit and below the guard has its start slack as its floor, as for setup.
+
+A near-critical endpoint is held to its held-to value, with no noise allowance under it:
 
 - setup: ``min(start slack, max(scene start WNS - setup WNS band, 0))``
 - hold: ``min(start slack, hold_judge_difference_ps)``, or the start slack when ``hold_judge_difference_ps`` is empty
@@ -261,7 +268,7 @@ The band is the mode's ``setup_wns_band_ps``, and the noise allowance where no b
 
 For example, with ``hold_noise_ps`` 10, ``hold_guard_ps`` 13 and ``hold_judge_difference_ps`` 2.7, a fast hold endpoint that starts at 11 ps is near-critical, and a state that takes it below 2.7 ps fails. One that starts at 1.5 ps is held to 1.5 ps, and one that starts at 13 ps is not near-critical and is held at 3 ps by its floor less the noise spread.
 
-The victim nets are the signal nets of each near-critical endpoint's worst data path, and of every other data path to it whose slack is within the noise spread of the worst (``setup_coupling_ps`` for setup where it is set, since only coupling can then make another path the worst). Clock nets are not victims, because the clock network is protected from edits and a window around it would cover most of the block. Snapshot writes ``nearcrit.tsv``, ``victims.tsv`` and ``windows.tsv`` (see `Run folder`_).
+The victim nets are the signal nets of each near-critical endpoint's worst data path, and of every other data path to it whose slack is within the noise spread of the worst (``setup_coupling_ps`` or ``hold_coupling_ps`` where it is set, since only coupling can then make another path the worst). Clock nets are not victims, because the clock network is protected from edits and a window around it would cover most of the block. Snapshot writes ``nearcrit.tsv``, ``victims.tsv`` and ``windows.tsv`` (see `Run folder`_).
 
 Victims are kept out of every edit's reach:
 
@@ -751,7 +758,7 @@ Noise is measured before the tool is tuned. We reroute and re-extract the start 
 
 - ``setup_noise_ps`` and ``hold_noise_ps`` are the worst endpoint spread of each check in the tool's timing, rounded up to a picosecond.
 - ``setup_guard_ps`` and ``hold_guard_ps`` are at least the worst endpoint spread plus the largest difference between the tool's slack and the judge's for one endpoint of the start.
-- ``setup_coupling_ps`` is the worst setup spread, over the slow and fast scenes of every mode in the tool's timing, of the endpoints that no rerouted net reaches, rounded up to a picosecond. An endpoint is reached in a run when a net of that run's lists lies on one of its data paths whose start slack is within ``setup_noise_ps`` of its worst, and the paths are searched as the victim paths are (see `Near-critical endpoints`_). ``scripts/noise/coupling.tcl`` measures it on the start with each run's slack table and net lists, and writes ``coupling.tsv`` (``run scene check endpoint start_slack_ps slack_ps move_ps reached``, a row for every setup endpoint that moved by 0.001 ps or more, where ``move_ps`` is the start slack less the run's, so a loss is positive, and ``reached`` is 1 or 0) and ``coupling_setting.tsv`` with the counts, the worst moves and the setting. A search that meets the cap of 1000 paths counts as reached. A net list, slack table or floors table that is missing or cannot be read, a listed net that the start lacks, and more than 1% of a scene's endpoints that one table lacks stop the script.
+- ``setup_coupling_ps`` and ``hold_coupling_ps`` are the worst spread of each check, over the slow and fast scenes of every mode in the tool's timing, of the endpoints that no rerouted net reaches, rounded up to a picosecond. An endpoint is reached in a run when a net of that run's lists lies on one of its data paths of that check whose start slack is within ``setup_noise_ps`` or ``hold_noise_ps`` of its worst, and the paths are searched as the victim paths are (see `Near-critical endpoints`_). ``scripts/noise/coupling.tcl`` measures it on the start with each run's slack table and net lists, and writes ``coupling.tsv`` (``run scene check endpoint start_slack_ps slack_ps move_ps reached``, a row for every endpoint and check that moved by 0.001 ps or more, where ``move_ps`` is the start slack less the run's, so a loss is positive, and ``reached`` is 1 or 0) and ``coupling_setting.tsv`` with the counts, the worst moves and the two settings. A search that meets the cap of 1000 paths counts as reached. A net list, slack table or floors table that is missing or cannot be read, a listed net that the start lacks, and more than 1% of a scene's endpoints that one table lacks stop the script.
 - ``hold_judge_difference_ps`` is the largest amount by which the tool's fast hold slack of one endpoint of the start exceeds the judge's, over the fast scenes of every mode, rounded up to 0.1 ps (0 when the judge never reads lower). ``spread.tcl`` gives it as the ``tool_judge_difference`` rows of hold in the fast scenes. On the core it is 2.7 ps (runs/core/noise).
 - The band of each judged figure is its largest difference from the start over the runs, in the direction that worsens it. A run that improves a figure gives it no band. ``spread.tcl`` writes the bands to ``bands.tsv`` (``figure mode corner band unit``), which is frozen with its checksum in ``bands.sha256`` beside it.
 
