@@ -298,6 +298,10 @@ The configuration is one Tcl file, evaluated in a safe interpreter in which only
      - empty
      - ps
      - the no-edit spread of setup slack at endpoints whose paths no rerouted net crosses. When set, it takes the place of ``setup_noise_ps`` as the margin over the WNS that makes a setup endpoint near-critical and as the width of its victim path search, while acceptance still allows ``setup_noise_ps``. It must lie between 0 and ``setup_noise_ps``
+   * - ``hold_coupling_ps``
+     - empty
+     - ps
+     - the same spread of hold slack. With ``hold_judge_difference_ps`` also set, a hold endpoint is near-critical below their sum where that is under ``hold_guard_ps``, and its victim paths are searched within ``hold_coupling_ps`` of the worst. It must lie between 0 and ``hold_noise_ps``
    * - ``spef_match_pct``
      - ``5``
      - percent

@@ -25,6 +25,7 @@ namespace eval anahuac::config {
     victim_screen 1
     memory_guard_ps 18
     setup_coupling_ps {}
+    hold_coupling_ps {}
     spef_match_pct 5
     max_reroute_rounds 2
     max_backout_passes 2
@@ -202,6 +203,12 @@ proc anahuac::config::validate {file config} {
       $coupling > [dict get $config setup_noise_ps])} {
     anahuac::fail "configuration $file: setup_coupling_ps must be empty or a number of at least 0\
       and at most setup_noise_ps ([dict get $config setup_noise_ps]), not '$coupling'"
+  }
+  set coupling [dict get $config hold_coupling_ps]
+  if {$coupling ne "" && (![string is double -strict $coupling] || $coupling < 0 ||
+      $coupling > [dict get $config hold_noise_ps])} {
+    anahuac::fail "configuration $file: hold_coupling_ps must be empty or a number of at least 0\
+      and at most hold_noise_ps ([dict get $config hold_noise_ps]), not '$coupling'"
   }
   validate_memory_guard $file [dict get $config memory_guard_ps]
   foreach name $counts {

@@ -211,6 +211,26 @@ proc anahuac::victims::setup_margin {config} {
   return $coupling
 }
 
+# The hold limit: the guard, or the coupling spread plus the judge's lower
+# reading where both are measured and that is lower.
+proc anahuac::victims::hold_limit {config} {
+  set guard [dict get $config hold_guard_ps]
+  set coupling [dict get $config hold_coupling_ps]
+  set difference [dict get $config hold_judge_difference_ps]
+  if {$coupling eq "" || $difference eq ""} {
+    return $guard
+  }
+  return [expr {min($guard, $coupling + $difference)}]
+}
+
+proc anahuac::victims::hold_margin {config} {
+  set coupling [dict get $config hold_coupling_ps]
+  if {$coupling eq ""} {
+    return [dict get $config hold_noise_ps]
+  }
+  return $coupling
+}
+
 # dict {scene check} -> dict endpoint -> {start_slack held_to}
 proc anahuac::victims::near_critical {config floors} {
   set result {}
@@ -237,7 +257,7 @@ proc anahuac::victims::near_critical {config floors} {
       # Below the hold guard, not the noise allowance, since the guard also
       # carries the judge's lower reading of fast hold. With no measured
       # difference an endpoint is held to its own start slack.
-      set limit [dict get $config hold_guard_ps]
+      set limit [hold_limit $config]
       set cap [dict get $config hold_judge_difference_ps]
     }
     dict for {endpoint entry} $endpoints {
@@ -318,6 +338,7 @@ proc anahuac::victims::write_snapshot {config dir} {
     puts "near-critical setup margin: setup_coupling_ps [setup_margin $config] ps\
       (setup_noise_ps [dict get $config setup_noise_ps] ps stays the acceptance allowance)"
   }
+  puts "near-critical hold limit [hold_limit $config] ps, victim paths within [hold_margin $config] ps of the worst"
 
   set nearcrit_rows {}
   set victim_rows {}
@@ -326,7 +347,7 @@ proc anahuac::victims::write_snapshot {config dir} {
   set capped {}
   dict for {key endpoints} $marked {
     lassign $key scene check
-    set noise [expr {$check eq "setup" ? [setup_margin $config] : [dict get $config hold_noise_ps]}]
+    set noise [expr {$check eq "setup" ? [setup_margin $config] : [hold_margin $config]}]
     dict set counts $scene.$check [dict size $endpoints]
     foreach endpoint [lsort [dict keys $endpoints]] {
       lassign [dict get $endpoints $endpoint] slack held_to
