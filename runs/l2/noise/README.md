@@ -26,8 +26,19 @@ spread.tsv is `make spread` over the three runs (the tool's slack from each run'
 | setting | value | from |
 |---|---|---|
 | setup_noise_ps, setup_guard_ps | 13, 13 | worst setup spread 12.356 ps, and 0.319 ps of tool-to-judge difference |
-| hold_noise_ps, hold_guard_ps | 8, 8 | worst hold spread 7.038 ps (a gain, on a reset pin), and 0.601 ps of difference at the slow corner |
+| hold_noise_ps, hold_guard_ps | 8, 8 | worst hold spread 7.038 ps (a loss, on the reset pin of valid[384], which kept 197 ps of fast hold slack), and 0.601 ps of difference at the slow corner |
 | hold_judge_difference_ps | 0 | the largest tool-less-judge fast hold difference was -0.295 ps (resp_rdata[7]), so the judge never read fast hold below the tool |
 | bands | all 0 | every run raised func WNS and moved no TNS or hold count |
 
 bands.tsv is spread's band table, frozen with bands.sha256 and named in the configuration (bands_table), before any recovery of the L2 was run. A func WNS band of 0 means that the result must keep the start's WNS exactly, in the judge's timing.
+
+## Coupling spread
+
+After the first recovery, scripts/noise/coupling.tcl split the same three runs by reach (`make coupling`, the start's floors and each run's last slack table and net lists; coupling_setting.tsv). An endpoint is reached in a run when a listed net lies on one of its paths within the noise allowance of its worst, and every other move comes from coupling alone.
+
+| check | worst unreached move (ps) | worst reached move (ps) | setting |
+|---|---|---|---|
+| setup | 3.297 gain, dirty[260]/D, func_slow, dry | 12.356 gain, line_buffer[107]/D, func_slow, random | setup_coupling_ps 4 |
+| hold | 1.614 gain, wd_in[29] of g_way[0].data_ram, func_slow, passes | 7.038 loss, valid[384]/RESETN, func_fast, dry | hold_coupling_ps 2 |
+
+No search met the cap of 1000 paths. The rule and the script were written after the first recovery, and the figures come from the runs frozen before it. The frozen allowances, guards and bands above are unchanged.
