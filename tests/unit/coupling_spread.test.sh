@@ -25,12 +25,16 @@ coupling() {
 # START AND NET LISTS
 # A noise run of pipe with the first list gives the start, its own extraction
 # and floors.tsv. Run a reroutes a0, which lies on the worst fast setup path
-# of r_s1/D in func and on a slow one 30 ps above its worst. Run b reroutes
-# s3, on every path of r_s1/D, and r1, in a second list.
+# of r_s1/D in func and on a slow one 30 ps above its worst. For hold it lies
+# on the worst slow path of r_a0/D and on a fast one 19 ps above the worst.
+# Run b reroutes s3, on every setup path of r_s1/D, and in a second list r1
+# and mq0. At the fast corner of func mq0 lies on the hold path of out_m
+# 2.2 ps above its worst, within hold_noise_ps (3 ps), and at the slow corner
+# only on paths 3.6 ps and more above it.
 config=$case/anahuac.cfg
 printf '%s\n' a0 >"$WORK/a_nets.txt"
 printf '%s\n' s3 >"$WORK/b_nets1.txt"
-printf '%s\n' r1 >"$WORK/b_nets2.txt"
+printf '%s\n' r1 mq0 >"$WORK/b_nets2.txt"
 anahuac noise recover -config $config -no_edits -nets "$WORK/a_nets.txt" -out "$WORK/noise"
 [ "$RC" = 0 ] || fail "the noise run exits $RC ($WORK/noise.out)"
 start=$WORK/noise/snapshot
@@ -39,19 +43,27 @@ start=$WORK/noise/snapshot
 
 # SLACK TABLES
 # Each run's table is the start's slack with known moves (ps). The largest
-# move of an endpoint that no listed net reaches is r_s1/D's 3.4 ps in
-# func_slow of run a, so the setting is 4 ps. The hold move is larger and must
-# not count.
+# setup move of an endpoint that no listed net reaches is r_s1/D's 3.4 ps in
+# func_slow of run a, so setup_coupling_ps is 4. The largest such hold move
+# is r_a0/D's 2.6 ps in func_fast of run a, so hold_coupling_ps is 3. Reached
+# hold moves of up to 5 ps must not count, and neither may the setup moves
+# for hold.
 cat >"$WORK/moves.txt" <<EOF
 a func_slow setup r_s1/D -3.4
 a func_fast setup r_s1/D -6.0
 a func_fast setup r_a0/D -5.0
 a func_slow setup r_r1/D -1.2
-a func_fast hold r_h1/D -9.0
+a func_slow hold r_a0/D -5.0
+a func_fast hold r_a0/D -2.6
 b func_slow setup r_s1/D -7.5
 b debug_fast setup r_t1/D -2.2
 b func_fast setup r_a0/D -2.9
 b func_slow setup r_r1/D -8.0
+b func_fast hold out_m -3.7
+b func_slow hold out_m -2.2
+b func_fast hold r_s1/D 1.3
+b debug_fast hold r_s1/D -4.4
+b func_slow hold r_r1/D -4.0
 EOF
 for run in a b; do
     awk -F '\t' -v OFS='\t' -v run=$run '
@@ -67,41 +79,49 @@ cmp -s <(tail -n +2 "$WORK/noise/round1/slack.tsv" | cut -f1-3 | sort) <(tail -n
     fail "the noise run's slack.tsv and floors.tsv hold other endpoints"
 
 # REACH BY OUR OWN TIMING
-# For each setup endpoint of each slow and fast scene, on the tool's
-# extraction of the start: the nets of its paths within setup_noise_ps of its
-# worst, and of all its paths.
+# For each endpoint of each check in each slow and fast scene, on the tool's
+# extraction of the start: the nets of its worst paths, of its paths within
+# setup_noise_ps or hold_noise_ps of the worst, and of all its paths.
 for mode in func debug; do
     cat >"$WORK/paths_$mode.tcl" <<TCL
 set cfg [check::config $config]
 set spefs [dict create slow $start/slow.spef typical $start/typical.spef fast $start/fast.spef]
 check::load_timing \$cfg $mode $start/state.odb \$spefs
-set noise [dict get \$cfg setup_noise_ps]
-set text "scene\tendpoint\tnear\tall\n"
+set text "scene\tcheck\tendpoint\tworst\tnear\tall\n"
 foreach corner {slow fast} {
-  foreach endpoint [lsort [dict keys [check::slacks setup \$corner]]] {
-    set object [expr {[string first / \$endpoint] >= 0 ? [get_pins \$endpoint] : [get_ports \$endpoint]}]
-    set paths [find_timing_paths -to \$object -path_delay max -corner \$corner \
-      -group_path_count 1000 -endpoint_path_count 1000 -unique_paths_to_endpoint]
-    set worst 1e30
-    foreach path \$paths {
-      set worst [expr {min(\$worst, [get_property \$path slack])}]
-    }
-    set near {}
-    set all {}
-    foreach path \$paths {
-      set nets {}
-      foreach point [get_property \$path points] {
-        set net [get_nets -quiet -of_objects [get_property \$point pin]]
-        if {\$net ni {"" NULL}} {
-          lappend nets [get_full_name \$net]
+  foreach check {setup hold} {
+    set delay [expr {\$check eq "setup" ? "max" : "min"}]
+    set noise [dict get \$cfg \${check}_noise_ps]
+    foreach endpoint [lsort [dict keys [check::slacks \$check \$corner]]] {
+      set object [expr {[string first / \$endpoint] >= 0 ? [get_pins \$endpoint] : [get_ports \$endpoint]}]
+      set paths [find_timing_paths -to \$object -path_delay \$delay -corner \$corner \
+        -group_path_count 1000 -endpoint_path_count 1000 -unique_paths_to_endpoint]
+      set lowest 1e30
+      foreach path \$paths {
+        set lowest [expr {min(\$lowest, [get_property \$path slack])}]
+      }
+      set worst {}
+      set near {}
+      set all {}
+      foreach path \$paths {
+        set nets {}
+        foreach point [get_property \$path points] {
+          set net [get_nets -quiet -of_objects [get_property \$point pin]]
+          if {\$net ni {"" NULL}} {
+            lappend nets [get_full_name \$net]
+          }
+        }
+        lappend all {*}\$nets
+        set slack [get_property \$path slack]
+        if {\$slack <= \$lowest + 1e-6} {
+          lappend worst {*}\$nets
+        }
+        if {\$slack <= \$lowest + \$noise} {
+          lappend near {*}\$nets
         }
       }
-      lappend all {*}\$nets
-      if {[get_property \$path slack] <= \$worst + \$noise} {
-        lappend near {*}\$nets
-      }
+      append text "${mode}_\$corner\t\$check\t\$endpoint\t[lsort -unique \$worst]\t[lsort -unique \$near]\t[lsort -unique \$all]\n"
     }
-    append text "${mode}_\$corner\t\$endpoint\t[lsort -unique \$near]\t[lsort -unique \$all]\n"
   }
 }
 check::write_file $WORK/paths_$mode.tsv \$text
@@ -111,21 +131,29 @@ done
 
 # EXPECTED TABLE
 cat >"$WORK/expected.tcl" <<TCL
+set cfg [check::config $config]
 set lists [dict create a [list $WORK/a_nets.txt] b [list $WORK/b_nets1.txt $WORK/b_nets2.txt]]
 set paths {}
 foreach mode {func debug} {
-  foreach row [check::tsv $WORK/paths_\$mode.tsv {scene endpoint near all}] {
-    dict set paths [list [dict get \$row scene] [dict get \$row endpoint]] [list [dict get \$row near] [dict get \$row all]]
+  foreach row [check::tsv $WORK/paths_\$mode.tsv {scene check endpoint worst near all}] {
+    dict set paths [list [dict get \$row scene] [dict get \$row check] [dict get \$row endpoint]] \
+      [list [dict get \$row worst] [dict get \$row near] [dict get \$row all]]
   }
 }
 set start {}
 foreach row [check::tsv $start/floors.tsv {scene check endpoint start_slack_ps}] {
-  if {[dict get \$row check] eq "setup" && [regexp {_(slow|fast)\$} [dict get \$row scene]]} {
-    dict set start [list [dict get \$row scene] [dict get \$row endpoint]] [dict get \$row start_slack_ps]
+  if {[regexp {_(slow|fast)\$} [dict get \$row scene]]} {
+    dict set start [list [dict get \$row scene] [dict get \$row check] [dict get \$row endpoint]] [dict get \$row start_slack_ps]
   }
 }
-set text "run\tscene\tendpoint\tstart_slack_ps\tslack_ps\treached\n"
-set shown {reached_moved 0 far_path_only 0 other_run 0}
+set text "run\tscene\tcheck\tendpoint\tstart_slack_ps\tslack_ps\treached\n"
+set shown {}
+foreach check {setup hold} {
+  foreach what {reached_moved far_path_only other_run} {
+    dict set shown "\$check \$what" 0
+  }
+}
+dict set shown "hold second_path" 0
 set reach {}
 dict for {run files} \$lists {
   set nets {}
@@ -137,11 +165,12 @@ dict for {run files} \$lists {
     dict set slacks [list [dict get \$row scene] [dict get \$row check] [dict get \$row endpoint]] [dict get \$row slack_ps]
   }
   dict for {key slack} \$start {
-    lassign \$key scene endpoint
-    check::expect {[dict exists \$paths \$key]} "we time no setup path to \$endpoint in \$scene"
-    lassign [dict get \$paths \$key] near all
+    lassign \$key scene check endpoint
+    check::expect {[dict exists \$paths \$key]} "we time no \$check path to \$endpoint in \$scene"
+    lassign [dict get \$paths \$key] worst near all
     set reached 0
     set anywhere 0
+    set on_worst 0
     foreach net \$nets {
       if {\$net in \$near} {
         set reached 1
@@ -149,21 +178,28 @@ dict for {run files} \$lists {
       if {\$net in \$all} {
         set anywhere 1
       }
+      if {\$net in \$worst} {
+        set on_worst 1
+      }
     }
-    set moved [dict get \$slacks [list \$scene setup \$endpoint]]
+    set moved [dict get \$slacks \$key]
+    set loss [expr {abs(\$moved - \$slack)}]
     dict set reach \$run \$key \$reached
-    if {\$reached && abs(\$moved - \$slack) > 4} {
-      dict incr shown reached_moved
+    if {\$reached && \$loss > [dict get \$cfg \${check}_noise_ps]} {
+      dict incr shown "\$check reached_moved"
     }
-    if {\$anywhere && !\$reached && abs(\$moved - \$slack) > 3} {
-      dict incr shown far_path_only
+    if {\$anywhere && !\$reached && \$loss > 2} {
+      dict incr shown "\$check far_path_only"
     }
-    append text "\$run\t\$scene\t\$endpoint\t\$slack\t\$moved\t\$reached\n"
+    if {\$check eq "hold" && \$reached && !\$on_worst && \$loss > 3} {
+      dict incr shown "hold second_path"
+    }
+    append text "\$run\t\$scene\t\$check\t\$endpoint\t\$slack\t\$moved\t\$reached\n"
   }
 }
 dict for {key reached} [dict get \$reach a] {
   if {\$reached != [dict get \$reach b \$key]} {
-    dict incr shown other_run
+    dict incr shown "[lindex \$key 1] other_run"
   }
 }
 dict for {what count} \$shown {
@@ -173,7 +209,7 @@ check::write_file $WORK/expected.tsv \$text
 TCL
 tclsh_script expected "$WORK/expected.tcl"
 
-# COUPLING TABLE AND SETTING
+# COUPLING TABLE AND SETTINGS
 runs="{a $WORK/a_slack.tsv {$WORK/a_nets.txt}} {b $WORK/b_slack.tsv {$WORK/b_nets1.txt $WORK/b_nets2.txt}}"
 coupling good $config "$start" "$runs" "$WORK/good"
 [ "$RC" = 0 ] || fail "coupling.tcl exits $RC ($WORK/good.out)"
@@ -183,17 +219,15 @@ check::expect {[file exists \$file]} "coupling.tcl wrote no coupling.tsv"
 set header [lindex [split [check::read_file \$file] \n] 0]
 check::expect {\$header eq [join {run scene check endpoint start_slack_ps slack_ps move_ps reached} \t]} "coupling.tsv has header '\$header'"
 set expected {}
-foreach row [check::tsv $WORK/expected.tsv {run scene endpoint start_slack_ps slack_ps reached}] {
-  dict set expected [list [dict get \$row run] [dict get \$row scene] [dict get \$row endpoint]] \$row
+foreach row [check::tsv $WORK/expected.tsv {run scene check endpoint start_slack_ps slack_ps reached}] {
+  dict set expected [list [dict get \$row run] [dict get \$row scene] [dict get \$row check] [dict get \$row endpoint]] \$row
 }
 set found {}
-set worst 0.0
+set worst {setup 0.0 hold 0.0}
 foreach row [check::tsv \$file {run scene check endpoint start_slack_ps slack_ps move_ps reached}] {
-  if {[dict get \$row check] ne "setup"} {
-    continue
-  }
-  set key [list [dict get \$row run] [dict get \$row scene] [dict get \$row endpoint]]
-  check::expect {[dict exists \$expected \$key]} "coupling.tsv has a setup row for \$key, which no run and scene times"
+  set check [dict get \$row check]
+  set key [list [dict get \$row run] [dict get \$row scene] \$check [dict get \$row endpoint]]
+  check::expect {[dict exists \$expected \$key]} "coupling.tsv has a row for \$key, which no run, scene and check times"
   check::expect {![dict exists \$found \$key]} "coupling.tsv has \$key twice"
   dict set found \$key 1
   set want [dict get \$expected \$key]
@@ -209,32 +243,40 @@ foreach row [check::tsv \$file {run scene check endpoint start_slack_ps slack_ps
   check::expect {\$reached == [dict get \$want reached]} \
     "\$key: coupling.tsv gives reached [dict get \$row reached], our own path search [dict get \$want reached]"
   if {!\$reached} {
-    set worst [expr {max(\$worst, abs(\$move))}]
+    dict set worst \$check [expr {max([dict get \$worst \$check], abs(\$move))}]
   }
 }
 dict for {key row} \$expected {
   if {abs([dict get \$row start_slack_ps] - [dict get \$row slack_ps]) < 0.001} {
     continue
   }
-  check::expect {[dict exists \$found \$key]} "coupling.tsv has no setup row for \$key, which moved"
+  check::expect {[dict exists \$found \$key]} "coupling.tsv has no row for \$key, which moved"
 }
-set setting [expr {int(ceil(\$worst - 1e-9))}]
-check::note "[dict size \$found] setup rows agree; the worst move that no rerouted net reaches is [format %.3f \$worst] ps, so setup_coupling_ps is \$setting"
-check::write_file $WORK/setting.txt \$setting
+set settings {}
+dict for {check move} \$worst {
+  set setting [expr {int(ceil(\$move - 1e-9))}]
+  check::note "the worst \$check move that no rerouted net reaches is [format %.3f \$move] ps, so \${check}_coupling_ps is \$setting"
+  append settings "\$check \$setting\n"
+}
+check::note "[dict size \$found] rows agree"
+check::write_file $WORK/settings.txt \$settings
 TCL
 tclsh_script table "$WORK/table.tcl"
 
-# The setting is printed or written beside the table, and no other value is.
-setting=$(cat "$WORK/setting.txt")
-[ "$setting" = 4 ] || fail "the moves give a setting of $setting ps, not the 4 ps that the case is built for"
-given=$(cat "$WORK/good.out" $(find "$WORK/good" -type f ! -name coupling.tsv) 2>/dev/null |
-    grep -oE '(^|[^a-z_])setup_coupling_ps[ 	=:]+[0-9.]+' | grep -oE '[0-9.]+$' | sort -u)
-[ -n "$given" ] || fail "coupling.tcl gives no setup_coupling_ps ($WORK/good.out)"
-for value in $given; do
-    awk -v value="$value" -v want="$setting" 'BEGIN { exit !(value == want) }' ||
-        fail "coupling.tcl gives setup_coupling_ps $value, the table gives $setting"
+# Each setting is printed or written beside the table, and no other value is.
+for check in setup hold; do
+    want=$([ $check = setup ] && echo 4 || echo 3)
+    setting=$(awk -v check=$check '$1 == check { print $2 }' "$WORK/settings.txt")
+    [ "$setting" = "$want" ] || fail "the moves give a ${check}_coupling_ps of $setting, not the $want that the case is built for"
+    given=$(cat "$WORK/good.out" $(find "$WORK/good" -type f ! -name coupling.tsv) 2>/dev/null |
+        grep -oE "(^|[^a-z_])${check}_coupling_ps[ 	=:]+[0-9.]+" | grep -oE '[0-9.]+$' | sort -u)
+    [ -n "$given" ] || fail "coupling.tcl gives no ${check}_coupling_ps ($WORK/good.out)"
+    for value in $given; do
+        awk -v value="$value" -v want="$setting" 'BEGIN { exit !(value == want) }' ||
+            fail "coupling.tcl gives ${check}_coupling_ps $value, the table gives $setting"
+    done
+    note "${check}_coupling_ps $given"
 done
-note "setup_coupling_ps $given"
 
 # BAD INPUT
 # A slack table that does not exist, and one whose endpoint names do not

@@ -60,4 +60,5 @@ Tests that only read a recovery of pipe share one, kept under `build/tests/share
 | memory_guard_sides | on pipe with one mode whose hold uncertainty at r_m0/CLK and ram0/clk puts ram_rb0 (on a path that the RAM launches) and ram_ab0 (on a path that it captures at addr_in[0]) at 45 ps of fast hold slack, dry runs with a 34 ps guard: one number leaves both alone for memory_guard and a guard of 0 proposes both; eight keys of 34 ps give the same outcomes as the one number; fast_hold_launch alone leaves ram_rb0 alone and proposes ram_ab0, fast_hold_capture alone does the reverse, and 34 ps on every key but fast hold and slow hold launch proposes both; our own timing of the tool's extraction gives each 35 ps of fast hold room, and ram_ab0's slow hold room and the setup room of both lie well above the guard | tool before the change: "eight: the dry run exits 1: configuration .../eight.cfg: memory_guard_ps must be a number of at least 0, not 'slow_setup_launch 34 ...'" (the one-number runs pass there); stand-in copies of the change with the sides swapped: "launch: ram_rb0 is 'remove left_alone not_reached', not left alone for memory_guard"; with the corners swapped: "capture: ram_ab0 is 'remove left_alone not_reached', not left alone for memory_guard"; with setup and hold swapped: "launch: ram_rb0 is 'remove left_alone not_reached', ..."; with the largest key on every check: "launch: ram_ab0 is 'remove left_alone memory_guard', though its guard leaves it room" |
 | memory_guard_config_errors | check takes the eight keys of the specification's table and a setup_coupling_ps equal to setup_noise_ps; a guard with a key missing, an unknown key, a negative value or a word, a negative single number, and a setup_coupling_ps that is negative, above setup_noise_ps or a word each give status 1, only error.txt and run.log, and an error that names the setting; recover refuses the missing key in the same way and writes no database | tool before the change: "keyed: check exits 1, not 0: configuration .../keyed.cfg: memory_guard_ps must be a number of at least 0, not 'slow_setup_launch 16.7 ...'"; a stand-in of the change without the missing-key and upper-limit checks: "missing_key: check exits 0, not 1" |
 | setup_coupling_nearcrit | on floor with three modes (a WNS of 25 ps, 30 ps and -2 ps), setup_noise_ps 10 and setup_coupling_ps 3, the setup rows of nearcrit.tsv are exactly the endpoints under max(WNS, 0) + 3 ps by floors.tsv, with their held-to values, and victims.tsv gives each exactly the nets of its paths within 3 ps of its worst by our own timing, so r_a1/D's second path, about 8 ps above its worst, is left out; without the setting both follow the 10 ps limit | tool before the change: "coupled: the dry run exits 1: configuration .../coupled.cfg: unknown key setup_coupling_ps" (the part without the setting passes there); stand-in copies of the change with the noise spread kept in the limit: "coupled: nearcrit.tsv lists func_slow setup r_b1/D, which is not near-critical below the 3 ps limit"; with it kept in the victim search: "coupled: victims of func_slow r_a1/D within 3 ps of the worst path: victims.tsv lacks {} and adds {aq0}" |
-| coupling_spread | scripts/noise/coupling.tcl on the start of a noise run of pipe, with two runs of hand-made slack tables and net lists (a0, and s3 and r1 in two lists): coupling.tsv has one setup row for each run, slow and fast scene and endpoint, with the start slack of floors.tsv, the run's slack, their difference and the reached flag of our own search of the paths within setup_noise_ps of the worst (a0 reaches r_s1/D at the fast corner of func, and at the slow corner lies only on a path 30 ps above its worst); the setting is 4 ps, from the largest move that no listed net reaches (3.4 ps), while reached moves and a hold move of up to 9 ps do not count; a missing slack table and one with a renamed endpoint stop the script with no table | before the change: "there is no scripts/noise/coupling.tcl"; stand-in scripts given as COUPLING_SCRIPT that reach by any path: "a func_slow r_a0/D: coupling.tsv gives reached 1, our own path search 0"; that pool the lists of both runs: "a func_slow r_r1/D: coupling.tsv gives reached 1, our own path search 0"; that round to the nearest picosecond: "coupling.tcl gives setup_coupling_ps 3, the table gives 4" |
+| hold_coupling_nearcrit | on floor with two modes whose hold uncertainty at each register's clock pin puts the fast hold slacks at 1.5 to 30 ps, and hold_noise_ps 10: with hold_guard_ps 13, hold_coupling_ps 1.5 and hold_judge_difference_ps 2.7 the hold rows of nearcrit.tsv are exactly the endpoints under 4.2 ps by floors.tsv, held to min(start slack, 2.7), and victims.tsv gives each exactly the nets of its fast hold paths within 1.5 ps of its worst by our own timing, so the second path of r_a1/D and r_b1/D, about 2.3 ps above the worst, is left out; with hold_guard_ps 8, hold_coupling_ps 6 and the same difference the guard is the lower limit, so r_a0/D at 8.3 ps is not listed; with the difference unset the guard of 13 ps is the limit, every endpoint is held to its start slack and the search stays within 1.5 ps; with hold_coupling_ps unset the guard is the limit and the search takes hold_noise_ps; check takes hold_coupling_ps equal to hold_noise_ps, and a negative value, one above hold_noise_ps and a word each give status 1, only error.txt and run.log, and an error that names the setting, and recover refuses the value above and writes no database | tool before the change: "coupled: the dry run exits 1: configuration .../coupled.cfg: unknown key hold_coupling_ps" (the part with hold_coupling_ps unset passes there); with the tables left out, "equal: check exits 1, not 0: configuration .../equal.cfg: unknown key hold_coupling_ps" (the three bad values give status 1 there, since the key is unknown); stand-in copies of the change with the sum taken even above the guard: "guard_lower: nearcrit.tsv lists mid_fast hold r_a0/D, which is not near-critical below the 8 ps limit"; with the guard kept as the limit: "coupled: nearcrit.tsv lists mid_fast hold r_a0/D, which is not near-critical below the 4.2 ps limit"; with hold_noise_ps kept in the victim search: "coupled: hold victims of low_fast r_a1/D within 1.5 ps of the worst path: victims.tsv lacks {} and adds {aq1}"; with hold_coupling_ps in the search only where the difference is set: "no_difference: hold victims of low_fast r_a1/D within 1.5 ps ... adds {aq1}"; with an unset difference counted as 0 in the sum: "no_difference: nearcrit.tsv does not list low_fast hold r_a0/D (start slack 1.500 ps, limit 13 ps)"; without the upper bound: "above: check exits 0, not 1"; without any check of the value: "negative: check exits 0, not 1" |
+| coupling_spread | scripts/noise/coupling.tcl on the start of a noise run of pipe, with two runs of hand-made slack tables and net lists (a0, and s3 and r1 with mq0 in two lists): coupling.tsv has one row for each run, slow and fast scene, check and endpoint that moved, with the start slack of floors.tsv, the run's slack, their difference and the reached flag of our own search of the paths of that check within setup_noise_ps or hold_noise_ps of the worst (a0 reaches r_s1/D in setup at the fast corner of func, and at the slow corner lies only on a path 30 ps above its worst; in hold it reaches r_a0/D at the slow corner and lies only on a path 19 ps above the worst at the fast one; mq0 reaches out_m in fast hold on a path 2.2 ps above the worst, and at the slow corner lies only on paths 3.6 ps and more above it); setup_coupling_ps is 4 ps, from the largest setup move that no listed net reaches (3.4 ps), and hold_coupling_ps 3 ps, from the largest such hold move (2.6 ps), each printed as a name and a number, while reached hold moves of up to 5 ps and the other check's moves do not count; a missing slack table and one with a renamed endpoint stop the script with no table | script before the change (setup rows only): "coupling.tsv has no row for a func_slow hold r_a0/D, which moved"; with the table check left out, "coupling.tcl gives no hold_coupling_ps"; stand-in scripts given as COUPLING_SCRIPT, each a copy of one that measures both checks: searching hold paths within setup_noise_ps, "b func_slow hold out_m: coupling.tsv gives reached 1, our own path search 0"; only along the worst path, "b func_fast hold out_m: coupling.tsv gives reached 0, our own path search 1"; along setup paths for hold, "a func_slow hold r_a0/D: coupling.tsv gives reached 0, our own path search 1"; one setting from the moves of both checks, "coupling.tcl gives hold_coupling_ps 4, the table gives 3"; hold_coupling_ps not printed, "coupling.tcl gives no hold_coupling_ps"; reach by any path, "a func_slow setup r_s1/D: coupling.tsv gives reached 1, our own path search 0"; the lists of both runs pooled, "a func_slow setup r_r1/D: coupling.tsv gives reached 1, our own path search 0"; rounding to the nearest picosecond, "coupling.tcl gives setup_coupling_ps 3, the table gives 4" |
