@@ -102,7 +102,7 @@ The configuration is one Tcl file. It is evaluated in a safe interpreter in whic
      - the no-edit spread of setup slack at endpoints that no rerouted net's path reaches, measured as in `Judging and bars`_. It takes the place of ``setup_noise_ps`` in the near-critical setup limit and the victim path search (see `Near-critical endpoints`_). Empty, the default, leaves ``setup_noise_ps`` there. A value must be a number of at least 0 and no more than ``setup_noise_ps``
    * - ``hold_coupling_ps``
      - empty
-     - the same spread of hold slack. Where it and ``hold_judge_difference_ps`` are both set, the near-critical hold limit is their sum, if that is below ``hold_guard_ps``, and the hold victim path search uses it in place of ``hold_noise_ps``. Empty, the default, leaves the guard and ``hold_noise_ps`` there. A value must be a number of at least 0 and no more than ``hold_noise_ps``
+     - the same spread of hold slack. The hold victim path search uses it in place of ``hold_noise_ps``, and where ``hold_judge_difference_ps`` is set as well, the near-critical hold limit is their sum if that is below ``hold_guard_ps``. Empty, the default, leaves the guard and ``hold_noise_ps`` there. A value must be a number of at least 0 and no more than ``hold_noise_ps``
    * - ``spef_match_pct``
      - ``5``
      - largest difference of a net's total capacitance and resistance between the supplied SPEF and the tool's own extraction
