@@ -11,8 +11,12 @@ test -f "$database" || { echo "stream: no database $database" >&2; exit 2; }
 final=$(find "$flow/results" -name 6_final.odb 2>/dev/null | head -1)
 test -n "$final" || { echo "stream: the flow in $flow has no final database" >&2; exit 2; }
 results=$(dirname "$final")
-config=$(find "$flow/source" -path '*/flow/config.mk' | head -1)
-test -n "$config" || { echo "stream: no flow configuration under $flow/source" >&2; exit 2; }
+nickname=$(basename "$(dirname "$results")")
+
+# A flow's source copy can hold the configurations of several starts (the
+# core's and the drop's), so the one whose nickname made the results is taken.
+config=$(grep -lE "^export DESIGN_NICKNAME *\??= *$nickname *$" $(find "$flow/source" -name config.mk -path '*/flow*/config.mk') 2>/dev/null | head -1)
+test -n "$config" || { echo "stream: no flow configuration with DESIGN_NICKNAME $nickname under $flow/source" >&2; exit 2; }
 
 # FLOW VARIANT
 # The database takes the place of the flow's filled one, with the flow's own
@@ -24,7 +28,6 @@ rm -rf "$out/flow"
 mkdir -p "$out/run"
 out=$(realpath "$out")
 platform=$(basename "$(dirname "$(dirname "$results")")")
-nickname=$(basename "$(dirname "$results")")
 variant_results=$out/flow/results/$platform/$nickname/$variant
 mkdir -p "$variant_results"
 cp "$database" "$variant_results/6_1_fill.odb"
