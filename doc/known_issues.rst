@@ -56,8 +56,10 @@ Weaknesses
      - An input or output budget set with sign-off's ``at_mean_arrival`` takes its reference register at each read of the SDC. Swaps that load the clock tree can move that choice, which shifts every path from the port with no edit on it (runs/ci/slew_cause.md). Selection cannot see it in the session; verify puts the clock's edited registers in reach, and gives up every uncosted edit in reach at once.
    * - Back-out shortfall without the reserve
      - The back-out gives up edits until their predicted costs cover the shortfall, without the reroute reserve that the specification adds.
-   * - Memory guard at the slow corner
-     - The memory guard is derived from the typical-to-fast change of the kit's flop (18 ps) and covers fast hold. By the same assumption a real memory's clock-to-output at the slow corner is 23.4 ps later than the single view, and the guard, which is also applied to slow setup, does not cover that.
+   * - Memory guard rests on an assumption
+     - The guard by corner, check and side assumes that a real memory's clock-to-output and constraints move from typical to each corner by as many picoseconds as the kit's DFFHQNx1, and that the block's SDC derates the single view by 10% as the core's and the L2's do. A relative change (the flop's slow clock-to-output is 42% above typical) would give a far larger slow setup guard. The guard does not cover a real memory's internal clock network. The earlier derivation read the slow clock-to-output at 10 ps of slew (85.377 ps) where the specification names 20 ps (88.158 ps); the present table is printed by scripts/spec/flop_figures.py.
+   * - Coupling spread from three runs
+     - setup_coupling_ps and hold_coupling_ps are the worst moves of the endpoints that no listed net's path reaches in three no-edit reroutes. Nets that the router rips up and reroutes without a list entry, and listed nets on paths more than the noise allowance above an endpoint's worst, count as coupling, which errs on the wide side. Three runs are a small sample, and an endpoint between the coupling limit and the noise allowance that a rerouted own-path net takes past its band fails its round, whose back-out reaches only the edits on its worst path.
    * - The judge's hold difference by hand
      - spread.tcl reports the tool-less-judge difference of each scene as its largest move in either direction, and does not write ``hold_judge_difference_ps`` as a setting, so the value is read from spread.tsv and set by hand, and the ci block's end-to-end chain runs with the default (near-critical hold endpoints held to their start slack).
    * - Held-to values at the femtosecond
