@@ -1,0 +1,33 @@
+# L2 recovery 3: the coupling limit of near-critical hold endpoints
+
+`make recover-l2 GATE=scripts/memory_gate.sh` on the L2 start with the tool and blocks/l2/anahuac.cfg of 3356991. Recovery 2 fell 12.1 nW short of the leakage limit, and most of the windows that still held removals back belonged to two near-critical hold endpoints at RAM data and address pins (runs/l2/recovery2). Those endpoints were near-critical because the hold limit was the guard of 8 ps, which the full hold spread sets, while no hold endpoint moved by more than 1.6 ps from coupling alone. The third attempt applies the coupling rule to hold as well (specification, "Near-critical endpoints"): a hold endpoint is near-critical below hold_coupling_ps plus hold_judge_difference_ps, 2 + 0 ps on the L2, and hold victims are searched within hold_coupling_ps of the worst path.
+
+Snapshot marked the same 3 setup endpoints and no hold endpoint, with 14 victim nets and 527 window rows (1,203 in recovery 2, 5,919 in recovery 1).
+
+## Bars
+
+15 of 15 bars pass (bars.tsv, judged figures in figures.tsv).
+
+| bar | start | recovery 2 | recovery 3 | limit or band |
+|---|---|---|---|---|
+| standard-cell leakage at typical, Liberty (nW) | 71,058.0 | 56,858.5 (-19.98%) | 56,836.3 (-20.01%) | 56,846.4 |
+| func setup WNS, slow (ps) | 52.4501 | 52.4952 | 52.8584 | band 0 |
+| fast hold WNS (ps) | 6.7851 | 6.7808 | 3.1222 | violations and TNS band 0 |
+| standard-cell area (um2) | 1,856.1 | 1,843.5 | 1,837.4 | not larger |
+
+The leakage bar passes by 10.1 nW, or 0.014% of the start. Setup TNS, hold violations and hold TNS stayed 0, and no slew, capacitance or fanout pin was added. SLVT leakage fell from 61,435.8 to 47,745.0 nW, SLVT cells from 3,543 to 2,531, and cells from 13,669 to 13,530.
+
+The fast hold WNS fell by 3.66 ps at g_way[7].data_ram/wd_in[4], one of the two endpoints that the hold rule of recovery 2 kept near-critical. In the tool's timing it fell from 6.785 to 2.854 ps in round 1 and ended at 3.122 ps, inside its floor less the 8 ps noise allowance. None of the five nets of its hold paths within 8 ps of the worst (recovery 2's victims.tsv) was rerouted, so the move is larger than the 1.6 ps of hold that coupling alone gave in the noise runs. Whether it came from coupling or from the load of swapped and resized cells on those nets was not analysed.
+
+## What the tool did
+
+Round 1 kept 1,325 edits and round 2 kept 413, each after one stop of the victim guide check, and the closing round kept 213 swaps. No back-out pass was needed. The change list has 1,645 swaps, 167 resizes and 139 removals. The run took 66.1 minutes, 45.5 of them at the memory gate while the core's noise runs and the drop's recovery held it, so 20.6 minutes of work.
+
+| left alone (gain in nW) | recovery 2 | recovery 3 |
+|---|---|---|
+| removals, victim_window | 599 (8,476.6) | 85 (2,570.8) |
+| removals, no_slack | 443 (8,490.1) | 782 (13,146.0) |
+| swaps, memory_guard | 1,837 (5,910.0) | 1,925 (6,108.4) |
+| swaps, no_slack | 2,661 (11,227.3) | 2,588 (11,188.9) |
+
+The removals that the windows released are now mostly held by slack.
