@@ -46,3 +46,20 @@ These went into blocks/core/anahuac.cfg at e7483e1 (setup_noise_ps 12, hold_nois
 
 - The defaults of 4 and 3 ps for the noise allowance, and guards of 10 and 5 ps, were below what a reroute does on this block.
 - The bands of WNS are a fraction of a picosecond while single endpoints move by up to 12 ps. Two samples of one figure make a thin band: the dry run alone moved func WNS by 0.386 ps, about as much as the first recovery's whole round 1 (0.418 ps), since that round rerouted the same nets.
+
+## Streamed no-edit reroutes for the DRC bands and the coupling spread
+
+The DRC comparison needs at least three streamed no-edit reroutes of the start, so `make noise-runs-core GATE=scripts/memory_gate.sh` was run on the release-1 start with the tool of f4701a7 (checkout at b8b7854). Its random and passes runs were killed by the kernel in their first extraction, when the gate's estimate of 19 GB let three extractions start together and each took 24.9 GB, and were run again with the same samples and estimates of 26 GB for extraction and 28 GB for an ECO. The timing settings and bands above stay frozen, and these runs only check them.
+
+| run | nets | seed | passes | wall (min) | at the gate (min) | func setup WNS, slow (ps) | debug setup WNS, slow (ps) | fast hold WNS (ps) |
+|---|---|---|---|---|---|---|---|---|
+| start | | | | | | 85.6870 | 334.9442 | 10.4566 |
+| dry (the dry proposal's nets) | 177 | | 1 | 35.8 | 19.8 | 85.6875 | 334.9374 | 10.4575 |
+| random | 177 | 29 | 1 | 41.2 | 25.3 | 85.6791 | 334.9356 | 10.4508 |
+| passes (two passes of 106 and 71 nets) | 177 | 31 | 2 | 71.9 | 48.2 | 85.4991 | 334.9810 | 10.4998 |
+
+Each run judged against the frozen bands (`make compare`) passes every timing bar but one: the random run took debug setup WNS 0.0086 ps below the start, past its frozen band of 0.0073 ps. The band from the two runs of the first table was too narrow, and that is recorded as a failure of the band. Their worst endpoint spreads, 6.35 ps of setup and 4.07 ps of hold, lie inside the frozen allowances of 12 and 10 ps.
+
+Sign-off's drc check passed on the start and all three streams (verdict PARTIAL, 0 violations outside its stock rules, 13,072 to 13,080 stock markers against 13,075). `make drc-bands` over the four sweeps gives drc_bands.tsv with 48 stock rules, frozen with drc_bands.sha256. The widest bands are M4.S.5 and V5.M6.AUX.2, 8 markers each.
+
+scripts/noise/coupling.tcl over the same runs, with the frozen allowances, gives setup_coupling_ps 2 and hold_coupling_ps 2 (coupling_setting.tsv): no endpoint that a rerouted net's path misses moved by more than 1.879 ps of setup (data_cache.victim[0]/D, func fast) or 1.595 ps of hold (bus_req_addr[10], func slow).
