@@ -481,7 +481,7 @@ A reroute moves the coupling of nets that were never edited, so we measure how f
 
 The dry run's list leaves out the nets of the cells that legalization moves, so it is short on a block whose proposal is mostly swaps. On ci it holds 2 nets (``232 edits proposed, 2 nets to reroute``) and the recovery later rerouted 12, so there the sample is drawn several times larger, 120 nets with seed 23 as in ``make ci-e2e``.
 
-``make noise-runs-l2`` (scripts/noise/start_noise.sh) makes all three, and the bands of step 5 and the DRC bands of step 11 from them. It runs the steps below in turn under ``build/run/l2/``, keeps each step's log as ``STEP.log``, records its time and status in ``noise_times.tsv``, and stops at the first step that fails. With ``GATE=scripts/memory_gate.sh`` its heavy steps wait for memory.
+``make noise-runs-l2`` (scripts/noise/start_noise.sh) makes all three, and the bands of step 5 and the DRC bands of step 11 from them. It runs the steps below in turn under ``build/run/l2/``, keeps each step's log as ``STEP.log``, records its time and status in ``noise_times.tsv``, and stops at the first step that fails. The three no-edit runs go side by side, as do the four DRC runs. With ``GATE=scripts/memory_gate.sh`` its heavy steps wait for memory.
 
 .. list-table::
    :header-rows: 1
@@ -498,6 +498,8 @@ The dry run's list leaves out the nets of the cells that legalization moves, so 
      - ``noise-dry/``, ``noise-random/``, ``noise-passes/``, and ``judge-noise-NAME/`` for each
    * - ``make spread`` (step 5)
      - ``spread/``
+   * - ``make coupling`` over the three runs, searching paths within the allowances that the spread just gave
+     - ``coupling/`` (``coupling.tsv``, ``coupling_setting.tsv`` with ``setup_coupling_ps`` and ``hold_coupling_ps``)
    * - ``make drc`` of the start and the three runs, then ``make drc-bands`` (step 11)
      - ``drc-start/``, ``drc-noise-NAME/``, ``drc-bands/``
 

@@ -108,6 +108,26 @@ done
 step spread make --no-print-directory spread START_JUDGE=$run/judge-start START_SLACK=$run/noise-dry/snapshot/floors.tsv \
     NOISE_JUDGE="$run/judge-noise-dry $run/judge-noise-random $run/judge-noise-passes" NOISE_SLACK="$slacks" OUT=$run/spread
 
+# COUPLING
+# The spread of the endpoints that no rerouted net's path reaches, for
+# setup_coupling_ps and hold_coupling_ps.
+runs=""
+for name in dry random passes; do
+    case $name in
+        dry) lists=$run/dry/nets.txt ;;
+        random) lists=$run/random_nets.txt ;;
+        passes) lists=$pass_lists ;;
+    esac
+    last=$(ls -d $run/noise-$name/round* | sort -V | tail -1)
+    runs="$runs {$name $last/slack.tsv $(echo $lists)}"
+done
+# Paths are searched within the allowances that spread.tcl just set.
+cp $config $run/coupling.cfg
+awk -F'\t' '$1 == "setup_noise_ps" || $1 == "hold_noise_ps" {print "set " $1 " " $4}' $run/spread/spread.tsv >> $run/coupling.cfg
+test $(grep -c '_noise_ps' $run/coupling.cfg) -ge 2 || { echo "noise: spread.tsv gives no noise allowances"; exit 1; }
+step coupling gate 8 make --no-print-directory coupling CONFIG=$run/coupling.cfg FLOORS=$run/noise-dry/snapshot/floors.tsv \
+    RUNS="$runs" OUT=$run/coupling
+
 # DRC
 drc="GDS_FLOW=$GDS_FLOW GDS_CONFIG=$SIGNOFF"
 step drc_start gate 4 make --no-print-directory drc $drc DB=$start OUT=$run/drc-start &
