@@ -51,9 +51,9 @@ Figures come from the runs recorded under runs/, each named with its commit. Rel
 | the block: RTL, bench against a reference model, memory-port model, one SDC, stock flow at its period | met | 8 ways, 64 sets, 16-byte lines, 16 RAMs; bench passes 7 runs with resets at every open-transfer point (`make bench-l2`); the reset rules checked in a Murphi model (runs/l2/model.md); 800 ps, func WNS +52.45 ps (6.6%) (runs/l2/period.md, runs/l2/start, inputs of 69e861c) |
 | about 25,000 cells at about 65% utilization | not met | 13,669 cells; cells and RAMs take 48.2% of a core sized by the RAMs' channels (doc/l2.rst, Sizes) |
 | hold cells counted by what limits their removal | met | 42 by the rule: 34 memory guard, 6 no slack, 2 port buffers (runs/l2/start) |
-| three judged no-edit reroutes, settings, bands and DRC bands frozen | met | 305 nets each, the third in two passes; setup 13 ps, hold 8 ps, every timing band 0; DRC bands of 48 stock rules (runs/l2/noise, eccecb4 and 9211ae2) |
-| 20% less leakage with every other bar | not met (first of three attempts) | -13.2%, 14 of 15 bars pass; frozen and equivalence pass, replay equal, DRC within the frozen bands, no-edit reroute of its 44 nets inside every band; victim windows over the logic between the RAM tiers and the memory guard hold back most of the rest (runs/l2/recovery1) |
-| recovery under 180 minutes | met | 17.5 min (runs/l2/recovery1) |
+| three judged no-edit reroutes, settings, bands and DRC bands frozen | met | 305 nets each, the third in two passes; setup 13 ps, hold 8 ps, every timing band 0; DRC bands of 48 stock rules (runs/l2/noise, eccecb4 and 9211ae2); coupling spreads of 4 ps (setup) and 2 ps (hold) from the same runs (runs/l2/noise, 94da107) |
+| 20% less leakage with every other bar | met at the third attempt | recovery 1: -13.2%, 14 of 15 bars (runs/l2/recovery1, f4701a7); recovery 2 with the memory guard by corner, check and side and the setup coupling limit: -19.98%, 12.1 nW short (runs/l2/recovery2, 3faaaaa); recovery 3 with the hold coupling limit as well: 71,058.0 to 56,836.3 nW (-20.01%), 15 of 15 bars, frozen and equivalence pass (runs/l2/recovery3, 3356991) |
+| recovery under 180 minutes | met | 17.5 min (recovery 1); recovery 3 took 66.1 min, 45.5 of them at the memory gate |
 
 ### Tool and CI
 
