@@ -26,8 +26,8 @@ Not met or not run yet
      - core_small synthesizes to 15,249 cells against the planned 5,000. Its end-to-end test left CI for ``make e2e-core-small``, which now runs a noise run before the recovery so that its configuration carries bands. It has not been run since, so its row stays in tests/pending.
    * - L2 slice below its planned size and utilization
      - l2_top synthesizes to 10,632 cells and ends at 13,669 standard cells after the flow (runs/l2/start, inputs of 69e861c), against about 25,000, and its cells and macros take 48.2% of the core against about 65%. The cell count follows the way count, because a way brings its own macros and its own line state, so 8 ways give half the count and 16 ways would give it with 32 macros. The core is sized by the 16 macros with a channel at each pin edge, which a 65% core of about 88 um a side cannot hold (doc/l2.rst, Sizes). The RTL was neither padded nor cut.
-   * - L2 leakage bar
-     - The first recovery (runs/l2/recovery1) saved 13.2% against the 20% bar, with the other 14 bars passing. Two causes hold back most of the rest. The frozen WNS band is 0 and the setup noise allowance 13 ps, so 50 setup endpoints are near-critical, and the windows of their 221 victim nets cover most of the logic between the RAM tiers, which left 999 buffer removals worth 13.1 uW alone. Nearly every path starts or ends at a RAM, so the 18 ps memory guard held back swaps worth 9.6 uW, although it is derived from a hold effect at the fast corner and the SDC already derates the RAMs' single view by 10%. Two more attempts are allowed, and neither has run. The next ones to try are a memory guard that counts the SDC's derate of the single view and applies to the checks that its derivation covers, and victim windows scaled to the coupling that the L2's own noise runs measured. Each would be a change of the method, run again on the core.
+   * - L2 leakage bar, met by a small margin
+     - The third recovery meets every bar with -20.01%, 10.1 nW (0.014% of the start) inside the leakage limit (runs/l2/recovery3). The first saved 13.2% and the second 19.98% (runs/l2/recovery1 and recovery2). Between them the memory guard was given by corner, check and side with the SDC's derates counted, and near-critical endpoints were limited by the coupling spread of the L2's own noise runs, first for setup and then for hold. Both rules were written after the first recovery, from the runs frozen before it. The result's fast hold WNS fell from 6.79 to 3.12 ps at g_way[7].data_ram/wd_in[4], an endpoint that the hold rule no longer marks, by more than the 1.6 ps that coupling alone gave it in the noise runs; no net of its hold paths was rerouted, and the cause was not analysed. The swaps that the memory guard still stops (1,925 candidates, 6.1 uW) lie on paths that a RAM launches and are limited by slow setup.
    * - L2 hold-cell removal
      - The start's 42 hold cells by the tool's rule are all kept by its first proposal: 34 for the memory guard, 6 for slack and 2 as port buffers (runs/l2/start). The flow's hold margin of 10 ps leaves the RAM inputs below the 18 ps guard. No hold cell is left alone for the macro-pin rule, so the L2 does not exercise that rule.
    * - Core after the netlist drop
