@@ -23,7 +23,7 @@ Not met or not run yet
    * - CI block's end-to-end chain
      - The chain fails its leakage bar and keeps no reroute round. On a fresh build at f4701a7 the recovery gave -17.1% (10,949.3 to 9,078.4 nW, bar 20%), with every other bar passing. Since the memory guard rose from 10 ps to the derived 18 ps, the 125 hold cells in front of the block's RAM are kept (memory_guard), and the other removal candidates fall to port buffers, electrical limits and victim windows, so only Vt swaps remain and they need no reroute. At 3c0ed08 the same chain passed at -20.8% with 11 hold-cell removals. The CI block is not changed to make room for the guard, since that would tune the test block to the tool. The row stays in tests/pending, and reroute and back-out in CI are exercised only by the unit tests on the test cases.
    * - Reduced core size and its end-to-end test
-     - core_small synthesizes to 15,249 cells against the planned 5,000. Its end-to-end test left CI for ``make e2e-core-small``, which now runs a noise run before the recovery so that its configuration carries bands. It has not been run since, so its row stays in tests/pending.
+     - core_small synthesizes to 15,249 cells against the planned 5,000, so its end-to-end test runs outside CI as ``make e2e-core-small``. At 94da107 it passed 28 of 28 bars with -51.0%, and its row left tests/pending, but its reroute round was reverted when two near-critical endpoints fell 0.03 to 0.13 ps under their held-to values with no edit in reach, so the result holds swaps alone (runs/core_small).
    * - L2 slice below its planned size and utilization
      - l2_top synthesizes to 10,632 cells and ends at 13,669 standard cells after the flow (runs/l2/start, inputs of 69e861c), against about 25,000, and its cells and macros take 48.2% of the core against about 65%. The cell count follows the way count, because a way brings its own macros and its own line state, so 8 ways give half the count and 16 ways would give it with 32 macros. The core is sized by the 16 macros with a channel at each pin edge, which a 65% core of about 88 um a side cannot hold (doc/l2.rst, Sizes). The RTL was neither padded nor cut.
    * - L2 leakage bar, met by a small margin
