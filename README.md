@@ -29,10 +29,10 @@ Figures come from the runs recorded under runs/, each named with its commit. Rel
 | 20% less typical-corner standard-cell leakage, with setup, hold, electrical limits and area no worse | met, with the release tool and with the changed tool | release: 86,986.7 to 57,141.9 nW (-34.3%), 28 of 28 bars (runs/core/recovery4, recovery at 2ada4d9, judge at bf158a5); changed tool (near-critical hold, macro-pin removals, derived 18 ps memory guard, back-out rewiring, gate waits off the clock): 86,986.7 to 64,049.4 nW (-26.4%), 28 of 28 bars, frozen and equivalence pass, replay equal, no-edit reroute of its 194 nets inside every band (runs/core/recovery5, tool of f4701a7) |
 | recovery under 180 minutes | met | 48.5 gate-free minutes (56.5 wall) with the changed tool (runs/core/recovery5); 37.1 min in the release chain (df2601e) |
 | back-out loop at full size | run; its bar not met in that run | with the victim screen off, both rounds failed on one debug endpoint; each back-out pass put the checkpoint's wire back on 119 of the 158 nets it touched and took the endpoint to within 6 fs of its 0.0073 ps band, and both rounds were reverted (-18.1%, 27 of 28 bars); a pass costs 6.6 to 8.2 min of ECO and 1.3 to 2.0 of verify, now the specification's budget (runs/core/backout, f4701a7) |
-| guards and bands from no-edit reroutes before tuning | met | two noise runs of the start (runs/core/noise, 40256bc and 85cfdd2); frozen band table runs/core/noise/bands.tsv |
+| guards and bands from no-edit reroutes before tuning | met; one band found too narrow | two noise runs of the start (runs/core/noise, 40256bc and 85cfdd2); frozen band table runs/core/noise/bands.tsv; of three later streamed reroutes, the random one took debug setup WNS 0.0086 ps below the start against its band of 0.0073 ps (runs/core/noise) |
 | replay gives the same layout | met | recovery 5 (882 s) and the release recovery (runs/core/recovery4) |
 | hold-cell removal with prediction against delivery | partly | release: 5 of 249 hold cells removed, delivered slack better than predicted (runs/core/recovery4); changed tool: none of 244 removed, 108 held by the memory guard (runs/core/recovery5) |
-| DRC no worse than the start | not judged | sign-off's drc passes on the start and recoveries 1, 3 and 4; the core has one streamed no-edit reroute, so no DRC band table yet (runs/core/drc) |
+| DRC no worse than the start | bands set, recovery not yet compared | sign-off's drc passes on the start and recoveries 1, 3 and 4 (runs/core/drc); DRC count bands of 48 stock rules from three streamed no-edit reroutes, frozen (runs/core/noise, 3547bf2) |
 | release run from a clean clone | met for release 1.0 | one `make release-core` at 6677c9b took 161.5 min (runs/core/release) |
 | start, frozen and judged | met | 1200 ps, func WNS +85.7 ps (7.1%), 32,048 cells, rebuilt exactly on a new machine (runs/core/start, inputs of a9d2aca) |
 | core of about 45,000 cells | not met | 32,048 cells; the RTL was neither padded nor cut |
@@ -42,7 +42,8 @@ Figures come from the runs recorded under runs/, each named with its commit. Rel
 | requirement | state | figure and run |
 |---|---|---|
 | start, frozen and judged | met | branch target buffer in fetch; 1240 ps after 1200 ps left 4.75%; func WNS +85.5 ps (6.9%), 35,408 cells, leakage 95,980.7 nW (76.4% SLVT), 287 hold cells counted by reason (runs/core_drop/start and period.md, inputs of ad92a7f) |
-| noise runs, bands and recovery | not run | the noise runs stopped after the dry proposal |
+| three judged no-edit reroutes, settings, bands and DRC bands frozen | met | 424 nets each, the third in two passes; setup 12/21 ps, hold 7/9 ps, judge difference 2.4 ps, coupling 4 and 7 ps, WNS bands 0.0038 ps (func) and 0.0931 ps (debug); DRC bands of 48 stock rules (runs/core_drop/noise, 5dd3386 and 7141aff) |
+| recovery with every bar | running | |
 
 ### L2 slice
 
