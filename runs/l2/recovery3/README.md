@@ -31,3 +31,20 @@ Round 1 kept 1,325 edits and round 2 kept 413, each after one stop of the victim
 | swaps, no_slack | 2,661 (11,227.3) | 2,588 (11,188.9) |
 
 The removals that the windows released are now mostly held by slack.
+
+## Checks of the result
+
+| check | outcome |
+|---|---|
+| frozen and equivalence (`signoff run signoff/l2.toml --only frozen,equiv`) | pass (91 s) |
+| replay (`make replay-l2`) | same netlist, placement and wires (41.5 min, 33.6 of them at the memory gate) |
+| DRC (`make drc` of the result, then `make drc-compare` against the frozen runs/l2/noise/drc_bands.tsv) | fail: no rule outside sign-off's stock list has a marker at a new place, but four stock rules lie outside their bands (drc_compare.tsv) |
+
+| stock rule | start | result | band |
+|---|---|---|---|
+| M1.S.6 | 263 | 267 | 261 to 265 |
+| M4.S.4 | 3 | 4 | 3 to 3 |
+| M4.S.5 | 404 | 418 | 398 to 410 |
+| V5.M6.AUX.2 | 3,162 | 3,198 | 3,160 to 3,164 |
+
+The result's route lines name 429 nets, where recovery 1's named 44 and the noise runs rerouted 305 each, the size of the dry proposal of the first tool. The bands were measured on reroutes smaller than this recovery, which the rule of DR-23 (a sample as large as a recovery's route lines) no longer matches once the method changed.
