@@ -16,7 +16,7 @@ The last two make a dry proposal and a no-edit noise reroute of its nets (doc/us
 
 ## Tests
 
-`make test` is the test command. It runs the unit tests on small routed cases in tests/cases, the planted faults of tests/faults, and the ci block end to end (its stock flow, a judged no-edit noise run of a seeded random sample, the band table and settings written from it, a recovery with one reroute round, the judged result and every bar), and ends with a line `N passed, N failed`. `.ci/run` installs what it needs and calls it. From a fresh clone with an empty HOME it took 17.9 minutes on a quiet machine (the ci block's flow 470 s, noise run 167 s, recovery 301 s, three judgements about 64 s each, the unit tests and faults beside the flow; working tree on e22a7cf) and 21.8 minutes at 6188060 while two full-size core runs shared the machine (flow 728 s, noise run 181 s, recovery 248 s, 50 passed, 0 failed). At 42163f9, `.ci/run` in a fresh clone with an empty HOME printed `59 passed, 1 failed` and passed, the one failure being the ci block's chain, which tests/pending lists (its leakage bar and reroute round, see doc/known_issues.rst); the suite took 1,057 s (flow 480 s, noise run 189 s, recovery 216 s) and the planted faults 423 s beside it. The reduced core's end-to-end test runs outside CI as `make e2e-core-small`.
+`make test` is the test command. It runs the unit tests on small routed cases in tests/cases, the planted faults of tests/faults, and the ci block end to end (its stock flow, a judged no-edit noise run of a seeded random sample, the band table and settings written from it, a recovery with one reroute round, the judged result and every bar), and ends with a line `N passed, N failed`. `.ci/run` installs what it needs and calls it. From a fresh clone with an empty HOME it took 17.9 minutes on a quiet machine (the ci block's flow 470 s, noise run 167 s, recovery 301 s, three judgements about 64 s each, the unit tests and faults beside the flow; working tree on e22a7cf) and 21.8 minutes at 6188060 while two full-size core runs shared the machine (flow 728 s, noise run 181 s, recovery 248 s, 50 passed, 0 failed). At 42163f9, `.ci/run` in a fresh clone with an empty HOME printed `59 passed, 1 failed` and passed, the one failure being the ci block's chain, which tests/pending lists (its leakage bar and reroute round, see doc/known_issues.rst); the suite took 1,057 s (flow 480 s, noise run 189 s, recovery 216 s) and the planted faults 423 s beside it. At 15f7719, `.ci/run` in a fresh clone with an empty HOME printed `64 passed, 1 failed` and passed in 25.3 minutes on a machine shared with two full-size recoveries; the ci block's chain, listed in tests/pending, timed out there after its flow took 1,012 s, and the planted faults took 846 s. The reduced core's end-to-end test runs outside CI as `make e2e-core-small` (runs/core_small).
 
 ## Status
 
