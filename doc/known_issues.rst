@@ -21,7 +21,7 @@ Not met or not run yet
    * - Hold-cell removal on the core
      - The release recovery removed 5 of the 88 hold buffers that the stock flow left (runs/core/recovery4). With the changed tool (memory guard 18 ps, macro-pin rule, one hold-cell rule) recovery 5 removed none of the 244 hold cells by the rule: 108 were left alone for the memory guard, 52 for slack, 42 for electrical limits, 39 for victim windows, 2 as victim nets and 1 superseded (runs/core/recovery5).
    * - CI block's end-to-end chain
-     - The chain fails its leakage bar and keeps no reroute round. On a fresh build at f4701a7 the recovery gave -17.1% (10,949.3 to 9,078.4 nW, bar 20%), with every other bar passing. Since the memory guard rose from 10 ps to the derived 18 ps, the 125 hold cells in front of the block's RAM are kept (memory_guard), and the other removal candidates fall to port buffers, electrical limits and victim windows, so only Vt swaps remain and they need no reroute. At 3c0ed08 the same chain passed at -20.8% with 11 hold-cell removals. The CI block is not changed to make room for the guard, since that would tune the test block to the tool. The row stays in tests/pending, and reroute and back-out in CI are exercised only by the unit tests on the test cases.
+     - The chain fails its leakage bar. At f4701a7, with the 18 ps guard on every check, the 125 hold cells in front of the block's RAM were kept and only swaps remained, for -17.1% (runs/ci). With the derived guard by corner, check and side (6d31014) the recovery proposes a reroute round, whose state leaves pipeline.result_data[18]/D 6 fs under its held-to value of 69.450 ps at func slow (WNS band 0). One back-out pass leaves it 13 fs under with no edit in reach, so the round is reverted and the swaps alone give -17.2%. The CI block is not changed, since that would tune the test block to the tool. The row stays in tests/pending.
    * - Reduced core size and its end-to-end test
      - core_small synthesizes to 15,249 cells against the planned 5,000, so its end-to-end test runs outside CI as ``make e2e-core-small``. At 94da107 it passed 28 of 28 bars with -51.0%, and its row left tests/pending, but its reroute round was reverted when two near-critical endpoints fell 0.03 to 0.13 ps under their held-to values with no edit in reach, so the result holds swaps alone (runs/core_small).
    * - L2 slice below its planned size and utilization

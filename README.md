@@ -60,8 +60,9 @@ Figures come from the runs recorded under runs/, each named with its commit. Rel
 
 | requirement | state | figure and run |
 |---|---|---|
-| the bars on the ci block in CI | not met since the memory guard rose to 18 ps | -17.1% and no reroute round at f4701a7; every other bar passes; listed in tests/pending (runs/ci) |
+| the bars on the ci block in CI | not met | -17.1% and no reroute round at f4701a7 (runs/ci); with the derived guard by corner, check and side (6d31014) a reroute round is proposed but reverted 13 fs under a near-critical endpoint's held-to value, -17.2%; every other bar passes; listed in tests/pending |
 | CI within about 20 minutes | met on a quiet machine | 17.9 min at e22a7cf; the suite 17.6 min (1,057 s) in a fresh clone at 42163f9 |
+| memory guard by corner, check and side; near-critical limits from the coupling spread | met | specification, Memory guard and Near-critical endpoints; unit tests memory_guard_sides, memory_guard_config_errors, setup_coupling_nearcrit, hold_coupling_nearcrit, coupling_spread, each seen to fail on the code before the change |
 | each design-review finding has its test | met | DR-1 to DR-28 in doc/design_review.rst, tests in tests/unit |
 | CI plants faults and catches each | met | tests/faults (seed 17): F1 shown equivalent, F2 to F6 caught |
 
