@@ -38,6 +38,7 @@ The removals that the windows released are now mostly held by slack.
 |---|---|
 | frozen and equivalence (`signoff run signoff/l2.toml --only frozen,equiv`) | pass (91 s) |
 | replay (`make replay-l2`) | same netlist, placement and wires (41.5 min, 33.6 of them at the memory gate) |
+| no-edit reroute of the result's nets (`make noise-l2 NETS=build/run/l2/result_nets.txt`) | the 429 nets of the route lines rerouted on the start with no edit (10.3 min): every bar but leakage passes, which fails by construction; func WNS 52.5974 ps, fast hold WNS 6.6258 ps (bars_noise.tsv) |
 | DRC (`make drc` of the result, then `make drc-compare` against the frozen runs/l2/noise/drc_bands.tsv) | fail: no rule outside sign-off's stock list has a marker at a new place, but four stock rules lie outside their bands (drc_compare.tsv) |
 
 | stock rule | start | result | band |
@@ -48,3 +49,7 @@ The removals that the windows released are now mostly held by slack.
 | V5.M6.AUX.2 | 3,162 | 3,198 | 3,160 to 3,164 |
 
 The result's route lines name 429 nets, where recovery 1's named 44 and the noise runs rerouted 305 each, the size of the dry proposal of the first tool. The bands were measured on reroutes smaller than this recovery, which the rule of DR-23 (a sample as large as a recovery's route lines) no longer matches once the method changed.
+
+## Hold cells
+
+hold_cells.tsv (scripts/noise/hold_table.tcl on the recovery, with the closing state) counts the start's 42 hold cells. One was removed, wire6178 (BUFx6f_ASAP7_75t_L) in front of wd_in[15] of four tag RAMs, which is the first removal at a macro pin on the L2. Its delivered fast hold slack was 12.4 to 27.5 ps above the prediction at its four endpoints. Of the others, 23 were left alone for slack, 8 for electrical limits, 5 for the memory guard, 3 for victim windows and 2 as port buffers.
