@@ -146,7 +146,7 @@ Each row is a case on which the plan gave a wrong or illegal result, with its fi
      - Buffers at a macro pin were never removed: on the core 85 of 249 hold cells were refused as ``macro_pin`` and 54 for the memory guard, and on the L2 nearly every hold cell sits at a RAM pin. The fakeram Liberty has one condition and a flat 50 ps setup and hold, so the single view's error at the fast corner cannot be measured, and the guard was a round number.
      - medium
      - A removal at a macro pin is allowed when the pin's slew and capacitance stay within Liberty's limits and its slack with the memory guard stays above the floor. The guard is derived from the flops' change of clock-to-Q and constraints from typical to each corner, with the SDC's derates of the single view counted, and is given by corner, check and side (16.7 ps at slow setup for a path that a memory launches, 4.3 ps at fast hold, 1.9 to 6.0 ps for a path that a memory captures). One timing rule names hold cells in the report and the hold table, which also counts a start's hold cells by what limits each.
-     - ``macro_pin_hold_removal``, ``hold_cell_rule``, ``memory_guard_sides``, ``memory_guard_config_errors``; runs/l2/start/hold_cells.tsv (no hold cell there is left alone for the macro-pin rule, so the L2 does not exercise it)
+     - ``macro_pin_hold_removal``, ``hold_cell_rule``, ``memory_guard_sides``, ``memory_guard_config_errors``; runs/l2/start/hold_cells.tsv, and runs/l2/recovery3/hold_cells.tsv, where one buffer at four RAM pins is removed
    * - DR-28
      - Request A misses and the fill read of line X goes out; reset asserts; after reset, request B misses on Y and takes the memory's late response for X as Y's data. A rule that checks the echoed address still took a stale fill of the same line, and after two resets old data from before a writeback.
      - medium

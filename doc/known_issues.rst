@@ -29,7 +29,7 @@ Not met or not run yet
    * - L2 leakage bar, met by a small margin
      - The third recovery meets every bar with -20.01%, 10.1 nW (0.014% of the start) inside the leakage limit (runs/l2/recovery3). The first saved 13.2% and the second 19.98% (runs/l2/recovery1 and recovery2). Between them the memory guard was given by corner, check and side with the SDC's derates counted, and near-critical endpoints were limited by the coupling spread of the L2's own noise runs, first for setup and then for hold. Both rules were written after the first recovery, from the runs frozen before it. The result's fast hold WNS fell from 6.79 to 3.12 ps at g_way[7].data_ram/wd_in[4], an endpoint that the hold rule no longer marks, by more than the 1.6 ps that coupling alone gave it in the noise runs; no net of its hold paths was rerouted, and the cause was not analysed. The swaps that the memory guard still stops (1,925 candidates, 6.1 uW) lie on paths that a RAM launches and are limited by slow setup.
    * - L2 hold-cell removal
-     - The start's 42 hold cells by the tool's rule are all kept by its first proposal: 34 for the memory guard, 6 for slack and 2 as port buffers (runs/l2/start). The flow's hold margin of 10 ps leaves the RAM inputs below the 18 ps guard. No hold cell is left alone for the macro-pin rule, so the L2 does not exercise that rule.
+     - The start's 42 hold cells by the tool's rule were all kept by the first tool: 34 for the 18 ps memory guard, 6 for slack and 2 as port buffers (runs/l2/start). With the guard by corner, check and side, recovery 3 removed one, a buffer in front of four tag RAMs' data pins, and kept 23 for slack, 8 for electrical limits, 5 for the memory guard, 3 for victim windows and 2 as port buffers (runs/l2/recovery3). No hold cell is left alone for the macro-pin rule itself.
    * - Core after the netlist drop
      - The drop's first start, at the release-1 period of 1200 ps, left 57.0 ps of func slow WNS (4.75%), under the period rule, so its period was set again to 1240 ps in SDC files of its own (runs/core_drop/period.md). That start is judged and recorded (runs/core_drop/start), but its noise runs were stopped after the dry proposal, so it has no bands and no recovery yet.
 
