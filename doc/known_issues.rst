@@ -26,6 +26,8 @@ Not met or not run yet
      - core_small synthesizes to 15,249 cells against the planned 5,000, so its end-to-end test runs outside CI as ``make e2e-core-small``. At 94da107 it passed 28 of 28 bars with -51.0%, and its row left tests/pending, but its reroute round was reverted when two near-critical endpoints fell 0.03 to 0.13 ps under their held-to values with no edit in reach, so the result holds swaps alone (runs/core_small).
    * - L2 slice below its planned size and utilization
      - l2_top synthesizes to 10,632 cells and ends at 13,669 standard cells after the flow (runs/l2/start, inputs of 69e861c), against about 25,000, and its cells and macros take 48.2% of the core against about 65%. The cell count follows the way count, because a way brings its own macros and its own line state, so 8 ways give half the count and 16 ways would give it with 32 macros. The core is sized by the 16 macros with a channel at each pin edge, which a 65% core of about 88 um a side cannot hold (doc/l2.rst, Sizes). The RTL was neither padded nor cut.
+   * - L2 DRC after its third recovery
+     - The recovery that meets the leakage bar fails the DRC comparison on four of sign-off's stock rules: M1.S.6 (267 markers against a band of 261 to 265), M4.S.4 (4 against 3), M4.S.5 (418 against 398 to 410) and V5.M6.AUX.2 (3,198 against 3,160 to 3,164). No other rule has a marker at a new place. A no-edit reroute of the same 429 nets stays inside every band, so the markers come from the edits' new wire and pin access, which the tool does not see, since it holds only the router's own markers to the start's (runs/l2/recovery3). The three attempts that the L2 allows are spent.
    * - L2 leakage bar, met by a small margin
      - The third recovery meets every bar with -20.01%, 10.1 nW (0.014% of the start) inside the leakage limit (runs/l2/recovery3). The first saved 13.2% and the second 19.98% (runs/l2/recovery1 and recovery2). Between them the memory guard was given by corner, check and side with the SDC's derates counted, and near-critical endpoints were limited by the coupling spread of the L2's own noise runs, first for setup and then for hold. Both rules were written after the first recovery, from the runs frozen before it. The result's fast hold WNS fell from 6.79 to 3.12 ps at g_way[7].data_ram/wd_in[4], an endpoint that the hold rule no longer marks, by more than the 1.6 ps that coupling alone gave it in the noise runs; no net of its hold paths was rerouted, and the cause was not analysed. The swaps that the memory guard still stops (1,925 candidates, 6.1 uW) lie on paths that a RAM launches and are limited by slow setup.
    * - L2 hold-cell removal

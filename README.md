@@ -53,7 +53,7 @@ Figures come from the runs recorded under runs/, each named with its commit. Rel
 | about 25,000 cells at about 65% utilization | not met | 13,669 cells; cells and RAMs take 48.2% of a core sized by the RAMs' channels (doc/l2.rst, Sizes) |
 | hold cells counted by what limits their removal | met | 42 by the rule: 34 memory guard, 6 no slack, 2 port buffers (runs/l2/start) |
 | three judged no-edit reroutes, settings, bands and DRC bands frozen | met | 305 nets each, the third in two passes; setup 13 ps, hold 8 ps, every timing band 0; DRC bands of 48 stock rules (runs/l2/noise, eccecb4 and 9211ae2); coupling spreads of 4 ps (setup) and 2 ps (hold) from the same runs (runs/l2/noise, 94da107) |
-| 20% less leakage with every other bar | leakage met at the third attempt, DRC not met | recovery 1: -13.2%, 14 of 15 bars (runs/l2/recovery1, f4701a7); recovery 2 with the memory guard by corner, check and side and the setup coupling limit: -19.98%, 12.1 nW short (runs/l2/recovery2, 3faaaaa); recovery 3 with the hold coupling limit as well: 71,058.0 to 56,836.3 nW (-20.01%), 15 of 15 timing, electrical, area and leakage bars, frozen and equivalence pass, replay equal, but four stock DRC rules outside bands measured on reroutes of 305 nets, where it rerouted 429 (runs/l2/recovery3, 3356991) |
+| 20% less leakage with every other bar | leakage met at the third attempt, DRC not met | recovery 1: -13.2%, 14 of 15 bars (runs/l2/recovery1, f4701a7); recovery 2 with the memory guard by corner, check and side and the setup coupling limit: -19.98%, 12.1 nW short (runs/l2/recovery2, 3faaaaa); recovery 3 with the hold coupling limit as well: 71,058.0 to 56,836.3 nW (-20.01%), 15 of 15 timing, electrical, area and leakage bars, frozen and equivalence pass, replay equal, but four stock DRC rules (M1.S.6, M4.S.4, M4.S.5, V5.M6.AUX.2) outside their bands, while a no-edit reroute of its 429 nets stays inside them (runs/l2/recovery3, 3356991) |
 | recovery under 180 minutes | met | 17.5 min (recovery 1); recovery 3 took 66.1 min, 45.5 of them at the memory gate |
 
 ### Tool and CI

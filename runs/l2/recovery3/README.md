@@ -48,7 +48,7 @@ The removals that the windows released are now mostly held by slack.
 | M4.S.5 | 404 | 418 | 398 to 410 |
 | V5.M6.AUX.2 | 3,162 | 3,198 | 3,160 to 3,164 |
 
-The result's route lines name 429 nets, where recovery 1's named 44 and the noise runs rerouted 305 each, the size of the dry proposal of the first tool. The bands were measured on reroutes smaller than this recovery, which the rule of DR-23 (a sample as large as a recovery's route lines) no longer matches once the method changed.
+The result's route lines name 429 nets, where recovery 1's named 44 and the noise runs rerouted 305 each. The no-edit reroute of the same 429 nets on the start, streamed and swept the same way, passes the comparison with every stock rule inside its band (drc_compare_noedit.tsv). So the extra markers come from the edits themselves, the new wire and pin access around 139 removals and 167 resizes, and not from the number of rerouted nets. The router's own marker check, which the tool holds to the start's markers, passed in every round.
 
 ## Hold cells
 
