@@ -33,7 +33,9 @@ Not met or not run yet
    * - L2 hold-cell removal
      - The start's 42 hold cells by the tool's rule were all kept by the first tool: 34 for the 18 ps memory guard, 6 for slack and 2 as port buffers (runs/l2/start). With the guard by corner, check and side, recovery 3 removed one, a buffer in front of four tag RAMs' data pins, and kept 23 for slack, 8 for electrical limits, 5 for the memory guard, 3 for victim windows and 2 as port buffers (runs/l2/recovery3). No hold cell is left alone for the macro-pin rule itself.
    * - Core after the netlist drop
-     - The drop's first start, at the release-1 period of 1200 ps, left 57.0 ps of func slow WNS (4.75%), under the period rule, so its period was set again to 1240 ps in SDC files of its own (runs/core_drop/period.md). That start is judged and recorded (runs/core_drop/start), but its noise runs were stopped after the dry proposal, so it has no bands and no recovery yet.
+     - The drop's first start, at the release-1 period of 1200 ps, left 57.0 ps of func slow WNS (4.75%), under the period rule, so its period was set again to 1240 ps in SDC files of its own (runs/core_drop/period.md). Its first recovery passes 28 of 28 bars with -26.7% (runs/core_drop/recovery1), with its first round reverted. Its release run, and with it release 2.0, has not been run.
+   * - Release runs and release 2.0
+     - No release target was run for the release-1 core, the drop or the L2 at one commit, and the specification's release budget is not yet priced from their step times. The L2's release run would not pass, since its recovery fails the DRC comparison.
 
 Weaknesses
 ----------
