@@ -19,3 +19,14 @@ Snapshot marked 7 func and 4 debug setup endpoints and no hold endpoint, with 10
 ## What the tool did
 
 Round 1 kept 2,956 edits and round 2 kept 664, each after one stop of the victim guide check, and the closing round kept 73 swaps. No back-out pass was needed. The change list has 3,516 swaps, 91 resizes and 86 removals, and 5 of the removals are hold cells by the rule (88 kept for slack, 64 for electrical limits, 62 for victim windows, 21 for the memory guard). The run took 75.3 minutes, 10.5 of them at the memory gate. The machine also ran the drop's recovery, the L2's checks and CI, and the first propose took 20.0 minutes against 11 for the dry proposal of the noise runs.
+
+## Hold cells
+
+hold_cells.tsv (scripts/noise/hold_table.tcl on the recovery, with the closing state) counts the start's 244 hold cells. Five were removed, all BUFx2 buffers in front of the data cache's tag RAMs (wd_in pins of four ways each), where recovery 5 with the 18 ps guard removed none. Their delivered fast hold slack was 0.68 to 3.22 ps above the prediction at all 40 endpoint rows. Of the others, 88 were left alone for slack, 64 for electrical limits, 62 for victim windows, 21 for the memory guard, 3 as superseded and 1 as a victim net.
+
+## Checks of the result
+
+| check | outcome |
+|---|---|
+| frozen and equivalence (`signoff run signoff/core.toml --only frozen,equiv`) | pass (42 s) |
+| replay (`make replay-core`) | same netlist, placement and wires (885 s) |
