@@ -19,7 +19,7 @@ Not met or not run yet
    * - Full core below its planned size
      - core_top synthesizes to 30,011 cells and ends at 32,048 standard cells after the flow, against the 45,000 planned. The RTL was neither padded nor cut.
    * - Hold-cell removal on the core
-     - The release recovery removed 5 of the 88 hold buffers that the stock flow left (runs/core/recovery4). With the changed tool (memory guard 18 ps, macro-pin rule, one hold-cell rule) recovery 5 removed none of the 244 hold cells by the rule: 108 were left alone for the memory guard, 52 for slack, 42 for electrical limits, 39 for victim windows, 2 as victim nets and 1 superseded (runs/core/recovery5).
+     - The release recovery removed 5 of the 88 hold buffers that the stock flow left (runs/core/recovery4). With the 18 ps guard on every check, recovery 5 removed none of the 244 hold cells by the rule (runs/core/recovery5). With the guard by corner, check and side, recovery 6 removed 5, all at tag RAM data pins, and kept 88 for slack, 64 for electrical limits, 62 for victim windows and 21 for the memory guard (runs/core/recovery6).
    * - CI block's end-to-end chain
      - The chain fails its leakage bar. At f4701a7, with the 18 ps guard on every check, the 125 hold cells in front of the block's RAM were kept and only swaps remained, for -17.1% (runs/ci). With the derived guard by corner, check and side (6d31014) the recovery proposes a reroute round, whose state leaves pipeline.result_data[18]/D 6 fs under its held-to value of 69.450 ps at func slow (WNS band 0). One back-out pass leaves it 13 fs under with no edit in reach, so the round is reverted and the swaps alone give -17.2%. The CI block is not changed, since that would tune the test block to the tool. The row stays in tests/pending.
    * - Reduced core size and its end-to-end test

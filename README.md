@@ -30,8 +30,8 @@ Figures come from the runs recorded under runs/, each named with its commit. Rel
 | recovery under 180 minutes | met | 75.3 minutes (10.5 at the gate) on a machine shared with three other runs (runs/core/recovery6); 48.5 gate-free minutes (56.5 wall) with the changed tool (runs/core/recovery5); 37.1 min in the release chain (df2601e) |
 | back-out loop at full size | run; its bar not met in that run | with the victim screen off, both rounds failed on one debug endpoint; each back-out pass put the checkpoint's wire back on 119 of the 158 nets it touched and took the endpoint to within 6 fs of its 0.0073 ps band, and both rounds were reverted (-18.1%, 27 of 28 bars); a pass costs 6.6 to 8.2 min of ECO and 1.3 to 2.0 of verify, now the specification's budget (runs/core/backout, f4701a7) |
 | guards and bands from no-edit reroutes before tuning | met; one band found too narrow | two noise runs of the start (runs/core/noise, 40256bc and 85cfdd2); frozen band table runs/core/noise/bands.tsv; of three later streamed reroutes, the random one took debug setup WNS 0.0086 ps below the start against its band of 0.0073 ps (runs/core/noise) |
-| replay gives the same layout | met | recovery 5 (882 s) and the release recovery (runs/core/recovery4) |
-| hold-cell removal with prediction against delivery | partly | release: 5 of 249 hold cells removed, delivered slack better than predicted (runs/core/recovery4); changed tool: none of 244 removed, 108 held by the memory guard (runs/core/recovery5) |
+| replay gives the same layout | met | recovery 6 (885 s), recovery 5 (882 s) and the release recovery (runs/core/recovery4) |
+| hold-cell removal with prediction against delivery | partly | release: 5 of 249 hold cells removed, delivered slack better than predicted (runs/core/recovery4); changed tool: none of 244 removed, 108 held by the memory guard (runs/core/recovery5); with the guard by corner, check and side, 5 removed at the tag RAMs' pins, delivered 0.7 to 3.2 ps above prediction (runs/core/recovery6) |
 | DRC no worse than the start | bands set, recovery not yet compared | sign-off's drc passes on the start and recoveries 1, 3 and 4 (runs/core/drc); DRC count bands of 48 stock rules from three streamed no-edit reroutes, frozen (runs/core/noise, 3547bf2) |
 | release run from a clean clone | met for release 1.0 | one `make release-core` at 6677c9b took 161.5 min (runs/core/release) |
 | start, frozen and judged | met | 1200 ps, func WNS +85.7 ps (7.1%), 32,048 cells, rebuilt exactly on a new machine (runs/core/start, inputs of a9d2aca) |
