@@ -30,3 +30,7 @@ hold_cells.tsv (scripts/noise/hold_table.tcl on the recovery, with the closing s
 |---|---|
 | frozen and equivalence (`signoff run signoff/core.toml --only frozen,equiv`) | pass (42 s) |
 | replay (`make replay-core`) | same netlist, placement and wires (885 s) |
+| no-edit reroute of the result's nets (`make noise-core NETS=build/run/core/result_nets.txt`) | the 226 nets of the route lines rerouted on the start with no edit (14.0 min): every bar but leakage passes, which fails by construction; func WNS 85.6870 ps, debug WNS 334.9460 ps (bars_noise.tsv) |
+| DRC (`make drc` of the result, then `make drc-compare` against the frozen runs/core/noise/drc_bands.tsv) | fail: no rule outside sign-off's stock list has a marker at a new place, and 47 stock rules lie inside their bands, but V5.M6.AUX.2 has 3,842 markers against a band of 3,813 to 3,829 (start 3,821) (drc_compare.tsv) |
+
+The DRC miss has the same form as the L2's third recovery, where V5.M6.AUX.2 also grew past its band while a no-edit reroute of the same nets stayed inside it.
