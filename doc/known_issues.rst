@@ -12,8 +12,8 @@ Not met or not run yet
 
    * - item
      - state and reason
-   * - DRC bands of the core
-     - The DRC comparison judges sign-off's stock rules by count within a band from at least three streamed no-edit reroutes of the start, and every other rule by place. The core has one streamed no-edit reroute (runs/core/drc), so it has no band table, and ``make drc-compare`` stops on the core, as does the release chain's DRC comparison. No rule outside sign-off's stock list has a marker on the core's start, recoveries 1, 3 and 4 or that reroute, so each of them passes the comparison by place. Their stock counts moved by up to 18 markers (M4.S.5 in recovery 1) and 14 (V5.M6.AUX.2 in recovery 4), and whether that is inside the noise is open until the band is set.
+   * - DRC of the core's recoveries
+     - The core's DRC count bands now come from three streamed no-edit reroutes of the start (runs/core/noise). Recovery 6 fails the comparison on one stock rule, V5.M6.AUX.2, with 3,842 markers against a band of 3,813 to 3,829, while every other stock rule lies inside its band and no other rule has a marker at a new place (runs/core/recovery6). The L2's third recovery fails on the same rule and three more, and a no-edit reroute of its nets passes, so the tool's edits add these markers and the tool, which holds only the router's markers to the start's, cannot see them. Recoveries 1 to 5 were swept before the bands existed and have not been compared.
    * - Back-out loop at full size
      - Run once, and its round failed. With the victim screen off (runs/core/backout), both reroute rounds failed on instruction_cache.held_data[3]/D in debug at the slow corner, whose band is 0.0073 ps. Each back-out pass put the checkpoint's wire back on most nets that it restored (119 of 158 over three passes) and took the endpoint to within 6 fs of its limit, and both rounds were reverted with nothing left in reach, for -18.1% (27 of 28 bars). The remaining loss lies in the wire of nets that no edit of the round owns. With the screen on, the drop's first recovery needed one pass: its first round left pipeline.minstret[63]/D at 85.532 ps against a held-to value of 85.533 ps (func WNS band 0.0038 ps), one pass changed nothing there, and the round was reverted with nothing in reach (runs/core_drop/recovery1). The reduced core and the CI block lost their reroute rounds the same way, by 13 fs to 0.13 ps. A DRT-1231 retry has not been seen at full size, so its budget line is still an estimate.
    * - Full core below its planned size

@@ -32,7 +32,7 @@ Figures come from the runs recorded under runs/, each named with its commit. Rel
 | guards and bands from no-edit reroutes before tuning | met; one band found too narrow | two noise runs of the start (runs/core/noise, 40256bc and 85cfdd2); frozen band table runs/core/noise/bands.tsv; of three later streamed reroutes, the random one took debug setup WNS 0.0086 ps below the start against its band of 0.0073 ps (runs/core/noise) |
 | replay gives the same layout | met | recovery 6 (885 s), recovery 5 (882 s) and the release recovery (runs/core/recovery4) |
 | hold-cell removal with prediction against delivery | partly | release: 5 of 249 hold cells removed, delivered slack better than predicted (runs/core/recovery4); changed tool: none of 244 removed, 108 held by the memory guard (runs/core/recovery5); with the guard by corner, check and side, 5 removed at the tag RAMs' pins, delivered 0.7 to 3.2 ps above prediction (runs/core/recovery6) |
-| DRC no worse than the start | bands set, recovery not yet compared | sign-off's drc passes on the start and recoveries 1, 3 and 4 (runs/core/drc); DRC count bands of 48 stock rules from three streamed no-edit reroutes, frozen (runs/core/noise, 3547bf2) |
+| DRC no worse than the start | not met | sign-off's drc passes on the start and recoveries 1, 3 and 4 (runs/core/drc); DRC count bands of 48 stock rules from three streamed no-edit reroutes, frozen (runs/core/noise, 3547bf2); recovery 6 fails the comparison on V5.M6.AUX.2 alone (3,842 markers against 3,813 to 3,829), its other 47 stock rules inside their bands and no other rule at a new place (runs/core/recovery6) |
 | release run from a clean clone | met for release 1.0 | one `make release-core` at 6677c9b took 161.5 min (runs/core/release) |
 | start, frozen and judged | met | 1200 ps, func WNS +85.7 ps (7.1%), 32,048 cells, rebuilt exactly on a new machine (runs/core/start, inputs of a9d2aca) |
 | core of about 45,000 cells | not met | 32,048 cells; the RTL was neither padded nor cut |
