@@ -33,4 +33,4 @@ hold_cells.tsv (scripts/noise/hold_table.tcl on the recovery, with the closing s
 | no-edit reroute of the result's nets (`make noise-core NETS=build/run/core/result_nets.txt`) | the 226 nets of the route lines rerouted on the start with no edit (14.0 min): every bar but leakage passes, which fails by construction; func WNS 85.6870 ps, debug WNS 334.9460 ps (bars_noise.tsv) |
 | DRC (`make drc` of the result, then `make drc-compare` against the frozen runs/core/noise/drc_bands.tsv) | fail: no rule outside sign-off's stock list has a marker at a new place, and 47 stock rules lie inside their bands, but V5.M6.AUX.2 has 3,842 markers against a band of 3,813 to 3,829 (start 3,821) (drc_compare.tsv) |
 
-The DRC miss has the same form as the L2's third recovery, where V5.M6.AUX.2 also grew past its band while a no-edit reroute of the same nets stayed inside it.
+A no-edit reroute of the same 226 nets, streamed and swept the same way, also fails the comparison, on M4.S.5 (1,134 markers against 1,112 to 1,128) while its V5.M6.AUX.2 lies inside the band (drc_compare_noedit.tsv). So the core's DRC bands from three reroutes are too narrow for M4.S.5, and V5.M6.AUX.2 grows with the edits, as on the L2.
