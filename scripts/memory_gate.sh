@@ -10,6 +10,7 @@ shift
 [[ $need =~ ^[0-9]+$ ]] || { echo "memory_gate: estimate '$need' is not a whole number of GB" >&2; exit 2; }
 [ $# -gt 0 ] || { echo "memory_gate: no command" >&2; exit 2; }
 
+asked=$(date +%s)
 ledger=${MEMORY_GATE_DIR:-/tmp/anahuac-memory-gate}
 total=$(awk '/^MemTotal:/ {print int($2 / 1048576)}' /proc/meminfo)
 limit=${MEMORY_GATE_GB:-$((total - 4))}
@@ -48,5 +49,13 @@ while true; do
 done
 exec 9>&-
 
-# The command takes over this process, so the entry ends with it.
+# The command takes over this process, so the entry ends with it. With
+# MEMORY_GATE_RECORD set to a file, each gated command's estimate, wait at
+# the gate, peak resident memory (the largest of its processes), wall time
+# and command line are appended to it, so that estimates and budgets can be
+# set from measurements.
+if [ -n "${MEMORY_GATE_RECORD:-}" ]; then
+    waited=$(( $(date +%s) - asked ))
+    exec /usr/bin/time -a -o "$MEMORY_GATE_RECORD" -f "$need	$waited	%M	%e	%C" "$@"
+fi
 exec "$@"

@@ -16,6 +16,9 @@ bands="BANDS=$NOISE/bands.tsv FROZEN=$NOISE/bands.sha256"
 drc="GDS_FLOW=$GDS_FLOW GDS_CONFIG=$SIGNOFF"
 mkdir -p $out
 printf 'step\tseconds\tstatus\n' > $out/times.tsv
+# Every gated command's estimate, wait, measured peak and time (memory_gate.sh).
+export MEMORY_GATE_RECORD=$PWD/$out/memory.tsv
+printf 'estimate_gb\twait_s\tpeak_kb\tseconds\tcommand\n' > $MEMORY_GATE_RECORD
 failed=0
 gate() {
     local gigabytes=$1
@@ -73,6 +76,13 @@ step checked judge_result gate 12 make --no-print-directory judge CONFIG=$SIGNOF
 step checked bars make --no-print-directory compare START=$out/judge-start RESULT=$out/judge-result $bands OUT=$out/bars
 step checked logic gate 8 signoff run $SIGNOFF --only frozen,equiv -D odb=$out/recover/result/result.odb \
     --out $out/signoff-logic
+
+# The hold-cell table: each start hold cell's reason where it was left alone,
+# and start, predicted and delivered fast hold slack where it was removed.
+# The delivered slack is the committed state's, which the summary names.
+state=$(sed -n 's/^The run finished\. The result is the state in \(.*\)\.$/\1/p' $out/recover/summary.txt)
+step checked hold_table env HOLD_CONFIG=$config HOLD_RUN=$out/recover ${state:+HOLD_RESULT=$state} \
+    HOLD_OUT=$out/hold_table openroad -no_init -no_splash -exit scripts/noise/hold_table.tcl
 
 # NO-EDIT REROUTE OF THE RESULT'S NETS
 tclsh <<TCL > $out/result_nets.txt
