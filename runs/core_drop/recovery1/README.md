@@ -33,4 +33,6 @@ The run took 126.4 minutes, 53.0 of them at the memory gate, so 73.4 minutes of 
 | no-edit reroute of the result's nets (`make noise-core_drop NETS=build/run/core_drop/result_nets.txt`) | the 310 nets of the route lines rerouted on the start with no edit (12.6 min): func setup WNS 85.5318 ps, 0.0052 ps below the start and past its band of 0.0038 ps, so the band from the three noise runs was too narrow, which is recorded as a failure of the band (bars_noise.tsv) |
 | DRC (`make drc`, then `make drc-compare` against runs/core_drop/noise/drc_bands.tsv) | fail: three stock rules outside their bands, M1.S.2 (517 against 518 to 522) and V1.S.4 (4,937 against 4,938 to 4,944) below them and V5.M6.AUX.2 (4,089 against 4,025 to 4,053) above; no other rule at a new place (drc_compare.tsv) |
 
-The hold-cell table was not written for this run.
+## Hold cells
+
+hold_cells.tsv was written afterwards by scripts/noise/hold_table.tcl on this run with its closing state (`HOLD_CONFIG=blocks/core/anahuac_drop.cfg HOLD_RUN=build/run/core_drop/recover HOLD_RESULT=build/run/core_drop/recover/closing`, at 005f336; the script reads the run's files only). It counts the start's 287 hold cells, and none was removed: 110 were left alone for slack, 101 for electrical limits, 36 for the memory guard, 26 for victim windows, 9 were not reached by a proposal, 4 were superseded and 1 was on a victim net. With no removal, the table has no predicted or delivered slack.
