@@ -851,7 +851,7 @@ Bad or unsupported input gives one clear error, names the input, and leaves the 
    * - ``-changes`` of replay
      - a line that does not parse, or a start checksum that differs from the database's
 
-Replay checks a line's condition only when the lines before it have been applied. A condition that fails there stops replay with no database written, and it is reported as a stage failure (exit status 2).
+Replay checks a line's condition only when the lines before it have been applied. A condition that fails there stops replay with no database written. The list does not fit the start, so this is an input error (exit status 1) like the others in the table.
 
 Test blocks
 -----------
