@@ -13,7 +13,7 @@ Not met or not run yet
    * - item
      - state and reason
    * - DRC of the core's recoveries
-     - The core's DRC count bands now come from three streamed no-edit reroutes of the start (runs/core/noise). Recovery 6 fails the comparison on one stock rule, V5.M6.AUX.2, with 3,842 markers against a band of 3,813 to 3,829, while every other stock rule lies inside its band and no other rule has a marker at a new place (runs/core/recovery6). A no-edit reroute of the same nets fails on M4.S.5 instead, so that band is too narrow. The L2's third recovery fails on V5.M6.AUX.2 and three more rules while a no-edit reroute of its nets passes, and the drop's first recovery fails on V5.M6.AUX.2, M1.S.2 and V1.S.4 (runs/core_drop/recovery1), so the edits add V5.M6.AUX.2 markers, which the tool cannot see, since it holds only the router's markers to the start's. Recoveries 1 to 5 were swept before the bands existed and have not been compared.
+     - The core's DRC count bands now come from three streamed no-edit reroutes of the start (runs/core/noise). Recovery 6 fails the comparison on one stock rule, V5.M6.AUX.2, with 3,842 markers against a band of 3,813 to 3,829, while every other stock rule lies inside its band and no other rule has a marker at a new place (runs/core/recovery6). A no-edit reroute of the same nets fails on M4.S.5 instead, so that band is too narrow. The L2's third recovery fails on V5.M6.AUX.2 and three more rules while a no-edit reroute of its nets passes, and the drop's first recovery fails on V5.M6.AUX.2, M1.S.2 and V1.S.4 (runs/core_drop/recovery1), so the edits add V5.M6.AUX.2 markers, which the tool cannot see, since it holds only the router's markers to the start's. The cause is the router's VIA56: in every run compared, the count of V5.M6.AUX.2 moved one for one with the number of signal VIA56s, and the edits' rerouted nets gained far more of them than a no-edit reroute of the same nets (+38 against +6 on the drop, +9 against +2 on the core, +32 against -1 on the L2, via_census.tsv in each record). Merged nets and resized or moved cells are routed up to M6 and M7 where the start kept them lower. A first fix, layer limits on the rerouted nets' guides, took 12 VIA56s off the drop's replayed recovery but left V5.M6.AUX.2 24 markers above its band and pushed four M4 and M5 rules out of theirs, so it was not kept (runs/core_drop/fix1). The detailed router lifts nets above their guides during repair and takes no layer limit for each net, and nets that already reached M6 gained 16 VIA56s with no cause found. Recoveries 1 to 5 were swept before the bands existed and have not been compared.
    * - Back-out loop at full size
      - Run once, and its round failed. With the victim screen off (runs/core/backout), both reroute rounds failed on instruction_cache.held_data[3]/D in debug at the slow corner, whose band is 0.0073 ps. Each back-out pass put the checkpoint's wire back on most nets that it restored (119 of 158 over three passes) and took the endpoint to within 6 fs of its limit, and both rounds were reverted with nothing left in reach, for -18.1% (27 of 28 bars). The remaining loss lies in the wire of nets that no edit of the round owns. With the screen on, the drop's first recovery needed one pass: its first round left pipeline.minstret[63]/D at 85.532 ps against a held-to value of 85.533 ps (func WNS band 0.0038 ps), one pass changed nothing there, and the round was reverted with nothing in reach (runs/core_drop/recovery1). The reduced core and the CI block lost their reroute rounds the same way, by 13 fs to 0.13 ps. A DRT-1231 retry has not been seen at full size, so its budget line is still an estimate.
    * - Full core below its planned size
@@ -33,7 +33,7 @@ Not met or not run yet
    * - L2 hold-cell removal
      - The start's 42 hold cells by the tool's rule were all kept by the first tool: 34 for the 18 ps memory guard, 6 for slack and 2 as port buffers (runs/l2/start). With the guard by corner, check and side, recovery 3 removed one, a buffer in front of four tag RAMs' data pins, and kept 23 for slack, 8 for electrical limits, 5 for the memory guard, 3 for victim windows and 2 as port buffers (runs/l2/recovery3). No hold cell is left alone for the macro-pin rule itself.
    * - Core after the netlist drop
-     - The drop's first start, at the release-1 period of 1200 ps, left 57.0 ps of func slow WNS (4.75%), under the period rule, so its period was set again to 1240 ps in SDC files of its own (runs/core_drop/period.md). Its first recovery passes 28 of 28 bars with -26.7%, with its first round reverted, and replay, frozen and equivalence pass, but it fails the DRC comparison on three stock rules, and the no-edit reroute of its 310 nets took func WNS 0.0052 ps below the start, past the band of 0.0038 ps, so that band was too narrow (runs/core_drop/recovery1). No attempt at a fix has been made for the drop. Its release run, and with it release 2.0, has not been run.
+     - The drop's first start, at the release-1 period of 1200 ps, left 57.0 ps of func slow WNS (4.75%), under the period rule, so its period was set again to 1240 ps in SDC files of its own (runs/core_drop/period.md). Its first recovery passes 28 of 28 bars with -26.7%, with its first round reverted, and replay, frozen and equivalence pass, but it fails the DRC comparison on three stock rules, and the no-edit reroute of its 310 nets took func WNS 0.0052 ps below the start, past the band of 0.0038 ps, so that band was too narrow (runs/core_drop/recovery1). The first attempt at a fix, layer limits for its DRC failure, made the comparison worse and was not kept (runs/core_drop/fix1). The hold-cell table of its first recovery counts 287 hold cells, none removed (runs/core_drop/recovery1).
    * - Release runs and release 2.0
      - No release target was run for the release-1 core, the drop or the L2 at one commit, and the specification's release budget is not yet priced from their step times. The L2's release run would not pass, since its recovery fails the DRC comparison.
 
