@@ -29,7 +29,7 @@ Not met or not run yet
    * - L2 DRC after its third recovery
      - The recovery that meets the leakage bar fails the DRC comparison on four of sign-off's stock rules: M1.S.6 (267 markers against a band of 261 to 265), M4.S.4 (4 against 3), M4.S.5 (418 against 398 to 410) and V5.M6.AUX.2 (3,198 against 3,160 to 3,164). No other rule has a marker at a new place. A no-edit reroute of the same 429 nets stays inside every band, so the markers come from the edits' new wire and pin access, which the tool does not see, since it holds only the router's own markers to the start's (runs/l2/recovery3). The three attempts that the L2 allows are spent.
    * - L2 leakage bar, met by a small margin
-     - The third recovery meets every bar with -20.01%, 10.1 nW (0.014% of the start) inside the leakage limit (runs/l2/recovery3). The first saved 13.2% and the second 19.98% (runs/l2/recovery1 and recovery2). Between them the memory guard was given by corner, check and side with the SDC's derates counted, and near-critical endpoints were limited by the coupling spread of the L2's own noise runs, first for setup and then for hold. Both rules were written after the first recovery, from the runs frozen before it. The result's fast hold WNS fell from 6.79 to 3.12 ps at g_way[7].data_ram/wd_in[4], an endpoint that the hold rule no longer marks, by more than the 1.6 ps that coupling alone gave it in the noise runs; no net of its hold paths was rerouted, and the cause was not analysed. The swaps that the memory guard still stops (1,925 candidates, 6.1 uW) lie on paths that a RAM launches and are limited by slow setup.
+     - The third recovery meets every bar with -20.01%, 10.1 nW (0.014% of the start) inside the leakage limit (runs/l2/recovery3). The first saved 13.2% and the second 19.98% (runs/l2/recovery1 and recovery2). Between them the memory guard was given by corner, check and side with the SDC's derates counted, and near-critical endpoints were limited by the coupling spread of the L2's own noise runs, first for setup and then for hold. Both rules were written after the first recovery, from the runs frozen before it. The result's fast hold WNS fell from 6.79 to 3.12 ps at g_way[7].data_ram/wd_in[4], an endpoint that the hold rule no longer marks, by more than the 1.6 ps that coupling alone gave it in the noise runs. No cell of its worst hold path was edited and none of its nets was rerouted, but four neighbouring nets of the same data bus were, and the coupling capacitance of its net g_way[0].data_value[4] at the fast corner fell from 2.93 to 1.12 fF (total 8.31 to 6.99 fF), which made the path 3.96 ps faster (runs/l2/recovery3). The swaps that the memory guard still stops (1,925 candidates, 6.1 uW) lie on paths that a RAM launches and are limited by slow setup.
    * - L2 hold-cell removal
      - The start's 42 hold cells by the tool's rule were all kept by the first tool: 34 for the 18 ps memory guard, 6 for slack and 2 as port buffers (runs/l2/start). With the guard by corner, check and side, recovery 3 removed one, a buffer in front of four tag RAMs' data pins, and kept 23 for slack, 8 for electrical limits, 5 for the memory guard, 3 for victim windows and 2 as port buffers (runs/l2/recovery3). No hold cell is left alone for the macro-pin rule itself.
    * - Core after the netlist drop
@@ -63,7 +63,7 @@ Weaknesses
    * - Memory guard rests on an assumption
      - The guard by corner, check and side assumes that a real memory's clock-to-output and constraints move from typical to each corner by as many picoseconds as the kit's DFFHQNx1, and that the block's SDC derates the single view by 10% as the core's and the L2's do. A relative change (the flop's slow clock-to-output is 42% above typical) would give a far larger slow setup guard. The guard does not cover a real memory's internal clock network. The earlier derivation read the slow clock-to-output at 10 ps of slew (85.377 ps) where the specification names 20 ps (88.158 ps); the present table is printed by scripts/spec/flop_figures.py.
    * - Coupling spread from three runs
-     - setup_coupling_ps and hold_coupling_ps are the worst moves of the endpoints that no listed net's path reaches in three no-edit reroutes. Nets that the router rips up and reroutes without a list entry, and listed nets on paths more than the noise allowance above an endpoint's worst, count as coupling, which errs on the wide side. Three runs are a small sample, and an endpoint between the coupling limit and the noise allowance that a rerouted own-path net takes past its band fails its round, whose back-out reaches only the edits on its worst path.
+     - setup_coupling_ps and hold_coupling_ps are the worst moves of the endpoints that no listed net's path reaches in three no-edit reroutes. Nets that the router rips up and reroutes without a list entry, and listed nets on paths more than the noise allowance above an endpoint's worst, count as coupling, which errs on the wide side. Three runs are a small sample: the L2's measured hold spread of 2 ps was exceeded by the 3.66 ps that rerouted neighbours took from g_way[7].data_ram/wd_in[4] in its third recovery. An endpoint between the coupling limit and the noise allowance that a rerouted own-path net takes past its band fails its round, whose back-out reaches only the edits on its worst path.
    * - The judge's hold difference by hand
      - spread.tcl reports the tool-less-judge difference of each scene as its largest move in either direction, and does not write ``hold_judge_difference_ps`` as a setting, so the value is read from spread.tsv and set by hand, and the ci block's end-to-end chain runs with the default (near-critical hold endpoints held to their start slack).
    * - Held-to values at the femtosecond

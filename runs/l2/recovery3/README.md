@@ -17,7 +17,17 @@ Snapshot marked the same 3 setup endpoints and no hold endpoint, with 14 victim 
 
 The leakage bar passes by 10.1 nW, or 0.014% of the start. Setup TNS, hold violations and hold TNS stayed 0, and no slew, capacitance or fanout pin was added. SLVT leakage fell from 61,435.8 to 47,745.0 nW, SLVT cells from 3,543 to 2,531, and cells from 13,669 to 13,530.
 
-The fast hold WNS fell by 3.66 ps at g_way[7].data_ram/wd_in[4], one of the two endpoints that the hold rule of recovery 2 kept near-critical. In the tool's timing it fell from 6.785 to 2.854 ps in round 1 and ended at 3.122 ps, inside its floor less the 8 ps noise allowance. None of the five nets of its hold paths within 8 ps of the worst (recovery 2's victims.tsv) was rerouted, so the move is larger than the 1.6 ps of hold that coupling alone gave in the noise runs. Whether it came from coupling or from the load of swapped and resized cells on those nets was not analysed.
+The fast hold WNS fell by 3.66 ps at g_way[7].data_ram/wd_in[4], one of the two endpoints that the hold rule of recovery 2 kept near-critical. In the tool's timing it fell from 6.785 to 2.854 ps in round 1 and ended at 3.122 ps, inside its floor less the 8 ps noise allowance. None of the five nets of its hold paths within 8 ps of the worst (recovery 2's victims.tsv) was rerouted, so the move is larger than the 1.6 ps of hold that coupling alone gave in the noise runs. The cause is coupling. Timing the endpoint's worst hold path at the fast corner on the start and on the result (report_checks -path_delay min, with the tool's corner set-up) shows the same cells and the same clock, and the whole loss on one net, g_way[0].data_value[4], driven by _13751_:
+
+| fast corner, g_way[0].data_value[4] | start | result |
+|---|---|---|
+| coupling capacitance in the SPEF (fF) | 2.93 | 1.12 |
+| total capacitance in the SPEF (fF) | 8.31 | 6.99 |
+| _13751_ (AO21x2) delay and wire delay to place4355 (ps) | 22.76 + 7.52 | 22.15 + 5.77 |
+| place4355 (BUFx2) delay (ps) | 20.66 | 19.51 |
+| hold slack (ps) | 6.785 | 3.122 |
+
+None of the path's cells was edited, and the net itself was not rerouted, but four other bits of the same bus (g_way[0].data_value[1], [13], [16] and [21]) were on the route lines. Their new wire left this net with less coupling, so the path got faster by 3.96 ps of arrival against 0.30 ps of earlier capture clock.
 
 ## What the tool did
 
