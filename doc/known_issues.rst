@@ -47,7 +47,7 @@ Weaknesses
    * - item
      - reason
    * - Memory gate
-     - scripts/memory_gate.sh admits a command when its estimate and the reservations fit under the limit, and asks for that much free memory only while other reservations are held, so an ungated program (a stock flow, a judge started by hand) can still crowd out the first gated stage. Its estimates are the core's, and the L2's and the drop's have not been measured.
+     - scripts/memory_gate.sh admits a command when its estimate and the reservations fit under the limit, and asks for that much free memory only while other reservations are held, so an ungated program (a stock flow, a judge started by hand) can still crowd out the first gated stage. With ``MEMORY_GATE_RECORD`` set, as the release target sets it, the gate writes each command's wait and peak memory. The three release runs of 005f336 measured every gated step (runs/l2/release, runs/core/release, runs/core_drop/release), and the L2's estimates were then cut to its own peaks; the other blocks' fit theirs.
    * - Machine replacement
      - Builds live outside the checkout, and a replaced machine lost every start, run and test build of one session. The starts were rebuilt from their frozen inputs (the core's judged identically to its record), and of the runs that were not yet recorded the back-out run was made again, while the core's further streamed no-edit reroutes for its DRC bands were not.
    * - Thin WNS bands
@@ -73,7 +73,7 @@ Weaknesses
    * - OpenSTA's leakage reading
      - The judged figure and the tool's gains are Liberty sums. OpenSTA's report_power, listed beside them, reads 0.896 of the Liberty figure on the core start (0.92 in SLVT, 0.79 in LVT, 0.95 in RVT) and gives logic that no port reaches a duty of zero. The tool's census skipped the 1,490 tie cells as physical until f8e709e, which is why its cell count was below the judge's; both now count 32,048 on the start.
    * - Memory of full-size stages
-     - Extracting the full core takes about 25 GB (24.9 GB resident when the kernel killed two that a 19 GB estimate had let start together with a third) and an ECO's marker count about 26 GB (drt::check_drc over the block), and the drop's extraction up to 27.1 GB. Two such stages side by side on the 47 GB machine are killed by the kernel. The tool measures no memory. With ``stage_gate`` set it reserves the estimates of ``stage_gate_gb`` at the gate for its heavy stages (the verify and replay figures are allowances that no run has measured), and otherwise full-size runs are started so that their heavy stages do not overlap.
+     - Extracting the full core takes about 25 GB (24.9 GB resident when the kernel killed two that a 19 GB estimate had let start together with a third) and an ECO's marker count about 26 GB (drt::check_drc over the block), and the drop's extraction up to 27.1 GB. Two such stages side by side on the 47 GB machine are killed by the kernel. The tool measures no memory. With ``stage_gate`` set it reserves the estimates of ``stage_gate_gb`` at the gate for its heavy stages (the release runs measured every stage: apply 25.1 GB on the core, 27.3 on the drop and 15.6 on the L2, extraction 23.8, 25.9 and 14.9, replay and verify no more than the apply), and otherwise full-size runs are started so that their heavy stages do not overlap.
    * - Unconfirmed router markers
      - New markers are confirmed one by one with a box check (about 7 s each). Above 40 new markers all are kept unconfirmed, which can cause needless back-outs. A shape changed after detailed routing in the same process is not seen by drt::check_drc, which keeps its own copy of the design.
    * - Fill after a swap-only round

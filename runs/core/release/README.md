@@ -45,3 +45,33 @@ The release figures match the README's, which come from runs/core/recovery4: jud
 | all | 9,690 (161.5 min) |
 
 Every figure equalled the README's: judged leakage -34.3%, func WNS 85.6872 ps, debug WNS 334.9404 ps, and the no-edit check's debug WNS at 334.9375 ps against its limit of 334.9369 ps. The target exited non-zero only for the DRC comparison's 13 findings. This run makes 6677c9b release 1.0 of the core.
+
+## Release run of 005f336
+
+`make release-core GATE=scripts/memory_gate.sh` ran once more at 005f336, from a clean clone with an empty build folder and an empty HOME, beside the release runs of the drop and the L2 in clones of their own (runs/core_drop/release, runs/l2/release). It now also writes the hold-cell table, and the gate records each gated command's wait and peak memory. The run took 11,863 s (197.7 min) and ended with status 2, from the DRC comparison alone. The tables of this run are in 005f336/.
+
+| step | seconds | of it at the memory gate |
+|---|---|---|
+| stock flow and start package | 3,870 | 0 |
+| judge of the start | 544 | 0 |
+| recovery | 2,896 | 330 |
+| replay | 717 | 0 |
+| same layout | 3 | 0 |
+| judge of the result | 535 | 0 |
+| frozen and equivalence | 47 | 0 |
+| hold-cell table | 84 | |
+| no-edit reroute of the result's 226 nets | 977 | 30 |
+| its judgement | 960 | 406 |
+| DRC of the start | 615 | 0 |
+| DRC of the result | 612 | 0 |
+| all | 11,863 | 766 |
+
+The flow took 3,870 s against 3,193 s at release 1.0, since three stock flows shared the machine's 15 cores for their first hour. The recovery took 42.7 gate-free minutes.
+
+The recovery's change list is line for line that of runs/core/recovery6, the tool being the same. Judged leakage went from 86,986.7 to 58,104.1 nW (-33.2%), func setup WNS from 85.6870 to 85.6737 ps, debug from 334.9442 to 334.9407 ps, and fast hold WNS from 10.4566 to 10.4498 ps, with 28 of 28 bars passing (bars.tsv). Both rounds were stopped once by the victim screen and committed with no back-out pass. Replay gave the same netlist, placement and wires, and frozen (4 of 4) and equivalence (6 of 6) passed. The hold-cell table counts 244 hold cells, of which 5 were removed, delivered 0.7 to 3.2 ps above prediction. The no-edit reroute kept every bar but leakage inside its band (func WNS 85.6870 ps, debug 334.9460 ps, bars_noise.tsv).
+
+The DRC comparison fails on one stock rule, as recovery 6 did:
+
+    FAIL die/V5.M6.AUX.2: 3842 markers, outside 3813 to 3829 (start 3821, band 8)
+
+So 005f336 is not a release of the core. Release 1.0 stays 6677c9b.
