@@ -35,7 +35,7 @@ Not met or not run yet
    * - Core after the netlist drop
      - The drop's first start, at the release-1 period of 1200 ps, left 57.0 ps of func slow WNS (4.75%), under the period rule, so its period was set again to 1240 ps in SDC files of its own (runs/core_drop/period.md). Its first recovery passes 28 of 28 bars with -26.7%, with its first round reverted, and replay, frozen and equivalence pass, but it fails the DRC comparison on three stock rules, and the no-edit reroute of its 310 nets took func WNS 0.0052 ps below the start, past the band of 0.0038 ps, so that band was too narrow (runs/core_drop/recovery1). The first attempt at a fix, layer limits for its DRC failure, made the comparison worse and was not kept (runs/core_drop/fix1). The hold-cell table of its first recovery counts 287 hold cells, none removed (runs/core_drop/recovery1).
    * - Release runs and release 2.0
-     - No release target was run for the release-1 core, the drop or the L2 at one commit, and the specification's release budget is not yet priced from their step times. The L2's release run would not pass, since its recovery fails the DRC comparison.
+     - The release targets of the release-1 core, the drop and the L2 ran at 005f336 from clean clones, side by side, in 197.7, 243.2 and 157.2 minutes. Each reproduced its recovery's change list and figures and passed every bar but DRC, so 005f336 is no release, and release 2.0 is not made (runs/core/release, runs/core_drop/release, runs/l2/release). The specification prices the chains from these runs, and a recovery that spent its whole 180-minute clock would take the core's and the drop's chains to about six hours, past the bound for the drop. A back-out pass that gives up swaps alone is still reserved apply's full memory estimate at the gate, and one such pass of the drop waited 34 minutes for a 1.2-second ECO.
 
 Weaknesses
 ----------

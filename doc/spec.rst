@@ -119,7 +119,7 @@ The configuration is one Tcl file. It is evaluated in a safe interpreter in whic
      - empty
      - command prefix of the memory gate that heavy stages run through, empty (the default) for none (see `Stage gate`_)
    * - ``stage_gate_gb``
-     - ``{apply 28 extract 26 verify 4 replay 28}``
+     - ``{apply 28 extract 26 verify 4 replay 16}``
      - the stages that go through the gate, each with its memory estimate in whole GB
    * - ``threads``
      - ``8``
@@ -488,7 +488,7 @@ Every wait is taken out of the driver's clock. The clock is the wall time since 
 
 ``run.log`` gives the wait of each gated stage on its line, and its last line the wall time and the total wait. ``summary.txt`` gives each stage's wait, and the wall time, the total wait and the gate-free time against ``runtime_limit_min``.
 
-The estimates are settings, not derived by the tool, and the defaults are the core's. The kernel's reports of two killed extractions of the core's start gave 24.9 GB of resident memory each, and of the drop's 24.9 and 27.1 GB, where an earlier estimate of 19 GB had let three start together. Extract, the extraction of check and snapshot, is given 26 GB. Apply (a round's ECO or a back-out pass) holds the router's marker count over the block, about 26 GB, and its own extraction, and is given 28 GB. Replay runs the same detailed routing without the marker count or the extraction, and is given apply's figure. Verify's 4 GB is an allowance that no run has measured. A back-out pass also holds the committed checkpoint as a second database, which no run has measured either. The other stages run directly.
+The estimates are settings, not derived by the tool, and the defaults are the core's. The kernel's reports of two killed extractions of the core's start gave 24.9 GB of resident memory each, and of the drop's 24.9 and 27.1 GB, where an earlier estimate of 19 GB had let three start together. Extract, the extraction of check and snapshot, is given 26 GB. Apply (a round's ECO or a back-out pass) holds the router's marker count over the block, about 26 GB, and its own extraction, and is given 28 GB. Replay runs the same detailed routing without the marker count or the extraction. Its segments peaked at 12.1 GB on the core and 13.2 GB on the drop in their release runs, where apply peaked at 25.1 and 27.3 GB and extract at 23.8 and 25.9 GB, and is given 16 GB. Verify peaked at 2.5 GB against its 4 GB. A back-out pass also holds the committed checkpoint as a second database, which no run has measured. The other stages run directly. The release target sets ``MEMORY_GATE_RECORD``, with which scripts/memory_gate.sh appends each gated command's estimate, wait, peak resident memory and time to a table.
 
 Change list
 -----------
@@ -683,6 +683,57 @@ The aim is one recovery with its reroutes in under 180 minutes on the core. The 
 A back-out pass costs about what the round's own ECO and verify cost, as the clock of `Driver and time box`_ assumes. The back-out run took 77.4 gate-free minutes for two rounds, three passes and the closing round. With its times, two rounds that each need two back-out passes take 4.4 + 2 × (10.7 + 7.3 + 1.5 + 2 × 10.2) + 9.1 = 93 minutes, and a DRT-1231 retry in each would add about 15 more.
 
 Pricing only the reroutes leaves out the loads of the fresh processes, check and snapshot, the proposes, the closing round and the retry (DR-8). Doing the apply, the routing and the extraction in one process, and letting the clock gate the second round and each pass, closes the budget. ``summary.txt`` gives every stage's time.
+
+Release runs
+~~~~~~~~~~~~
+
+A release target runs one block's whole chain from a clean checkout (freeze check, stock flow, judged start, recovery, replay, judged result, frozen and equivalence, hold-cell table, no-edit reroute of the result's nets with its judgement, DRC of start and result and their comparison), and must end inside six hours by itself. The three release runs of 005f336 ran side by side on one machine of 15 cores and 47 GB through one memory gate. The table gives each step's time less its wait at the gate (runs/core/release, runs/core_drop/release, runs/l2/release).
+
+.. list-table::
+   :header-rows: 1
+
+   * - step (s)
+     - core
+     - drop
+     - L2
+   * - stock flow and start package
+     - 3,870
+     - 4,094
+     - 1,792
+   * - judge of the start
+     - 544
+     - 580
+     - 130
+   * - recovery
+     - 2,566
+     - 3,390
+     - 1,261
+   * - replay and same layout
+     - 720
+     - 537
+     - 428
+   * - judge of the result, frozen and equivalence, hold-cell table
+     - 666
+     - 753
+     - 237
+   * - no-edit reroute and its judgement
+     - 1,501
+     - 1,541
+     - 577
+   * - DRC of start and result, comparison
+     - 1,229
+     - 1,126
+     - 863
+   * - all, less the waits
+     - 11,096 (185 min)
+     - 12,021 (200 min)
+     - 5,288 (88 min)
+   * - all, wall
+     - 197.7 min
+     - 243.2 min
+     - 157.2 min
+
+Each chain as it ran is inside six hours, waits included. The flows shared the machine with each other for their first hour, and the core's took 3,870 s where it took 3,193 s alone at release 1.0. The recoveries took 43, 57 and 21 gate-free minutes. A recovery may take up to ``runtime_limit_min`` (180 minutes), and its replay repeats every committed ECO, about 8 minutes each on the core. A recovery of 180 minutes that commits two rounds and four back-out passes would bring the core's chain to about 185 - 43 + 180 + 48 - 12 = 358 minutes and the drop's to about 200 - 57 + 180 + 48 - 9 = 362 minutes. The bound therefore holds for the recoveries measured, and not for one that spends its whole clock. Waits come on top of either, and the gate added up to 43 minutes when three blocks ran at once.
 
 Leakage
 ~~~~~~~

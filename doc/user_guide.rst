@@ -335,7 +335,7 @@ The configuration is one Tcl file, evaluated in a safe interpreter in which only
      - command
      - memory gate that the stages of ``stage_gate_gb`` run through, as a Tcl list (``{memrun}``), empty for none
    * - ``stage_gate_gb``
-     - ``{apply 28 extract 26 verify 4 replay 28}``
+     - ``{apply 28 extract 26 verify 4 replay 16}``
      - GB
      - stages that go through the gate, each with its memory estimate in whole GB
    * - ``threads``

@@ -34,7 +34,7 @@ namespace eval anahuac::config {
     closing_budget_min 15
     stage_timeout_min 60
     stage_gate {}
-    stage_gate_gb {apply 28 extract 26 verify 4 replay 28}
+    stage_gate_gb {apply 28 extract 26 verify 4 replay 16}
     threads 8
   }
 

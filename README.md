@@ -16,11 +16,11 @@ The last two make a dry proposal and a no-edit noise reroute of its nets (doc/us
 
 ## Tests
 
-`make test` is the test command. It runs the unit tests on small routed cases in tests/cases, the planted faults of tests/faults, and the ci block end to end (its stock flow, a judged no-edit noise run of a seeded random sample, the band table and settings written from it, a recovery with one reroute round, the judged result and every bar), and ends with a line `N passed, N failed`. `.ci/run` installs what it needs and calls it. From a fresh clone with an empty HOME it took 17.9 minutes on a quiet machine (the ci block's flow 470 s, noise run 167 s, recovery 301 s, three judgements about 64 s each, the unit tests and faults beside the flow; working tree on e22a7cf) and 21.8 minutes at 6188060 while two full-size core runs shared the machine (flow 728 s, noise run 181 s, recovery 248 s, 50 passed, 0 failed). At 42163f9, `.ci/run` in a fresh clone with an empty HOME printed `59 passed, 1 failed` and passed, the one failure being the ci block's chain, which tests/pending lists (its leakage bar and reroute round, see doc/known_issues.rst); the suite took 1,057 s (flow 480 s, noise run 189 s, recovery 216 s) and the planted faults 423 s beside it. At 15f7719, `.ci/run` in a fresh clone with an empty HOME printed `64 passed, 1 failed` and passed in 25.3 minutes on a machine shared with two full-size recoveries; the ci block's chain, listed in tests/pending, timed out there after its flow took 1,012 s, and the planted faults took 846 s. The reduced core's end-to-end test runs outside CI as `make e2e-core-small` (runs/core_small).
+`make test` is the test command. It runs the unit tests on small routed cases in tests/cases, the planted faults of tests/faults, and the ci block end to end (its stock flow, a judged no-edit noise run of a seeded random sample, the band table and settings written from it, a recovery with one reroute round, the judged result and every bar), and ends with a line `N passed, N failed`. `.ci/run` installs what it needs and calls it. From a fresh clone with an empty HOME it took 17.9 minutes on a quiet machine (the ci block's flow 470 s, noise run 167 s, recovery 301 s, three judgements about 64 s each, the unit tests and faults beside the flow; working tree on e22a7cf) and 21.8 minutes at 6188060 while two full-size core runs shared the machine (flow 728 s, noise run 181 s, recovery 248 s, 50 passed, 0 failed). At 42163f9, `.ci/run` in a fresh clone with an empty HOME printed `59 passed, 1 failed` and passed, the one failure being the ci block's chain, which tests/pending lists (its leakage bar and reroute round, see doc/known_issues.rst); the suite took 1,057 s (flow 480 s, noise run 189 s, recovery 216 s) and the planted faults 423 s beside it. At 15f7719, `.ci/run` in a fresh clone with an empty HOME printed `64 passed, 1 failed` and passed in 25.3 minutes on a machine shared with two full-size recoveries; the ci block's chain, listed in tests/pending, timed out there after its flow took 1,012 s, and the planted faults took 846 s. At 7e1125c it printed `64 passed, 1 failed` and passed in 21.9 minutes (the ci block's flow 608 s, recovery 330 s, the planted faults 559 s), with the same listed failure, while the drop's release run ended beside it. The reduced core's end-to-end test runs outside CI as `make e2e-core-small` (runs/core_small).
 
 ## Status
 
-Figures come from the runs recorded under runs/, each named with its commit. Release 1.0 is 6677c9b. Release 2.0 is not yet made: the release runs of the three starts have not been run.
+Figures come from the runs recorded under runs/, each named with its commit. Release 1.0 is 6677c9b. Release 2.0 is not made. The release runs of all three starts ran at 005f336 from clean clones, side by side, and each reproduced its recovery line for line and passed every timing, electrical, area and leakage bar, replay, frozen and equivalence, but each failed the DRC comparison (runs/core/release, runs/core_drop/release, runs/l2/release).
 
 ### Core (release 1)
 
@@ -33,7 +33,7 @@ Figures come from the runs recorded under runs/, each named with its commit. Rel
 | replay gives the same layout | met | recovery 6 (885 s), recovery 5 (882 s) and the release recovery (runs/core/recovery4) |
 | hold-cell removal with prediction against delivery | partly | release: 5 of 249 hold cells removed, delivered slack better than predicted (runs/core/recovery4); changed tool: none of 244 removed, 108 held by the memory guard (runs/core/recovery5); with the guard by corner, check and side, 5 removed at the tag RAMs' pins, delivered 0.7 to 3.2 ps above prediction (runs/core/recovery6) |
 | DRC no worse than the start | not met | sign-off's drc passes on the start and recoveries 1, 3 and 4 (runs/core/drc); DRC count bands of 48 stock rules from three streamed no-edit reroutes, frozen (runs/core/noise, 3547bf2); recovery 6 fails the comparison on V5.M6.AUX.2 alone (3,842 markers against 3,813 to 3,829), its other 47 stock rules inside their bands and no other rule at a new place (runs/core/recovery6) |
-| release run from a clean clone | met for release 1.0 | one `make release-core` at 6677c9b took 161.5 min (runs/core/release) |
+| release run from a clean clone | met for release 1.0; at 005f336 run, its DRC comparison fails | one `make release-core` at 6677c9b took 161.5 min; at 005f336, beside the other two blocks' release runs, 197.7 min (185 less the gate's waits), 28 of 28 bars, -33.2%, replay equal, the hold-cell table, and V5.M6.AUX.2 at 3,842 markers against a band up to 3,829 (runs/core/release) |
 | start, frozen and judged | met | 1200 ps, func WNS +85.7 ps (7.1%), 32,048 cells, rebuilt exactly on a new machine (runs/core/start, inputs of a9d2aca) |
 | core of about 45,000 cells | not met | 32,048 cells; the RTL was neither padded nor cut |
 
@@ -44,7 +44,8 @@ Figures come from the runs recorded under runs/, each named with its commit. Rel
 | start, frozen and judged | met | branch target buffer in fetch; 1240 ps after 1200 ps left 4.75%; func WNS +85.5 ps (6.9%), 35,408 cells, leakage 95,980.7 nW (76.4% SLVT), 287 hold cells counted by reason (runs/core_drop/start and period.md, inputs of ad92a7f) |
 | three judged no-edit reroutes, settings, bands and DRC bands frozen | met | 424 nets each, the third in two passes; setup 12/21 ps, hold 7/9 ps, judge difference 2.4 ps, coupling 4 and 7 ps, WNS bands 0.0038 ps (func) and 0.0931 ps (debug); DRC bands of 48 stock rules (runs/core_drop/noise, 5dd3386 and 7141aff) |
 | recovery with every bar | not met: DRC fails | 28 of 28 bars, replay equal, frozen and equivalence pass; DRC outside the bands on M1.S.2, V1.S.4 and V5.M6.AUX.2; the no-edit reroute of its 310 nets took func WNS past its 0.0038 ps band, so that band was too narrow; first recovery as it came out: 95,980.7 to 70,313.2 nW (-26.7%), 28 of 28 bars, 73.4 gate-free minutes; its first round was reverted 1 fs under the func WNS band; of its 287 hold cells none was removed, each left alone with its reason (runs/core_drop/recovery1, 5dd3386); DRC fix 1, layer limits on the rerouted nets' guides, replayed on the same edits, left V5.M6.AUX.2 above its band and moved four M4 and M5 rules out of theirs, so it was not kept (runs/core_drop/fix1, tool of fc1a1c4) |
-| release runs of the three blocks and release 2.0 | not run | |
+| release run from a clean clone | run at 005f336; DRC fails | 243.2 min (200 less the gate's waits), the same change list and figures as recovery 1 (-26.7%, 28 of 28 bars), replay equal, frozen and equivalence pass, none of 287 hold cells removed, no-edit check past its thin func WNS band as before, DRC outside the bands on M1.S.2, V1.S.4 and V5.M6.AUX.2 (runs/core_drop/release) |
+| release 2.0 | not made | every block's release run fails the DRC comparison; the cause is the VIA56s that the edits' rerouted nets gain (runs/core_drop/fix1); the specification prices the release runs from these step times (Budgets, Release runs) |
 
 ### L2 slice
 
@@ -56,13 +57,14 @@ Figures come from the runs recorded under runs/, each named with its commit. Rel
 | three judged no-edit reroutes, settings, bands and DRC bands frozen | met | 305 nets each, the third in two passes; setup 13 ps, hold 8 ps, every timing band 0; DRC bands of 48 stock rules (runs/l2/noise, eccecb4 and 9211ae2); coupling spreads of 4 ps (setup) and 2 ps (hold) from the same runs (runs/l2/noise, 94da107) |
 | 20% less leakage with every other bar | leakage met at the third attempt, DRC not met | recovery 1: -13.2%, 14 of 15 bars (runs/l2/recovery1, f4701a7); recovery 2 with the memory guard by corner, check and side and the setup coupling limit: -19.98%, 12.1 nW short (runs/l2/recovery2, 3faaaaa); recovery 3 with the hold coupling limit as well: 71,058.0 to 56,836.3 nW (-20.01%), 15 of 15 timing, electrical, area and leakage bars, frozen and equivalence pass, replay equal, but four stock DRC rules (M1.S.6, M4.S.4, M4.S.5, V5.M6.AUX.2) outside their bands, while a no-edit reroute of its 429 nets stays inside them (runs/l2/recovery3, 3356991) |
 | recovery under 180 minutes | met | 17.5 min (recovery 1); recovery 3 took 66.1 min, 45.5 of them at the memory gate |
+| release run from a clean clone | run at 005f336; DRC fails | 157.2 min (88 less the gate's waits), the same change list and figures as recovery 3 (-20.01%, 15 of 15 bars), replay equal, frozen and equivalence pass, one hold cell removed, the no-edit check inside every band, DRC outside the bands on M1.S.6, M4.S.4, M4.S.5 and V5.M6.AUX.2 (runs/l2/release) |
 
 ### Tool and CI
 
 | requirement | state | figure and run |
 |---|---|---|
 | the bars on the ci block in CI | not met | -17.1% and no reroute round at f4701a7 (runs/ci); with the derived guard by corner, check and side (6d31014) a reroute round is proposed but reverted 13 fs under a near-critical endpoint's held-to value, -17.2%; every other bar passes; listed in tests/pending |
-| CI within about 20 minutes | met on a quiet machine | 17.9 min at e22a7cf; the suite 17.6 min (1,057 s) in a fresh clone at 42163f9 |
+| CI within about 20 minutes | met on a quiet machine | 17.9 min at e22a7cf; the suite 17.6 min (1,057 s) in a fresh clone at 42163f9; 21.9 min at 7e1125c in a fresh clone with an empty HOME while the drop's release run ended beside it (64 passed, 1 failed, the failure being the listed ci chain) |
 | memory guard by corner, check and side; near-critical limits from the coupling spread | met | specification, Memory guard and Near-critical endpoints; unit tests memory_guard_sides, memory_guard_config_errors, setup_coupling_nearcrit, hold_coupling_nearcrit, coupling_spread, each seen to fail on the code before the change |
 | each design-review finding has its test | met | DR-1 to DR-28 in doc/design_review.rst, tests in tests/unit |
 | CI plants faults and catches each | met | tests/faults (seed 17): F1 shown equivalent, F2 to F6 caught |
