@@ -416,7 +416,7 @@ The make targets set this up when ``GATE`` is given. ``recover-BLOCK``, ``replay
 
    make recover-l2 GATE=scripts/memory_gate.sh
 
-It keeps a ledger of reservations under ``/tmp/anahuac-memory-gate``, shared by every gated process on the machine, and admits a command once the reservations and its own estimate fit under a limit of the machine's total memory less 4 GB. While other reservations are held, the free memory must also cover the estimate, because ungated programs hold memory that the ledger never sees. A reservation ends with its process. ``MEMORY_GATE_GB`` sets another limit and ``MEMORY_GATE_DIR`` another ledger. An estimate above the limit is cut to the limit, so that command waits until it can run alone.
+It keeps a ledger of reservations under ``/tmp/anahuac-memory-gate``, shared by every gated process on the machine, and admits a command once the reservations and its own estimate fit under a limit of the machine's total memory less 4 GB. While other reservations are held, the free memory must also cover the estimate, because ungated programs hold memory that the ledger never sees. A reservation ends with its process. ``MEMORY_GATE_GB`` sets another limit and ``MEMORY_GATE_DIR`` another ledger. An estimate above the limit is cut to the limit, so that command waits until it can run alone. With ``MEMORY_GATE_RECORD`` set to a file, each gated command appends its estimate, its wait, its peak resident memory and its time to that file, and ``release-BLOCK`` writes it as ``memory.tsv``. We set a block's ``stage_gate_gb`` from that table (the L2's release run gave 15.6 GB for apply, where the core's default reserves 28).
 
 1. The start
 ~~~~~~~~~~~~
@@ -696,7 +696,7 @@ This replays ``changes.txt`` into ``build/run/l2/replay`` and compares the two d
    tests/e2e/same_layout.sh build/run/ci/recover/result/result.odb \
        build/run/ci/replay/result/result.odb build/run/ci/replay-compare
 
-``make release-l2`` (scripts/release.sh) runs the whole chain into ``build/release/l2/`` from a clean checkout: the freeze check, the stock flow, the judged start, the recovery, its replay and layout comparison, the judged result with its bars and logic checks, the no-edit reroute of the result's nets (step 10) with its judgement and bars, and DRC of the start and the result against the frozen DRC bands (step 11). Each step's time and status go into ``times.tsv``. A step whose output the later steps need stops the chain, and any other failed step is recorded while the chain goes on.
+``make release-l2`` (scripts/release.sh) runs the whole chain into ``build/release/l2/`` from a clean checkout: the freeze check, the stock flow, the judged start, the recovery, its replay and layout comparison, the judged result with its bars and logic checks, the hold-cell table of the result, the no-edit reroute of the result's nets (step 10) with its judgement and bars, and DRC of the start and the result against the frozen DRC bands (step 11). Each step's time and status go into ``times.tsv``, and each gated command's wait and peak memory into ``memory.tsv``. A step whose output the later steps need stops the chain, and any other failed step is recorded while the chain goes on.
 
 10. The no-edit reroute of the result's nets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
