@@ -121,17 +121,17 @@ Each row is a case on which the plan gave a wrong or illegal result, with its fi
      - V5.M6.AUX.2 has 3,821 markers on the core start, 3,817 after the one streamed no-edit reroute and 3,835 on the released result. A band from that one reroute is 0, so the released result fails though a no-edit reroute moves the rule by as much. A stock wire rule with no marker on a small start would be judged by place and fail on its first router-noise marker.
      - serious
      - The stock rules are sign-off's own list of rules that stock blocks break, read at run time. They are judged by count within a band from at least three no-edit reroutes of the start, each streamed and swept like a result; every other rule is judged by place.
-     - ``drc_stock_bands``, ``drc_band_edges``; runs/l2/noise/drc_bands.tsv; the core's and the drop's tables are not yet made
+     - ``drc_stock_bands``, ``drc_band_edges``; runs/l2/noise, runs/core/noise and runs/core_drop/noise (drc_bands.tsv each); the release runs' DRC comparisons (runs/core/release, runs/core_drop/release, runs/l2/release), which all fail on stock rules by count
    * - DR-23
      - With bands from two samples, a third no-edit reroute exceeds a band with probability near 0.3 for symmetric noise, so five WNS figures over three starts all pass only about 18% of the time. The core's no-edit check used 0.0067 of its 0.0073 ps debug band.
      - serious
      - Each new start's bands come from at least three no-edit reroutes, the third of a recovery's size in as many passes (``-nets`` given once for each pass). The result's no-edit check is one more sample, and a move outside the band is reported as a thin band without passing or failing the result.
-     - ``noise_passes``; runs/l2/noise (three runs, the third in two passes); the drop's noise runs are not yet made
+     - ``noise_passes``; runs/l2/noise, runs/core/noise and runs/core_drop/noise (three runs each, the third in two passes); the release runs' no-edit checks, of which the drop's is past its func WNS band as a thin band
    * - DR-24
      - Three blocks' recoveries, replays and no-edit runs gated one at a time take about three hours after the flows, and about six with back-out passes. A gate inside the driver would count its waits on the 180-minute clock, skip rounds, and make the result depend on the machine's load.
      - serious
      - One release target per block, each from a clean checkout and inside six hours by itself. The driver runs heavy stages through ``stage_gate`` and takes every wait off its clock.
-     - ``stage_gate_wait``; runs/core/recovery5 and runs/core/backout (8.0 and 16.8 minutes at the gate, kept off the clock); the release records of the second release are not yet made
+     - ``stage_gate_wait``; runs/core/recovery5 and runs/core/backout (8.0 and 16.8 minutes at the gate, kept off the clock); the three release runs of 005f336 side by side (runs/core/release, runs/core_drop/release, runs/l2/release: 197.7, 243.2 and 157.2 minutes, with up to 43 minutes at the gate off each recovery's clock), priced in the specification's Budgets, Release runs
    * - DR-25
      - Removing place6341 in the second core recovery ran a new M3 wire 90 nm from a victim for 28.6 um. Backing the removal out and routing both nets afresh draws new noise in the same gcells, so the endpoint can fail again by 0.1 ps with no edit near it.
      - medium
