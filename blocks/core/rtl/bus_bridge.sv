@@ -55,7 +55,8 @@ module bus_bridge #(
   localparam int COUNT_WIDTH    = $clog2(MAX_WRITES + 1);
 
   // LINK HANDSHAKE
-  logic core_request, core_acknowledge, core_link_up, bus_request, bus_acknowledge, bus_link_up;
+  logic core_request, core_acknowledge, core_link_up, core_clear;
+  logic bus_request, bus_acknowledge, bus_link_up, bus_clear;
 
   link_handshake core_link (
     .clock            (core_clock),
@@ -64,7 +65,8 @@ module bus_bridge #(
     .acknowledge      (core_acknowledge),
     .peer_request     (bus_request),
     .peer_acknowledge (bus_acknowledge),
-    .link_up          (core_link_up)
+    .link_up          (core_link_up),
+    .clear            (core_clear)
   );
 
   link_handshake bus_link (
@@ -74,7 +76,8 @@ module bus_bridge #(
     .acknowledge      (bus_acknowledge),
     .peer_request     (core_request),
     .peer_acknowledge (core_acknowledge),
-    .link_up          (bus_link_up)
+    .link_up          (bus_link_up),
+    .clear            (bus_clear)
   );
 
   // REQUEST FIFO
@@ -86,13 +89,15 @@ module bus_bridge #(
   async_fifo #(.WIDTH(REQUEST_WIDTH), .DEPTH_LOG2(FIFO_DEPTH_LOG2)) request_fifo (
     .write_clock   (core_clock),
     .write_reset_n (core_reset_n),
-    .write_clear   (!core_link_up),
+    .write_link_up (core_link_up),
+    .write_clear   (core_clear),
     .write_enable  (request_push),
     .write_data    (request_entry_in),
     .write_full    (request_full),
     .read_clock    (bus_clock),
     .read_reset_n  (bus_reset_n),
-    .read_clear    (!bus_link_up),
+    .read_link_up  (bus_link_up),
+    .read_clear    (bus_clear),
     .read_enable   (request_pop),
     .read_data     (request_entry_out),
     .read_empty    (request_empty)
@@ -102,13 +107,15 @@ module bus_bridge #(
   async_fifo #(.WIDTH(RESPONSE_WIDTH), .DEPTH_LOG2(FIFO_DEPTH_LOG2)) response_fifo (
     .write_clock   (bus_clock),
     .write_reset_n (bus_reset_n),
-    .write_clear   (!bus_link_up),
+    .write_link_up (bus_link_up),
+    .write_clear   (bus_clear),
     .write_enable  (response_push),
     .write_data    (response_entry_in),
     .write_full    (response_full),
     .read_clock    (core_clock),
     .read_reset_n  (core_reset_n),
-    .read_clear    (!core_link_up),
+    .read_link_up  (core_link_up),
+    .read_clear    (core_clear),
     .read_enable   (response_pop),
     .read_data     (response_entry_out),
     .read_empty    (response_empty)

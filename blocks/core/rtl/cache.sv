@@ -202,7 +202,8 @@ module cache #(
     end
 
   // REPLACEMENT STATE
-  wire                touch     = read_hit || write_hit || (state == FILL && response_valid && response_last);
+  wire                touch     = read_hit || write_hit
+                                  || (state == FILL && response_valid && response_last && miss_cached);
   wire [5:0]          touch_set = state == FILL ? miss_address[9:4] : stage_set;
   wire [WAY_BITS-1:0] touch_way = state == FILL ? victim : hit_way;
 

@@ -6,7 +6,8 @@ module link_handshake (
   output logic acknowledge,       // the peer's request is seen and this side is clear
   input  logic peer_request,
   input  logic peer_acknowledge,
-  output logic link_up
+  output logic link_up,
+  output logic clear               // hold this side's FIFO pointers at zero
 );
 
   logic peer_request_seen;
@@ -52,5 +53,9 @@ module link_handshake (
       acknowledge <= peer_request_seen;
       link_up     <= !request && !releasing && !peer_request_seen && !acknowledge;
     end
+
+  // A pointer may return to zero only while neither side reads it: this side's
+  // link is down, and the peer is asking to clear or has cleared.
+  assign clear = !link_up && (peer_request_seen || peer_acknowledge_seen);
 
 endmodule

@@ -57,6 +57,7 @@ module core_pipeline #(
     OPCODE_SYSTEM   = 7'b1110011
   } opcode_t;
 
+  localparam logic [3:0] CAUSE_FETCH_MISALIGNED = 4'd0;
   localparam logic [3:0] CAUSE_FETCH_FAULT      = 4'd1;
   localparam logic [3:0] CAUSE_ILLEGAL          = 4'd2;
   localparam logic [3:0] CAUSE_LOAD_MISALIGNED  = 4'd4;
@@ -82,6 +83,7 @@ module core_pipeline #(
     logic [1:0]  csr_operation;      // 1 write, 2 set, 3 clear
     logic        csr_immediate;
     logic        csr_writes;
+    logic        counter;            // minstret or instret, either half
     logic        mret;
     logic        halt;
     logic        write_rd;
@@ -103,7 +105,7 @@ module core_pipeline #(
   logic [11:0] ex_csr_address;
 
   logic        mem_valid, mem_load, mem_store, mem_unsigned, mem_multiply, mem_mret, mem_halt;
-  logic        mem_write_rd, mem_exception;
+  logic        mem_write_rd, mem_exception, mem_counts;
   logic [3:0]  mem_cause;
   logic [1:0]  mem_size;
   logic [4:0]  mem_rd;
@@ -254,6 +256,7 @@ module core_pipeline #(
           control.csr_operation = funct3[1:0];
           control.csr_immediate = funct3[2];
           control.csr_writes    = csr_writes;
+          control.counter       = csr_address inside {12'hB02, 12'hB82, 12'hC02, 12'hC82};
           control.write_rd      = rd != 5'd0;
         end
       end
@@ -421,6 +424,10 @@ module core_pipeline #(
   wire [31:0] ex_redirect_target = ex_control.jump_register ? {alu_result[31:1], 1'b0} :
                                    branch_taken ? ex_target : ex_link;
 
+  // JAL, JALR and taken branches trap in memory when the target has bit 1 set
+  wire ex_target_misaligned = ex_control.jump_register ? alu_result[1] :
+                              (ex_control.jump || (ex_control.branch && branch_taken)) && ex_target[1];
+
   wire ex_misaligned = (ex_control.load || ex_control.store) &&
                        (ex_control.function3[1] ? alu_result[1:0] != 2'b00 :
                         ex_control.function3[0] && alu_result[0]);
@@ -463,7 +470,11 @@ module core_pipeline #(
   // STAGE CONTROL
   wire ex_iterating  = ex_valid && ex_control.iterative && !iterative_done;
   wire ex_needs_port = ex_valid && (ex_control.load || ex_control.store) && !memory_lookup_ready;
-  assign ex_advance  = ex_valid && !halted && mem_free && !ex_iterating && !ex_needs_port && !flush_younger;
+  // A counter access waits in execute until the instruction ahead has retired,
+  // so that it reads and overwrites a count that includes every older one.
+  wire ex_counter_wait = ex_valid && ex_control.counter && mem_valid;
+  assign ex_advance  = ex_valid && !halted && mem_free && !ex_iterating && !ex_needs_port && !flush_younger
+                       && !ex_counter_wait;
   wire ex_redirect   = ex_advance && ex_mispredict;
   wire ex_free       = !ex_valid || ex_advance;
   wire id_advance    = id_valid && !hazard && ex_free && !halted && !flush_younger && !ex_redirect;
@@ -634,6 +645,7 @@ module core_pipeline #(
       mem_write_rd   <= 1'b0;
       mem_exception  <= 1'b0;
       mem_cause      <= '0;
+      mem_counts     <= 1'b0;
       mem_size       <= '0;
       mem_rd         <= '0;
       mem_pc         <= '0;
@@ -650,8 +662,10 @@ module core_pipeline #(
       mem_mret       <= ex_control.mret;
       mem_halt       <= ex_control.halt;
       mem_write_rd   <= ex_control.write_rd;
-      mem_exception  <= ex_control.exception || ex_misaligned;
+      mem_exception  <= ex_control.exception || ex_misaligned || ex_target_misaligned;
+      mem_counts     <= !(ex_control.counter && ex_control.csr_writes);
       mem_cause      <= ex_control.exception ? ex_control.cause :
+                        ex_target_misaligned ? CAUSE_FETCH_MISALIGNED :
                         ex_control.load ? CAUSE_LOAD_MISALIGNED : CAUSE_STORE_MISALIGNED;
       mem_size       <= ex_control.function3[1:0];
       mem_rd         <= ex_rd;
@@ -729,7 +743,8 @@ module core_pipeline #(
       end
 
       mcycle <= mcycle + 1'b1;
-      if (wb_valid) minstret <= minstret + 1'b1;
+      // An instruction is counted as it leaves memory, except one that writes the count
+      if (mem_complete && !trap && mem_counts) minstret <= minstret + 1'b1;
 
       if (csr_write)
         case (ex_csr_address)
