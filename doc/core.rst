@@ -50,7 +50,7 @@ Both tops have the same ports. Every bus signal belongs to ``clk_bus``.
    * - ``bus_req_addr``
      - out
      - 32
-     - byte address
+     - byte address of the access (a byte or halfword access gives its own address)
    * - ``bus_req_write``
      - out
      - 1
@@ -173,11 +173,11 @@ The pipeline has five stages: fetch, decode, execute, memory and write-back.
 
 - Operands are read and forwarded in decode from execute, memory and write-back, so execute starts from registers. Loads and multiplies have their result only at the end of the memory stage, so an instruction that uses one waits in decode until the producer reaches write-back (two cycles at most).
 - The multiplier computes two 17x33 partial products in execute and adds them in the memory stage.
-- Division takes 34 cycles in execute. Division by zero and overflow give the RISC-V results.
+- A division, and a multiply on the iterative unit, holds execute for 35 cycles, 34 more than a one-cycle instruction. Division by zero and overflow give the RISC-V results.
 - Branches are predicted in decode by a table of two-bit counters indexed by the PC, and JAL is always taken there. Branches and JALR are resolved in execute. A taken prediction costs one bubble, and a misprediction two.
 - Traps, ``mret`` and halts are taken in the memory stage.
-- ``ecall`` and ``ebreak`` halt the core once every posted write has its response. An error response to a posted write also halts the core. Only a core reset leaves the halt.
-- ``fence`` and ``wfi`` execute as no-ops. There is no interrupt, no privilege mode other than machine mode, and no ``fence.i``, so code written by the core itself must reach memory and its line must be evicted before it is run.
+- ``ecall`` and ``ebreak`` halt the core once every posted write has its response. An error response to a posted write also halts the core. Requests already handed to the bridge still go out. Only a core reset leaves the halt.
+- ``fence``, ``fence.i`` and ``wfi`` execute as no-ops. ``fence.i`` does not make the instruction cache coherent, so code written by the core itself must reach memory and its line must be evicted before it is run. There is no interrupt and no privilege mode other than machine mode.
 
 .. list-table:: CSRs
    :header-rows: 1
@@ -231,7 +231,7 @@ Caches
 Both caches use the same module (``cache``). Each has 64 sets of 16-byte lines, and each way has one data macro of 256 words and one tag macro of 64 words. A tag word holds a valid bit and address bits 29 to 10. Addresses whose bits 31 and 30 are not both zero are uncached, and every such access is a single-word transfer.
 
 - A lookup reads every way of a set in the cycle before the access reaches its stage. The tags are compared there and the hit way's word is selected.
-- The replacement is a tree pseudo-LRU for each set, and an invalid way is filled first.
+- The replacement is a tree pseudo-LRU for each set. An invalid way is filled first, the lowest if there are several. Node n of the tree has children 2n + 1 and 2n + 2, and a node bit of 1 points to the upper half. A load hit, a store hit and the last beat of a cached refill, failed or not, set the nodes on the way's path to point away from it. Uncached accesses leave the tree alone, and a core reset clears every node.
 - A miss first writes the victim's tag as invalid, then sends a burst read. The four beats are written into the victim's data macro as they arrive, and the new tag is written with the last beat. If a beat had an error, the tag is left invalid and the access ends with the error. The set is then read again, so the access hits.
 - After reset, every tag of every way is written as invalid, one set a cycle, before the first fetch.
 - The data cache is write-through with no allocation on a write miss. A store hit writes the merged word into its way in the cycle that the store leaves the memory stage. A load or store that follows a store to a cached address waits one cycle for the macro port, hit or miss.
@@ -255,7 +255,7 @@ Both channels transfer when valid and ready are high at a rising edge of ``clk_b
    * - write
      - one beat with ``bus_rsp_last`` = 1; ``bus_rsp_rdata`` is ignored
 
-A burst has a 16-byte aligned address in the cached range. A slave that fails one beat of a burst must still send all four. The bridge has one transfer on the bus at a time, and ``bus_rsp_ready`` is high only while a transfer is outstanding. Writes are posted. Up to 7 writes can await their responses, and the bridge serves the data cache before the instruction cache.
+A burst has a 16-byte aligned address in the cached range. A slave that fails one beat of a burst must still send all four. The bridge has one transfer on the bus at a time, and ``bus_rsp_ready`` is high only while a transfer is outstanding. Writes are posted. A write is handed to the bridge while the request FIFO has room and fewer than 7 writes await their responses. The bridge serves the data cache before the instruction cache. A fetch on a path that is later flushed is still sent to the bus, at any address that a fetched jump or branch leads to, uncached ones included.
 
 Testbench
 ---------

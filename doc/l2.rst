@@ -151,9 +151,9 @@ The flow places the macros with a script of the block's own (``blocks/l2/flow/ma
 Operation
 ---------
 
-A request is registered when it is taken. In the next cycle (``LOOKUP``) every tag macro and every data macro reads the request's set, the data macros at the request's word, and the set's valid, dirty and replacement flops are registered. In the cycle after (``COMPARE``) the tags are compared, the victim is chosen from the registered flags beside the compare, and the hit way's word is registered. The response is offered in the next cycle.
+A request is registered when it is taken. In the next cycle (``LOOKUP``) every tag macro and every data macro reads the request's set, the data macros at the request's word, and the set's valid, dirty and replacement flops are registered. In the cycle after (``COMPARE``) the tags are compared, the victim is chosen from the registered flags beside the compare, and the hit way's word is registered. The response register is loaded in the next cycle (``RESPOND``), and ``resp_valid`` rises at the edge that ends it.
 
-- A read hit offers its response three cycles after the request was taken, and the next request can be taken in the cycle after that, so the slice serves a read hit every four cycles.
+- A read hit raises ``resp_valid`` on the third rising edge after the take, so its response can be taken on the fourth, which is also the first edge at which the next request can be taken. A write hit answers one cycle later. The slice serves a read hit every four cycles.
 - A write hit writes the merged word into its way one cycle later. The macros have no write mask, so the bytes that ``req_wstrb`` leaves out are taken from the word read at lookup.
 - A miss marks the victim invalid at once. A dirty victim's four words are read into a line buffer (five cycles) and written back as beats 0 to 3. The line read follows. Each read beat is registered and written into the victim's data macro in the next cycle, with the request's bytes merged into its own word for a write. The tag is written with the last word, and the line becomes valid, dirty for a write and clean for a read.
 - ``resp_valid`` stays high until ``resp_ready``. A request can be taken while its predecessor's response still waits, but its own response waits until the port is free.
