@@ -1,17 +1,29 @@
 CORE_BENCH_RTL       := $(wildcard blocks/core/rtl/*.sv) $(wildcard blocks/core/rtl/ram/*.sv)
 CORE_BENCH_TB        := blocks/core/tb/core_tb.sv
-CORE_BENCH_IMAGE     := blocks/core/tb/program.hex blocks/core/tb/expected.hex
+core_bench_images    := program expected $(foreach name,counters replacement jumps resets,program_$(name) expected_$(name))
+CORE_BENCH_IMAGE     := $(patsubst %,blocks/core/tb/%.hex,$(core_bench_images))
 CORE_BENCH_FLAGS     := --binary --timing --timescale 1ns/1ps -Wno-fatal -j 4 --top-module core_tb
 CORE_BENCH_PERIOD_NS ?= 1.0
 
-# Runs of the bench; commas separate the plusargs of one run
-CORE_BENCH_RUNS ?= +test=program +test=program,+seed=2 +test=core_reset +test=bus_reset +test=debug
+# Runs of the bench; commas separate the plusargs of one run. The reset
+# runs go with a core clock of 1.2 ns and a bus clock of 2.4 ns, and
+# with the bus faster than the core.
+core_bench_slow_bus      := +period_ns=1.2,+bus_period_ns=2.4
+core_bench_fast_bus      := +bus_period_ns=0.7
+core_bench_reset_runs    := $(foreach test,core_reset_idle bus_reset_load bus_reset_refill bus_reset_fetch bus_reset_write, \
+                              +test=$(test),$(core_bench_slow_bus) +test=$(test),$(core_bench_fast_bus))
+
+CORE_BENCH_RUNS ?= +test=program +test=program,+seed=2 +test=core_reset +test=bus_reset +test=debug \
+                   +test=counters +test=counters,$(core_bench_slow_bus) +test=replacement +test=jumps \
+                   $(core_bench_reset_runs)
 
 .PHONY: bench-core bench-core-small
 
 bench-core: build/bench/core/core_tb
 	$(call core_bench_runs,build/bench/core)
 
+# The reduced core has no data cache, so it has no replacement to test.
+bench-core-small: CORE_BENCH_RUNS := $(filter-out +test=replacement,$(CORE_BENCH_RUNS))
 bench-core-small: build/bench/core_small/core_tb
 	$(call core_bench_runs,build/bench/core_small)
 
@@ -20,8 +32,7 @@ bench-core-small: build/bench/core_small/core_tb
 build/bench/core_image.ok: blocks/core/tb/make_program.tcl $(CORE_BENCH_IMAGE)
 	@mkdir -p build/bench/core_image
 	tclsh blocks/core/tb/make_program.tcl build/bench/core_image
-	cmp build/bench/core_image/program.hex blocks/core/tb/program.hex
-	cmp build/bench/core_image/expected.hex blocks/core/tb/expected.hex
+	for name in $(core_bench_images); do cmp build/bench/core_image/$$name.hex blocks/core/tb/$$name.hex || exit 1; done
 	@touch $@
 
 # BUILD

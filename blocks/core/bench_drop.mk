@@ -7,7 +7,9 @@ CORE_DROP_BENCH_RTL       := $(sort $(core_drop_rtl) \
 CORE_DROP_BENCH_TB        := $(CORE_BENCH_TB) blocks/core/tb/btb_monitor.sv
 CORE_DROP_BENCH_IMAGE     := blocks/core/tb/program_drop.hex blocks/core/tb/expected_drop.hex
 
-# The release-1 runs, then the drop's program with every BTB case required
+# The release-1 runs, in which the monitor also requires the jumps run to send
+# a JALR with a target that is not word aligned through a taken entry, then
+# the drop's program with every BTB case required
 CORE_DROP_BENCH_RUNS ?= $(CORE_BENCH_RUNS) \
   +test=program,+image=drop,+btb_cases +test=program,+image=drop,+btb_cases,+seed=2 \
   +test=core_reset,+image=drop,+btb_cases +test=bus_reset,+image=drop,+btb_cases \

@@ -22,7 +22,10 @@ module btb_monitor #(
   input logic        ex_jump_register,
   input logic        ex_btb_hit,
   input logic        ex_predicted_taken,
-  input logic        branch_taken
+  input logic        branch_taken,
+  input logic [31:0] ex_pc,
+  input logic [31:0] ex_rs1_value,
+  input logic [31:0] ex_immediate
 );
 
   localparam int INDEX_BITS  = $clog2(ENTRIES);
@@ -40,6 +43,9 @@ module btb_monitor #(
   entry_t model [ENTRIES];
 
   int    redirects, decode_corrections, jump_corrections, jump_hits, fall_throughs;
+  int    misaligned_jumps;          // JALRs to a target with bit 1 set that left execute on a taken entry
+  bit    misaligned_update;         // such a JALR left execute in the last cycle
+  logic [31:0] misaligned_pc, misaligned_target;
   int    entries_at_reset = 0;     // live entries when the last core reset came
   bit    reported;
   bit    cases;
@@ -82,6 +88,8 @@ module btb_monitor #(
       jump_corrections   = 0;
       jump_hits          = 0;
       fall_throughs      = 0;
+      misaligned_jumps   = 0;
+      misaligned_update  = 1'b0;
       reported           = 1'b0;
     end else begin
       if (btb_taken != model_taken(fetch_pc))
@@ -95,6 +103,21 @@ module btb_monitor #(
       if (ex_redirect && ex_jump_register && ex_predicted_taken)   jump_corrections++;
       if (ex_advance && ex_jump_register && ex_predicted_taken && !ex_redirect) jump_hits++;
       if (ex_redirect && ex_branch && ex_btb_hit && ex_predicted_taken && !branch_taken) fall_throughs++;
+
+      // MISALIGNED JALR
+      // A JALR target that is not word aligned clears the entry, in the
+      // update of the next cycle like any other.
+      if (misaligned_update && !(btb_update && !btb_update_valid
+                                 && btb_update_pc[TAG_LOW-1:2] == misaligned_pc[TAG_LOW-1:2]))
+        fail($sformatf("JALR at %h to %h, which is not word aligned, did not clear its entry", misaligned_pc,
+                       misaligned_target));
+      misaligned_update = 1'b0;
+      if (ex_advance && ex_jump_register && ((ex_rs1_value + ex_immediate) & 32'd2) != 0) begin
+        misaligned_update = 1'b1;
+        misaligned_pc     = ex_pc;
+        misaligned_target = (ex_rs1_value + ex_immediate) & ~32'd1;
+        if (ex_btb_hit && ex_predicted_taken) misaligned_jumps++;
+      end
 
       // UPDATE
       if (btb_update)
@@ -112,7 +135,10 @@ module btb_monitor #(
         $display("FIGURE btb_jump_hits %0d", jump_hits);
         $display("FIGURE btb_fall_throughs %0d", fall_throughs);
         $display("FIGURE btb_entries_at_reset %0d", entries_at_reset);
+        $display("FIGURE btb_misaligned_jumps %0d", misaligned_jumps);
         if (redirects == 0) fail("made no fetch redirect");
+        if (test == "jumps" && misaligned_jumps == 0)
+          fail("saw no JALR to a target that is not word aligned leave execute on a taken entry");
         if (cases) begin
           if (decode_corrections == 0) fail("hit with a wrong target was never corrected in decode");
           if (jump_corrections == 0)   fail("JALR target was never corrected in execute");
@@ -146,5 +172,8 @@ bind core_pipeline btb_monitor #(.ENTRIES(BTB_ENTRIES)) btb_monitor (
   .ex_jump_register   (ex_control.jump_register),
   .ex_btb_hit         (ex_btb_hit),
   .ex_predicted_taken (ex_predicted_taken),
-  .branch_taken       (branch_taken)
+  .branch_taken       (branch_taken),
+  .ex_pc              (ex_pc),
+  .ex_rs1_value       (ex_rs1_value),
+  .ex_immediate       (ex_immediate)
 );
