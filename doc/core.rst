@@ -148,13 +148,15 @@ Reset of one domain alone
 
 If only the bus side were reset, its FIFO read pointer would return to 0 while the core's write pointer stayed, and old requests would be replayed. We prevent this with one rule. A reset of either domain clears both sides of both FIFOs, and no port moves until both sides are clear.
 
-Each side runs a four-phase handshake (``link_handshake``). Leaving reset, a side raises its request and holds it until the other side acknowledges. A side acknowledges only while it holds its own half of both FIFOs at zero. The request then falls, the acknowledge follows it, and only then does the side take up traffic again. Each side has a ``link_up`` flag that is set only when its own handshake is done and no request from the other side is seen. While ``link_up`` is low, the side holds its FIFO pointers and pointer synchronizers at zero, offers nothing and accepts nothing. Because a request is held until it is acknowledged, a reset pulse shorter than a cycle of the other clock is never missed.
+Each side runs a four-phase handshake (``link_handshake``). Leaving reset, a side raises its request and holds it until the other side acknowledges. A side that sees the request drops its ``link_up`` flag and raises its acknowledge in the same cycle. The request then falls, the acknowledge follows it, and only then does the side take up traffic again. ``link_up`` is set only when a side's own handshake is done and no request from the other side is seen. While it is low, the side offers nothing and accepts nothing, and its halves of both FIFOs read as empty and full. Because a request is held until it is acknowledged, a reset pulse shorter than a cycle of the other clock is never missed.
+
+The FIFO pointers have no reset of their own, so a reset leaves them where they were while the other side may still read them. A side returns its pointers to zero only while its own ``link_up`` is low and it sees the other side's request or acknowledge. The other side's ``link_up`` is then low as well, and it comes up again only after the pointers' zero has passed its synchronizers.
 
 What is seen at the ports:
 
 - While ``rst_bus_n`` is low, ``bus_req_valid`` and ``bus_rsp_ready`` are low. They stay low until the handshake in both directions has ended.
 - After ``rst_core_n`` falls, ``bus_req_valid`` and ``bus_rsp_ready`` fall within three ``clk_bus`` cycles and stay low until the handshake has ended. ``bus_req_valid`` may fall with no transfer only in this case.
-- Requests still in the request FIFO are dropped.
+- Requests still in the request FIFO when the bus side's ``link_up`` falls are dropped.
 - A transfer that the bus had already taken when the link went down is completed on the bus once the link is up again. Its response beats are taken and dropped, and no new request is offered until its last beat.
 - A slave on ``clk_bus`` must be reset with ``rst_bus_n``. After a bus reset the bridge expects no response for earlier requests.
 
@@ -176,7 +178,7 @@ The pipeline has five stages: fetch, decode, execute, memory and write-back.
 - A division, and a multiply on the iterative unit, holds execute for 35 cycles, 34 more than a one-cycle instruction. Division by zero and overflow give the RISC-V results.
 - Branches are predicted in decode by a table of two-bit counters indexed by the PC, and JAL is always taken there. Branches and JALR are resolved in execute. A taken prediction costs one bubble, and a misprediction two.
 - Traps, ``mret`` and halts are taken in the memory stage.
-- ``ecall`` and ``ebreak`` halt the core once every posted write has its response. An error response to a posted write also halts the core. Requests already handed to the bridge still go out. Only a core reset leaves the halt.
+- ``ecall`` and ``ebreak`` halt the core once every posted write has its response. An error response to a posted write also halts the core. Requests already handed to the bridge, and a cache miss already begun, still go out. Only a core reset leaves the halt.
 - ``fence``, ``fence.i`` and ``wfi`` execute as no-ops. ``fence.i`` does not make the instruction cache coherent, so code written by the core itself must reach memory and its line must be evicted before it is run. There is no interrupt and no privilege mode other than machine mode.
 
 .. list-table:: CSRs
@@ -207,13 +209,15 @@ The pipeline has five stages: fetch, decode, execute, memory and write-back.
      - ``cycle``, ``cycleh``, ``instret``, ``instreth``
      - read only
 
-Any other CSR, or a write to a read-only one, is an illegal instruction.
+Any other CSR, or a write to a read-only one, is an illegal instruction. ``minstret`` counts retired instructions as RISC-V defines, so a read gives the count of the instructions before it, and the instruction that writes it is not counted. An instruction that reads or writes it waits in execute until the instruction ahead has left the memory stage.
 
 .. list-table:: Trap causes
    :header-rows: 1
 
    * - ``mcause``
      - cause
+   * - 0
+     - JAL, JALR or taken branch to a target that is not word aligned
    * - 1
      - error response to a fetch, or a fetch cut off by a bus reset
    * - 2
@@ -231,7 +235,7 @@ Caches
 Both caches use the same module (``cache``). Each has 64 sets of 16-byte lines, and each way has one data macro of 256 words and one tag macro of 64 words. A tag word holds a valid bit and address bits 29 to 10. Addresses whose bits 31 and 30 are not both zero are uncached, and every such access is a single-word transfer.
 
 - A lookup reads every way of a set in the cycle before the access reaches its stage. The tags are compared there and the hit way's word is selected.
-- The replacement is a tree pseudo-LRU for each set. An invalid way is filled first, the lowest if there are several. Node n of the tree has children 2n + 1 and 2n + 2, and a node bit of 1 points to the upper half. A load hit, a store hit and the last beat of a cached refill, failed or not, set the nodes on the way's path to point away from it. Uncached accesses leave the tree alone, and a core reset clears every node.
+- The replacement is a tree pseudo-LRU for each set. An invalid way is filled first, the lowest if there are several. Node n of the tree has children 2n + 1 and 2n + 2, and a node bit of 1 points to the upper half. A fetch or load hit, a store hit and the last beat of a cached refill, failed or not, set the nodes on the way's path to point away from it. Uncached accesses leave the tree alone, and a core reset clears every node.
 - A miss first writes the victim's tag as invalid, then sends a burst read. The four beats are written into the victim's data macro as they arrive, and the new tag is written with the last beat. If a beat had an error, the tag is left invalid and the access ends with the error. The set is then read again, so the access hits.
 - After reset, every tag of every way is written as invalid, one set a cycle, before the first fetch.
 - The data cache is write-through with no allocation on a write miss. A store hit writes the merged word into its way in the cycle that the store leaves the memory stage. A load or store that follows a store to a cached address waits one cycle for the macro port, hit or miss.
@@ -260,7 +264,7 @@ A burst has a 16-byte aligned address in the cached range. A slave that fails on
 Testbench
 ---------
 
-``core_tb`` runs the design as ``dut`` against a memory model on ``clk_bus``. The model stalls requests and beats at random and fails every access at 0x8000_0000 and above, and the second beat of the line at 0x7_FF00. The program image is written by ``make_program.tcl``, which also computes the expected results. Each run ends with the program's ``ebreak``, after which the testbench compares memory with the expected words and the trap causes that the program logs. ``make bench-core`` and ``make bench-core-small`` build and run both tops (``CORE_SMALL`` selects the reduced one).
+``core_tb`` runs the design as ``dut`` against a memory model on ``clk_bus``. The model stalls requests and beats at random and fails every access at 0x8000_0000 and above, and the second beat of the line at 0x7_FF00. The program images are written by ``make_program.tcl``, which also computes the expected results, and the build compares them with the committed ones. Each run ends with the program's ``ebreak``, after which the testbench compares memory with the expected words and the trap causes that the program logs. ``make bench-core`` and ``make bench-core-small`` build and run both tops (``CORE_SMALL`` selects the reduced one).
 
 .. list-table::
    :header-rows: 1
@@ -277,8 +281,18 @@ Testbench
      - ``rst_bus_n`` alone, with a read held on the bus; the ports stay closed, a stray response offered from the first cycle after the reset is never taken, the load ends in a load access fault, and the program restarts from its handler and completes
    * - ``+test=debug``
      - ``dbg_sel`` = 1 with ``clk_core`` stopped; the program completes on ``dbg_clk``
+   * - ``+test=counters``
+     - ``csrw minstret`` followed by reads of ``minstret`` and ``instret``, with cold caches, after a taken branch and behind a load miss; each read gives the count of the instructions before it, and the written value is what the next instruction reads
+   * - ``+test=replacement``
+     - loads of lines 2, 2, 3, 1, 4, 4 of one set, an uncached load that maps to the set, then lines 5, 3, 2, 4; the load of line 2 must miss (not run on the reduced core, which has no data cache)
+   * - ``+test=jumps``
+     - JALR, JAL and taken branches to targets with bit 1 set trap with ``mcause`` 0 at the jump and write no ``rd``; a JALR target with only bit 0 set and a branch that is not taken do not trap
+   * - ``+test=core_reset_idle``
+     - ``rst_core_n`` with the bridge idle, repeated until the request FIFO has stood at each of its eight positions; the first request after each reset is the fetch of the reset vector
+   * - ``+test=bus_reset_load``, ``bus_reset_refill``, ``bus_reset_fetch``, ``bus_reset_write``
+     - ``rst_bus_n`` with the slave holding the response of an uncached load, a data refill, an instruction refill or a posted write, at every response FIFO position; a cut read ends in its access fault on that instruction and is read again, a refill leaves its line invalid, and every reset that loses a write gives one ``mcause`` 7
 
-The clock periods come from ``+period_ns`` (core), ``+bus_period_ns`` (default 1.7) and ``+debug_period_ns`` (default 4.0).
+The clock periods come from ``+period_ns`` (core), ``+bus_period_ns`` (default 1.7) and ``+debug_period_ns`` (default 4.0). The reset runs go twice, with ``clk_core`` at 1.2 ns and ``clk_bus`` at 2.4 ns, and with ``clk_bus`` at 0.7 ns.
 
 Netlist drop
 ------------
@@ -309,7 +323,7 @@ The BTB has 16 direct-mapped entries in flops, selected by PC bits 5 to 2. ``BTB
      - 1
      - 1 for JAL and JALR, and for a branch the direction that its history counter predicts after the update
 
-A fetch hits when the entry is valid and its tag matches, and it is redirected to the entry's target when the taken bit is also set. Because the tag is partial, two transfers whose PCs differ by a multiple of 4 KB share an entry and a tag. Such a hit is an ordinary misprediction.
+A fetch hits when the entry is valid and its tag matches, and it is redirected to the entry's target when the taken bit is also set. Because the tag is partial, two transfers whose PCs differ by a multiple of 4 KB share an entry and a tag. Such a hit is an ordinary misprediction, and a fetch that follows it reaches the bus like any fetch on a flushed path, at an address that no fetched jump or branch names.
 
 Execute updates the table when an instruction leaves it. A taken branch, JAL or JALR allocates its entry. An instruction that hit at fetch always rewrites its entry, so a branch that has stopped being taken loses its taken bit once its counter turns, and an instruction that is no transfer clears the entry that it hit. A target outside the 16 KB region of its own PC, or a JALR target that is not word aligned, clears the entry. Near targets (a loop, a local call and its return) are therefore predicted, and far calls and their returns are left to decode and execute as in release 1. The update is registered and written in the next cycle, so that the branch compare and the JALR adder do not reach the table's write enables.
 
@@ -378,7 +392,7 @@ Bench of the drop
 - 16 indirect calls through one JALR, to one function for eight calls and then to two functions in turn, with returns that always go back to the same place;
 - a branch and a JAL paired with a branch and an ``addi`` 8 KB away, so that each hits the other's entry with the wrong target. The steps of this loop do not commute, so any pass down a wrong path changes its result.
 
-``btb_monitor`` is a model of the table. It takes the table's updates as the design writes them and checks every cycle that the design's hit, taken bit and target for ``fetch_pc`` are the model's. At the halt it prints its counts as ``FIGURE btb_*`` lines. Every run must have fetch redirects from the BTB. With ``+btb_cases`` a run must also have a decode correction of a BTB redirect, a JALR corrected in execute, a JALR whose BTB target was right, and a BTB branch that fell through, and ``+test=core_reset`` must find live entries when the core reset comes.
+``btb_monitor`` is a model of the table. It takes the table's updates as the design writes them and checks every cycle that the design's hit, taken bit and target for ``fetch_pc`` are the model's. At the halt it prints its counts as ``FIGURE btb_*`` lines. Every run must have fetch redirects from the BTB. With ``+btb_cases`` a run must also have a decode correction of a BTB redirect, a JALR corrected in execute, a JALR whose BTB target was right, and a BTB branch that fell through, and ``+test=core_reset`` must find live entries when the core reset comes. In ``+test=jumps`` it must see a JALR whose target is not word aligned come through a taken entry and clear it.
 
 .. list-table::
    :header-rows: 1

@@ -85,8 +85,8 @@ Each row is a case on which the plan gave a wrong or illegal result, with its fi
    * - DR-15
      - A reset of the bus domain alone in mid-traffic restarted the bus side of the request FIFO while the core side kept its pointer, so the bus replayed old entries and the core's refill request was lost. The core then waited for that refill forever.
      - serious (test block)
-     - Either reset of the core clears both sides of every FIFO through a synchronized handshake, and no port accepts a transfer until the handshake ends.
-     - core smoke bench, ``test=core_reset`` and ``test=bus_reset``
+     - Either reset of the core clears both sides of every FIFO through a synchronized handshake, and no port accepts a transfer until the handshake ends. The FIFO pointers have no reset of their own and return to zero only while the links of both sides are down, so that a reset of one side never moves a pointer that the other side still reads.
+     - core bench, ``test=core_reset_idle``, ``test=bus_reset_load``, ``test=bus_reset_refill``, ``test=bus_reset_fetch`` and ``test=bus_reset_write``, each swept over every FIFO position
    * - DR-16
      - A buffer on a clock crossing is named in a ``set_max_delay -through``. Removing it leaves a name that matches nothing, the timer drops the bound with a warning, and the crossing passes in the tool untimed.
      - serious

@@ -22,9 +22,8 @@ reason = "asserted asynchronously at the pins, released through a synchronizer i
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["*fifo.*_gray*", "*fifo.*_binary*"]
-gated_by = ["*core_link.link_up", "*bus_link.link_up"]
-reason = "Gray-coded FIFO pointers, cleared while the link is down; synthesis keeps one register for the top bit, which the Gray and binary counts share"
+from = ["*fifo.*_gray*", "*fifo.*_binary[2]*"]
+reason = "Gray-coded FIFO pointers with no reset of their own, returned to zero only while the links of both sides are down; synthesis keeps one register for the top bit, which the Gray and binary counts share"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -34,4 +33,4 @@ reason = "link handshake levels, each held until the peer answers"
 [[crossing]]
 scheme = "qualified"
 from = ["*storage*"]
-reason = "FIFO words, read only after the synchronized write pointer shows them"
+reason = "FIFO words, read only while the reading side's link is up and after the synchronized write pointer shows them"
