@@ -61,9 +61,10 @@ export SETUP_SLACK_MARGIN = 100
 export HOLD_SLACK_MARGIN = 10
 export RECOVER_POWER = 100
 
-# Slew estimated at global routing read up to 3% low against the extracted
-# wire, so design repair keeps 10% clear of the limits.
-export SLEW_MARGIN = 10
+# Slew estimated at global routing read up to 17% low against the extracted
+# wire (a 105-pin net of the reduced core, 342 ps at the fast corner against
+# 320 ps), so design repair keeps 20% clear of the slew limit.
+export SLEW_MARGIN = 20
 export CAP_MARGIN = 10
 
 # REPORTS

@@ -115,7 +115,7 @@ module core_pipeline #(
 
   logic        ex_advance, branch_taken;
 
-  logic        wb_valid, wb_write_rd;
+  logic        wb_valid, wb_write_rd, wb_counts;
   logic [4:0]  wb_rd;
   logic [31:0] wb_value;
 
@@ -392,6 +392,10 @@ module core_pipeline #(
 
   wire [31:0] ex_link = ex_pc + 32'd4;
 
+  // The instruction in write-back is counted at the end of this cycle
+  wire [63:0] minstret_next = minstret + 1'b1;
+  wire [63:0] minstret_read = wb_counts ? minstret_next : minstret;
+
   always_comb begin
     case (ex_csr_address)
       12'h305:          csr_value = {mtvec, 2'b00};
@@ -400,8 +404,8 @@ module core_pipeline #(
       12'h342:          csr_value = {28'd0, mcause};
       12'hB00, 12'hC00: csr_value = mcycle[31:0];
       12'hB80, 12'hC80: csr_value = mcycle[63:32];
-      12'hB02, 12'hC02: csr_value = minstret[31:0];
-      default:          csr_value = minstret[63:32];
+      12'hB02, 12'hC02: csr_value = minstret_read[31:0];
+      default:          csr_value = minstret_read[63:32];
     endcase
 
     case (ex_control.csr_operation)
@@ -470,8 +474,8 @@ module core_pipeline #(
   // STAGE CONTROL
   wire ex_iterating  = ex_valid && ex_control.iterative && !iterative_done;
   wire ex_needs_port = ex_valid && (ex_control.load || ex_control.store) && !memory_lookup_ready;
-  // A counter access waits in execute until the instruction ahead has retired,
-  // so that it reads and overwrites a count that includes every older one.
+  // A counter access waits in execute until the instruction ahead has left
+  // memory, so that every older instruction is counted or in write-back.
   wire ex_counter_wait = ex_valid && ex_control.counter && mem_valid;
   assign ex_advance  = ex_valid && !halted && mem_free && !ex_iterating && !ex_needs_port && !flush_younger
                        && !ex_counter_wait;
@@ -681,11 +685,13 @@ module core_pipeline #(
   always_ff @(posedge clock or negedge reset_n)
     if (!reset_n) begin
       wb_valid    <= 1'b0;
+      wb_counts   <= 1'b0;
       wb_write_rd <= 1'b0;
       wb_rd       <= '0;
       wb_value    <= '0;
     end else begin
       wb_valid    <= mem_complete && !trap;
+      wb_counts   <= mem_complete && !trap && mem_counts;
       wb_write_rd <= mem_write_rd;
       wb_rd       <= mem_rd;
       wb_value    <= mem_value;
@@ -743,8 +749,8 @@ module core_pipeline #(
       end
 
       mcycle <= mcycle + 1'b1;
-      // An instruction is counted as it leaves memory, except one that writes the count
-      if (mem_complete && !trap && mem_counts) minstret <= minstret + 1'b1;
+      // Every retired instruction is counted in write-back, except one that writes the count
+      if (wb_counts) minstret <= minstret_next;
 
       if (csr_write)
         case (ex_csr_address)
