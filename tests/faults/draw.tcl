@@ -493,7 +493,15 @@ proc draw {table seed count kind files signoff early} {
     regexp {^F([0-9]+)$} [dict get $row id] -> number
     set last_id [expr {max($last_id, $number)}]
   }
-  set read_by_signoff [expr {$kind eq "constraints" ? [signoff_files $signoff] : {}}]
+  # A constraint is drawn only where sign-off's modes read it, so that its
+  # fault is judged for what it means and not by a checksum of the file.
+  if {$kind eq "constraints"} {
+    set read_by_signoff [signoff_files $signoff]
+    set files [lmap file $files { expr {$file in $read_by_signoff ? $file : [continue]} }]
+    if {![llength $files]} {
+      stop "no constraint file given is read by a mode of $signoff"
+    }
+  }
 
   # CANDIDATES
   # Every usable line of every file, once, with its text unique in its file.
@@ -541,13 +549,7 @@ proc draw {table seed count kind files signoff early} {
     if {$kind eq "tool"} {
       set check tests/run.sh
     } else {
-      if {![regexp {^blocks/([^/]+)/} $file -> block]} {
-        stop "$file lies in no block folder"
-      }
-      set check "scripts/freeze.sh $block --check"
-      if {$file in $read_by_signoff} {
-        append check "; signoff run $signoff --early $early"
-      }
+      set check "signoff run $signoff --early $early"
     }
     incr last_id
     lappend new_rows [list F$last_id $file $proc $anchor $operator $original $mutated $check open]
@@ -567,8 +569,8 @@ proc draw {table seed count kind files signoff early} {
 
 # OPTIONS
 
-set options [dict create -table tests/faults/faults.tsv -signoff signoff/core_small.toml \
-  -early build/flow/core_small/results/asap7/core_small/base/1_2_yosys.v]
+set options [dict create -table tests/faults/faults.tsv -signoff signoff/core.toml \
+  -early build/faults/synth/results/asap7/core/base/1_2_yosys.v]
 set files {}
 while {[llength $argv]} {
   set argv [lassign $argv word]

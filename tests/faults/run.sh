@@ -92,9 +92,9 @@ make_copy() {
         mkdir -p "$copy/build/cases"
         flock "build/cases.$case.lock" cp -a "build/cases/$case" "$copy/build/cases/" || return 1
     done
+    # A link may point at a file that is still being built (the netlist below).
     local path
     for path in $(grep -o 'build/[^ ;]*' <<<"$check"); do
-        [ -e "$path" ] || continue
         mkdir -p "$copy/$(dirname "$path")"
         ln -sfn "$root/$path" "$copy/$path"
     done
@@ -146,25 +146,75 @@ test_trace() {
     grep -rlq 'invoked from within' "$1/build/tests/$2" "$1/build/tests/$2.log" 2>/dev/null
 }
 
+# NETLIST
+# The early sign-off check of the core's constraints reads the core's
+# synthesized netlist, which nothing else in make test builds. It is
+# synthesized from the checkout (about two minutes) while the clean copy's
+# other checks run, and kept while its inputs are unchanged.
+synth=$work/synth
+netlist=$synth/results/asap7/core/base/1_2_yosys.v
+synthesize() {
+    local key
+    key=$( { find blocks/core/rtl blocks/core/sdc blocks/core/flow -type f -print0 | sort -z | xargs -0 sha256sum
+             find "$FLOW_HOME/Makefile" "$FLOW_HOME/scripts" -type f -print0 | sort -z | xargs -0 sha256sum
+             sha256sum "$(command -v yosys)"; } | sha256sum)
+    if [ -s "$netlist" ] && [ "$key" = "$(cat "$synth/inputs.sha256" 2>/dev/null)" ]; then
+        echo "the core's netlist is up to date"
+        return 0
+    fi
+    rm -rf "$synth"
+    mkdir -p "$synth/source/blocks/core"
+    cp -r blocks/core/rtl blocks/core/sdc blocks/core/flow "$synth/source/blocks/core/"
+    (cd "$synth/source" && make -f "$FLOW_HOME/Makefile" DESIGN_CONFIG="$PWD/blocks/core/flow/config.mk" \
+        WORK_HOME="$root/$synth" NUM_CORES=4 synth) || return 1
+    test -s "$netlist" || return 1
+    echo "$key" >"$synth/inputs.sha256"
+}
+
+uses_netlist() {
+    [[ "$1" == *"$netlist"* ]]
+}
+
 # CLEAN COPY
 # Every check must pass here, because a check that fails without the fault
 # can catch nothing.
 clean=$work/clean
 mkdir -p "$logs/clean"
-rm -f "$logs"/clean/*
+rm -f "$logs"/clean/* "$logs/synth.log"
+synthesis=""
+for command in "${commands[@]}"; do
+    if uses_netlist "$command" && [ -z "$synthesis" ]; then
+        began=$SECONDS
+        synthesize >"$logs/synth.log" 2>&1 &
+        synthesis=$!
+    fi
+done
 make_copy "$clean" "${commands[*]}" || give_up "cannot copy the checkout to $clean"
 
+clean_check() {
+    local command=${commands[$1]}
+    local log=$logs/clean/check$1.log
+    in_copy "$clean" "$command" >"$log" 2>&1
+    echo $? >"$log.status"
+    case "$command" in
+        signoff\ run*) signoff_items "$clean" >"$log.items" ;;
+    esac
+}
+
 for index in "${!commands[@]}"; do
-    (
-        command=${commands[$index]}
-        log=$logs/clean/check$index.log
-        in_copy "$clean" "$command" >"$log" 2>&1
-        echo $? >"$log.status"
-        case "$command" in
-            signoff\ run*) signoff_items "$clean" >"$log.items" ;;
-        esac
-    ) &
+    uses_netlist "${commands[$index]}" || clean_check $index &
 done
+synthesis_note=""
+if [ -n "$synthesis" ]; then
+    if wait $synthesis; then
+        synthesis_note="core netlist: $((SECONDS - began)) s"
+    else
+        synthesis_note="core netlist: FAILS ($logs/synth.log)"
+    fi
+    for index in "${!commands[@]}"; do
+        uses_netlist "${commands[$index]}" && clean_check $index &
+    done
+fi
 wait
 
 declare -A clean_passing
@@ -187,6 +237,7 @@ for index in "${!commands[@]}"; do
             fi ;;
     esac
 done
+[ -n "$synthesis_note" ] && clean_notes+=("$synthesis_note")
 joined=$(printf '%s; ' "${clean_notes[@]}")
 echo "clean copy: ${joined%; } ($logs/clean)"
 

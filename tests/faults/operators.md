@@ -26,7 +26,7 @@ An expression line is a Tcl line that holds `if`, `elseif`, `while` or `expr` fo
 | 6 | `constant_plus_one` | expression; the first decimal integer not touching a letter, digit, `_`, `.`, `$`, `:`, `%` or `-`, and without a leading zero | N becomes N+1 |
 | 7 | `dropped_statement` | a whole command on one line: braces and brackets balance, it neither ends in `{` or a backslash nor follows a backslash, it does not begin with `}`, and its first word is none of `proc`, `namespace`, `package`, `variable`, `global`, `upvar`, `else`, `elseif` | the line is deleted |
 
-## Constraints and flow settings (blocks/core/sdc/*.sdc, blocks/core/flow/*)
+## Constraints (the core's SDC files that sign-off reads)
 
 | order | operator | applies to | change |
 |---|---|---|---|
@@ -70,4 +70,4 @@ The unit tests run fail-fast. They are stopped at the first test that catches th
 
 A unit test may catch a fault because the tool stopped on a Tcl error (a trace with `invoked from within` in the test's folder that the clean copy's folder lacks). The test's assertion still failed, so this counts as a catch, but the run line says `tool error`. Such a catch shows that the line is reached, not that its logic is checked, so the row's status should say so.
 
-A constraint or settings fault is always caught by the freeze check, since any edit of a frozen input changes its checksum. The early sign-off check is run as well wherever the file is read by one of sign-off's modes, and its verdict is printed, because it shows whether the change is also caught for what it means.
+A constraint fault is drawn only from a file that a mode of the sign-off configuration reads, and its check is sign-off's early check, which fails only where the constraints break a limit, leave a path or port unconstrained, or carry an exception that it rejects. The freeze check fails on any edit of a frozen file, whatever the edit does, so its catch shows only that a file changed. It is the check of F4 and F5 alone, which lie in flow scripts that sign-off does not read.
