@@ -21,7 +21,7 @@ Not met or not run yet
    * - Hold-cell removal on the core
      - The release recovery removed 5 of the 88 hold buffers that the stock flow left (runs/core/recovery4). With the 18 ps guard on every check, recovery 5 removed none of the 244 hold cells by the rule (runs/core/recovery5). With the guard by corner, check and side, recovery 6 removed 5, all at tag RAM data pins, and kept 88 for slack, 64 for electrical limits, 62 for victim windows and 21 for the memory guard (runs/core/recovery6).
    * - CI block's end-to-end chain
-     - The chain fails its leakage bar. At f4701a7, with the 18 ps guard on every check, the 125 hold cells in front of the block's RAM were kept and only swaps remained, for -17.1% (runs/ci). With the derived guard by corner, check and side (6d31014) the recovery proposes a reroute round, whose state leaves pipeline.result_data[18]/D 6 fs under its held-to value of 69.450 ps at func slow (WNS band 0). One back-out pass leaves it 13 fs under with no edit in reach, so the round is reverted and the swaps alone give -17.2%. The CI block is not changed, since that would tune the test block to the tool. The row stays in tests/pending.
+     - The chain fails its leakage bar. At f4701a7, with the 18 ps guard on every check, the 125 hold cells in front of the block's RAM were kept and only swaps remained, for -17.1% (runs/ci). With the derived guard by corner, check and side (6d31014) the recovery proposes a reroute round, whose state leaves pipeline.result_data[18]/D 6 fs under its held-to value of 69.450 ps at func slow (WNS band 0). One back-out pass leaves it 13 fs under with no edit in reach, so the round is reverted and the swaps alone give -17.2%. The chain at 9f828e4 ends the same way, 13 fs under after one pass and 9,067.5 nW against a limit of 8,759.4 nW, with every other bar passing. The CI block is not changed, since that would tune the test block to the tool. The row stays in tests/pending, which accepts exactly this outcome. On a machine shared with full-size flows the chain's own flow takes 800 to 1,000 s, and the chain then passes its limit of 1,500 s before its bars are judged, which fails make test.
    * - Reduced core size and its end-to-end test
      - core_small synthesizes to 15,249 cells against the planned 5,000, so its end-to-end test runs outside CI as ``make e2e-core-small``. At 94da107 it passed 28 of 28 bars with -51.0%, and its row left tests/pending, but its reroute round was reverted when two near-critical endpoints fell 0.03 to 0.13 ps under their held-to values with no edit in reach, so the result holds swaps alone (runs/core_small).
    * - L2 slice below its planned size and utilization
@@ -93,9 +93,9 @@ Weaknesses
    * - Spread in either direction
      - spread.tcl takes an endpoint's largest move in either direction and over every scene, so a gain in a scene that no bar judges can set a noise allowance (on the ci block a 0.89 ps gain in func at the slow corner set the hold allowance).
    * - Listed test misses
-     - tests/pending lists only the CI block's end-to-end chain (e2e/ci), whose leakage bar fails. Every planted fault that is not marked equivalent is caught. make test passes only while every failure is listed there.
+     - tests/pending lists the CI block's end-to-end chain (e2e/ci), whose leakage bar fails, and the planted fault F8, which the early sign-off check misses (Weak planted faults). Every other planted fault that is not marked equivalent is caught. A listed failure passes make test only with the outcome that its row gives, so the chain's row accepts only a run in which every step and every other bar passes and the reroute round is reverted. A time-out, a stopped step, another failed bar or an unread table fails make test. make test passes only while every failure is listed there with its outcome.
    * - Weak planted faults
-     - F1 in tests/faults/faults.tsv is equivalent. It makes the 2% drive resistance step of a resize target non-strict, and no two masters of one class in the kit's Liberty sit exactly 2% apart, so F6 was drawn in its place. F3 is caught only through the swap costs that it inflates. Both settings faults are caught only by the freeze checksums, since sign-off does not read those files.
+     - F1 in tests/faults/faults.tsv is equivalent. It makes the 2% drive resistance step of a resize target non-strict, and no two masters of one class in the kit's Liberty sit exactly 2% apart, so F6 was drawn in its place. F5 is equivalent as well, since it changes only the grid of a placement picture that no flow step or check uses, and F7 was drawn in its place. F4 halves a number in the macro placement script, which sign-off does not read, so only the freeze checksum catches it, and that shows only that the file changed. F8 halves the core's early derate to 0.475. Sign-off's early check passes it, since its derate item passed 0.475 as it passes 0.95, and no check in make test times the core, so F8 is missed and stands in tests/pending. F7, the dropped maximum output delay of core_halted, is caught by the early check's output_delay item in both modes. F3 is caught only through the swap costs that it inflates.
    * - sta crash on fanout counts
      - sta::max_fanout_violation_count crashes in this build, so the judge counts fanout violations from the report text.
    * - Stock rule counts under their band
