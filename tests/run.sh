@@ -62,7 +62,9 @@ report() {
     fi
     local reason
     if [ "$status" = 124 ] || [ "$status" = 137 ]; then
-        reason="timed out after $limit s"
+        local own
+        own=$(sed -n 's/^# time limit: \([0-9]*\)$/\1/p' "tests/$name.test.sh" 2>/dev/null | head -n 1)
+        reason="timed out after ${own:-$limit} s"
     else
         reason=$(grep -a '^FAIL: ' "$log" | tail -n 1 | cut -c7-200)
         [ -n "$reason" ] || reason="exit $status: $(grep -av '^\s*$' "$log" | tail -n 1 | cut -c1-160)"

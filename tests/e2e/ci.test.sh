@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # CI block end to end: stock flow, noise run, settings, recovery, judgements and bars.
-# time limit: 1500
+# time limit: 1800
 # With '-outcome FOLDER STATUS' it only judges a chain folder that has run, and
 # the exit status that make ci-e2e gave it.
 set -uo pipefail

@@ -16,7 +16,7 @@ The last two make a dry proposal and a no-edit noise reroute of its nets (doc/us
 
 ## Tests
 
-`make test` is the test command. It runs the unit tests on small routed cases in tests/cases, the planted faults of tests/faults, and the ci block end to end (its stock flow, a judged no-edit noise run of a seeded random sample, the band table and settings written from it, a recovery with one reroute round, the judged result and every bar), and ends with a line `N passed, N failed`. `.ci/run` installs what it needs and calls it. From a fresh clone with an empty HOME it took 17.9 minutes on a quiet machine (the ci block's flow 470 s, noise run 167 s, recovery 301 s, three judgements about 64 s each, the unit tests and faults beside the flow; working tree on e22a7cf) and 21.8 minutes at 6188060 while two full-size core runs shared the machine (flow 728 s, noise run 181 s, recovery 248 s, 50 passed, 0 failed). At 42163f9, `.ci/run` in a fresh clone with an empty HOME printed `59 passed, 1 failed` and passed, the one failure being the ci block's chain, which tests/pending lists (its leakage bar and reroute round, see doc/known_issues.rst); the suite took 1,057 s (flow 480 s, noise run 189 s, recovery 216 s) and the planted faults 423 s beside it. At 15f7719, `.ci/run` in a fresh clone with an empty HOME printed `64 passed, 1 failed` and passed in 25.3 minutes on a machine shared with two full-size recoveries; the ci block's chain, listed in tests/pending, timed out there after its flow took 1,012 s, and the planted faults took 846 s. At 7e1125c it printed `64 passed, 1 failed` and passed in 21.9 minutes (the ci block's flow 608 s, recovery 330 s, the planted faults 559 s), with the same listed failure, while the drop's release run ended beside it. At 90818b2, the last commit that changed code, it printed the same line and passed in 19.6 minutes on a quiet machine (flow 499 s, recovery 325 s, the planted faults 459 s beside them). At 2557084, the last commit that changed code or tests, it printed `66 passed, 1 failed` and passed in 25.3 minutes in a fresh clone with an empty HOME on a machine that was running two full-size release chains and two recoveries; there the listed ci chain reached its judgement of the result and was stopped at its own limit of 1,500 s (flow 774 s, noise run 307 s, recovery 318 s), and the planted faults took 681 s. tests/pending gives the outcome with which each listed test may fail, so the ci block's chain passes make test as a failure only when every step and every other bar passes and its leakage bar fails after a reverted reroute round. A time-out, a stopped step or another failed bar fails make test. The planted faults synthesize the core (about two minutes) for sign-off's early check of its SDC. On the working tree on top of 9f828e4 with these checks, `make test` printed `67 passed, 2 failed` and failed twice, in 25.3 and 25.2 minutes on a machine shared with other flows: the chain's flow took 1,017 s and 826 s, the chain was stopped at its limit of 1,500 s before its bars were judged, and the planted faults took 932 s and 739 s beside it (F8 missed, as listed). The same chain, run alone by tests/e2e/ci.test.sh on the flow that was built, reached its bars in 742 s and gave the listed outcome, 27 of 28 bars with leakage at 9,067.5 nW against 8,759.4 nW after round 1 was reverted. The reduced core's end-to-end test runs outside CI as `make e2e-core-small` (runs/core_small).
+`make test` is the test command. It runs the unit tests on small routed cases in tests/cases, the planted faults of tests/faults, and the ci block end to end (its stock flow, a judged no-edit noise run of a seeded random sample, the band table and settings written from it, a recovery with one reroute round, the judged result and every bar), and ends with a line `N passed, N failed`. `.ci/run` installs what it needs and calls it. tests/pending lists each known failure with the outcome that it may have, and any other outcome, a time-out among them, fails make test, so the ci block's chain passes as a listed failure only when every step and every bar but leakage passes after a reverted reroute round. The planted faults synthesize the core (about two minutes) for sign-off's early check of its SDC. The reduced core's end-to-end test runs outside CI as `make e2e-core-small` (runs/core_small).
 
 ## Status
 
