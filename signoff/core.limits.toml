@@ -2,7 +2,7 @@ kind = "block"
 kit = "asap7"
 
 [timing]
-max_delay_ns = 2.4
+max_delay_ns = 2.56
 
 [[timing.clock]]
 name = "*"
