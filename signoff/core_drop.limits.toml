@@ -2,7 +2,7 @@ kind = "block"
 kit = "asap7"
 
 [timing]
-max_delay_ns = 2.48
+max_delay_ns = 2.64
 
 [[timing.clock]]
 name = "*"

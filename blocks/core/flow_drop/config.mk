@@ -15,3 +15,6 @@ export ABC_CLOCK_PERIOD_IN_PS = $(shell sed -nE 's/^set core_period ([0-9.]+).*/
 export VERILOG_FILES = $(sort $(core_drop_rtl) \
                          $(filter-out $(addprefix $(core_home)/rtl/,$(notdir $(core_drop_rtl))), \
                            $(wildcard $(core_home)/rtl/*.sv)))
+
+# The release-1 macro placement, with each RAM kept on the power grid's straps
+export MACRO_PLACEMENT_TCL = $(core_drop_flow)/macro_place.tcl

@@ -55,3 +55,26 @@ setup_slack_debug_SS_ns 0.334944
 That is 7.1% of the period, inside the 5 to 10% we wanted, and about 130 ps above the limit that run 1 found. The worst path is again a tag RAM read into the pipeline. Runs 4, 5 and 7 share the period and the margin and ended between +86 and +102 ps, so a rerun of these settings should be expected to land between about 6 and 9%.
 
 Not tried: a period between 1150 and 1200 ps with the repair after recovery, and settings that would move the limit itself (ABC_AREA, a different multiplier mapping), since those change the RTL's netlist rather than the flow around it.
+
+## After the RTL mend
+
+The core's RTL was mended for four faults (resets of one domain, minstret, the replacement tree, misaligned jump targets; e55ed92 and 32cc046), and the start was built again by the same rule. Every run below has the flow settings above, with design repair's slew margin at 20% from run 9 on.
+
+| run | RTL | period (ps) | floorplan | placed | tree | global route | final | what followed |
+|---|---|---|---|---|---|---|---|---|
+| 8 | e55ed92 | 1200 | | | | | -99.7, 2 pins at 322 ps of slew | minstret counted in write-back again; slew margin 20% |
+| 9 | 32cc046 | 1200 | -81.9 | -138.3 | +23.6 | +13.8 | | stopped: 1.2% of the period at global routing |
+| 10 | 32cc046 | 1280 | -1.9 | -34.4 | +69.3 | +89.9 | +74.5 | the start |
+| 11 | 32cc046 | 1300 | +18.1 | -76.3 | +82.2 | +98.6 | +98.1 | run beside run 10 |
+
+Run 8 counted minstret as an instruction left the memory stage, which put the data cache's hit, through the stage's completion, at the head of the counter's 64-bit carry chain:
+
+```
+data_cache.g_macros.g_way[3].tag_ram/clk -> rd_out[9]            239.8 ps
+tag compare, then 20 OR gates of the increment's carry
+pipeline.minstret[63]$_DFF_PN0_/D    arrival 1508.9, required 1409.2, slack -99.7
+```
+
+The count is taken again from a registered write-back flag, and the flow's final report also showed two pins 2 ps over the 320 ps slew limit, as did the reduced core's first start (34 pins of one 105-pin net, up to 342 ps at the fast corner). Design repair works on global-routing estimates, so its margin went from 10 to 20%.
+
+Run 9 left only 13.8 ps at global routing. Its floorplan was 171 ps below run 7's on the same period, which is more than the mend's logic explains: the floorplan stage of the RTL before the mend, run again here, read +88.7 ps, and of the mended RTL with the pipeline before the mend +42.0 ps, although the FIFO and cache changes add no logic to the pipeline's paths. Synthesis moves this much with small changes of the netlist, so the period was set again rather than the RTL tuned. Runs 10 and 11 went side by side and both landed in the window. Run 10, at 1280 ps with +74.5 ps (5.8%), is nearer the flow's limit and is the start. The bus and debug clocks follow at 2560 and 5120 ps, and sign-off's bound on maximum delays and the design's targets moved with them.
