@@ -121,12 +121,12 @@ Each row is a case on which the plan gave a wrong or illegal result, with its fi
      - V5.M6.AUX.2 has 3,821 markers on the core start, 3,817 after the one streamed no-edit reroute and 3,835 on the released result. A band from that one reroute is 0, so the released result fails though a no-edit reroute moves the rule by as much. A stock wire rule with no marker on a small start would be judged by place and fail on its first router-noise marker.
      - serious
      - The stock rules are sign-off's own list of rules that stock blocks break, read at run time. They are judged by count within a band from at least three no-edit reroutes of the start, each streamed and swept like a result; every other rule is judged by place.
-     - ``drc_stock_bands``, ``drc_band_edges``; runs/l2/noise, runs/core/noise and runs/core_drop/noise (drc_bands.tsv each); the release runs' DRC comparisons (runs/core/release, runs/core_drop/release, runs/l2/release), which all fail on stock rules by count
+     - ``drc_stock_bands``, ``drc_band_edges``; runs/l2/noise (drc_bands.tsv), and runs/core/noise and runs/core_drop/noise at 6ba9b93, on the starts before the RTL mend; the release runs' DRC comparisons (runs/core/release, runs/core_drop/release, runs/l2/release), which all fail on stock rules by count
    * - DR-23
      - With bands from two samples, a third no-edit reroute exceeds a band with probability near 0.3 for symmetric noise, so five WNS figures over three starts all pass only about 18% of the time. The core's no-edit check used 0.0067 of its 0.0073 ps debug band.
      - serious
      - Each new start's bands come from at least three no-edit reroutes, the third of a recovery's size in as many passes (``-nets`` given once for each pass). The result's no-edit check is one more sample, and a move outside the band is reported as a thin band without passing or failing the result.
-     - ``noise_passes``; runs/l2/noise, runs/core/noise and runs/core_drop/noise (three runs each, the third in two passes); the release runs' no-edit checks, of which the drop's is past its func WNS band as a thin band
+     - ``noise_passes``; runs/l2/noise and runs/core/noise (three runs each, the third in two passes), and runs/core_drop/noise at 6ba9b93; the release runs' no-edit checks, of which the drop's is past its func WNS band as a thin band
    * - DR-24
      - Three blocks' recoveries, replays and no-edit runs gated one at a time take about three hours after the flows, and about six with back-out passes. A gate inside the driver would count its waits on the 180-minute clock, skip rounds, and make the result depend on the machine's load.
      - serious

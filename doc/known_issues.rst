@@ -12,18 +12,20 @@ Not met or not run yet
 
    * - item
      - state and reason
+   * - Core family on the mended RTL
+     - The core's RTL was mended for four faults (e55ed92, 32cc046), so every start of the core family is built again. The release-1 core's start is rebuilt, frozen and judged at 1280 ps (runs/core/start); its three noise runs gave the settings and timing bands, frozen, while the DRC count bands were not finished (runs/core/noise). No recovery, replay, DRC comparison or release run has been made on it, so the release-1 core's bars and its release run are not shown on the current RTL. The drop's start is rebuilt, frozen and judged at 1320 ps (runs/core_drop/start) but has no noise runs yet, and the reduced core's end-to-end test passed 28 of 28 bars on its new start (runs/core_small). Every recovery and release figure of the core and the drop in these notes and in runs/ comes from the starts before the mend.
    * - DRC of the core's recoveries
      - Met at recovery 7. The count of V5.M6.AUX.2, which marks V5 cuts on M6 wires, rose with the VIA56s that the edits' rerouted nets gained, and recovery 6 failed the comparison on that rule alone (3,842 markers against a band up to 3,829, runs/core/recovery6). A first fix, layer limits on the rerouted nets' guides, was not kept (runs/core_drop/fix1). The second, the held cut layers, gives up the resizes and removals whose rerouted nets end with more V5 cuts than their start wire. With it, recovery 7 passes the comparison, V5.M6.AUX.2 at 3,828 markers, one under the band's top (runs/core/recovery7). The margin is thin, and the rise of 7 lies on nets that the router's repair took up, which the rule does not hold.
    * - Back-out loop at full size
      - Run once, and its round failed. With the victim screen off (runs/core/backout), both reroute rounds failed on instruction_cache.held_data[3]/D in debug at the slow corner, whose band is 0.0073 ps. Each back-out pass put the checkpoint's wire back on most nets that it restored (119 of 158 over three passes) and took the endpoint to within 6 fs of its limit, and both rounds were reverted with nothing left in reach, for -18.1% (27 of 28 bars). The remaining loss lies in the wire of nets that no edit of the round owns. With the screen on, the drop's first recovery needed one pass: its first round left pipeline.minstret[63]/D at 85.532 ps against a held-to value of 85.533 ps (func WNS band 0.0038 ps), one pass changed nothing there, and the round was reverted with nothing in reach (runs/core_drop/recovery1). The reduced core and the CI block lost their reroute rounds the same way, by 13 fs to 0.13 ps. A DRT-1231 retry has not been seen at full size, so its budget line is still an estimate.
    * - Full core below its planned size
-     - core_top synthesizes to 30,011 cells and ends at 32,048 standard cells after the flow, against the 45,000 planned. The RTL was neither padded nor cut.
+     - core_top synthesizes to 29,975 cells and ends at 31,856 standard cells after the flow (runs/core/start), against the 45,000 planned. The RTL was neither padded nor cut.
    * - Hold-cell removal on the core
      - The release recovery removed 5 of the 88 hold buffers that the stock flow left (runs/core/recovery4). With the 18 ps guard on every check, recovery 5 removed none of the 244 hold cells by the rule (runs/core/recovery5). With the guard by corner, check and side, recovery 6 removed 5, all at tag RAM data pins, and kept 88 for slack, 64 for electrical limits, 62 for victim windows and 21 for the memory guard (runs/core/recovery6).
    * - CI block's end-to-end chain
      - The chain fails its leakage bar. At f4701a7, with the 18 ps guard on every check, the 125 hold cells in front of the block's RAM were kept and only swaps remained, for -17.1% (runs/ci). With the derived guard by corner, check and side (6d31014) the recovery proposes a reroute round, whose state leaves pipeline.result_data[18]/D 6 fs under its held-to value of 69.450 ps at func slow (WNS band 0). One back-out pass leaves it 13 fs under with no edit in reach, so the round is reverted and the swaps alone give -17.2%. The chain at 9f828e4 ends the same way, 13 fs under after one pass and 9,067.5 nW against a limit of 8,759.4 nW, with every other bar passing. The CI block is not changed, since that would tune the test block to the tool. The row stays in tests/pending, which accepts exactly this outcome. On a machine shared with full-size flows the chain's own flow takes 800 to 1,000 s, and the chain then passes its limit of 1,500 s before its bars are judged, which fails make test.
    * - Reduced core size and its end-to-end test
-     - core_small synthesizes to 15,249 cells against the planned 5,000, so its end-to-end test runs outside CI as ``make e2e-core-small``. At 94da107 it passed 28 of 28 bars with -51.0%, and its row left tests/pending, but its reroute round was reverted when two near-critical endpoints fell 0.03 to 0.13 ps under their held-to values with no edit in reach, so the result holds swaps alone (runs/core_small).
+     - core_small synthesizes to 15,283 cells against the planned 5,000, so its end-to-end test runs outside CI as ``make e2e-core-small``. On the mended RTL at 2b16f95 it passed 28 of 28 bars with -43.5%, but its reroute round was reverted when core.pipeline.fetch_address[13]/D fell 0.06 ps under its held-to value after one back-out pass with no edit in reach, so the result holds swaps alone, as it did before the mend (runs/core_small).
    * - L2 slice below its planned size and utilization
      - l2_top synthesizes to 10,632 cells and ends at 13,669 standard cells after the flow (runs/l2/start, inputs of 69e861c), against about 25,000, and its cells and macros take 48.2% of the core against about 65%. The cell count follows the way count, because a way brings its own macros and its own line state, so 8 ways give half the count and 16 ways would give it with 32 macros. The core is sized by the 16 macros with a channel at each pin edge, which a 65% core of about 88 um a side cannot hold (doc/l2.rst, Sizes). The RTL was neither padded nor cut.
    * - L2 DRC
@@ -33,7 +35,7 @@ Not met or not run yet
    * - L2 hold-cell removal
      - The start's 42 hold cells by the tool's rule were all kept by the first tool: 34 for the 18 ps memory guard, 6 for slack and 2 as port buffers (runs/l2/start). With the guard by corner, check and side, recovery 3 removed one, a buffer in front of four tag RAMs' data pins, and kept 23 for slack, 8 for electrical limits, 5 for the memory guard, 3 for victim windows and 2 as port buffers (runs/l2/recovery3). No hold cell is left alone for the macro-pin rule itself.
    * - Core after the netlist drop
-     - The drop's first start, at the release-1 period of 1200 ps, left 57.0 ps of func slow WNS (4.75%), under the period rule, so its period was set again to 1240 ps in SDC files of its own (runs/core_drop/period.md). Its recoveries pass 28 of 28 bars, replay, frozen and equivalence, but not the DRC comparison. Recovery 1 failed it on V5.M6.AUX.2 with 4,089 markers against a band up to 4,053 (runs/core_drop/recovery1). The first fix, layer limits on the guides, was not kept (runs/core_drop/fix1). The second, the held cut layers, took the count to 4,069 at -26.8% (runs/core_drop/recovery2, runs/core_drop/fix2): the held nets kept their V5 cuts, but nets that the router's repair took up around the edits gained 22, which no edit owns and no back-out can give back. One attempt of three is left. The no-edit reroute of each result's nets took func WNS 0.0052 ps under the start, past its band of 0.0038 ps, so that band is thin. Of its 287 hold cells none was removed in either recovery.
+     - On the mended RTL the drop's flow left +30.4 ps at global routing at 1240 ps, and at 1300 and 1320 ps the final report's power-grid check failed (PSM-0069): a tag RAM's M4 power rails, 5.414 um wide, fell between two pairs of the platform's M5 straps, which repeat every 5.4 um, since the macro placement aligns the columns to the core's edges alone (runs/core_drop/period.md). The drop's own macro placement now moves such a RAM onto the straps, and its start at 1320 ps (+81.3 ps, 6.2%) is judged and frozen, with no noise runs yet. Before the mend, the drop's first start, at the release-1 period of 1200 ps, left 57.0 ps of func slow WNS (4.75%), under the period rule, so its period was set again to 1240 ps in SDC files of its own (runs/core_drop/period.md). Its recoveries pass 28 of 28 bars, replay, frozen and equivalence, but not the DRC comparison. Recovery 1 failed it on V5.M6.AUX.2 with 4,089 markers against a band up to 4,053 (runs/core_drop/recovery1). The first fix, layer limits on the guides, was not kept (runs/core_drop/fix1). The second, the held cut layers, took the count to 4,069 at -26.8% (runs/core_drop/recovery2, runs/core_drop/fix2): the held nets kept their V5 cuts, but nets that the router's repair took up around the edits gained 22, which no edit owns and no back-out can give back. One attempt of three is left. The no-edit reroute of each result's nets took func WNS 0.0052 ps under the start, past its band of 0.0038 ps, so that band is thin. Of its 287 hold cells none was removed in either recovery.
    * - Release runs and release 2.0
      - The release targets of the release-1 core, the drop and the L2 ran at 005f336 and again at 3a5bfb6 from clean clones, side by side. At 005f336 each passed every bar but DRC (runs/core/release, runs/core_drop/release, runs/l2/release). At 3a5bfb6 the core passed every step in 176.6 minutes, while the drop failed DRC on V5.M6.AUX.2 in 256.5 minutes and the L2 missed leakage and DRC in 117.9 minutes (runs/core/recovery7, runs/core_drop/recovery2, runs/l2/recovery4), so release 2.0 is not made. The drop's chain of 256.5 minutes spent 101 of them at the memory gate beside the other two. A recovery that spent its whole 180-minute clock would take the core's and the drop's chains to about six hours, past the bound for the drop. A back-out pass that gives up swaps alone is still reserved apply's full memory estimate at the gate.
 
@@ -51,7 +53,7 @@ Weaknesses
    * - Machine replacement
      - Builds live outside the checkout, and a replaced machine lost every start, run and test build of one session. The starts were rebuilt from their frozen inputs (the core's judged identically to its record), and of the runs that were not yet recorded the back-out run was made again, while the core's further streamed no-edit reroutes for its DRC bands were not. It happened again while the held cut layers were being run at full size, and the three recoveries of ce632a2, two of them unfinished and none of them recorded, were lost with their notes. The three starts were rebuilt side by side from their frozen inputs, and each judged start equals its record figure for figure, after which the recoveries were run again.
    * - Thin WNS bands
-     - The bands come from two no-edit reroutes (runs/core/noise): 0.3858 ps for func WNS and 0.0073 ps for debug, while single endpoints moved by up to 11.7 ps in the same runs. The victim screen keeps reroutes away from the near-critical paths, which held both bands in the release recovery, but a reroute that moves a near-critical path by other means (the router's repairs, the clock tree) still fails the bar.
+     - On the core start before the RTL mend the bands came from two no-edit reroutes: 0.3858 ps for func WNS and 0.0073 ps for debug, while single endpoints moved by up to 11.7 ps in the same runs. On the present start three runs gave 0 for func WNS, since each left it higher, and 0.0037 ps for debug, while endpoints moved by up to 8.6 ps (runs/core/noise). The victim screen keeps reroutes away from the near-critical paths, which held both bands in the release recovery, but a reroute that moves a near-critical path by other means (the router's repairs, the clock tree) still fails the bar.
    * - Nets that the router moves without an edit
      - The traces of the first two recoveries (runs/core/trace) found 44 and 21 nets rewired by detailed routing with no edit on them, among them the core clock's root net (2.11 to about 2.6 um of wire) and clock leaves. A route line understates what a round rewired, and a noise run of the route line's nets misses these nets. Clock nets are not victims, since a window around the clock network would cover most of the block.
    * - Windows cover many removals
@@ -96,6 +98,8 @@ Weaknesses
      - tests/pending lists the CI block's end-to-end chain (e2e/ci), whose leakage bar fails, and the planted fault F8, which the early sign-off check misses (Weak planted faults). Every other planted fault that is not marked equivalent is caught. A listed failure passes make test only with the outcome that its row gives, so the chain's row accepts only a run in which every step and every other bar passes and the reroute round is reverted. A time-out, a stopped step, another failed bar or an unread table fails make test. make test passes only while every failure is listed there with its outcome.
    * - Weak planted faults
      - F1 in tests/faults/faults.tsv is equivalent. It makes the 2% drive resistance step of a resize target non-strict, and no two masters of one class in the kit's Liberty sit exactly 2% apart, so F6 was drawn in its place. F5 is equivalent as well, since it changes only the grid of a placement picture that no flow step or check uses, and F7 was drawn in its place. F4 halves a number in the macro placement script, which sign-off does not read, so only the freeze checksum catches it, and that shows only that the file changed. F8 halves the core's early derate to 0.475. Sign-off's early check passes it, since its derate item passed 0.475 as it passes 0.95, and no check in make test times the core, so F8 is missed and stands in tests/pending. F7, the dropped maximum output delay of core_halted, is caught by the early check's output_delay item in both modes. F3 is caught only through the swap costs that it inflates.
+   * - RAMs off the power grid's straps
+     - A fakeram7_64x21's M4 power rails span 5.414 um and the platform's M5 straps repeat every 5.4 um, so about one x position in eighteen leaves a tag RAM with no strap pair, and the final report stops on PSM-0069. The drop's macro placement moves such a RAM onto the straps (blocks/core/flow_drop/macro_place.tcl). The release-1 core's script does not, and its present start connects every RAM by its position alone, so a change of its core size can hit the same failure.
    * - sta crash on fanout counts
      - sta::max_fanout_violation_count crashes in this build, so the judge counts fanout violations from the report text.
    * - Stock rule counts under their band

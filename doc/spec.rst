@@ -826,7 +826,7 @@ Noise is measured before the tool is tuned. We reroute and re-extract the start 
 - ``setup_noise_ps`` and ``hold_noise_ps`` are the worst endpoint spread of each check in the tool's timing, rounded up to a picosecond.
 - ``setup_guard_ps`` and ``hold_guard_ps`` are at least the worst endpoint spread plus the largest difference between the tool's slack and the judge's for one endpoint of the start.
 - ``setup_coupling_ps`` and ``hold_coupling_ps`` are the worst spread of each check, over the slow and fast scenes of every mode in the tool's timing, of the endpoints that no rerouted net reaches, rounded up to a picosecond. An endpoint is reached in a run when a net of that run's lists lies on one of its data paths of that check whose start slack is within ``setup_noise_ps`` or ``hold_noise_ps`` of its worst, and the paths are searched as the victim paths are (see `Near-critical endpoints`_). ``scripts/noise/coupling.tcl`` measures it on the start with each run's slack table and net lists, and writes ``coupling.tsv`` (``run scene check endpoint start_slack_ps slack_ps move_ps reached``, a row for every endpoint and check that moved by 0.001 ps or more, where ``move_ps`` is the start slack less the run's, so a loss is positive, and ``reached`` is 1 or 0) and ``coupling_setting.tsv`` with the counts, the worst moves and the two settings. A search that meets the cap of 1000 paths counts as reached. A net list, slack table or floors table that is missing or cannot be read, a listed net that the start lacks, and more than 1% of a scene's endpoints that one table lacks stop the script.
-- ``hold_judge_difference_ps`` is the largest amount by which the tool's fast hold slack of one endpoint of the start exceeds the judge's, over the fast scenes of every mode, rounded up to 0.1 ps (0 when the judge never reads lower). ``spread.tcl`` gives it as the ``tool_judge_difference`` rows of hold in the fast scenes. On the core it is 2.7 ps (runs/core/noise).
+- ``hold_judge_difference_ps`` is the largest amount by which the tool's fast hold slack of one endpoint of the start exceeds the judge's, over the fast scenes of every mode, rounded up to 0.1 ps (0 when the judge never reads lower). ``spread.tcl`` gives it as the ``tool_judge_difference`` rows of hold in the fast scenes. On the core it is 2.5 ps (runs/core/noise).
 - The band of each judged figure is its largest difference from the start over the runs, in the direction that worsens it. A run that improves a figure gives it no band. ``spread.tcl`` writes the bands to ``bands.tsv`` (``figure mode corner band unit``), which is frozen with its checksum in ``bands.sha256`` beside it.
 
 One band table serves the tool (``bands_table``), the judge and CI. The comparison of a result takes ``-bands`` and ``-frozen`` and refuses a table whose checksum is not the frozen one, or that lacks a banded bar.

@@ -20,6 +20,7 @@ The mend of the core's RTL (e55ed92 and 32cc046) reaches the drop's pipeline too
 | 3 | 1240 | +13.3 | -17.1 | +54.0 | +30.4 | | stopped: 2.5% of the period at global routing |
 | 4 | 1300 | +72.5 | +9.1 | +83.4 | +66.3 | PSM-0069 | the final report's power-grid check failed |
 | 5 | 1320 | +71.9 | -73.4 | +99.3 | +82.4 | PSM-0069 | the same |
+| 6 | 1320 | +71.9 | -43.6 | +96.4 | +82.7 | +81.3 (6.2%) | the start, with the RAM moved onto the straps |
 
 Runs 4 and 5 routed and extracted, but the final report stopped on the power grid's connectivity check:
 
@@ -28,4 +29,6 @@ Runs 4 and 5 routed and extracted, but the final report stopped on the power gri
 [ERROR PSM-0069] Check connectivity failed on VDD.
 ```
 
-A tag RAM (fakeram7_64x21) is 5.51 um wide, and its power rails on M4 span 5.414 um, while the platform's M5 straps, which the macro grid connects to M4, repeat every 5.4 um. A RAM therefore reaches a strap pair only where its x position puts one inside its rails, and the macro placement script places the columns by the core's edges alone. The core size follows the synthesized area, so one start connects every RAM and another leaves one out. The drop has no start on the mended RTL yet.
+A tag RAM (fakeram7_64x21) is 5.51 um wide, and its power rails on M4 span 5.414 um, while the platform's M5 straps, which the macro grid connects to M4, repeat every 5.4 um. A RAM therefore reaches a strap pair only where its x position puts one inside its rails, and the macro placement script places the columns by the core's edges alone. The core size follows the synthesized area, so one start connects every RAM and another leaves one out.
+
+The drop's flow now places its macros with the release-1 script and then moves each RAM whose rails hold no strap pair toward the middle until they hold one (blocks/core/flow_drop/macro_place.tcl). On run 5's floorplan it moved data_cache way 3's tag RAM by 0.291 um and no other RAM, and run 6 did the same, passed the power-grid check and ended at +81.3 ps, 6.2% of 1320 ps, with no slew, capacitance or fanout violation in the flow's report. The bus and debug clocks follow at 2640 and 5280 ps, and the design's targets and sign-off's bound on maximum delays moved with them.

@@ -1,5 +1,7 @@
 # Noise runs of the drop's start, settings and bands
 
+These runs were made on the drop's start before the RTL mend (inputs of ad92a7f, 1240 ps). Their band tables were removed when that start was replaced (runs/core_drop/period.md, run 6); the new start has no noise runs yet. The bands and settings below are kept as that start's record, and the tables can be read at 6ba9b93.
+
 `make noise-runs-core_drop GATE=scripts/memory_gate.sh` (scripts/noise/start_noise.sh) on the start of runs/core_drop/start, with blocks/core/anahuac_drop.cfg at its defaults and the tool of f4701a7 (checkout at b8b7854). Each run rerouted its nets on the start with no edit and was judged as a result.
 
 The three runs went side by side. The random and passes runs were killed by the kernel in their first extraction, since the gate's estimate of 19 GB let three extractions start together and each took 24.9 to 27.1 GB. Both were run again with the same samples and the drop's own estimates (extract 28 GB), and the spread, the streams and the DRC sweeps followed, with the commands of start_noise.sh. The DRC streams first failed because stream.sh took the core's flow configuration from the drop's source copy, and were run again after that fix (0f0f06c).
