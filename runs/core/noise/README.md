@@ -32,6 +32,15 @@ spread.tsv is `make spread` over the three runs:
 
 Every run left func setup WNS above the start's, so its band is 0. bands.tsv is frozen with bands.sha256 and named in the configuration (bands_table), before any recovery of this start was run.
 
-## Not done yet
+## DRC count bands
 
-The DRC count bands of sign-off's stock rules, the target's last step (four streams and sweeps, start and three runs), had not ended when these settings were recorded, so there are no DRC bands for this start yet. The DRC bands of the start before the mend were removed with it.
+The target's last step was stopped before its sweeps ended, so it was run again by hand with the same commands: `make drc` on the start and on each run's result, four at a time through the memory gate (24 minutes each beside the drop's noise runs and a core recovery), then `make drc-bands` on the four folders. Sign-off's drc check passed on all four, and the deck ran on all 121 windows of the die.
+
+| database | markers on the die | V5.M6.AUX.2 | M4.S.5 | M1.S.2 |
+|---|---|---|---|---|
+| start | 37,721 | 3,866 | 1,068 | 432 |
+| dry | 37,687 | 3,876 | 1,028 | 430 |
+| random | 37,722 | 3,873 | 1,062 | 434 |
+| passes | 37,721 | 3,872 | 1,062 | 435 |
+
+drc_bands.tsv holds the bands of the 48 stock rules, frozen with drc_bands.sha256 before any recovery of this start was compared. Six rules moved in some run: M4.S.5 (band 40), V5.M6.AUX.2 (10), M1.S.2 (3), M4.S.3 and M4.S.4 (2), V1.S.4 (1); every other rule kept the start's count in all three runs, so its band is 0. Every run added 6 to 10 V5.M6.AUX.2 markers to the start's.
