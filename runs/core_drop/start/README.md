@@ -41,9 +41,17 @@ Endpoints in 25 ps bins of func (bins above 200 ps left out):
 | 150 to 175 | 366 | 75 to 100 | 235 |
 | 175 to 200 | 187 | 100 to 125 | 191 |
 
-## Not done yet
+## Hold cells by what limits their removal
 
-The hold cells have not been counted by what limits their removal, since that count comes from the dry proposal of the noise runs, which have not been run on this start.
+scripts/noise/hold_table.tcl on the dry proposal of `make noise-runs-core_drop` (build/run/core_drop/dry, the tool's default settings, 416 nets to reroute) counts 270 hold cells by the tool's rule among 2,503 removal candidates (hold_cells.tsv):
+
+| reason | hold cells |
+|---|---|
+| victim_window | 106 |
+| electrical | 79 |
+| no_slack | 54 |
+| memory_guard | 17 |
+| removed by the first proposal (not_reached in a dry run) | 14 |
 
 ## Flow runtime
 
