@@ -31,3 +31,16 @@ spread.tsv is `make spread` over the three runs:
 | bands | func setup WNS 0.0133 ps (the random run), the rest 0 | bands.tsv |
 
 The dry and passes runs left func setup WNS above the start's, and the random run 0.0133 ps under it. Debug setup WNS rose in every run, so its band is 0. bands.tsv is frozen with bands.sha256 and named in the configuration (bands_table), before any recovery of this start was run.
+
+## DRC count bands
+
+The target's last step streamed the start and each run's result with `make drc`, four at a time through the memory gate (19 to 30 minutes each), and made the bands with `make drc-bands`. Sign-off's drc check passed on all four, and the deck ran on all 121 windows of the die.
+
+| database | markers on the die | V5.M6.AUX.2 | M4.S.5 | M5.S.5 | M1.S.2 |
+|---|---|---|---|---|---|
+| start | 39,620 | 4,001 | 1,328 | 108 | 467 |
+| dry | 39,566 | 4,007 | 1,280 | 100 | 466 |
+| random | 39,614 | 4,012 | 1,314 | 108 | 466 |
+| passes | 39,625 | 4,009 | 1,326 | 106 | 467 |
+
+drc_bands.tsv holds the bands of the 48 stock rules, frozen with drc_bands.sha256 before any recovery of this start was compared. Eight rules moved in some run, the widest M4.S.5 (band 48), V5.M6.AUX.2 (11) and M5.S.5 (8); every other rule kept the start's count in all three runs, so its band is 0. Every run added 6 to 11 V5.M6.AUX.2 markers to the start's.
