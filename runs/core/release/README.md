@@ -75,3 +75,29 @@ The DRC comparison fails on one stock rule, as recovery 6 did:
     FAIL die/V5.M6.AUX.2: 3842 markers, outside 3813 to 3829 (start 3821, band 8)
 
 So 005f336 is not a release of the core. Release 1.0 stays 6677c9b.
+
+## Release run on the start of the mended RTL (ccea8e6)
+
+`make release-core GATE=scripts/memory_gate.sh` ran at ccea8e6 from a clean clone with an empty HOME, on the start of runs/core/start. The clone's build/flow/core and build/start/core pointed at the start's own databases, so the stock flow did not run in this chain. Its figures and checks are recorded in runs/core/recovery9.
+
+| step | seconds | status |
+|---|---|---|
+| freeze check | 0 | 0 |
+| flow (start package up to date) | 0 | 0 |
+| judge of the start | 558 | 0 |
+| recovery | 6,448 | 0 |
+| replay | 1,749 | 0 |
+| same layout | 3 | 0 |
+| judge of the result | 1,106 | 0 |
+| bars | 0 | 0 |
+| frozen and equivalence | 60 | 0 |
+| hold-cell table | 80 | 0 |
+| no-edit reroute of the result's 350 nets | 1,385 | 0 |
+| its judgement | 850 | 0 |
+| its bars | 0 | 1 |
+| DRC of the start | 669 | 0 |
+| DRC of the result | 655 | 0 |
+| DRC comparison | 2 | 2 |
+| all | 13,565 | |
+
+The recovery passes 28 of 28 bars at -39.4%. The chain ended with status 2 from two steps: the no-edit check, whose debug setup WNS of 405.2856 ps lies 0.2 fs under its limit of 405.2858 ps, and the DRC comparison, where V1.S.4 has 4,556 markers against a band up to 4,555. So ccea8e6 is not a release of the core.
