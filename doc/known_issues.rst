@@ -13,7 +13,11 @@ Not met or not run yet
    * - item
      - state and reason
    * - Core family on the mended RTL
-     - The core's RTL was mended for four faults (e55ed92, 32cc046), so every start of the core family is built again. The release-1 core's start is rebuilt, frozen and judged at 1280 ps (runs/core/start); its three noise runs gave the settings and timing bands, frozen, while the DRC count bands were not finished (runs/core/noise). No recovery, replay, DRC comparison or release run has been made on it, so the release-1 core's bars and its release run are not shown on the current RTL. The drop's start is rebuilt, frozen and judged at 1320 ps (runs/core_drop/start) but has no noise runs yet, and the reduced core's end-to-end test passed 28 of 28 bars on its new start (runs/core_small). Every recovery and release figure of the core and the drop in these notes and in runs/ comes from the starts before the mend.
+     - The core's RTL was mended for four faults (e55ed92, 32cc046), so every start of the core family was built again. On the release-1 core's new start (1280 ps) the release chain at ccea8e6 passes 28 of 28 bars at -39.4%, replay, frozen and equivalence, but fails two checks: the no-edit reroute of the result's 350 nets left debug setup WNS 0.2 fs under its limit, and the DRC comparison fails on V1.S.4 by one marker, 4,556 against a band up to 4,555, at three new places that were not traced to their nets (runs/core/recovery9). On the drop's new start (1320 ps) the recovery at 399e3d7 passes 28 of 28 bars at -38.5%, replay, frozen and equivalence, and fails the DRC comparison on GATE.S.1, M4.S.3 and V5.M6.AUX.2 (runs/core_drop/recovery4); no no-edit check or release run from a clean clone was made on it. The reduced core's end-to-end test passed 28 of 28 bars on its new start (runs/core_small). The other recovery and release figures of the core and the drop in these notes come from the starts before the mend.
+   * - Thin debug band of the release-1 core
+     - The core's debug setup WNS band is 0.0037 ps, from the dry proposal's noise run of 283 nets (runs/core/noise). The no-edit reroute of the release result's 350 nets moved that figure by 3.9 fs and failed the band by 0.2 fs (runs/core/recovery9). A band drawn from three runs of a few hundred nets does not cover the spread of a larger set, as on the start before the mend, where a later random reroute went 1.3 fs past its debug band of 0.0073 ps.
+   * - Gate-layer spacing beside the tool's edits
+     - The tool holds only the router's own markers and the V5 cuts of rerouted nets. GATE.S.1 lies in the cells' own gate layer and comes in stacks of 11 markers across a half-site filler between two cells. In the drop's recovery 4, _50477_ was resized from INVx2 to INVx1 and its neighbour place7127 swapped from LVT to RVT, and the filler between them, FILLER_74_386, gained such a stack, which the start's band of 0 does not allow (runs/core_drop/recovery4). The start has two such stacks from the stock flow. The tool does not check which cell pairs form this pattern across a half-site gap.
    * - DRC of the core's recoveries
      - Met at recovery 7. The count of V5.M6.AUX.2, which marks V5 cuts on M6 wires, rose with the VIA56s that the edits' rerouted nets gained, and recovery 6 failed the comparison on that rule alone (3,842 markers against a band up to 3,829, runs/core/recovery6). A first fix, layer limits on the rerouted nets' guides, was not kept (runs/core_drop/fix1). The second, the held cut layers, gives up the resizes and removals whose rerouted nets end with more V5 cuts than their start wire. With it, recovery 7 passes the comparison, V5.M6.AUX.2 at 3,828 markers, one under the band's top (runs/core/recovery7). The margin is thin, and the rise of 7 lies on nets that the router's repair took up, which the rule does not hold.
    * - Back-out loop at full size
@@ -35,9 +39,9 @@ Not met or not run yet
    * - L2 hold-cell removal
      - The start's 42 hold cells by the tool's rule were all kept by the first tool: 34 for the 18 ps memory guard, 6 for slack and 2 as port buffers (runs/l2/start). With the guard by corner, check and side, recovery 3 removed one, a buffer in front of four tag RAMs' data pins, and kept 23 for slack, 8 for electrical limits, 5 for the memory guard, 3 for victim windows and 2 as port buffers (runs/l2/recovery3). No hold cell is left alone for the macro-pin rule itself.
    * - Core after the netlist drop
-     - On the mended RTL the drop's flow left +30.4 ps at global routing at 1240 ps, and at 1300 and 1320 ps the final report's power-grid check failed (PSM-0069): a tag RAM's M4 power rails, 5.414 um wide, fell between two pairs of the platform's M5 straps, which repeat every 5.4 um, since the macro placement aligns the columns to the core's edges alone (runs/core_drop/period.md). The drop's own macro placement now moves such a RAM onto the straps, and its start at 1320 ps (+81.3 ps, 6.2%) is judged and frozen, with no noise runs yet. Before the mend, the drop's first start, at the release-1 period of 1200 ps, left 57.0 ps of func slow WNS (4.75%), under the period rule, so its period was set again to 1240 ps in SDC files of its own (runs/core_drop/period.md). Its recoveries pass 28 of 28 bars, replay, frozen and equivalence, but not the DRC comparison. Recovery 1 failed it on V5.M6.AUX.2 with 4,089 markers against a band up to 4,053 (runs/core_drop/recovery1). The first fix, layer limits on the guides, was not kept (runs/core_drop/fix1). The second, the held cut layers, took the count to 4,069 at -26.8% (runs/core_drop/recovery2, runs/core_drop/fix2): the held nets kept their V5 cuts, but nets that the router's repair took up around the edits gained 22, which no edit owns and no back-out can give back. One attempt of three is left. The no-edit reroute of each result's nets took func WNS 0.0052 ps under the start, past its band of 0.0038 ps, so that band is thin. Of its 287 hold cells none was removed in either recovery.
+     - On the mended RTL the drop's flow left +30.4 ps at global routing at 1240 ps, and at 1300 and 1320 ps the final report's power-grid check failed (PSM-0069): a tag RAM's M4 power rails, 5.414 um wide, fell between two pairs of the platform's M5 straps, which repeat every 5.4 um, since the macro placement aligns the columns to the core's edges alone (runs/core_drop/period.md). The drop's own macro placement now moves such a RAM onto the straps, and its start at 1320 ps (+81.3 ps, 6.2%) is judged and frozen, with its noise runs, settings and bands (runs/core_drop/noise). Its first recovery passes every bar and fails the DRC comparison on GATE.S.1, M4.S.3 (24 against up to 23) and V5.M6.AUX.2 (4,032 against up to 4,012) (runs/core_drop/recovery4). Before the mend, the drop's first start, at the release-1 period of 1200 ps, left 57.0 ps of func slow WNS (4.75%), under the period rule, so its period was set again to 1240 ps in SDC files of its own (runs/core_drop/period.md). Its recoveries pass 28 of 28 bars, replay, frozen and equivalence, but not the DRC comparison. Recovery 1 failed it on V5.M6.AUX.2 with 4,089 markers against a band up to 4,053 (runs/core_drop/recovery1). The first fix, layer limits on the guides, was not kept (runs/core_drop/fix1). The second, the held cut layers, took the count to 4,069 at -26.8% (runs/core_drop/recovery2, runs/core_drop/fix2): the held nets kept their V5 cuts, but nets that the router's repair took up around the edits gained 22, which no edit owns and no back-out can give back. One attempt of three is left. The no-edit reroute of each result's nets took func WNS 0.0052 ps under the start, past its band of 0.0038 ps, so that band is thin. Of its 287 hold cells none was removed in either recovery.
    * - Release runs and release 2.0
-     - The release targets of the release-1 core, the drop and the L2 ran at 005f336 and again at 3a5bfb6 from clean clones, side by side. At 005f336 each passed every bar but DRC (runs/core/release, runs/core_drop/release, runs/l2/release). At 3a5bfb6 the core passed every step in 176.6 minutes, while the drop failed DRC on V5.M6.AUX.2 in 256.5 minutes and the L2 missed leakage and DRC in 117.9 minutes (runs/core/recovery7, runs/core_drop/recovery2, runs/l2/recovery4), so release 2.0 is not made. The drop's chain of 256.5 minutes spent 101 of them at the memory gate beside the other two. A recovery that spent its whole 180-minute clock would take the core's and the drop's chains to about six hours, past the bound for the drop. A back-out pass that gives up swaps alone is still reserved apply's full memory estimate at the gate.
+     - The release targets of the release-1 core, the drop and the L2 ran at 005f336 and again at 3a5bfb6 from clean clones, side by side. At 005f336 each passed every bar but DRC (runs/core/release, runs/core_drop/release, runs/l2/release). At 3a5bfb6 the core passed every step in 176.6 minutes, while the drop failed DRC on V5.M6.AUX.2 in 256.5 minutes and the L2 missed leakage and DRC in 117.9 minutes (runs/core/recovery7, runs/core_drop/recovery2, runs/l2/recovery4), so release 2.0 is not made. On the core's new start the chain at ccea8e6 took 226.1 minutes (57.6 at the memory gate) with the start package up to date and failed the no-edit check and the DRC comparison (runs/core/recovery9); the drop and the L2 had no release run at that commit. The drop's chain of 256.5 minutes spent 101 of them at the memory gate beside the other two. A recovery that spent its whole 180-minute clock would take the core's and the drop's chains to about six hours, past the bound for the drop. A back-out pass that gives up swaps alone is still reserved apply's full memory estimate at the gate.
 
 Weaknesses
 ----------
