@@ -297,7 +297,7 @@ The clock periods come from ``+period_ns`` (core), ``+bus_period_ns`` (default 1
 Netlist drop
 ------------
 
-The drop is a revision of the core's RTL that adds a branch target buffer (BTB) to fetch. In release 1 every taken branch and every JAL is redirected from decode, which costs a bubble, and every JALR is redirected from execute, which costs two. With the BTB, fetch follows a hit in the same cycle, and decode and execute still check every prediction and correct it. The change moves logic on the next-PC path, which is among the core clock's critical paths: the BTB lookup feeds the fetch mux that addresses the instruction cache macros, decode checks the fetched target before its own redirect, and execute checks the JALR target before its redirect. Clocks, modes, ports, SDCs, flow settings and the 12 RAMs are those of release 1.
+The drop is a revision of the core's RTL that adds a branch target buffer (BTB) to fetch. In release 1 every taken branch and every JAL is redirected from decode, which costs a bubble, and every JALR is redirected from execute, which costs two. With the BTB, fetch follows a hit in the same cycle, and decode and execute still check every prediction and correct it. The change moves logic on the next-PC path, which is among the core clock's critical paths: the BTB lookup feeds the fetch mux that addresses the instruction cache macros, decode checks the fetched target before its own redirect, and execute checks the JALR target before its redirect. Clocks, modes, ports and the 12 RAMs are those of release 1. The drop's SDC files differ in the period alone, and its macro placement also keeps every RAM on the power grid's straps.
 
 Branch target buffer
 ~~~~~~~~~~~~~~~~~~~~
@@ -356,7 +356,7 @@ A fetch with no redirect is predicted as in release 1. Both target compares test
 Size and speed
 ~~~~~~~~~~~~~~
 
-We ran ORFS synthesis alone on both file lists with the release-1 settings.
+We ran ORFS synthesis alone on both file lists with the release-1 settings. The counts are of the RTL at commit ce0ea4e, and the 32-entry row of an earlier version of the drop.
 
 .. list-table::
    :header-rows: 1
@@ -378,7 +378,7 @@ We ran ORFS synthesis alone on both file lists with the release-1 settings.
      - 3,669
      - 6,741
 
-The counts leave out the 12 macros. Our first version had 32 entries and grew the core by 15%, so we halved the table, which leaves a growth of 7.7%. The bench programs are small, and a 32-entry build of the final RTL made the same corrections in the drop's program, with the same result. The stock flow has not been run on the drop, so its timing is not known yet.
+The counts leave out the 12 macros. Our first version had 32 entries and grew the core by 15%, so we halved the table, which leaves a growth of 7.7%. The bench programs are small, and a 32-entry build of the final RTL made the same corrections in the drop's program, with the same result.
 
 The bench reports the cycles from the core reset to the halt (``FIGURE cycles``) at the default periods. The release-1 program takes 5,512 cycles on release 1 and 5,406 on the drop. The drop's program takes 6,963 on the drop and 7,234 on release 1, where we ran it with the release-1 bench and ``+image=drop``.
 
@@ -430,10 +430,10 @@ The release-1 files stay as they are, so the release-1 core and its start build 
      - ``blocks/core/rtl_drop/core_pipeline.sv`` and ``core_top.sv``, with every other file from ``blocks/core/rtl``
    * - flow settings
      - ``blocks/core/flow/config.mk``
-     - ``blocks/core/flow_drop/config.mk``, which includes the release-1 settings and sets ``VERILOG_FILES`` and ``DESIGN_NICKNAME`` (``core_drop``)
+     - ``blocks/core/flow_drop/config.mk``, which includes the release-1 settings and sets ``VERILOG_FILES``, ``DESIGN_NICKNAME`` (``core_drop``), ``SDC_FILE``, ``ABC_CLOCK_PERIOD_IN_PS`` and ``MACRO_PLACEMENT_TCL``
    * - SDC, hooks
      - ``blocks/core/sdc``, ``blocks/core/flow``
-     - the same files
+     - ``blocks/core/sdc_drop``, ``blocks/core/flow_drop/macro_place.tcl``, and the other hooks in ``blocks/core/flow``
    * - bench
      - ``bench.mk``, ``core_tb.sv``, ``make_program.tcl`` and its images
      - ``bench_drop.mk``, ``core_tb.sv`` with ``btb_monitor.sv``, ``make_program_drop.tcl`` and its images
