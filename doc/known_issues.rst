@@ -13,7 +13,7 @@ Not met or not run yet
    * - item
      - state and reason
    * - Core family on the mended RTL
-     - The core's RTL was mended for four faults (e55ed92, 32cc046), so every start of the core family was built again. On the release-1 core's new start (1280 ps) the release chain at ccea8e6 passes 28 of 28 bars at -39.4%, replay, frozen and equivalence, but fails two checks: the no-edit reroute of the result's 350 nets left debug setup WNS 0.2 fs under its limit, and the DRC comparison fails on V1.S.4 by one marker, 4,556 against a band up to 4,555, at three new places that were not traced to their nets (runs/core/recovery9). On the drop's new start (1320 ps) the recovery at 399e3d7 passes 28 of 28 bars at -38.5%, replay, frozen and equivalence, and fails the DRC comparison on GATE.S.1, M4.S.3 and V5.M6.AUX.2 (runs/core_drop/recovery4); no no-edit check or release run from a clean clone was made on it. The reduced core's end-to-end test passed 28 of 28 bars on its new start (runs/core_small). The other recovery and release figures of the core and the drop in these notes come from the starts before the mend.
+     - The core's RTL was mended for four faults (e55ed92, 32cc046), so every start of the core family was built again. On the release-1 core's new start (1280 ps) the release chain at ccea8e6 passes 28 of 28 bars at -39.4%, replay, frozen and equivalence, but fails two checks: the no-edit reroute of the result's 350 nets left debug setup WNS 0.2 fs under its limit, and the DRC comparison fails on V1.S.4 by one marker, 4,556 against a band up to 4,555, at three new places, each a V1 cut of a rerouted net put diagonally beside another net's cut at a spacing that the technology LEF allows and the deck's V1.S.4 does not (runs/core/recovery9). On the drop's new start (1320 ps) the recovery at 399e3d7 passes 28 of 28 bars at -38.5%, replay, frozen and equivalence, and fails the DRC comparison on GATE.S.1, M4.S.3 and V5.M6.AUX.2 (runs/core_drop/recovery4); no no-edit check or release run from a clean clone was made on it. The reduced core's end-to-end test passed 28 of 28 bars on its new start (runs/core_small). The other recovery and release figures of the core and the drop in these notes come from the starts before the mend.
    * - Thin debug band of the release-1 core
      - The core's debug setup WNS band is 0.0037 ps, from the dry proposal's noise run of 283 nets (runs/core/noise). The no-edit reroute of the release result's 350 nets moved that figure by 3.9 fs and failed the band by 0.2 fs (runs/core/recovery9). A band drawn from three runs of a few hundred nets does not cover the spread of a larger set, as on the start before the mend, where a later random reroute went 1.3 fs past its debug band of 0.0073 ps.
    * - Gate-layer spacing beside the tool's edits
