@@ -36,7 +36,7 @@ Both reroute rounds were committed. Round 1 kept 2,776 edits and backed out 8 in
 
 V1.S.4 gained markers at three new places (x 18.52, y 55.98; x 9.70, y 12.35; x 92.43, y 91.19 um) and lost one. V5.M6.AUX.2 rose by 2, inside its band of 10.
 
-The three new places were traced afterwards in the start's and the result's DEF files (v1_s4_trace.tsv, written by via_trace.py in this folder from the flow's 6_final.def, the result's result.def and the release's list of rerouted nets). At each, a net that the tool rerouted (_13204_, net7986, net6320) has a V1 cut 36 nm from an untouched net's V1 cut in both x and y, one M2 track over from where the start had it (or, for _13204_, where the start had no cut). Two 18 nm cuts at that offset are 25.5 nm apart at their corners, and the deck's V1.S.4 asks 27 nm when one cut has a 5 nm M2 end cap and the other has none. The technology LEF of the platform asks only 18 nm between V1 cuts, so the detailed router took that offset as legal, and the markers come from the new wire of rerouted nets. The marker that went away was not traced.
+The three new places were traced afterwards in the start's and the result's DEF files (v1_s4_trace.tsv, written by `scripts/gds/shape_trace.py` from the flow's 6_final.def, the result's result.def and the release's list of rerouted nets, with shape VIA12 and radius 0.06 um). At each, a net that the tool rerouted (_13204_, net7986, net6320) has a V1 cut 36 nm from an untouched net's V1 cut in both x and y, one M2 track over from where the start had it (or, for _13204_, where the start had no cut). Two 18 nm cuts at that offset are 25.5 nm apart at their corners, and the deck's V1.S.4 asks 27 nm when one cut has a 5 nm M2 end cap and the other has none. The technology LEF of the platform asks only 18 nm between V1 cuts, so the detailed router took that offset as legal, and the markers come from the new wire of rerouted nets. The marker that went away was not traced.
 
 The no-edit check holds the rerouted nets' wire to the same debug band as the recovery. The dry proposal's noise run moved debug setup WNS by 3.7 fs, and the reroute of this result's 350 nets moved it by 3.9 fs, so the band drawn from three runs of 283 nets is thinner than the spread of a larger set of nets.
 
