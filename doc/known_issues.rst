@@ -13,7 +13,7 @@ Not met or not run yet
    * - item
      - state and reason
    * - Core family on the mended RTL
-     - The core's RTL was mended for four faults (e55ed92, 32cc046), so every start of the core family was built again. On the release-1 core's new start (1280 ps) the release chain at ccea8e6 passes 28 of 28 bars at -39.4%, replay, frozen and equivalence, but fails two checks: the no-edit reroute of the result's 350 nets left debug setup WNS 0.2 fs under its limit, and the DRC comparison fails on V1.S.4 by one marker, 4,556 against a band up to 4,555, at three new places, each a V1 cut of a rerouted net put diagonally beside another net's cut at a spacing that the technology LEF allows and the deck's V1.S.4 does not (runs/core/recovery9). On the drop's new start (1320 ps) the recovery at 399e3d7 passes 28 of 28 bars at -38.5%, replay, frozen and equivalence, and fails the DRC comparison on GATE.S.1, M4.S.3 and V5.M6.AUX.2 (runs/core_drop/recovery4); no no-edit check or release run from a clean clone was made on it. The reduced core's end-to-end test passed 28 of 28 bars on its new start (runs/core_small). The other recovery and release figures of the core and the drop in these notes come from the starts before the mend.
+     - The core's RTL was mended for four faults (e55ed92, 32cc046), so every start of the core family was built again. On the release-1 core's new start (1280 ps) the release chain at ccea8e6 passes 28 of 28 bars at -39.4%, replay, frozen and equivalence, but fails two checks: the no-edit reroute of the result's 350 nets left debug setup WNS 0.2 fs under its limit, and the DRC comparison fails on V1.S.4 by one marker, 4,556 against a band up to 4,555, at three new places, each a V1 cut of a rerouted net put diagonally beside another net's cut at a spacing that the technology LEF allows and the deck's V1.S.4 does not (runs/core/recovery9). On the drop's new start (1320 ps) the release chain at 669b0cf passes 28 of 28 bars at -38.5%, replay, frozen, equivalence and the no-edit check, and fails the DRC comparison on GATE.S.1, M4.S.3 and V5.M6.AUX.2 (runs/core_drop/recovery5, with the same change list as the recovery at 399e3d7 in runs/core_drop/recovery4). Its new M4.S.3 markers are rerouted nets' VIA34 pads tip to tip on the adjacent track with the M4 pads of VDD via stacks, a rule that the technology LEF does not give the router, and its V5 count rose with 28 more signal V5 cuts, 26 of them on nets that the router's repair took up. The reduced core's end-to-end test passed 28 of 28 bars on its new start (runs/core_small). The other recovery and release figures of the core and the drop in these notes come from the starts before the mend.
    * - Thin debug band of the release-1 core
      - The core's debug setup WNS band is 0.0037 ps, from the dry proposal's noise run of 283 nets (runs/core/noise). The no-edit reroute of the release result's 350 nets moved that figure by 3.9 fs and failed the band by 0.2 fs (runs/core/recovery9). A band drawn from three runs of a few hundred nets does not cover the spread of a larger set, as on the start before the mend, where a later random reroute went 1.3 fs past its debug band of 0.0073 ps.
    * - Gate-layer spacing beside the tool's edits
@@ -41,7 +41,7 @@ Not met or not run yet
    * - Core after the netlist drop
      - On the mended RTL the drop's flow left +30.4 ps at global routing at 1240 ps, and at 1300 and 1320 ps the final report's power-grid check failed (PSM-0069): a tag RAM's M4 power rails, 5.414 um wide, fell between two pairs of the platform's M5 straps, which repeat every 5.4 um, since the macro placement aligns the columns to the core's edges alone (runs/core_drop/period.md). The drop's own macro placement now moves such a RAM onto the straps, and its start at 1320 ps (+81.3 ps, 6.2%) is judged and frozen, with its noise runs, settings and bands (runs/core_drop/noise). Its first recovery passes every bar and fails the DRC comparison on GATE.S.1, M4.S.3 (24 against up to 23) and V5.M6.AUX.2 (4,032 against up to 4,012) (runs/core_drop/recovery4). Before the mend, the drop's first start, at the release-1 period of 1200 ps, left 57.0 ps of func slow WNS (4.75%), under the period rule, so its period was set again to 1240 ps in SDC files of its own (runs/core_drop/period.md). Its recoveries pass 28 of 28 bars, replay, frozen and equivalence, but not the DRC comparison. Recovery 1 failed it on V5.M6.AUX.2 with 4,089 markers against a band up to 4,053 (runs/core_drop/recovery1). The first fix, layer limits on the guides, was not kept (runs/core_drop/fix1). The second, the held cut layers, took the count to 4,069 at -26.8% (runs/core_drop/recovery2, runs/core_drop/fix2): the held nets kept their V5 cuts, but nets that the router's repair took up around the edits gained 22, which no edit owns and no back-out can give back. One attempt of three is left. The no-edit reroute of each result's nets took func WNS 0.0052 ps under the start, past its band of 0.0038 ps, so that band is thin. Of its 287 hold cells none was removed in either recovery.
    * - Release runs and release 2.0
-     - The release targets of the release-1 core, the drop and the L2 ran at 005f336 and again at 3a5bfb6 from clean clones, side by side. At 005f336 each passed every bar but DRC (runs/core/release, runs/core_drop/release, runs/l2/release). At 3a5bfb6 the core passed every step in 176.6 minutes, while the drop failed DRC on V5.M6.AUX.2 in 256.5 minutes and the L2 missed leakage and DRC in 117.9 minutes (runs/core/recovery7, runs/core_drop/recovery2, runs/l2/recovery4), so release 2.0 is not made. On the core's new start the chain at ccea8e6 took 226.1 minutes (57.6 at the memory gate) with the start package up to date and failed the no-edit check and the DRC comparison (runs/core/recovery9); the drop and the L2 had no release run at that commit. The drop's chain of 256.5 minutes spent 101 of them at the memory gate beside the other two. A recovery that spent its whole 180-minute clock would take the core's and the drop's chains to about six hours, past the bound for the drop. A back-out pass that gives up swaps alone is still reserved apply's full memory estimate at the gate.
+     - The release targets of the release-1 core, the drop and the L2 ran at 005f336 and again at 3a5bfb6 from clean clones, side by side. At 005f336 each passed every bar but DRC (runs/core/release, runs/core_drop/release, runs/l2/release). At 3a5bfb6 the core passed every step in 176.6 minutes, while the drop failed DRC on V5.M6.AUX.2 in 256.5 minutes and the L2 missed leakage and DRC in 117.9 minutes (runs/core/recovery7, runs/core_drop/recovery2, runs/l2/recovery4), so release 2.0 is not made. On the core's new start the chain at ccea8e6 took 226.1 minutes (57.6 at the memory gate) with the start package up to date and failed the no-edit check and the DRC comparison (runs/core/recovery9); the drop's chain at 669b0cf took 177.6 minutes with no wait at the memory gate and failed the DRC comparison alone (runs/core_drop/recovery5), and the L2 had no release run on these commits. The drop's chain of 256.5 minutes spent 101 of them at the memory gate beside the other two. A recovery that spent its whole 180-minute clock would take the core's and the drop's chains to about six hours, past the bound for the drop. A back-out pass that gives up swaps alone is still reserved apply's full memory estimate at the gate.
 
 Weaknesses
 ----------

@@ -32,13 +32,14 @@ The core's RTL, which the release-1 core, the drop and the reduced core share, w
 | release-1 core start, frozen and judged | met | 1200 ps left +13.8 ps at global routing, so the core clock is 1280 ps; func WNS +74.5 ps (5.8%), 31,856 cells, leakage 70,468.4 nW (72.7% SLVT), every sign-off timing, placement and routing check passes (runs/core/start, runs/core/period.md, inputs of 2b16f95) |
 | release-1 core: noise runs, settings and bands | met | three no-edit reroutes of 283 nets each, the third in two passes; setup 9/19 ps, hold 5/7 ps, judge difference 2.5 ps, coupling 3 and 2 ps; WNS bands 0 (func) and 0.0037 ps (debug), frozen (runs/core/noise, tool of 2b16f95); DRC count bands of 48 stock rules, V5.M6.AUX.2 band 10 (runs/core/noise, ccea8e6) |
 | release-1 core: 20% less leakage with every bar, replay, frozen and equivalence | met | release chain at ccea8e6: 70,468.4 to 42,679.0 nW (-39.4%), 28 of 28 bars, replay equal, frozen and equivalence pass, 1 of 241 hold cells removed, delivered 16.8 to 29.1 ps above prediction; recovery 107.5 min (71.9 gate-free) (runs/core/recovery9) |
-| release-1 core: no-edit check and DRC no worse than the start | not met | the no-edit reroute of the result's 350 nets left debug setup WNS at 405.2856 ps, 0.2 fs under its limit of 405.2858 ps (band 0.0037 ps); DRC comparison fails on V1.S.4 alone, 4,556 markers against a band up to 4,555 (runs/core/recovery9) |
+| release-1 core: no-edit check and DRC no worse than the start | not met | the no-edit reroute of the result's 350 nets left debug setup WNS at 405.2856 ps, 0.2 fs under its limit of 405.2858 ps (band 0.0037 ps); DRC comparison fails on V1.S.4 alone, 4,556 markers against a band up to 4,555, at rerouted nets' V1 cuts set diagonally beside other nets' cuts (runs/core/recovery9) |
 | release-1 core: release run from a clean clone | run; fails on the two checks above | `make release-core` at ccea8e6 with the start package up to date, 226.1 min (57.6 at the memory gate) beside the drop's recovery and a CI run, status 2 (runs/core/release, runs/core/recovery9) |
 | drop start, frozen and judged | met | 1240 ps left +30.4 ps at global routing, and 1300 and 1320 ps failed the power-grid check until the drop's macro placement kept each RAM on the M5 straps; at 1320 ps func WNS +81.3 ps (6.2%), 34,049 cells, leakage 65,874.9 nW (67.8% SLVT), every sign-off timing, placement and routing check passes (runs/core_drop/start, runs/core_drop/period.md) |
 | drop: noise runs, settings and bands | met | three no-edit reroutes of 416 nets each, the third in two passes; setup 9/16 ps, hold 4/7 ps, judge difference 2.9 ps, coupling 4 and 2 ps; WNS bands 0.0133 ps (func) and 0 (debug), frozen (runs/core_drop/noise, 399e3d7); DRC count bands of 48 stock rules, V5.M6.AUX.2 band 11 (571e8ae); 270 hold cells counted by reason (runs/core_drop/start) |
-| drop: 20% less leakage with every bar, replay, frozen and equivalence | met | `make recover-core_drop` at 399e3d7: 65,874.9 to 40,514.7 nW (-38.5%), 28 of 28 bars, replay equal, frozen and equivalence pass, 2 of 270 hold cells removed; 103.4 min (65.3 gate-free) (runs/core_drop/recovery4) |
-| drop: DRC no worse than the start | not met | GATE.S.1 33 markers against 22 (band 0), from a resize beside a half-site filler; M4.S.3 24 against up to 23; V5.M6.AUX.2 4,032 against up to 4,012 (runs/core_drop/recovery4) |
-| drop: no-edit check and release run from a clean clone | not run on the mended RTL | |
+| drop: 20% less leakage with every bar, replay, frozen and equivalence | met | release chain at 669b0cf: 65,874.9 to 40,514.7 nW (-38.5%), 28 of 28 bars, replay equal, frozen and equivalence pass, 2 of 270 hold cells removed; recovery 72.2 min with no wait at the gate (runs/core_drop/recovery5); the same change list as `make recover-core_drop` at 399e3d7 (runs/core_drop/recovery4) |
+| drop: no-edit check | met | the no-edit reroute of the result's 493 nets kept every timing, electrical and area bar inside its band: func setup WNS 81.4611 ps (limit 81.2820), debug 494.3020 ps (limit 494.2861) (runs/core_drop/recovery5, 669b0cf) |
+| drop: DRC no worse than the start | not met | GATE.S.1 33 markers against 22 (band 0), from a resize beside a half-site filler; M4.S.3 24 against up to 23, at rerouted nets' VIA34 pads tip to tip with supply via stacks; V5.M6.AUX.2 4,032 against up to 4,012 (runs/core_drop/recovery4 and recovery5) |
+| drop: release run from a clean clone | run; fails on DRC alone | `make release-core_drop` at 669b0cf with the start package up to date, 177.6 min with no wait at the memory gate, status 2 from the DRC comparison (runs/core_drop/release, runs/core_drop/recovery5) |
 | reduced core end to end (`make e2e-core-small`) | met | 1280 ps, 16,029 cells, 25,139.2 to 14,195.1 nW (-43.5%), 28 of 28 bars; its reroute round reverted 0.06 ps under a held-to value, so the result holds swaps alone (runs/core_small, 2b16f95) |
 
 ### Core (release 1), on the start before the RTL mend
@@ -83,7 +84,7 @@ The core's RTL, which the release-1 core, the drop and the reduced core share, w
 | requirement | state | figure and run |
 |---|---|---|
 | the bars on the ci block in CI | not met | -17.1% and no reroute round at f4701a7 (runs/ci); with the derived guard by corner, check and side (6d31014) a reroute round is proposed but reverted 13 fs under a near-critical endpoint's held-to value, -17.2%; every other bar passes; listed in tests/pending |
-| CI within about 20 minutes | met on a quiet machine at 90818b2; at 571e8ae 24.3 min on a shared machine | 19.6 min at 90818b2 on a quiet machine; at 571e8ae `.ci/run` in a fresh clone with an empty HOME passed in 1,458 s beside the core's release chain and the drop's recovery (load 10 to 18), 67 passed and the two listed failures with their listed outcomes; at 2b16f95 `.ci/run` in a fresh clone with an empty HOME ran 30.2 min beside four full-size runs (load 20 to 35) and failed, since the ci chain was stopped at its 1,800 s limit in its recovery (flow 964 s, recovery 434 s, against about 500 s and 300 s on a quiet machine) and a time-out is not the listed outcome; the other 67 tests passed, F8 failed as listed, and the planted faults took 816 s; the chain alone reached its listed outcome in 742 s after its flow (build of 9f828e4 with these checks) |
+| CI within about 20 minutes | met on a quiet machine at 90818b2; at 1d24326 26.7 min on a shared machine | 19.6 min at 90818b2 on a quiet machine; at 1d24326 `.ci/run` in a fresh clone with an empty HOME passed in 1,603 s beside the drop's release chain, 67 passed and the two listed failures with their listed outcomes; at 571e8ae `.ci/run` in a fresh clone with an empty HOME passed in 1,458 s beside the core's release chain and the drop's recovery (load 10 to 18), 67 passed and the two listed failures with their listed outcomes; at 2b16f95 `.ci/run` in a fresh clone with an empty HOME ran 30.2 min beside four full-size runs (load 20 to 35) and failed, since the ci chain was stopped at its 1,800 s limit in its recovery (flow 964 s, recovery 434 s, against about 500 s and 300 s on a quiet machine) and a time-out is not the listed outcome; the other 67 tests passed, F8 failed as listed, and the planted faults took 816 s; the chain alone reached its listed outcome in 742 s after its flow (build of 9f828e4 with these checks) |
 | memory guard by corner, check and side; near-critical limits from the coupling spread | met | specification, Memory guard and Near-critical endpoints; unit tests memory_guard_sides, memory_guard_config_errors, setup_coupling_nearcrit, hold_coupling_nearcrit, coupling_spread, each seen to fail on the code before the change |
 | each design-review finding has its test | met | DR-1 to DR-28 in doc/design_review.rst, tests in tests/unit |
 | CI plants faults and catches each | not met: F8 is missed | tests/faults (seed 17): F2, F3 and F6 in the tool caught by unit tests; F7 in the core's SDC caught by sign-off's early check; F4 in a flow script caught by the freeze checksum only; F1 and F5 shown equivalent; F8, the core's early derate halved, passes the early check and stands in tests/pending |

@@ -46,3 +46,29 @@ So this run does not make a release of the drop.
 | tool: replay of a round | 32 | 13.2 |
 | frozen and equivalence | 8 | 1.9 |
 | DRC of one database | 4 | 2.1 |
+
+## Release run on the start of the mended RTL (669b0cf)
+
+`make release-core_drop GATE=scripts/memory_gate.sh` ran at 669b0cf from a clean clone with an empty HOME, on the start of runs/core_drop/start. The clone's build/flow/core_drop and build/start/core_drop pointed at the start's own databases, so the stock flow did not run in this chain. Its figures and checks are recorded in runs/core_drop/recovery5.
+
+| step | seconds | status |
+|---|---|---|
+| freeze check | 1 | 0 |
+| flow (start package up to date) | 0 | 0 |
+| judge of the start | 703 | 0 |
+| recovery | 4,330 | 0 |
+| replay | 1,832 | 0 |
+| same layout | 4 | 0 |
+| judge of the result | 714 | 0 |
+| bars | 0 | 0 |
+| frozen and equivalence | 67 | 0 |
+| hold-cell table | 87 | 0 |
+| no-edit reroute of the result's 493 nets | 947 | 0 |
+| its judgement | 646 | 0 |
+| its bars | 0 | 0 |
+| DRC of the start | 653 | 0 |
+| DRC of the result | 670 | 0 |
+| DRC comparison | 2 | 2 |
+| all | 10,656 | |
+
+No command waited at the memory gate. The recovery passes 28 of 28 bars at -38.5%, and the no-edit check passes. The chain ended with status 2 from the DRC comparison alone, on GATE.S.1 (33 against 22), M4.S.3 (24 against up to 23) and V5.M6.AUX.2 (4,032 against up to 4,012). So 669b0cf is not a release of the drop.
