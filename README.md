@@ -84,7 +84,7 @@ The core's RTL, which the release-1 core, the drop and the reduced core share, w
 | requirement | state | figure and run |
 |---|---|---|
 | the bars on the ci block in CI | not met | -17.1% and no reroute round at f4701a7 (runs/ci); with the derived guard by corner, check and side (6d31014) a reroute round is proposed but reverted 13 fs under a near-critical endpoint's held-to value, -17.2%; every other bar passes; listed in tests/pending |
-| CI within about 20 minutes | met on a quiet machine at 90818b2; at 1d24326 26.7 min on a shared machine | 19.6 min at 90818b2 on a quiet machine; at 1d24326 `.ci/run` in a fresh clone with an empty HOME passed in 1,603 s beside the drop's release chain, 67 passed and the two listed failures with their listed outcomes; at 571e8ae `.ci/run` in a fresh clone with an empty HOME passed in 1,458 s beside the core's release chain and the drop's recovery (load 10 to 18), 67 passed and the two listed failures with their listed outcomes; at 2b16f95 `.ci/run` in a fresh clone with an empty HOME ran 30.2 min beside four full-size runs (load 20 to 35) and failed, since the ci chain was stopped at its 1,800 s limit in its recovery (flow 964 s, recovery 434 s, against about 500 s and 300 s on a quiet machine) and a time-out is not the listed outcome; the other 67 tests passed, F8 failed as listed, and the planted faults took 816 s; the chain alone reached its listed outcome in 742 s after its flow (build of 9f828e4 with these checks) |
+| CI within about 20 minutes | not met at 77be00a: 23.2 min on a quiet machine, against 19.6 min at 90818b2 | 19.6 min at 90818b2 on a quiet machine; at 77be00a `.ci/run` in a fresh clone with an empty HOME passed in 1,392 s with no other run on the machine, 67 passed and the two listed failures with their listed outcomes; at 1d24326 `.ci/run` in a fresh clone with an empty HOME passed in 1,603 s beside the drop's release chain, 67 passed and the two listed failures with their listed outcomes; at 571e8ae `.ci/run` in a fresh clone with an empty HOME passed in 1,458 s beside the core's release chain and the drop's recovery (load 10 to 18), 67 passed and the two listed failures with their listed outcomes; at 2b16f95 `.ci/run` in a fresh clone with an empty HOME ran 30.2 min beside four full-size runs (load 20 to 35) and failed, since the ci chain was stopped at its 1,800 s limit in its recovery (flow 964 s, recovery 434 s, against about 500 s and 300 s on a quiet machine) and a time-out is not the listed outcome; the other 67 tests passed, F8 failed as listed, and the planted faults took 816 s; the chain alone reached its listed outcome in 742 s after its flow (build of 9f828e4 with these checks) |
 | memory guard by corner, check and side; near-critical limits from the coupling spread | met | specification, Memory guard and Near-critical endpoints; unit tests memory_guard_sides, memory_guard_config_errors, setup_coupling_nearcrit, hold_coupling_nearcrit, coupling_spread, each seen to fail on the code before the change |
 | each design-review finding has its test | met | DR-1 to DR-28 in doc/design_review.rst, tests in tests/unit |
 | CI plants faults and catches each | not met: F8 is missed | tests/faults (seed 17): F2, F3 and F6 in the tool caught by unit tests; F7 in the core's SDC caught by sign-off's early check; F4 in a flow script caught by the freeze checksum only; F1 and F5 shown equivalent; F8, the core's early derate halved, passes the early check and stands in tests/pending |
