@@ -98,6 +98,8 @@ Weaknesses
      - A dry run lists only the nets of the proposal's resizes and removals, not those of cells that legalization moves or of later rounds, so a noise run on it reroutes far fewer nets than the recovery (2 against 12 on the ci block). The random sample is drawn at least as large as the recovery's route lines for that reason. A dry run's summary also names a result state, though it writes no result.
    * - Spread in either direction
      - spread.tcl takes an endpoint's largest move in either direction and over every scene, so a gain in a scene that no bar judges can set a noise allowance (on the ci block a 0.89 ps gain in func at the slow corner set the hold allowance).
+   * - CI time
+     - ``.ci/run`` took 19.6 minutes on a quiet machine at 90818b2 and 23.2 minutes (1,392 s) on a quiet machine at 77be00a, over the requirement of about 20 minutes. At 77be00a the planted faults took 622 s of the suite's 1,388 s. Which tests grew since 90818b2 was not measured.
    * - Listed test misses
      - tests/pending lists the CI block's end-to-end chain (e2e/ci), whose leakage bar fails, and the planted fault F8, which the early sign-off check misses (Weak planted faults). Every other planted fault that is not marked equivalent is caught. A listed failure passes make test only with the outcome that its row gives, so the chain's row accepts only a run in which every step and every other bar passes and the reroute round is reverted. A time-out, a stopped step, another failed bar or an unread table fails make test. make test passes only while every failure is listed there with its outcome.
    * - Weak planted faults
